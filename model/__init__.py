@@ -1,0 +1,1 @@
+# BAALBEK-SCD reference model package
