@@ -40,7 +40,8 @@ class Timing:
 
 
 class LaneSchedule:
-    def __init__(self, types, timing=Timing(), log=None):
+    def __init__(self, types, timing=None, log=None):
+        timing = timing or Timing()
         self.types = types
         self.timing = timing
         self.log = log
@@ -131,7 +132,7 @@ class LaneSchedule:
         return self.finish
 
 
-def frame_cycles(types, timing=Timing(), log=None):
+def frame_cycles(types, timing=None, log=None):
     return LaneSchedule(types, timing, log).run()
 
 
