@@ -123,6 +123,10 @@ def noiseless_frame(rng, frozen, amplitude=31, negative=-31):
 
 
 # Directed frames
+#
+# Every LLR outside the chosen ones is +31, so f passes the chosen values
+# down unchanged. Values in LLRs 0..15 reach 16-node 0. With LLRs 0..15 at
+# zero, 16-node 0 decides all zeros and values in LLRs 16..31 reach 16-node 1.
 
 def node0_frame(values):
     return list(values) + [31] * (m.N - 16)

@@ -47,6 +47,7 @@ class LaneSchedule:
         self.log = log
         self.next_read = timing.load
         self.written = {}
+        self.last_read = {}
         self.write_edges = set()
         self.reads = 0
         self.write_waits = 0
@@ -80,6 +81,7 @@ class LaneSchedule:
                 first = edge
             self.next_read = edge + 1
             self.reads += 1
+            self.last_read[(size, word)] = edge
 
             # Place results in the child's level buffer or the hand-off register.
             last_result = edge + timing.capture + timing.compute
@@ -89,6 +91,8 @@ class LaneSchedule:
                 write_edge = last_result + timing.write
                 if write_edge in self.write_edges:
                     raise RuntimeError(f"two writes at edge {write_edge}")
+                if write_edge < self.last_read.get((size // 2, child_word), -1):
+                    raise RuntimeError(f"write at edge {write_edge} overtakes a read of its word")
                 self.write_edges.add(write_edge)
                 self.written[(size // 2, child_word, half)] = write_edge
 
