@@ -401,6 +401,23 @@ def schedule_counts():
     assert lane.write_waits == 32
     assert lane.finish <= schedule.BUDGET
 
+    # Show that the write-order guards fire.
+    lane = schedule.LaneSchedule(slow)
+    lane.last_read[(512, 0)] = 1000
+    assert raises(RuntimeError, lambda: lane.row_step(1024, "f", 36))
+    lane = schedule.LaneSchedule(slow)
+    lane.row_step(1024, "f", 36)
+    lane.next_read = 36
+    assert raises(RuntimeError, lambda: lane.row_step(1024, "g", 36))
+
+
+def raises(kind, action):
+    try:
+        action()
+    except kind:
+        return True
+    return False
+
 
 # Mutants
 #
