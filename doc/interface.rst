@@ -214,8 +214,8 @@ bad, transfers only when a slot is free, and the frame keeps that slot until it
 is dropped or until the loader has read its last beat. The later beats of a frame
 never wait for a slot, and beats that are being discarded never wait at all.
 ``llr_ready`` is therefore 0 only while the ``clk`` domain is in reset (see
-Resets) and while beat 0 of a frame waits for a slot. It rises on the edge after
-a slot is freed.
+Resets) and while beat 0 of a frame waits for a slot, and it rises again no
+later than one edge after a slot is freed.
 
 Good frames get frame numbers 0, 1, 2 and so on in the order in which their beat
 31 transfers, counted from 0 after reset and modulo 256. They are decoded in

@@ -1,0 +1,719 @@
+================
+BAALBEK-SCD plan
+================
+
+BAALBEK-SCD is a successive-cancellation decoder for polar codes of length 1024,
+hardened on ASAP7 as one flat block that twelve copies abut side by side in the
+chip's channel-decoding stripe. Four lanes decode one frame each, so the block
+takes a new frame every 192 cycles of the 1.41 GHz decoder clock, about 7.5 Gb/s
+of coded bits. Channel LLRs enter on a 192-bit stream at the south edge and wait
+in a shared input buffer. A loader copies each frame into the memory of the next
+lane in turn, the lane walks the decoding tree, and its result beats join the
+result chain that runs from the west edge to the east edge. The frozen set and
+the node types are written over APB.
+
+This document is the specification of the algorithm, the memories, the schedule,
+the clocks and resets, the floorplan and the budgets. What you see at the ports
+and in the registers is specified in the interface document (doc/interface.rst).
+The targets come from the requirements, section Targets.
+
+Algorithm
+=========
+
+The RTL, the reference model (model/scd_model.py) and the expected results in
+tests/cases/ agree bit for bit on the following rules.
+
+Decoding tree
+-------------
+
+The root node holds the 1024 channel LLRs. A node of n LLRs alpha[0..n-1] has a
+left child with alpha_L[j] = f(alpha[j], alpha[j + n/2]) and a right child with
+alpha_R[j] = g(alpha[j], alpha[j + n/2], beta_L[j]), for j = 0 to n/2 - 1. The
+left child is decoded first. The node's decisions are beta[j] = beta_L[j] xor
+beta_R[j] and beta[j + n/2] = beta_R[j]. The walk stops at the 64 nodes of 16
+LLRs (16-nodes), numbered k = 0 to 63 from left to right. 16-node k yields the
+message bits u[16k] to u[16k + 15].
+
+Arithmetic
+----------
+
+A channel LLR is a 6-bit two's complement code. The code -32 is taken as -31,
+and the value is then sign-extended to 8 bits. Every LLR inside the block is 8-bit
+two's complement and lies in -127 to +127.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Function
+     - Definition
+   * - f(a, b)
+     - sign(a) * sign(b) * min(abs(a), abs(b)), where sign(x) is -1 for x < 0
+       and +1 otherwise. f(0, b) is 0.
+   * - g(a, b, u)
+     - sat(b + a) for u = 0 and sat(b - a) for u = 1, where sat clamps to
+       -127 to +127.
+   * - hd(x)
+     - 1 for x < 0 and 0 otherwise, so a zero LLR decides 0.
+
+Constituent decoders
+--------------------
+
+The node-type table selects the decoder of each 16-node from its LLRs l[0..15].
+The frozen set plays no part in the decisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Type
+     - Decoder
+     - Decisions beta[0..15]
+   * - 0
+     - rate-0
+     - all 0
+   * - 1
+     - rate-1
+     - beta[i] = hd(l[i])
+   * - 2
+     - repetition
+     - every beta[i] = 1 if S < 0, else 0, where S is the exact sum of the 16
+       LLRs (-2032 to +2032, never saturated). A zero sum decides 0.
+   * - 3
+     - single parity check
+     - beta[i] = hd(l[i]). If the xor of all 16 is 1, beta[m] is inverted,
+       where m is the position of the smallest abs(l[i]), the lowest such
+       position on a tie.
+
+Message bits
+------------
+
+The message bits of 16-node k come from its decisions through the 16-bit polar
+transform, x = beta * F^(x)4 with F = [[1, 0], [1, 1]]. It is computed in place
+by four butterfly stages, for s = 1, 2, 4 and 8: for every i with bit s of i at
+0, x[i] = x[i] xor x[i + s]. Index 0 is the first position of the node, that is
+the lowest LLR index and the lowest u index. Every position whose frozen bit is
+1 is then forced to 0, and u[16k + i] = x[i]. The transform is its own inverse,
+and the model uses the same function to encode its test frames.
+
+Data path
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Module
+     - Function
+     - Cells (estimate)
+   * - ``baalbek_scd``
+     - top, parameter ``LANES`` (4, accepted 2 to 4)
+     -
+   * - ``scd_llr_in``
+     - stream interface, framing, input buffer, loader
+     - 3,000
+   * - ``scd_lane`` (per lane)
+     - controller, memory slices, f/g row, 32-node stage, constituent decoders,
+       partial sums, result assembly
+     - 14,500
+   * - ``scd_config``
+     - registers and tables in the ``clk`` domain, one table read port per lane,
+       the ``clk`` half of the APB handshake
+     - 6,000
+   * - ``scd_result``
+     - result FIFO, lane arbitration, chain register
+     - 3,000
+   * - ``scd_apb``
+     - APB slave and its half of the handshake
+     - 1,000
+   * - wrappers
+     - ``scd_ram_128x64``, ``scd_ram_64x64``, ``scd_clock_gate``,
+       ``scd_sync``, ``scd_reset_sync``
+     -
+
+The estimate is about 71,000 cells after synthesis. Clock tree, setup repair and
+one hold cell on each of 2,704 macro input pins add 7,000 to 12,000, which puts
+four lanes near the 78,000 placed cells of the requirements. ``LANES`` stays at
+4 unless the first synthesis and placement predict a placed count that another
+value meets more closely, and the floorplan below is derived for 4.
+
+Input buffer and loader
+-----------------------
+
+The input buffer is three ``fakeregfile_128x64`` macros behind
+``scd_ram_128x64``. Macro k holds ``llr_data[64k+63:64k]`` of every beat at
+address {slot[1:0], beat[4:0]}, so the buffer holds four frames. The stream
+writes one beat per cycle into the slot of the frame it receives.
+
+The loader takes the oldest complete frame while ``CTRL.enable`` is 1 and the
+next lane in turn (0, 1, 2, 3, 0 and so on) is idle. It pulses that lane's claim
+one cycle before its first write, reads the beats in the order 0, 16, 1, 17 and
+so on up to 15, 31, and after each pair b, b + 16 writes lane words 2b and
+2b + 1 as full words. That is 32 reads and 32 writes. On the way each LLR is
+clamped and widened as in Arithmetic. Frame numbers count claims from 0 after
+reset, modulo 256.
+
+Lane memory
+-----------
+
+Each lane has four ``fakeregfile_64x64`` macros behind ``scd_ram_64x64``,
+forming 64 words of 256 bits. Position p (0 to 31) of a word is bits
+[8p+7:8p], positions 0 to 15 are the low half and 16 to 31 the high half. Slice m
+(macro m) holds positions 4m to 4m + 3 in its bits [31:0] and positions
+16 + 4m to 16 + 4m + 3 in its bits [63:32]. A row step pairs position i of the
+low half with position i of the high half, so each group of four f/g units reads
+and writes only its own slice.
+
+A node of n LLRs uses n/32 words of its level buffer. Word w holds
+alpha[16w..16w + 15] in the low half and alpha[n/2 + 16w..n/2 + 16w + 15] in the
+high half. For the root this makes word 2b hold LLRs 32b to 32b + 15 (low) and
+512 + 32b to 512 + 32b + 15 (high), and word 2b + 1 hold the next 16 of each.
+The right child's LLRs overwrite the left child's in the same buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level buffer
+     - Words
+     - Addresses
+   * - channel frame (1024)
+     - 32
+     - 0 to 31
+   * - 512
+     - 16
+     - 32 to 47
+   * - 256
+     - 8
+     - 48 to 55
+   * - 128
+     - 4
+     - 56 to 59
+   * - 64
+     - 2
+     - 60 to 61
+   * - spare
+     - 2
+     - 62 to 63
+
+A read of a word on the edge that writes it returns the old word, and the
+behavioural models in rtl/models/ do the same. The schedule never reads a word
+before the edge after its write.
+
+Lane schedule
+-------------
+
+A row step on a node of n LLRs issues n/32 reads, one per cycle. A read issued at
+edge k is captured at k + 1, its f or g results are registered at k + 2 and
+written at k + 3, so a dependent read issues at k + 4 at the earliest. The 32
+results of a 64-node step go to registers instead, and the 32-node stage works
+them: f32 in one cycle, the left decoder, g32 in one cycle and the right decoder.
+Rate-0 and rate-1 decoders take one cycle, repetition and single parity check
+take two, because the sum and the minimum search are split over two stages.
+Decisions are registered, and the xor network and the g operand select fit in
+the next cycle. A row g step's first read issues on the edge that registers the
+left child's last decisions.
+
+The reference model counts the cycles of this schedule exactly, from the claim
+pulse (edge 0) to the transfer of beat 7 to the result FIFO, with
+``python3 -m model.schedule``. It prints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part of the worst case (every 16-node repetition or SPC)
+     - Cycles
+   * - claim to first row read
+     - 36
+   * - further row reads
+     - 319
+   * - waits for a parent's writes (first read of each 64-node f step)
+     - 32
+   * - hand-off of 64-node steps to the 32-node stage
+     - 64
+   * - f32 and g32
+     - 64
+   * - constituent decoders
+     - 128
+   * - row g steps whose first read shares a decision edge
+     - -31
+   * - last decisions to beat 7
+     - 4
+   * - total
+     - 616
+
+The best case (every 16-node rate-0 or rate-1) is 552 cycles. If the g operand
+select cannot share the cycle of the read, each of the 31 row g steps waits one
+cycle more, and ``python3 -m model.schedule --g-select 1`` gives 583 and 647.
+The budget of a lane is the model's worst case for the variant that the RTL
+builds, 616 or 647 cycles, against the 768 of the requirements. Four lanes in
+turn then take a frame every 154 (or 162) cycles, and the sustained bench run
+must report at most 192. The loader takes 36 cycles per frame and is shared, so
+it limits the block to one frame per 36 cycles, well clear of either.
+
+Results
+-------
+
+Eight 16-nodes give one 128-bit result beat, so beat b holds u[128b] to
+u[128b + 127]. A lane hands its beats to ``scd_result`` by a valid and ready
+pair and stalls while the beat is not taken. ``scd_result`` takes the lanes in
+turn into a result FIFO of four entries, and the chain register inserts the
+oldest entry in a cycle without a west beat. A lane is idle again once its beat
+7 has been taken.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 25 35
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``clk``
+     - 709 ps (1.41 GHz)
+     - 10 ns
+     - everything except the APB slave
+   * - ``apb_clk``
+     - 5 ns (200 MHz)
+     - 10 ns
+     - ``scd_apb`` and its half of the handshake
+
+The two clocks are asynchronous. Their only crossings are the APB handshake and
+the reset flags described below.
+
+Reset synchronisers
+-------------------
+
+Each reset port enters an ``scd_reset_sync`` in its own domain. Two
+``DFFASRHQNx1`` flip-flops assert at once and release on the second edge, and
+two scan flip-flops follow them, so the domain's reset (``rst`` or ``apb_rst``,
+active high) asserts and releases on clock edges. A reset that asserted
+asynchronously at the pins of ``llr_ready``, ``apb_pready`` or the chain
+insertion could leave those flip-flops metastable, which the two extra stages
+avoid. The cost is that the reset asserts two or three edges after the port
+falls, and the interface document gives the resulting windows. A third
+``scd_reset_sync``, clocked by ``apb_clk`` and driven by ``rst_n``, tells the APB
+side within three of its edges that the ``clk`` domain is in reset. The six ``DFFASRHQNx1``
+flip-flops are the only flip-flops outside the scan chains, since the kit's scan
+flip-flops have no asynchronous reset.
+
+Every other flip-flop is a scan flip-flop with a synchronous reset from its
+domain's reset, or none. Registers that only hold data may go without a reset.
+The handshake's address, write data and read data registers must have none, so
+that a reset of either side never changes them while the other side samples
+them.
+
+The domain's reset masks ``llr_ready``, ``apb_pready`` and the insertion of own
+beats, so no port accepts a transfer while the logic behind it is in reset.
+
+Minimum reset lengths
+---------------------
+
+The interface document, section Resets, gives the minimum low time of each
+port. For ``rst_n`` the four ``apb_clk`` periods let the APB side raise its view
+of the ``clk`` reset, end a request in flight and drop the request, and the four
+``clk`` periods let the ``clk`` side see the dropped request through its
+synchroniser while it is still in reset. Independently of the length, the
+``clk`` side of the handshake ignores the request after a reset until it has
+seen it low once. Together these keep a request raised before the reset from
+being carried out after it. For ``apb_rst_n`` the four ``apb_clk`` periods hold
+the request low long enough for the ``clk`` side to drop its acknowledge before
+the APB side can raise a new request. Both lengths also exceed the two edges that
+the clock gates need to open and pass a reset edge to the registers behind them.
+
+Stripe reset
+------------
+
+The chain registers have no reset, so after power-up the chain of a stripe may
+hold random beats. To reset a stripe, hold every ``rst_n`` low together for at
+least 15 ``clk`` edges (3 for the synchronisers to assert and 12 more for a
+beat with valid at 0 to pass through twelve chain registers), and keep
+``res_in_valid`` of the westmost copy at 0 throughout. Then no stale or random
+beat leaves the east end. At the functional clocks the single-block minimum of
+``rst_n``, more than 32 ``clk`` periods, already covers this. In the shift mode
+it is only 8 ``clk`` periods, and the 15 edges apply.
+
+Handshake
+---------
+
+An APB access to a register crosses into the ``clk`` domain by a four-phase
+request and acknowledge handshake, with a two-stage ``scd_sync`` on each of the
+two signals. The APB side holds the access type, address and write data stable
+while the request is high, and the ``clk`` side holds the read data and the error
+flag stable while the acknowledge is high. The APB side raises a new request
+only after it has seen the acknowledge of the previous one low. It also sees the
+``clk`` reset through the third reset synchroniser ORed with a synchronised copy
+of ``rst``, so that it keeps seeing the reset until the ``clk`` logic is out of
+it. While it sees the reset it ends every mapped access at once with an error,
+and it ends a request in flight the same way.
+
+Clock gating
+------------
+
+``scd_clock_gate`` wraps the kit's ``ICGx1`` with its test enable on
+``scan_en``. Gates stop idle lanes, the table registers between writes and the
+partial-sum levels between updates. Every gate's enable is its functional enable
+ORed with its domain's reset, so that a synchronous reset reaches every gated
+register even when the gate was closed at power-up. A lane's gate opens with the
+loader's claim pulse, one cycle before the first write into the lane memory.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
+and ``scan_en`` is 1. There are 17 scan chains, 0 to 15 on ``clk`` and 16 on
+``apb_clk``. No chain mixes the two clocks, and no chain ends on the first stage
+of a synchroniser, so that no ``scan_out`` pin follows a flip-flop that samples
+the other domain. Chains 0 to 15 are balanced to within one flip-flop. The
+chains are stitched after the first global placement, by location.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is fixed at RTL freeze from a starting utilisation of 62% of cells
+and macros in a rectangle of width to height 1:2. The cell area is the estimate
+above (about 9,500 um2) until synthesis gives a figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - 16 lane macros, 16 x 8.36 x 28.0
+     - 3,745.3
+   * - 3 input macros, 3 x 8.36 x 33.6
+     - 842.7
+   * - standard cells (estimate)
+     - 9,500.0
+   * - total
+     - 14,088.0
+   * - core area at 62%
+     - 22,722.5
+
+A 1:2 rectangle of that area is 106.59 um wide. The width must be a multiple of
+1.728 um, the least common multiple of the 0.054 um site and three 0.064 um M7
+pitches, so that the rows and the reserved M7 tracks (every third) continue
+unbroken from one abutted copy to the next. The nearest multiple is 62 x 1.728 =
+107.136 um (61 x 1.728 = 105.408 um is further off). A check in CI holds the
+width to this rule.
+
+The core leaves 0.54 um (10 sites) free on the west and east, so that the
+standard cells of neighbouring copies stay 1.08 um apart, and none on the south
+and north, where nothing abuts. The core is therefore 106.056 um wide (1,964
+sites). The height must be a whole number of 0.270 um rows. 22,722.5 / 106.056
+gives 214.25 um, and 794 rows (214.38 um, 61.96%) would be nearest, but they
+leave only 14 um2 of slack, less than the 18 um2 that the control strip loses to
+whole rows, so one band would go above 62%. 795 rows are the least that keep
+every band at or below 62%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - die
+     - 107.136 x 214.65 um (1 : 2.004), 22,996.7 um2
+   * - core
+     - x 0.54 to 106.596, y 0 to 214.65, 795 rows, 22,764.9 um2
+   * - starting utilisation
+     - 14,088.0 / 22,764.9 = 61.89%
+
+Bands
+-----
+
+From south to north the block has three bands: the input strip, the lane
+columns and the control strip. A full-width input strip as tall as the input
+macros would be only 34% full and push the lane columns to 68%, so the input
+strip spans only the two inner lane columns, and the outer columns run down to
+the south edge. Every band's density is its units' cell and macro area over its
+own area, with the unit areas of the estimate (0.134 um2 per cell). A check in CI
+holds the placed density of each band to at most 62%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 17 17 21 10 10 8
+
+   * - Band
+     - x (um)
+     - y (um)
+     - Units (um2)
+     - Content (um2)
+     - Area (um2)
+     - Density
+   * - input strip
+     - 24.462 to 82.674
+     - 0 to 34.56
+     - ``scd_llr_in`` 401.4, 3 macros 842.7
+     - 1,244.1
+     - 2,011.8
+     - 61.84%
+   * - lane 0 column
+     - 0.54 to 24.462
+     - 0 to 194.13
+     - ``scd_lane`` 1,940.1, 4 macros 936.3
+     - 2,876.5
+     - 4,644.0
+     - 61.94%
+   * - lane 1 column
+     - 24.462 to 53.568
+     - 34.56 to 194.13
+     - as lane 0
+     - 2,876.5
+     - 4,644.4
+     - 61.93%
+   * - lane 2 column
+     - 53.568 to 82.674
+     - 34.56 to 194.13
+     - as lane 0
+     - 2,876.5
+     - 4,644.4
+     - 61.93%
+   * - lane 3 column
+     - 82.674 to 106.596
+     - 0 to 194.13
+     - as lane 0
+     - 2,876.5
+     - 4,644.0
+     - 61.94%
+   * - control strip
+     - 0.54 to 106.596
+     - 194.13 to 214.65
+     - ``scd_config`` 802.8, ``scd_result`` 401.4, ``scd_apb`` 133.8
+     - 1,338.0
+     - 2,176.3
+     - 61.48%
+
+The outer columns are 443 sites wide and the inner ones 539, the input strip is
+128 rows high and the control strip 76. In each lane column, slice m's f/g units,
+its registers and its quarter of the row-level partial sums sit beside macro m.
+The 32-node stage, the constituent decoders, the remaining partial sums, the
+controller and the result assembly fill the column above the macros. The control
+strip holds ``scd_result`` with the chain register at the middle of the width,
+and ``scd_config`` and ``scd_apb`` beside it. The load bus thus runs only a short
+way up from the input strip, and the result beats and table reads stay near the
+top.
+
+Macros
+------
+
+Every macro has its pins on its west edge, on M4. A macro is placed with its
+origin on a grid of 0.432 um in x (the least common multiple of the site and the
+0.048 um M5 pitch) and 2.16 um in y (the least common multiple of the row and
+the 0.048 um M4 pitch), so that its pins lie on tracks. Each macro has a keep-out
+of 1.08 um for the other cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 16 28
+
+   * - Macros
+     - x (um)
+     - Orientation
+     - y (um)
+     - Pins face
+   * - input buffer slice k, k = 0 to 2
+     - 35.424, 54.864, 74.304
+     - R0
+     - 0
+     - the slice's write and read logic to the west
+   * - lane 0, slice m = 0 to 3
+     - 15.984
+     - R0
+     - 28.08m
+     - lane 0 logic (west)
+   * - lane 1, slice m
+     - 24.624
+     - MY
+     - 34.56 + 28.08m
+     - lane 1 logic (east)
+   * - lane 2, slice m
+     - 74.304
+     - R0
+     - 34.56 + 28.08m
+     - lane 2 logic (west)
+   * - lane 3, slice m
+     - 82.944
+     - MY
+     - 28.08m
+     - lane 3 logic (east)
+
+The three input macros stand along the south edge, one at the east end of each
+third of the input strip, below the LLR pins. Each lane's four macros are stacked
+from the bottom of its column on the side next to its neighbour, so lanes 0 and 1
+and lanes 2 and 3 stand back to back, 0.28 um apart. The stack pitch of 28.08 um
+(104 rows) leaves 0.08 um between macros.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Edge
+     - Layer
+     - Placement
+   * - south
+     - M5
+     - over the input strip from west to east: ``llr_valid``, ``llr_last``,
+       ``llr_ready``, then ``llr_data[0]`` to ``llr_data[191]``, all 0.288 um
+       apart (6 tracks), so that bits 64k to 64k + 63 lie roughly over the
+       third of the strip that holds input slice k
+   * - west
+     - M4 and M6
+     - over the control strip from south to north: ``res_in_valid``,
+       ``res_in_tag[0]`` to ``[14]``, ``res_in_data[0]`` to ``[127]``,
+       alternating M4 and M6 from M4, 0.192 um apart on each layer (4 M4 tracks,
+       3 M6 tracks), centred on the strip and spanning 13.8 um
+   * - east
+     - M4 and M6
+     - ``res_out_*`` at exactly the offsets and layers of their west partners
+   * - north
+     - M5
+     - ``clk`` on the track nearest the middle (53.568 um) with ``rst_n`` next
+       to it, the APB pins to the west, the status and scan pins to the east,
+       0.384 um apart (8 tracks)
+
+A check on the LEF confirms that every west chain pin matches its east partner
+in offset and layer. Signals route on M7 and below. Every third M7 track, at
+x = 0.016 + 0.192i um, stays empty across the whole block for the chip's buses.
+The reserved tracks line up across abutted copies because the width is a
+multiple of 0.192 um.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 12 52
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the row edges
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - down to the M1 rails and to the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.544
+     - 10.8
+     - joins the M5 straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - lies over every second M6 strap, across the full width
+   * - M9
+     - vertical
+     - 1.6
+     - 13.392
+     - eight pairs per copy, carrying the ``VDD`` and ``VSS`` pins
+
+The pitch of each layer is that of one supply. VDD and VSS straps alternate at
+half the pitch. The M5 pitch puts at least three straps of each supply over
+every 8.36 um macro. The M8 straps sit at the same height in every copy, so they
+abut. They join the M6 straps by V6 and V7 stacks whose M7 pads sit only on
+unreserved M7 tracks, and a check in CI finds any M7 shape, signal or supply, on
+a reserved track. The M9 pitch divides the width exactly, so the straps of a
+whole stripe form one uniform grid for the chip's grid to land on.
+
+Clock tree
+==========
+
+The ``clk`` tree starts at the ``clk`` pin in the middle of the north edge, runs
+its wires on M5 and M6 and uses large buffers. At the SS and FF corners the
+insertion delay must be at most 380 ps and the skew at most 60 ps, over every
+flip-flop and every macro clock pin. Each macro's two clock pins take one gated
+clock from its wrapper. The macro clock pins get no offset from the flip-flops.
+The ``apb_clk`` tree starts at its north pin and serves the control strip only.
+
+Timing
+======
+
+The setup uncertainty is 25 ps and the hold uncertainty 8 ps. Cells and nets get
+5% derates, early and late, and the macros 10% because they have only a typical
+view. At most 25% of the cells may be SLVT. LVT is unrestricted.
+
+A macro read leaves about 400 ps of the 709 ps period after its 218 ps
+clock-to-output and derate, so read data is only registered. An f/g unit has one
+full cycle. The repetition sum and the parity decoder's minimum search take two
+stages each. The loop from a decision register through the xor network and the
+g operand select back to a register sets the clock.
+
+Every input port is captured by a register before it fans out, and every output
+port comes straight from a register, with only the reset mask after it on
+``llr_ready`` and ``apb_pready``. The chain has exactly one register from
+``res_in_*`` to ``res_out_*``. Port budgets count from the mean clock arrival at
+the registers, and every register on a port path is clocked within 30 ps of that
+mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 20 30
+
+   * - Ports
+     - Clock
+     - External delay
+     - Left inside the block
+   * - ``llr_valid``, ``llr_last``, ``llr_data``
+     - ``clk``
+     - 320 ps in
+     - 364 ps to the register
+   * - ``llr_ready``
+     - ``clk``
+     - 320 ps out
+     - 364 ps from the register
+   * - ``res_in_*``
+     - ``clk``
+     - 350 ps in
+     - 334 ps to the chain register
+   * - ``res_out_*``
+     - ``clk``
+     - 360 ps out
+     - 324 ps from the chain register
+   * - ``apb_p*``
+     - ``apb_clk``
+     - 2.5 ns in and out
+     - 2.475 ns
+   * - ``stat_*``, ``scan_*``
+     - own clock
+     - half the period
+     - half the period less 25 ps
+
+Every path between ``clk`` and ``apb_clk`` ends in a synchroniser or carries data
+held stable behind a synchronised request. Each is bounded to 709 ps without
+clock latency and has no hold check. The reset ports have the same bound to their
+synchronisers.
+
+The macros need 50 ps of hold at every corner on their 2,704 input pins (16 x
+142 and 3 x 144), which a scan flip-flop alone does not give at FF. The kit's HB
+delay cells are kept for hold repair only, with one per pin in the cell budget.
+
+Power and IR drop
+=================
+
+At 1.41 GHz the block is expected to draw 60 to 100 mW at TT (an estimate from
+the cell count, not a measurement). The macros take 24 mW of that, at 1.2 mW per
+64x64 and 1.6 mW per 128x64. The block is the only level of the hierarchy, so
+the whole static drop limit of 2% of the supply on each rail is its own. The
+analysis feeds the grid at the block's M9 supply pins, where the chip's grid
+joins it, and the integration notes give the current per pin and the power
+density from that analysis, so that the chip can budget its own share.
