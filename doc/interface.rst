@@ -7,7 +7,7 @@ south edge, decodes each frame in one of its lanes, and inserts the decoded bits
 as eight result beats into a chain that runs through the block from west to east.
 You configure it over APB. This document gives what you see at the ports and in
 the registers, and it is the reference for the testbench. The algorithm, the
-memories, the clocks and the floorplan are in the plan (doc/plan.rst). The number
+memories, the clocks and the floorplan are in the plan (BAALBEK-SCD plan). The number
 of lanes (parameter ``LANES``, 2 to 4) changes neither the ports nor the registers.
 
 Ports

@@ -14,7 +14,8 @@ the node types are written over APB.
 
 This document is the specification of the algorithm, the memories, the schedule,
 the clocks and resets, the floorplan and the budgets. What you see at the ports
-and in the registers is specified in the interface document (doc/interface.rst).
+and in the registers is specified in the interface document (BAALBEK-SCD
+interface).
 The targets come from the requirements, section Targets.
 
 Algorithm

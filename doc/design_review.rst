@@ -1,0 +1,198 @@
+=========================
+BAALBEK-SCD design review
+=========================
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it and recomputing its budgets. Rows R1 to R12
+come from the first review, S1 to S4 from a second review of the fixed plan, and
+N1 to N5 from checking the plan's numbers while the specification was written.
+Every fix is part of the specification, that is the plan and the interface
+document. The last column names what covers each case, and says so plainly where
+nothing does yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Writing beat b into root word b pairs LLR 0 with LLR 16 instead of LLR
+       512, so every frame decodes wrongly.
+     - high
+     - Root word w holds LLRs 16w to 16w + 15 and 512 + 16w to 512 + 16w + 15.
+       The loader reads beats 0, 16, 1, 17 and so on and writes words 2b and
+       2b + 1 from beats b and b + 16.
+     - model tests ``loader_layout`` and ``ramp_case_catches_layout_faults``;
+       bench run test=ramp
+   * - R2
+     - An idle lane's clock is gated, but the loader writes into an idle lane,
+       so the frame never reaches its memory.
+     - high
+     - The lane's gate opens with the loader's claim, one cycle before the
+       first write.
+     - bench run test=ramp (first frame into each lane after reset); the
+       sign-off bench on the netlist, not yet run
+   * - R3
+     - The cycle table added up to 652, not the 620 it stated, and its reasoning
+       about bubbles was wrong.
+     - medium
+     - The reference model counts the schedule exactly: 552 to 616 cycles, or
+       583 to 647 if the g operand select needs its own cycle, against 768.
+       That count is the budget.
+     - ``python3 -m model.schedule`` and model test ``schedule_counts``; bench
+       run test=workload (lane interval and cycles per frame)
+   * - R4
+     - Synchronous resets behind clock gates that are closed at power-up never
+       reach the gated registers, and stale result flags send garbage beats.
+     - high
+     - Every gate's enable is its functional enable ORed with the domain's
+       reset.
+     - bench run test=random_start; the four-state check after reset is not
+       yet covered
+   * - R5
+     - The APB side cannot see the ``clk`` reset, so an access during
+       ``rst_n``, or one in flight when it falls, hangs or returns a wrong value
+       without an error.
+     - high
+     - The ``clk`` reset is synchronised into ``apb_clk``. While the APB side
+       sees it, mapped accesses end at once with ``apb_pslverr``, a request in
+       flight ends the same way, and a new request waits for the acknowledge to
+       fall.
+     - bench runs test=resets and test=reset_handshake
+   * - R6
+     - Rewriting the tables while only dispatch is disabled lets frames already
+       in the lanes read a half-written frozen set and node-type table.
+     - high
+     - Table writes are refused with ``apb_pslverr`` until the block is
+       drained. A frame uses the tables in force when it is claimed.
+     - bench run test=apb (rewrite with frames in the lanes)
+   * - R7
+     - A reset that asserts through a two-stage synchroniser leaves
+       ``llr_ready`` and ``apb_pready`` live for up to three cycles.
+     - medium
+     - The domain's reset masks ``llr_ready``, ``apb_pready`` and own-beat
+       insertion. The windows in which the mask is not yet active are
+       specified (see N4).
+     - reset monitors in every bench run; sign-off crossings check, not yet
+       run
+   * - R8
+     - Without a framing rule a reset in mid-frame, or an early or late
+       ``llr_last``, shifts every later frame or overwrites a waiting slot.
+     - medium
+     - Beats are counted from 0 after reset and after every ``llr_last``. A
+       frame without ``llr_last`` on beat 31 is dropped, counted and discarded
+       up to the next ``llr_last``.
+     - bench runs test=framing (``llr_last`` on beats 0 to 32) and
+       test=resets (``rst_n`` at every beat of a frame)
+   * - R9
+     - The control strip (13 um) could not hold its 10,000 cells, nor the lane
+       heads their flip-flops, while the lane columns and the input strip were
+       a quarter full.
+     - high
+     - Band sizes come from a table of unit areas with no band above 62%, the
+       row-level partial sums sit in the slices, and the lane columns reach the
+       control strip.
+     - CI band density check after placement, not yet covered
+   * - R10
+     - Hold at the 2,704 macro input pins (50 ps at every corner) needs repair
+       cells that the cell budget left out, and a macro clock offset would
+       spend the skew target.
+     - medium
+     - HB delay cells are kept for hold repair, one per pin is budgeted, and
+       macro clock pins count in the skew with no offset.
+     - sign-off hold slack at FF and the skew script, not yet covered
+   * - R11
+     - The M8 straps cannot reach M6 without M7 shapes, and a full-width M7
+       strap would cover reserved tracks.
+     - high
+     - M8 straps lie over M6 straps and join them by V6 and V7 stacks with M7
+       pads on unreserved tracks only.
+     - CI reserved-track check, not yet covered; sign-off power grid check
+   * - R12
+     - Feeding the IR analysis along the M9 straps hides part of the drop, and
+       the chip gets no figure to budget its own share.
+     - medium
+     - The 2% stays the block's own. The analysis feeds at the M9 supply pins,
+       and the integration notes give the current per pin and the power
+       density.
+     - sign-off ir check and the integration notes, not yet covered
+   * - S1
+     - A reset mask that asserts asynchronously on ``res_out_valid`` or
+       ``llr_ready`` can leave the flip-flops behind it metastable.
+     - medium
+     - Two scan flip-flops follow each reset synchroniser, so every domain
+       reset asserts and releases on a clock edge.
+     - bench run test=resets; sign-off crossings check, not yet run
+   * - S2
+     - After a short ``rst_n`` a request raised before the reset can still be
+       carried out after it.
+     - high
+     - ``rst_n`` lasts at least 4 ``apb_clk`` plus 4 ``clk`` periods, and the
+       ``clk`` side ignores a request until it has seen it low after reset.
+     - bench runs test=reset_handshake and test=random_start (resets at the
+       minimum length)
+   * - S3
+     - A width that is not a multiple of 1.728 um shifts the reserved M7
+       tracks from one abutted copy to the next, so the chip's buses meet
+       blocked tracks.
+     - high
+     - The width is 62 x 1.728 = 107.136 um.
+     - CI width check, not yet covered
+   * - S4
+     - The chain registers have no reset, so a stripe may pass stale or random
+       beats east after a reset.
+     - medium
+     - Hold every ``rst_n`` of the stripe low together for 15 ``clk`` edges
+       with the westmost ``res_in_valid`` low. The single-block minimum covers
+       this at the functional clocks, not in the shift mode.
+     - not yet covered (needs a stripe simulation)
+   * - N1
+     - At 62% overall, a full-width input strip of 34.56 um holds only
+       1,244 um2 in 3,665 um2 (34%), so the lane columns must hold 11,506 um2 in
+       16,923 um2 (68%), above the 62% limit.
+     - high
+     - The input strip spans only the two inner lane columns, the outer columns
+       reach the south edge and are narrower, and the core has 795 rows. Every
+       band is at or below 62%.
+     - CI band density check after placement, not yet covered
+   * - N2
+     - A read completes its handshake, and ``rst_n`` falls so that ``rst``
+       clears the read data register at the edge at which the APB side samples
+       it, before that side sees the reset. ``apb_prdata`` then mixes old and
+       cleared bits. A reset of the APB side can corrupt the write data in the
+       same way.
+     - medium
+     - The handshake's address, write data, read data and error registers
+       have no reset.
+     - bench run test=reset_handshake checks the values returned; the sampling
+       hazard itself is not simulated
+   * - N3
+     - The APB master starts an access in the first cycle after ``apb_rst_n``
+       rises. The slave's own reset lasts four or five more edges, so it never
+       sees the setup phase, and a slave that starts only on a setup phase
+       never raises ``apb_pready``.
+     - high
+     - The slave starts an access on ``apb_psel`` in any cycle in which it is
+       idle and not completing one, and holds ``apb_pready`` at 0 until its
+       reset releases.
+     - bench run test=resets (an access in the first cycle after
+       ``apb_rst_n``)
+   * - N4
+     - With the synchronous mask of S1, a beat with ``llr_valid`` high still
+       transfers on the first two or three edges after ``rst_n`` falls, so the
+       R7 check that no transfer happens while a reset port is low fails.
+     - low
+     - The interface document gives the edges after each reset port falls and
+       rises in which transfers may still or may not yet happen, and the bench
+       checks against them.
+     - reset monitors in every bench run
+   * - N5
+     - ``STATUS.drained`` is 1 right after reset, so ``STATUS`` cannot reset to
+       0 as the register map said.
+     - low
+     - ``STATUS`` is specified to read 0x0000_0001 after reset.
+     - bench run test=apb (reset values)
