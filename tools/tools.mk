@@ -1,0 +1,17 @@
+# Tool commands for the build
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Synthesis: tools/synth.tcl NETLIST STAGES_DIR REPORT_DIR
+SYNTH_CMD = $(GATESYN) tools/synth.tcl
+SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
+
+# Place and route: one Tcl script a stage, in OpenROAD's commands
+PNR_CMD = $(LAYPNR) -exit
+
+# Simulation and equivalence, for the targets that follow the layout
+SIM_CMD = $(POPPY) sim
+EQUIV_CMD = $(EQCHECK) --config
