@@ -1,0 +1,83 @@
+# Flow settings
+
+# Design and kit
+set design baalbek_scd
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set thread_count 8
+set dont_use_cells {*HB* DFFHQx4_* DFFHQN* DFFL* DFFASR* SDFL* DHL* DLL* ICG*}
+
+# Floorplan: outline, columns and strips from the first full synthesis (scripts/outline.py)
+set target_utilisation 0.62
+set die_width 103.680
+set die_height 207.360
+set core_margin_x 0.540
+set outer_column_sites 409
+set inner_column_sites 541
+set input_strip_rows 128
+set control_strip_rows 84
+
+# Floorplan: units by instance name, and the bands that hold them
+set unit_patterns {
+  input   {u_llr_in.*}
+  lanes   {g_lane*}
+  control {u_config.* u_result.* u_apb.*}
+}
+set band_density_limit 0.62
+set top_cell_room {8.64 2.7}
+
+# Floorplan: macros
+set input_macro fakeregfile_128x64
+set lane_macro fakeregfile_64x64
+set macro_halo 1.08
+set hold_room 2.7
+set lane_stack_pitch 28.08
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+
+# Floorplan: pins
+set chain_layers {M4 M6}
+set chain_pin_pitch 0.192
+set llr_pin_pitch 0.288
+set north_pin_pitch 0.384
+set edge_pin_layer M5
+
+# Floorplan: routing layers and the reserved M7 tracks
+set min_routing_layer M2
+set max_routing_layer M7
+set m7_pitch 0.064
+set m7_offset 0.016
+set m7_reserved_phase 0
+
+# Floorplan: taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid: rails and straps
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 2.16
+set m5_offset 1.08
+set m6_width 0.544
+set m6_pitch 10.8
+set m6_offset 2.7
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 12.960
+set m9_offset 3.24
+set m7_stack_every 8
+set via_cut_pitch_m6 {0.34 0.08}
+set via_cut_pitch_m8 0.114
+
+# Scan
+set scan_flop SDFHx1_ASAP7_75t_L
+set plain_flop DFFHQNx1_ASAP7_75t_L
+set clk_chains 16
+set apb_chain 16
+set scan_en_buffer BUFx4_ASAP7_75t_L
+set scan_en_fanout 24
+
+# Placement
+set place_density 0.72
+set setup_margin 0
