@@ -1,0 +1,455 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of the placed block against the flow settings."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+from flow_settings import number, platform_dir, read_settings, tcl_pairs
+from layout_views import Def, Lef, cell_box
+
+SITE = 0.054
+ROW = 0.270
+GRID = 0.001
+PHYSICAL = ('TAPCELL', 'FILLER', 'DECAP')
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def check(self, ok, text):
+        print(f'check_floorplan: {"ok  " if ok else "MISS"} {text}')
+        if not ok:
+            self.misses += 1
+        return ok
+
+
+def near_multiple(value, step):
+    return abs(value / step - round(value / step)) * step < GRID / 2
+
+
+def is_physical(master):
+    return master.startswith(PHYSICAL)
+
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def bands(settings, width, height):
+    """The band rectangles and the units that belong in each, as the floorplan derives them."""
+    margin = number(settings, 'core_margin_x')
+    edges = [margin]
+    for name in ('outer_column_sites', 'inner_column_sites', 'inner_column_sites', 'outer_column_sites'):
+        edges.append(edges[-1] + int(settings[name]) * SITE)
+    strip = int(settings['input_strip_rows']) * ROW
+    control = height - int(settings['control_strip_rows']) * ROW
+    units = tcl_pairs(settings['unit_patterns'])
+    lanes = [f'g_lane[[]{lane}].*' for lane in range(4)]
+    return edges, strip, control, [
+        ('input strip', (edges[1], 0.0, edges[3], strip), units['input'].split()),
+        ('lane 0 column', (edges[0], 0.0, edges[1], control), [lanes[0]]),
+        ('lane 1 column', (edges[1], strip, edges[2], control), [lanes[1]]),
+        ('lane 2 column', (edges[2], strip, edges[3], control), [lanes[2]]),
+        ('lane 3 column', (edges[3], 0.0, edges[4], control), [lanes[3]]),
+        ('control strip', (edges[0], control, edges[4], height), units['control'].split()),
+    ]
+
+
+def pin_edge(lef, master, orient):
+    """The side of a placed macro on which its signal pins lie."""
+    width, _ = lef.sizes[master]
+    xs = [(rect[0] + rect[2]) / 2 for pin, shapes in lef.pins[master].items()
+          if lef.directions[master].get(pin) in ('INPUT', 'OUTPUT') for _, rect in shapes]
+    if not xs:
+        return None
+    side = 'west' if sum(xs) / len(xs) < width / 2 else 'east'
+    if orient in ('FN', 'S'):
+        side = 'east' if side == 'west' else 'west'
+    return side
+
+
+def check_outline(report, settings, layout):
+    x0, y0, x1, y1 = layout.die
+    width, height = x1 - x0, y1 - y0
+    print(f'check_floorplan: die {width:.3f} x {height:.3f} um')
+    report.check(abs(width - number(settings, 'die_width')) < GRID and
+                 abs(height - number(settings, 'die_height')) < GRID,
+                 f'die matches the settings ({settings["die_width"]} x {settings["die_height"]})')
+    report.check(near_multiple(width, 1.728), f'width {width:.3f} um is a multiple of 1.728 um')
+    report.check(near_multiple(height, ROW), f'height {height:.3f} um is a multiple of {ROW} um')
+    report.check(abs(height / width - 2) <= 0.01, f'outline is 1 : {height / width:.4f}, within 1% of 1:2')
+    return width, height
+
+
+def check_utilisation(report, settings, lef, start, width, height):
+    margin = number(settings, 'core_margin_x')
+    core = (width - 2 * margin) * height
+    used = 0.0
+    for master, place in start.components.values():
+        if master not in lef.sizes:
+            raise ValueError(f'no LEF size for {master}')
+        if not is_physical(master):
+            used += lef.sizes[master][0] * lef.sizes[master][1]
+    target = number(settings, 'target_utilisation')
+    util = used / core
+    report.check(abs(util - target) <= 0.01,
+                 f'starting utilisation {100 * util:.2f}% ({used:.1f} / {core:.1f} um2) within 1 point of '
+                 f'{100 * target:.0f}%')
+
+
+def check_bands(report, settings, lef, layout, start, width, height):
+    edges, strip, control, regions = bands(settings, width, height)
+    limit = number(settings, 'band_density_limit')
+    macros = (settings['input_macro'], settings['lane_macro'])
+    cells = []
+    for name, (master, place) in layout.components.items():
+        if place is None or is_physical(master):
+            continue
+        cells.append((name, master, cell_box(place, lef.sizes[master])))
+    unit_area = {}
+    for name, (master, place) in start.components.items():
+        if not is_physical(master) and master not in macros:
+            unit_area[name] = lef.sizes[master][0] * lef.sizes[master][1]
+    for band, rect, patterns in regions:
+        area = (rect[2] - rect[0]) * (rect[3] - rect[1])
+        used = 0.0
+        own = inside = 0
+        for name, master, box in cells:
+            share = overlap(box, rect)
+            used += share
+            if any(fnmatch.fnmatchcase(name, p) for p in patterns):
+                own += 1
+                inside += share > 0
+        planned = sum(size for name, size in unit_area.items() if any(fnmatch.fnmatchcase(name, p) for p in patterns))
+        planned += sum(overlap(cell_box(place, lef.sizes[master]), rect)
+                       for master, place in start.components.values() if master in macros and place)
+        report.check(used / area <= limit,
+                     f'{band} density {100 * used / area:.1f}% placed, {100 * planned / area:.1f}% at the start '
+                     f'(at most {100 * limit:.0f}%), {inside} of its {own} unit cells inside')
+    return edges, strip
+
+
+def check_macros(report, settings, lef, layout, edges, strip):
+    halo = number(settings, 'macro_halo')
+    margin = number(settings, 'core_margin_x')
+    macros = {name: (master, place) for name, (master, place) in layout.components.items()
+              if master in (settings['input_macro'], settings['lane_macro'])}
+    report.check(len(macros) == 19, f'{len(macros)} macros, 19 expected')
+    std_cells = [(name, cell_box(place, lef.sizes[master])) for name, (master, place) in layout.components.items()
+                 if place and master not in (settings['input_macro'], settings['lane_macro'])]
+    hard = [b['rect'] for b in layout.blockages if b['kind'] == 'PLACEMENT' and not b['soft']]
+    soft = [b['rect'] for b in layout.blockages if b['kind'] == 'PLACEMENT' and b['soft']]
+    third = (edges[3] - edges[1]) / 3
+    for name, (master, place) in sorted(macros.items()):
+        box = cell_box(place, lef.sizes[master])
+        x, y, orient = place[0], place[1], place[2]
+        grid_x = number(settings, 'macro_grid_x')
+        grid_y = number(settings, 'macro_grid_y')
+        report.check(place[3] in ('FIXED', 'FIRM') and near_multiple(x, grid_x) and near_multiple(y, grid_y),
+                     f'{name} fixed at ({x:.3f}, {y:.3f}) on the {grid_x} x {grid_y} um grid')
+
+        # Pin edge towards the logic of its own column or third
+        lane = re.match(r'g_lane\[(\d)\]', name)
+        if lane:
+            index = int(lane.group(1))
+            region = (edges[index], edges[index + 1])
+        else:
+            slice_index = min(2, max(0, int(((box[0] + box[2]) / 2 - edges[1]) // third)))
+            region = (edges[1] + slice_index * third, edges[1] + (slice_index + 1) * third)
+        side = pin_edge(lef, master, orient)
+        west_room = box[0] - region[0]
+        east_room = region[1] - box[2]
+        facing = (side == 'west' and west_room > east_room) or (side == 'east' and east_room > west_room)
+        room_side = west_room if side == 'west' else east_room
+        report.check(facing, f'{name} {orient} pins face {side}, towards {room_side:.1f} um of its logic '
+                     f'({max(west_room, east_room):.1f} um on the wider side)')
+
+        # Keep-out: a hard blockage over the halo, no cell in it, and room for hold buffers
+        grown = (max(box[0] - halo, margin), max(box[1] - halo, 0.0), box[2] + halo, box[3] + halo)
+        covered = any(b[0] <= grown[0] + GRID and b[1] <= grown[1] + GRID and
+                      b[2] >= min(grown[2], layout.die[2] - margin) - GRID and
+                      b[3] >= min(grown[3], layout.die[3]) - GRID for b in hard)
+        intruders = [n for n, cell in std_cells if overlap(cell, grown) > 1e-6]
+        room = [b for b in soft if overlap(b, (box[0] - halo - 0.1, box[1], box[2] + halo + 0.1, box[3])) > 0]
+        report.check(covered and not intruders and room,
+                     f'{name} keep-out of {halo} um ' +
+                     (f'holds {len(intruders)} cells, such as {intruders[0]}' if intruders else 'is clear') +
+                     ('' if covered else ', no blockage covers it') +
+                     ('' if room else ', no hold room at its pins'))
+
+
+def check_pins(report, settings, layout, width, height):
+    chain_layers = settings['chain_layers'].split()
+    edge_layer = settings['edge_pin_layer']
+    sides = {}
+    for name, boxes in layout.pins.items():
+        if name in ('VDD', 'VSS'):
+            layers = sorted({layer for layer, _ in boxes})
+            report.check(boxes and set(layers) <= {'M8', 'M9'},
+                         f'{name} pins on {" and ".join(layers) or "no layer"}, the top straps')
+            continue
+        if len(boxes) != 1:
+            report.check(False, f'{name} has {len(boxes)} pin shapes, one expected')
+            continue
+        layer, (x0, y0, x1, y1) = boxes[0]
+        side = ('south' if y0 <= GRID else 'north' if y1 >= height - GRID else
+                'west' if x0 <= GRID else 'east' if x1 >= width - GRID else 'inside')
+        sides[name] = (side, layer, (y0 + y1) / 2, (x0 + x1) / 2)
+    wrong = []
+    for name, (side, layer, y, x) in sides.items():
+        if name.startswith('llr_'):
+            expected = ('south', [edge_layer])
+        elif name.startswith('res_in_'):
+            expected = ('west', chain_layers)
+        elif name.startswith('res_out_'):
+            expected = ('east', chain_layers)
+        else:
+            expected = ('north', [edge_layer])
+        if side != expected[0] or layer not in expected[1]:
+            wrong.append(f'{name} {side} {layer}')
+    report.check(not wrong, f'{len(sides)} signal pins on their edges and layers' +
+                 (f'; {len(wrong)} not, such as {wrong[0]}' if wrong else ''))
+    unmatched = []
+    pairs = 0
+    for name, (side, layer, y, _) in sides.items():
+        if name.startswith('res_in_'):
+            partner = sides.get(name.replace('res_in_', 'res_out_'))
+            pairs += 1
+            if not partner or partner[1] != layer or abs(partner[2] - y) > GRID / 2:
+                unmatched.append(name)
+    report.check(pairs == 144 and not unmatched, f'{pairs} west chain pins, each at its east partner\'s '
+                 f'offset and layer' + (f'; {len(unmatched)} not, such as {unmatched[0]}' if unmatched else ''))
+    clock = sides.get('clk')
+    report.check(clock is not None and abs(clock[3] - width / 2) <= 0.048,
+                 f'clk at x {clock[3] if clock else float("nan"):.3f} um, the middle of the north edge')
+
+
+def check_m7(report, settings, lef, layout, width):
+    pitch = number(settings, 'm7_pitch')
+    offset = number(settings, 'm7_offset')
+    phase = int(settings['m7_reserved_phase'])
+    half = lef.widths['M7'] / 2
+    shapes = []
+    for item in layout.routing:
+        if 'via' in item:
+            via = item['via']
+            geometry = layout.vias.get(via) or lef.vias.get(via)
+            if geometry is None:
+                raise ValueError(f'via {via} of net {item["net"]} is in neither the DEF nor the LEF')
+            x, y = item['at']
+            for layer, rect in geometry:
+                if layer == 'M7':
+                    shapes.append((item['net'], (x + rect[0], x + rect[2])))
+        elif item['layer'] == 'M7':
+            wire = item['width'] if item['width'] else lef.widths['M7']
+            (xa, _), (xb, _) = item['from'], item['to']
+            shapes.append((item['net'], (min(xa, xb) - wire / 2, max(xa, xb) + wire / 2)))
+    for name, boxes in layout.pins.items():
+        for layer, rect in boxes:
+            if layer == 'M7':
+                shapes.append((name, (rect[0], rect[2])))
+    hits = []
+    for net, (x0, x1) in shapes:
+        first = int((x0 - offset - half) // pitch)
+        for track in range(max(first, 0), int((x1 - offset + half) // pitch) + 2):
+            centre = offset + track * pitch
+            if track % 3 == phase and x0 < centre + half - GRID / 2 and x1 > centre - half + GRID / 2:
+                hits.append(f'{net} at x {centre:.3f}')
+                break
+    supply = sum(1 for net, _ in shapes if net in ('VDD', 'VSS'))
+    report.check(not hits, f'{len(shapes)} M7 shapes ({supply} supply), none on a reserved track' +
+                 (f'; {len(hits)} are, such as {hits[0]}' if hits else ''))
+    blocked = [b for b in layout.blockages if b['layer'] == 'M7']
+    expected = len([t for t in range(int((width - offset) / pitch) + 1) if t % 3 == phase])
+    report.check(len(blocked) == expected, f'{len(blocked)} of {expected} reserved M7 tracks blocked')
+
+
+def check_layers(report, settings, layout):
+    report.check(settings['max_routing_layer'] == 'M7', f'routing layers up to {settings["max_routing_layer"]}')
+    above = [item['net'] for item in layout.routing
+             if not item['special'] and item.get('layer') in ('M8', 'M9', 'Pad')]
+    vias_above = [item['net'] for item in layout.routing
+                  if not item['special'] and 'via' in item and re.match(r'(VIA78|VIA89|VIA9)', item['via'])]
+    pins_above = [name for name, boxes in layout.pins.items()
+                  if name not in ('VDD', 'VSS') for layer, _ in boxes if layer in ('M8', 'M9', 'Pad')]
+    report.check(not above and not vias_above and not pins_above,
+                 'no signal wire, via or pin above M7' +
+                 (f'; {len(above) + len(vias_above) + len(pins_above)} are' if above or vias_above or pins_above else ''))
+
+
+def trace_clock(layout, lef, drivers, net):
+    """Follow a clock net back through buffers and clock gates to its port."""
+    for _ in range(32):
+        for comp, pin in layout.nets.get(net, []):
+            if comp == 'PIN':
+                return pin
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        comp, pin = driver
+        master = layout.components[comp][0]
+        source = 'CLK' if master.startswith('ICG') else 'A' if re.match(r'(BUF|INV)', master) else None
+        if source is None:
+            return None
+        net = layout.pin_nets.get((comp, source))
+    return None
+
+
+def check_chains(report, settings, lef, layout, chain_file):
+    if not os.path.exists(chain_file):
+        report.check(False, f'chain order {chain_file} is missing')
+        return
+    layout.pin_nets = {}
+    drivers = {}
+    for net, connections in layout.nets.items():
+        for comp, pin in connections:
+            if comp == 'PIN':
+                continue
+            layout.pin_nets[(comp, pin)] = net
+            master = layout.components.get(comp, (None,))[0]
+            if master and lef.directions.get(master, {}).get(pin) == 'OUTPUT':
+                drivers[net] = (comp, pin)
+    port_nets = {pin: net for net, connections in layout.nets.items()
+                 for comp, pin in connections if comp == 'PIN'}
+    chains = {}
+    rows = 0
+    with open(chain_file) as handle:
+        header = handle.readline().split()
+        if header != ['chain', 'position', 'clock', 'instance']:
+            report.check(False, f'{chain_file} has no chain header')
+            return
+        for line in handle:
+            fields = line.rstrip('\n').split('\t')
+            if len(fields) != 4:
+                report.check(False, f'{chain_file}: cannot read "{line.strip()}"')
+                return
+            chains.setdefault(int(fields[0]), []).append((int(fields[1]), fields[2], fields[3]))
+            rows += 1
+    clk_chains = int(settings['clk_chains'])
+    report.check(sorted(chains) == list(range(clk_chains + 1)), f'{len(chains)} chains, {clk_chains + 1} expected')
+    scan_flops = {name for name, (master, _) in layout.components.items() if master.startswith('SDFH')}
+    listed = [entry[2] for members in chains.values() for entry in members]
+    report.check(set(listed) == scan_flops and len(listed) == len(scan_flops),
+                 f'{len(listed)} chain places for {len(scan_flops)} scan flops, each once')
+    lengths = [len(chains.get(i, [])) for i in range(clk_chains)]
+    report.check(lengths and max(lengths) - min(lengths) <= 1,
+                 f'clk chains of {min(lengths)} to {max(lengths)} flops, within one')
+    broken = []
+    mixed = []
+    for index, members in sorted(chains.items()):
+        members.sort()
+        want = 'apb_clk' if index == clk_chains else 'clk'
+        source = ('PIN', f'scan_in[{index}]')
+        for _, clock, name in members:
+            if clock != want or trace_clock(layout, lef, drivers, layout.pin_nets.get((name, 'CLK'))) != want:
+                mixed.append(f'{name} in chain {index}')
+            found, inversions = trace_back(layout, drivers, layout.pin_nets.get((name, 'SI')))
+            if found != source or inversions % 2:
+                broken.append(f'chain {index} at {name}')
+            source = (name, 'QN')
+        port = f'scan_out[{index}]'
+        found, inversions = trace_back(layout, drivers, port_nets.get(port), skip=port)
+        if found != source or inversions % 2:
+            broken.append(f'chain {index} does not reach scan_out[{index}]')
+        if members and captures_across(layout, lef, drivers, members[-1][2], want):
+            broken.append(f'chain {index} ends on {members[-1][2]}, which samples the other clock')
+    report.check(not mixed, 'no chain mixes clocks' + (f'; {len(mixed)} flops do, such as {mixed[0]}' if mixed else ''))
+    report.check(not broken, 'every chain runs from scan_in through QN to SI to scan_out' +
+                 (f'; {len(broken)} breaks, such as {broken[0]}' if broken else ''))
+    loose = []
+    for name in scan_flops:
+        found, inversions = trace_back(layout, drivers, layout.pin_nets.get((name, 'SE')))
+        if found != ('PIN', 'scan_en') or inversions % 2:
+            loose.append(name)
+    report.check(not loose, 'every scan enable is driven from scan_en through buffers' +
+                 (f'; {len(loose)} are not, such as {loose[0]}' if loose else ''))
+
+
+def trace_back(layout, drivers, net, skip=None):
+    """Follow a net back through buffers and inverters: the driving pin and the inversions."""
+    inversions = 0
+    for _ in range(32):
+        for comp, pin in layout.nets.get(net, []):
+            if comp == 'PIN' and pin != skip:
+                return ('PIN', pin), inversions
+        driver = drivers.get(net)
+        if driver is None:
+            return None, inversions
+        master = layout.components[driver[0]][0]
+        if not re.match(r'(BUF|INV)', master):
+            return driver, inversions
+        inversions += master.startswith('INV')
+        net = layout.pin_nets.get((driver[0], 'A'))
+    return None, inversions
+
+
+def captures_across(layout, lef, drivers, name, own):
+    """True where a flop samples a register of the other clock within a few gates."""
+    frontier = [layout.pin_nets.get((name, 'D'))]
+    seen = set()
+    for _ in range(6):
+        following = []
+        for net in frontier:
+            if net is None or net in seen or net not in drivers:
+                continue
+            seen.add(net)
+            comp, _ = drivers[net]
+            master = layout.components[comp][0]
+            clock_pin = 'CLK' if 'CLK' in lef.directions.get(master, {}) else 'rclk' \
+                if 'rclk' in lef.directions.get(master, {}) else None
+            if clock_pin:
+                if trace_clock(layout, lef, drivers, layout.pin_nets.get((comp, clock_pin))) != own:
+                    return True
+                continue
+            for pin, direction in lef.directions.get(master, {}).items():
+                if direction == 'INPUT':
+                    following.append(layout.pin_nets.get((comp, pin)))
+        frontier = following
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('placed', help='placed DEF')
+    parser.add_argument('--start', required=True, help='DEF of the floorplan with the scan flops')
+    parser.add_argument('--chains', required=True, help='chain order written by the stitching')
+    parser.add_argument('--settings', default='flow/settings.tcl')
+    args = parser.parse_args()
+    report = Report()
+    try:
+        settings = read_settings(args.settings)
+        lef_dir = os.path.join(platform_dir(), 'lef')
+        lef = Lef([os.path.join(lef_dir, name) for name in (
+            'asap7_tech_1x_201209.lef', 'asap7sc7p5t_28_L_1x_220121a.lef',
+            settings['input_macro'] + '.lef', settings['lane_macro'] + '.lef')])
+        print(f'check_floorplan: reading {args.placed}')
+        layout = Def(args.placed)
+        print(f'check_floorplan: {len(layout.components)} components, {len(layout.pins)} pins, '
+              f'{len(layout.nets)} nets')
+        print(f'check_floorplan: reading {args.start}')
+        start = Def(args.start)
+        width, height = check_outline(report, settings, layout)
+        check_utilisation(report, settings, lef, start, width, height)
+        edges, strip = check_bands(report, settings, lef, layout, start, width, height)
+        check_macros(report, settings, lef, layout, edges, strip)
+        check_pins(report, settings, layout, width, height)
+        check_m7(report, settings, lef, layout, width)
+        check_layers(report, settings, layout)
+        check_chains(report, settings, lef, layout, args.chains)
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f'check_floorplan: cannot read the inputs: {error!r}')
+        print('check_floorplan: FAIL')
+        return 1
+    if report.misses:
+        print(f'check_floorplan: FAIL, {report.misses} misses')
+        return 1
+    print('check_floorplan: PASS')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
