@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+# Testbench runner
+
+import argparse
+import glob
+import json
+import os
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BENCH_FILES = ["tb/scd_tb_pkg.sv", "tb/baalbek_scd_tb.sv"]
+RUNS = [
+    "+test=workload",
+    "+test=nodes",
+    "+test=ramp",
+    "+test=stalls +seed=3",
+    "+test=apb +seed=4",
+    "+test=framing",
+    "+test=resets +seed=5",
+    "+test=reset_handshake +seed=6",
+    "+test=random_start +start=together +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+    "+test=random_start +start=separate +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+]
+PERIOD_NS = "0.709"
+
+# The RTL instantiates two cells of the PDK. These behavioural models stand in
+# for them in simulation only.
+KIT_CELLS = """\
+module DFFASRHQNx1_ASAP7_75t_L (output QN, input D, input RESETN, input SETN, input CLK);
+  reg state_n;
+  always @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!SETN) state_n <= 1'b0;
+    else if (!RESETN) state_n <= 1'b1;
+    else state_n <= !D;
+  assign QN = state_n;
+endmodule
+
+module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg latched;
+  always @(CLK or ENA or SE)
+    if (!CLK) latched <= ENA | SE;
+  assign GCLK = CLK & latched;
+endmodule
+"""
+
+
+def design_files():
+    path = os.path.join(ROOT, "design.json")
+    if os.path.exists(path):
+        with open(path) as handle:
+            return json.load(handle)["files"]
+    files = sorted(glob.glob(os.path.join(ROOT, "rtl", "models", "*.v")))
+    files += sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))
+    return [os.path.relpath(name, ROOT) for name in files]
+
+
+def build(folder, threads):
+    os.makedirs(folder, exist_ok=True)
+    cells = os.path.join(folder, "kit_cells.v")
+    with open(cells, "w") as handle:
+        handle.write(KIT_CELLS)
+    sources = [cells] + [os.path.join(ROOT, name) for name in design_files() + BENCH_FILES]
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
+               "--timescale", "1ns/1ps", "--output-split", "20000", "--output-split-cfuncs", "2000", "--top-module", "baalbek_scd_tb",
+               "-j", str(threads), "--Mdir", os.path.join(folder, "obj"), "-o", "bench"] + sources
+    print(f"building in {folder}", flush=True)
+    started = time.time()
+    environment = dict(os.environ)
+    if shutil.which("ccache"):
+        environment.setdefault("OBJCACHE", "ccache")
+    result = subprocess.run(command, capture_output=True, text=True, env=environment)
+    if result.returncode != 0:
+        sys.stdout.write(result.stdout[-5000:])
+        sys.stdout.write(result.stderr[-5000:])
+        print("build failed")
+        return None
+    print(f"built in {time.time() - started:.1f} s", flush=True)
+    return os.path.join(folder, "obj", "bench")
+
+
+def run(binary, plusargs, folder):
+    name = plusargs.replace("+", "").replace(" ", ",")
+    log = os.path.join(folder, name.replace("=", "_").replace(",", "_") + ".log")
+    command = [binary] + plusargs.split() + [f"+period_ns={PERIOD_NS}"]
+    started = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+    seconds = time.time() - started
+    with open(log) as handle:
+        lines = handle.read().splitlines()
+    passed = result.returncode == 0 and any(line == "BENCH PASS" for line in lines[-6:]) \
+        and not any("BENCH FAIL" in line for line in lines)
+    first_error = next((line for line in lines if line.startswith("ERROR")), "")
+    figures = [line for line in lines if line.startswith("FIGURE")]
+    return passed, seconds, first_error, figures, log
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build the testbench and run it.")
+    parser.add_argument("--only", help="run only the runs whose plusargs contain this text")
+    parser.add_argument("--folder", default=os.path.join(ROOT, "build", "tb", "verilator"))
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    binary = build(args.folder, args.threads)
+    if binary is None:
+        return 1
+    total = 0.0
+    failures = 0
+    for plusargs in RUNS:
+        if args.only and args.only not in plusargs:
+            continue
+        passed, seconds, first_error, figures, log = run(binary, plusargs, args.folder)
+        total += seconds
+        failures += 0 if passed else 1
+        print(f"{'pass' if passed else 'FAIL'} {seconds:6.1f} s  {plusargs}", flush=True)
+        for line in figures:
+            print(f"          {line}")
+        if not passed:
+            print(f"          {first_error or 'no ERROR line, see ' + log}")
+    print(f"{failures} failed, total {total:.1f} s")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
