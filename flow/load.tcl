@@ -19,6 +19,11 @@ read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform_dir/lef/$input_macro.lef
 read_lef $platform_dir/lef/$lane_macro.lef
 
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero and
+# without which the flow's own drop analysis stops
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 # Read the slow corner
 foreach group {INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz
                AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib} {

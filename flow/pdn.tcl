@@ -99,8 +99,4 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Give M8 and M9 the resistance of the extraction rules for the flow's own drop analysis
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
 write_db $layout_dir/2_pdn.odb
