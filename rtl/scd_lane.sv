@@ -36,6 +36,7 @@ module scd_lane (
     logic         write_high;
     logic         node32_low_load;
     logic         right_child;
+    logic         first_stage;
     logic         decision_valid;
     logic [4:0]   sum_enable;
     logic [4:0]   sum_clear;
@@ -59,6 +60,7 @@ module scd_lane (
         .load_claim      (load_claim),
         .load_we         (load_we),
         .stall           (stall),
+        .cfg_type        (cfg_type),
         .lane_enable     (lane_enable),
         .read_enable     (read_enable),
         .read_address    (read_address),
@@ -73,11 +75,13 @@ module scd_lane (
         .write_high      (write_high),
         .node32_low_load (node32_low_load),
         .right_child     (right_child),
+        .first_stage     (first_stage),
         .decision_valid  (decision_valid),
         .sum_enable      (sum_enable),
         .sum_clear       (sum_clear),
         .sum_contain     (sum_contain),
-        .leaf_index      (leaf_index)
+        .leaf_index      (leaf_index),
+        .cfg_node        (cfg_node)
     );
 
     // Slice m holds positions 4m to 4m+3 of both halves of every word.
@@ -119,10 +123,11 @@ module scd_lane (
     );
 
     scd_lane_decoder u_decoder (
-        .clk       (lane_clk),
-        .leaf      (leaf),
-        .node_type (cfg_type),
-        .decision  (decision)
+        .clk         (lane_clk),
+        .leaf        (leaf),
+        .first_stage (first_stage),
+        .node_type   (cfg_type),
+        .decision    (decision)
     );
 
     scd_lane_result u_result (
@@ -131,6 +136,7 @@ module scd_lane (
         .rst            (rst),
         .load_claim     (load_claim),
         .load_frame     (load_frame),
+        .first_stage    (first_stage),
         .decision_valid (decision_valid),
         .decision       (decision),
         .frozen         (cfg_frozen),
@@ -143,7 +149,5 @@ module scd_lane (
         .res_frame      (res_frame),
         .res_beat       (res_beat)
     );
-
-    assign cfg_node = leaf_index;
 
 endmodule

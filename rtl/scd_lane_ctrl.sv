@@ -6,6 +6,7 @@ module scd_lane_ctrl (
     input  logic        load_claim,
     input  logic        load_we,
     input  logic        stall,
+    input  logic [1:0]  cfg_type,
     output logic        lane_enable,
     output logic        read_enable,
     output logic [5:0]  read_address,
@@ -20,11 +21,13 @@ module scd_lane_ctrl (
     output logic        write_high,
     output logic        node32_low_load,
     output logic        right_child,
+    output logic        first_stage,
     output logic        decision_valid,
     output logic [4:0]  sum_enable,
     output logic [4:0]  sum_clear,
     output logic [61:0] sum_contain,
-    output logic [5:0]  leaf_index
+    output logic [5:0]  leaf_index,
+    output logic [5:0]  cfg_node
 );
 
     typedef enum logic [1:0] {
@@ -40,6 +43,9 @@ module scd_lane_ctrl (
     logic       right;
     logic [4:0] word;
     logic [2:0] wait_count;
+    logic       node32_wait;
+    logic       node32_release;
+    logic       quick_type;
 
     logic       issue;
     logic       last_word;
@@ -94,7 +100,7 @@ module scd_lane_ctrl (
     endfunction
 
     // step sequence
-    assign issue = (state == RUN) & (wait_count == 3'd0);
+    assign issue = (state == RUN) & (wait_count == 3'd0) & (~node32_wait | node32_release);
     assign last_word = word == last_words(level);
     assign next_index = node32_index + 5'd1;
     assign issue_address = buffer_address(level, word);
@@ -122,6 +128,7 @@ module scd_lane_ctrl (
             right <= 1'b0;
             word <= 5'd0;
             wait_count <= 3'd0;
+            node32_wait <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -132,6 +139,7 @@ module scd_lane_ctrl (
                         right <= 1'b0;
                         word <= 5'd0;
                         wait_count <= 3'd0;
+                        node32_wait <= 1'b0;
                     end
                 end
                 LOAD: begin
@@ -144,20 +152,22 @@ module scd_lane_ctrl (
                 RUN: begin
                     if (wait_count != 3'd0) begin
                         wait_count <= wait_count - 3'd1;
+                    end else if (node32_wait & ~node32_release) begin
+                        node32_wait <= 1'b1;
                     end else if (!last_word) begin
+                        node32_wait <= 1'b0;
                         word <= word + 5'd1;
                     end else if (level != 3'd0) begin
                         // The 64-node's words are written two cycles too late for a read
                         // straight after its parent's last one.
+                        node32_wait <= 1'b0;
                         word <= 5'd0;
                         level <= level - 3'd1;
                         right <= 1'b0;
                         wait_count <= (level == 3'd1) ? 3'd2 : 3'd0;
                     end else begin
-                        // Seven idle issue slots let the 32-node stage register the right
-                        // leaf's decisions on the edge at which the next read is taken.
                         word <= 5'd0;
-                        wait_count <= 3'd7;
+                        node32_wait <= 1'b1;
                         if (node32_index == 5'd31) begin
                             state <= FINISH;
                         end else begin
@@ -219,7 +229,10 @@ module scd_lane_ctrl (
     assign child_address = buffer_address(compute_level - 3'd1, compute_word);
     assign child_high = ((compute_word >> compute_level) & 5'd1) == 5'd1;
 
-    // 32-node stage: f32, two decoder stages, g32, two decoder stages
+    // 32-node stage: f32, decoder, g32, decoder. Rate-0 and rate-1 leaves decide in one
+    // cycle, repetition and SPC leaves in two.
+    assign quick_type = ~cfg_type[1];
+
     always_ff @(posedge clk) begin
         if (rst) begin
             left_stage1 <= 1'b0;
@@ -230,16 +243,32 @@ module scd_lane_ctrl (
             right_done <= 1'b0;
         end else begin
             left_stage1 <= node32_full;
-            left_stage2 <= left_stage1;
-            left_done <= left_stage2;
+            left_stage2 <= left_stage1 & ~quick_type;
+            left_done <= (left_stage1 & quick_type) | left_stage2;
             right_stage1 <= left_done;
-            right_stage2 <= right_stage1;
-            right_done <= right_stage2;
+            right_stage2 <= right_stage1 & ~quick_type;
+            right_done <= (right_stage1 & quick_type) | right_stage2;
         end
     end
 
     assign right_child = left_done;
+    assign first_stage = left_stage1 | right_stage1;
     assign decision_valid = left_done | right_done;
+
+    // The next step's first read is taken on the edge that registers the right leaf's
+    // decisions, so it issues one cycle before, by the right leaf's type.
+    assign node32_release = (left_done & quick_type) | (right_stage1 & ~quick_type);
+
+    // Configuration reads run one leaf ahead: the right leaf's type is on cfg_type from the
+    // left leaf's first decoder cycle on, and the frozen flags are captured in that cycle.
+    always_ff @(posedge clk) begin
+        if (rst)
+            cfg_node <= 6'd0;
+        else if (state == IDLE)
+            cfg_node <= 6'd0;
+        else if (node32_full | right_stage1)
+            cfg_node <= cfg_node + 6'd1;
+    end
 
     always_ff @(posedge clk) begin
         if (rst)

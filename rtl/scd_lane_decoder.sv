@@ -3,13 +3,10 @@
 module scd_lane_decoder (
     input  logic         clk,
     input  logic [127:0] leaf,
+    input  logic         first_stage,
     input  logic [1:0]   node_type,
     output logic [15:0]  decision
 );
-
-    localparam logic [1:0] RATE0 = 2'd0;
-    localparam logic [1:0] RATE1 = 2'd1;
-    localparam logic [1:0] REPETITION = 2'd2;
 
     logic        [6:0] magnitude [16];
     logic        [6:0] pair_min [8];
@@ -21,6 +18,8 @@ module scd_lane_decoder (
 
     logic        [15:0] hard;
     logic               parity;
+    logic               parity_check;
+    logic        [15:0] hard_now;
     logic signed [9:0]  group_sum [4];
     logic        [6:0]  group_min [4];
     logic        [1:0]  group_index [4];
@@ -61,6 +60,11 @@ module scd_lane_decoder (
     end
 
     always_comb begin
+        for (int i = 0; i < 16; i++)
+            hard_now[i] = leaf[8*i+7];
+    end
+
+    always_comb begin
         parity_next = 1'b0;
         for (int i = 0; i < 16; i++)
             parity_next = parity_next ^ leaf[8*i+7];
@@ -68,8 +72,8 @@ module scd_lane_decoder (
 
     // Stage and decision registers are pure datapath and not reset.
     always_ff @(posedge clk) begin
-        for (int i = 0; i < 16; i++)
-            hard[i] <= leaf[8*i+7];
+        hard <= hard_now;
+        parity_check <= node_type[0];
         parity <= parity_next;
         group_sum <= group_sum_next;
         group_min <= group_min_next;
@@ -95,13 +99,14 @@ module scd_lane_decoder (
     assign least = (half_min[1] < half_min[0]) ? {1'b1, half_index[1]} : {1'b0, half_index[0]};
     assign flip = parity ? (16'd1 << least) : 16'd0;
 
+    // Rate-0 and rate-1 decide in the first cycle, repetition and SPC in the second.
     always_ff @(posedge clk) begin
-        case (node_type)
-            RATE0:      decision <= 16'd0;
-            RATE1:      decision <= hard;
-            REPETITION: decision <= {16{repetition}};
-            default:    decision <= hard ^ flip;
-        endcase
+        if (first_stage)
+            decision <= hard_now & {16{node_type[0]}};
+        else if (parity_check)
+            decision <= hard ^ flip;
+        else
+            decision <= {16{repetition}};
     end
 
 endmodule

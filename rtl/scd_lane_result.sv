@@ -6,6 +6,7 @@ module scd_lane_result (
     input  logic         rst,
     input  logic         load_claim,
     input  logic [7:0]   load_frame,
+    input  logic         first_stage,
     input  logic         decision_valid,
     input  logic [15:0]  decision,
     input  logic [15:0]  frozen,
@@ -22,6 +23,7 @@ module scd_lane_result (
     logic [15:0] transform [5];
     logic [15:0] message;
     logic        transfer;
+    logic [15:0] frozen_held;
 
     // polar transform of the decisions, frozen bits forced to zero
     assign transform[0] = decision;
@@ -36,7 +38,13 @@ module scd_lane_result (
         end
     end
 
-    assign message = transform[4] & ~frozen;
+    // The configuration port moves on to the next leaf before this one decides.
+    always_ff @(posedge lane_clk) begin
+        if (first_stage)
+            frozen_held <= frozen;
+    end
+
+    assign message = transform[4] & ~frozen_held;
 
     // Shift each leaf in from the top, so that leaf 8b+7 ends in bits 127:112. The beat data
     // is not reset, since res_valid qualifies it.

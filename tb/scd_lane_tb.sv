@@ -199,7 +199,7 @@ module scd_lane_tb;
         int longest;
         int decode_longest;
         if (!$value$plusargs("case=%s", case_name))
-            case_name = "rate1";
+            case_name = "tests/cases/mixed_types";
         void'($value$plusargs("stall=%d", stalls_on));
         void'($value$plusargs("gaps=%d", gaps_on));
         $readmemh({case_name, ".len.hex"}, lengths);
