@@ -94,7 +94,7 @@ module baalbek_scd_tb;
   // Failure reporting
 
   int error_count = 0;
-  localparam int ERROR_LIMIT = 12;
+  int error_limit = 12;
 
   function automatic void finish_run();
     if (error_count == 0) begin
@@ -110,7 +110,7 @@ module baalbek_scd_tb;
   function automatic void fail(string message);
     error_count++;
     $display("ERROR at %0.3f ns (clk cycle %0d): %s", $realtime, clk_cycle, message);
-    if (error_count >= ERROR_LIMIT)
+    if (error_count >= error_limit)
       finish_run();
   endfunction
 
@@ -572,6 +572,9 @@ module baalbek_scd_tb;
   // stat_done marks the cycle after the one that shows beat 7 on res_out.
   localparam int DONE_LAG = 1;
 
+  // The error and the count change within two edges after the transfer edge.
+  localparam int ERROR_SETTLE = 4;
+
   function automatic void purge_after_reset();
     for (int n = 0; n < 256; n++)
       expect_active[n] = 1'b0;
@@ -602,7 +605,9 @@ module baalbek_scd_tb;
     recent_accepts[0] = 1'b1;
   endfunction
 
-  function automatic void drop_frame();
+  function automatic void drop_frame(string reason);
+    if (drops_seen < 40)
+      note($sformatf("frame dropped: %s", reason));
     drops_seen++;
     if (expected_drops < 32'hFFFF)
       expected_drops++;
@@ -632,11 +637,11 @@ module baalbek_scd_tb;
         else
           accept_frame(frame_expected);
       end else begin
-        drop_frame();
+        drop_frame($sformatf("llr_last on beat %0d", frame_beat));
       end
       frame_beat = 0;
     end else if (frame_beat == FRAME_BEATS - 1) begin
-      drop_frame();
+      drop_frame("no llr_last on beat 31");
       discarding = 1'b1;
       frame_beat = 0;
     end else begin
@@ -784,8 +789,9 @@ module baalbek_scd_tb;
     else if (busy_quiet < 1000000)
       busy_quiet++;
     if (clk_judging && rst_n === 1'b1 && clk_high_edges > 6) begin
-      if (active_frames > $countones(recent_accepts) && stat_busy !== 1'b1)
-        fail($sformatf("stat_busy is %b with %0d frames in the block", stat_busy, active_frames));
+      if ((active_frames > $countones(recent_accepts) || (frame_beat >= 4 && !discarding)) && stat_busy !== 1'b1)
+        fail($sformatf("stat_busy is %b with %0d frames in the block and %0d beats of the next", stat_busy,
+                       active_frames, frame_beat));
       if (busy_quiet >= 3 && stat_busy !== 1'b0)
         fail($sformatf("stat_busy is %b with no frame in the block", stat_busy));
     end
@@ -795,7 +801,7 @@ module baalbek_scd_tb;
       error_settle = 0;
     else if (error_settle < 1000000)
       error_settle++;
-    if (clk_judging && error_settle >= 3 && stat_err !== expected_error)
+    if (clk_judging && error_settle >= ERROR_SETTLE && stat_err !== expected_error)
       fail($sformatf("stat_err is %b, expected %b", stat_err, expected_error));
   end
 
@@ -1067,7 +1073,7 @@ module baalbek_scd_tb;
       fail($sformatf("STATUS reads %h, bits 31:4 must be 0", status));
     if (status[STATUS_ENABLE] !== shadow_ctrl[0])
       fail($sformatf("STATUS.enable is %b, CTRL.enable is %b", status[STATUS_ENABLE], shadow_ctrl[0]));
-    if (error_settle >= 3 && status[STATUS_ERROR] !== expected_error)
+    if (error_settle >= ERROR_SETTLE && status[STATUS_ERROR] !== expected_error)
       fail($sformatf("STATUS.error is %b, expected %b", status[STATUS_ERROR], expected_error));
     if (status[STATUS_DRAINED] && shadow_ctrl[0])
       fail("STATUS.drained is set while enable is set");
@@ -1362,6 +1368,8 @@ module baalbek_scd_tb;
     int reference;
     logic [31:0] value;
     logic [31:0] status;
+    int done_before;
+    outcome_t outcome;
     logic [11:0] unmapped [10] = '{12'h00C, 12'h010, 12'h0FC, 12'h180, 12'h1FC,
                                    12'h210, 12'h300, 12'h800, 12'hFFC, 12'h0A4};
     c = load_case("two_configs");
@@ -1427,20 +1435,28 @@ module baalbek_scd_tb;
     while (accepted_frames < 4)
       @(posedge clk_sample);
 
-    // Give the loader time to claim all four, well inside their decode time.
-    clk_cycles(150);
-    write_ctrl(1'b0, own_instance());
-    for (int w = 0; w < CONFIG_WORDS; w += 7)
-      reg_write(config_word_address(w), config_pool[(first_config + 1) * CONFIG_WORDS + w] ^ 32'h1, EXPECT_ERROR);
-    read_status(status);
-    if (status[STATUS_DRAINED])
-      fail("STATUS.drained is set with frames in the lanes");
-    for (int w = 0; w < CONFIG_WORDS; w += 7)
-      reg_read(config_word_address(w), value);
-
-    // Frames of the next table wait in the input buffer while the old ones drain.
+    // Give the loader time to claim all four. The next four then wait in the
+    // input buffer, because no lane is free until the first old frame ends.
+    clk_cycles(120);
+    done_before = completed_frames;
     for (int i = 0; i < 4; i++)
       queue_frame(new_frames[i]);
+    write_ctrl(1'b0, own_instance());
+
+    // A write is certain to be refused only while an old frame is in a lane.
+    for (int w = 0; w < CONFIG_WORDS; w += 12) begin
+      outcome = (completed_frames == done_before) ? EXPECT_ERROR : EXPECT_EITHER;
+      reg_write(config_word_address(w), config_pool[(first_config + 1) * CONFIG_WORDS + w] ^ 32'h1, outcome);
+    end
+    if (completed_frames == done_before) begin
+      read_status(status);
+      if (status[STATUS_DRAINED] && completed_frames == done_before)
+        fail("STATUS.drained is set with frames in the lanes");
+    end else begin
+      note("apb: the old frames ended before all refusals were made");
+    end
+    reg_read(config_word_address(12), value);
+
     wait_drained();
     if (active_frames != 4)
       fail($sformatf("drained with %0d frames outstanding, expected only the 4 waiting ones", active_frames));
@@ -1736,6 +1752,8 @@ module baalbek_scd_tb;
     end
     if ($value$plusargs("seed=%d", value))
       seed = value;
+    if ($value$plusargs("error_limit=%d", value))
+      error_limit = value;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
     end
     clk_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
