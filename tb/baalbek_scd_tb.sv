@@ -931,7 +931,7 @@ module baalbek_scd_tb;
     at_once = !is_mapped(address) || (write && word_address == ADDR_STATUS);
     in_reset = apb_sees_clk_reset();
     relaxed = apb_may_see_clk_reset() && !in_reset;
-    falls_before = clk_reset_falls;
+    falls_before = clk_reset_falls - (rst_n !== 1'b1 ? 1 : 0);
     expected = shadow_value(address);
     if (word_address == ADDR_ERRCNT && write)
       errcnt_write_open = 1'b1;

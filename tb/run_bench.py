@@ -26,25 +26,8 @@ RUNS = [
 ]
 PERIOD_NS = "0.709"
 
-# The RTL instantiates two cells of the PDK. These behavioural models stand in
-# for them in simulation only.
-KIT_CELLS = """\
-module DFFASRHQNx1_ASAP7_75t_L (output QN, input D, input RESETN, input SETN, input CLK);
-  reg state_n;
-  always @(posedge CLK or negedge RESETN or negedge SETN)
-    if (!SETN) state_n <= 1'b0;
-    else if (!RESETN) state_n <= 1'b1;
-    else state_n <= !D;
-  assign QN = state_n;
-endmodule
-
-module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
-  reg latched;
-  always @(CLK or ENA or SE)
-    if (!CLK) latched <= ENA | SE;
-  assign GCLK = CLK & latched;
-endmodule
-"""
+# Models of the PDK cells in the RTL, for simulation outside sign-off
+KIT_CELLS = "tb/kit_cells.v"
 
 
 def design_files():
@@ -57,14 +40,20 @@ def design_files():
     return [os.path.relpath(name, ROOT) for name in files]
 
 
-def build(folder, threads):
+def write_file_list(folder):
     os.makedirs(folder, exist_ok=True)
-    cells = os.path.join(folder, "kit_cells.v")
-    with open(cells, "w") as handle:
-        handle.write(KIT_CELLS)
-    sources = [cells] + [os.path.join(ROOT, name) for name in design_files() + BENCH_FILES]
+    path = os.path.join(folder, "bench.f")
+    with open(path, "w") as handle:
+        for name in [KIT_CELLS] + design_files() + BENCH_FILES:
+            handle.write(name + "\n")
+    return path
+
+
+def build(folder, threads):
+    write_file_list(folder)
+    sources = [os.path.join(ROOT, name) for name in [KIT_CELLS] + design_files() + BENCH_FILES]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
-               "--timescale", "1ns/1ps", "--output-split", "20000", "--output-split-cfuncs", "2000", "--top-module", "baalbek_scd_tb",
+               "--timescale", "1ns/1ps", "--top-module", "baalbek_scd_tb",
                "-j", str(threads), "--Mdir", os.path.join(folder, "obj"), "-o", "bench"] + sources
     print(f"building in {folder}", flush=True)
     started = time.time()
@@ -103,7 +92,12 @@ def main():
     parser.add_argument("--only", help="run only the runs whose plusargs contain this text")
     parser.add_argument("--folder", default=os.path.join(ROOT, "build", "tb", "verilator"))
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--list", action="store_true", help="only write the file list, bench.f, for other simulators")
     args = parser.parse_args()
+
+    if args.list:
+        print(write_file_list(os.path.join(ROOT, "build", "tb")))
+        return 0
 
     binary = build(args.folder, args.threads)
     if binary is None:
