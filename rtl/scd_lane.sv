@@ -23,6 +23,7 @@ module scd_lane (
     logic         lane_clk;
     logic         lane_enable;
     logic         stall;
+    logic         loading;
     logic         read_enable;
     logic [5:0]   read_address;
     logic [2:0]   select_level;
@@ -62,6 +63,7 @@ module scd_lane (
         .stall           (stall),
         .cfg_type        (cfg_type),
         .lane_enable     (lane_enable),
+        .loading         (loading),
         .read_enable     (read_enable),
         .read_address    (read_address),
         .select_level    (select_level),
@@ -102,6 +104,7 @@ module scd_lane (
             .write_enable  (write_enable),
             .write_address (write_address),
             .write_high    (write_high),
+            .loading       (loading),
             .load_we       (load_we),
             .load_addr     (load_addr),
             .load_data     ({load_data[128 + 32*m +: 32], load_data[32*m +: 32]}),

@@ -8,6 +8,7 @@ module scd_lane_ctrl (
     input  logic        stall,
     input  logic [1:0]  cfg_type,
     output logic        lane_enable,
+    output logic        loading,
     output logic        read_enable,
     output logic [5:0]  read_address,
     output logic [2:0]  select_level,
@@ -303,6 +304,10 @@ module scd_lane_ctrl (
 
     assign select_clear = select_empty & select_update;
     assign select_toggle = select_update & ((leaf_index[4:0] & select_word) == select_word);
+
+    // The load bus owns the write port for the whole load, so the select comes from the state
+    // and not from load_we, which arrives late from the loader.
+    assign loading = state == LOAD;
 
     // clock enables
     assign lane_enable = ((state != IDLE) & ~stall) | load_claim | rst;

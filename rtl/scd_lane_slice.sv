@@ -16,6 +16,7 @@ module scd_lane_slice (
     input  logic        write_enable,
     input  logic [5:0]  write_address,
     input  logic        write_high,
+    input  logic        loading,
     input  logic        load_we,
     input  logic [4:0]  load_addr,
     input  logic [63:0] load_data,
@@ -88,8 +89,8 @@ module scd_lane_slice (
 
     // write port, shared with the load bus
     assign memory_write = load_we | write_enable;
-    assign memory_address = load_we ? {1'b0, load_addr} : write_address;
-    assign memory_data = load_we ? load_data : {result, result};
-    assign memory_mask = load_we ? {64{1'b1}} : {{32{write_high}}, {32{~write_high}}};
+    assign memory_address = loading ? {1'b0, load_addr} : write_address;
+    assign memory_data = loading ? load_data : {result, result};
+    assign memory_mask = loading ? {64{1'b1}} : {{32{write_high}}, {32{~write_high}}};
 
 endmodule
