@@ -43,7 +43,7 @@ module scd_lane_ctrl (
     logic [2:0] level;
     logic       right;
     logic [4:0] word;
-    logic [2:0] wait_count;
+    logic [1:0] wait_count;
     logic       node32_wait;
     logic       node32_release;
     logic       quick_type;
@@ -101,7 +101,7 @@ module scd_lane_ctrl (
     endfunction
 
     // step sequence
-    assign issue = (state == RUN) & (wait_count == 3'd0) & (~node32_wait | node32_release);
+    assign issue = (state == RUN) & (wait_count == 2'd0) & (~node32_wait | node32_release);
     assign last_word = word == last_words(level);
     assign next_index = node32_index + 5'd1;
     assign issue_address = buffer_address(level, word);
@@ -128,7 +128,7 @@ module scd_lane_ctrl (
             level <= 3'd4;
             right <= 1'b0;
             word <= 5'd0;
-            wait_count <= 3'd0;
+            wait_count <= 2'd0;
             node32_wait <= 1'b0;
         end else begin
             case (state)
@@ -139,7 +139,7 @@ module scd_lane_ctrl (
                         level <= 3'd4;
                         right <= 1'b0;
                         word <= 5'd0;
-                        wait_count <= 3'd0;
+                        wait_count <= 2'd0;
                         node32_wait <= 1'b0;
                     end
                 end
@@ -151,24 +151,23 @@ module scd_lane_ctrl (
                     end
                 end
                 RUN: begin
-                    if (wait_count != 3'd0) begin
-                        wait_count <= wait_count - 3'd1;
-                    end else if (node32_wait & ~node32_release) begin
-                        node32_wait <= 1'b1;
-                    end else if (!last_word) begin
+                    if (wait_count != 2'd0) begin
+                        wait_count <= wait_count - 2'd1;
+                    end else if (issue & ~last_word) begin
                         node32_wait <= 1'b0;
                         word <= word + 5'd1;
-                    end else if (level != 3'd0) begin
+                    end else if (issue & (level != 3'd0)) begin
                         // The 64-node's words are written two cycles too late for a read
                         // straight after its parent's last one.
                         node32_wait <= 1'b0;
                         word <= 5'd0;
                         level <= level - 3'd1;
                         right <= 1'b0;
-                        wait_count <= (level == 3'd1) ? 3'd2 : 3'd0;
-                    end else begin
-                        word <= 5'd0;
+                        wait_count <= (level == 3'd1) ? 2'd2 : 2'd0;
+                    end else if (issue) begin
+                        // The 32-node stage releases the next step.
                         node32_wait <= 1'b1;
+                        word <= 5'd0;
                         if (node32_index == 5'd31) begin
                             state <= FINISH;
                         end else begin

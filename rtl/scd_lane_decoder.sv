@@ -18,7 +18,7 @@ module scd_lane_decoder (
 
     logic        [15:0] hard;
     logic               parity;
-    logic               parity_check;
+    logic               spc_leaf;
     logic        [15:0] hard_now;
     logic signed [9:0]  group_sum [4];
     logic        [6:0]  group_min [4];
@@ -70,10 +70,11 @@ module scd_lane_decoder (
             parity_next = parity_next ^ leaf[8*i+7];
     end
 
-    // Stage and decision registers are pure datapath and not reset.
+    // Stage and decision registers are pure datapath and not reset. The type is taken in the
+    // first cycle because the configuration port then moves on to the next leaf.
     always_ff @(posedge clk) begin
         hard <= hard_now;
-        parity_check <= node_type[0];
+        spc_leaf <= node_type[0];
         parity <= parity_next;
         group_sum <= group_sum_next;
         group_min <= group_min_next;
@@ -103,7 +104,7 @@ module scd_lane_decoder (
     always_ff @(posedge clk) begin
         if (first_stage)
             decision <= hard_now & {16{node_type[0]}};
-        else if (parity_check)
+        else if (spc_leaf)
             decision <= hard ^ flip;
         else
             decision <= {16{repetition}};
