@@ -44,6 +44,8 @@ module scd_lane_tb;
     int           errors = 0;
     int           stalls_on = 0;
     int           gaps_on = 0;
+    int           reset_frame = -1;
+    int           reset_delay = 300;
     int           hold_cycles = 0;
     int           refused_cycles = 0;
 
@@ -202,6 +204,8 @@ module scd_lane_tb;
             case_name = "tests/cases/mixed_types";
         void'($value$plusargs("stall=%d", stalls_on));
         void'($value$plusargs("gaps=%d", gaps_on));
+        void'($value$plusargs("reset_frame=%d", reset_frame));
+        void'($value$plusargs("reset_delay=%d", reset_delay));
         $readmemh({case_name, ".len.hex"}, lengths);
         $readmemh({case_name, ".cfg.hex"}, config_words);
         $readmemh({case_name, ".llr.hex"}, beats);
@@ -216,6 +220,19 @@ module scd_lane_tb;
         rst = 1'b0;
         for (int frame = 0; frame < frames; frame++) begin
             load_frame_into_lane(frame);
+
+            // reset in mid-frame, then decode the same frame again from its first beat
+            if (frame == reset_frame) begin
+                repeat (reset_delay) @(negedge clk);
+            end
+            if (frame == reset_frame && checked_frame == frame) begin
+                $display("reset at cycle %0d with beat %0d of frame %0d next", cycle, checked_beat, frame);
+                rst = 1'b1;
+                repeat (2) @(negedge clk);
+                rst = 1'b0;
+                checked_beat = 0;
+                load_frame_into_lane(frame);
+            end
             if (frame % 8 == 7)
                 $display("loaded frame %0d at cycle %0d", frame, cycle);
         end
