@@ -810,7 +810,13 @@ module baalbek_scd_tb;
 
   int apb_accesses = 0;
   bit apb_aborted = 1'b0;
-  bit apb_held = 1'b0;
+  bit apb_hung = 1'b0;
+
+  function automatic string access_name(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
 
   // One transfer: a setup phase, then the access phase until apb_pready. A
   // master reset by apb_rst_n drops the transfer at its next edge.
@@ -823,7 +829,7 @@ module baalbek_scd_tb;
     apb_paddr = address;
     apb_pwdata = write_data;
     apb_aborted = 1'b0;
-    apb_held = 1'b0;
+    apb_hung = 1'b0;
     late_reported = 1'b0;
     read_data = '0;
     error = 1'b0;
@@ -854,7 +860,8 @@ module baalbek_scd_tb;
       end
       waits++;
       if (waits > 400) begin
-        fail($sformatf("APB %s of %h never ended", write ? "write" : "read", address));
+        fail($sformatf("APB %s of %h never ended", access_name(write), address));
+        apb_hung = 1'b1;
         break;
       end
     end
@@ -944,6 +951,9 @@ module baalbek_scd_tb;
     ctrl_write_open = 1'b0;
     reset_met = clk_reset_falls != falls_before;
 
+    if (apb_hung)
+      return;
+
     // dropped by apb_rst_n: a write took effect whole or not at all
     if (apb_aborted) begin
       if (write && slot >= 0 && !reset_met) begin
@@ -956,7 +966,7 @@ module baalbek_scd_tb;
     if (at_once || in_reset) begin
       if (!error || waits != 0)
         fail($sformatf("%s of %h: pslverr %b after %0d wait states, expected an error at once",
-                       write ? "write" : "read", address, error, waits));
+                       access_name(write), address, error, waits));
       if (!write && read_data !== 32'h0)
         fail($sformatf("read of %h with an error returned %h, expected 0", address, read_data));
       if (!write)
@@ -971,7 +981,7 @@ module baalbek_scd_tb;
       if (error)
         return;
     end else if (outcome == EXPECT_OK && error) begin
-      fail($sformatf("%s of %h ended with pslverr", write ? "write" : "read", address));
+      fail($sformatf("%s of %h ended with pslverr", access_name(write), address));
       return;
     end else if (outcome == EXPECT_ERROR && !error) begin
       fail($sformatf("write of %h to %h accepted where it must be refused", data, address));
@@ -996,8 +1006,12 @@ module baalbek_scd_tb;
       apply_write(address, read_data);
       shadow_unsure[slot] = 1'b0;
     end else if (read_data !== expected) begin
-      fail($sformatf("read of %h returned %h without pslverr after %0d wait states, expected %h%s", address, read_data,
-                     waits, expected, reset_met ? " (its value before rst_n fell during the read)" : ""));
+      if (reset_met)
+        fail($sformatf("read of %h returned %h without pslverr after %0d wait states, expected %h, its value before rst_n fell during the read",
+                       address, read_data, waits, expected));
+      else
+        fail($sformatf("read of %h returned %h without pslverr after %0d wait states, expected %h", address, read_data,
+                       waits, expected));
     end else if (slot >= 0) begin
       shadow_unsure[slot] = 1'b0;
     end
@@ -1660,6 +1674,7 @@ module baalbek_scd_tb;
     bit error;
     bit clk_reset;
     bit apb_reset;
+    string reset_name [3] = '{"rst_n", "apb_rst_n", "both resets"};
     start_block(4'd13);
     address = config_word_address(9);
     west_percent = 20;
@@ -1679,7 +1694,7 @@ module baalbek_scd_tb;
       apb_reset = (kind != 0);
       for (int write = 0; write < 2; write++) begin
         note($sformatf("reset_handshake: %s during a %s",
-                       kind == 0 ? "rst_n" : kind == 1 ? "apb_rst_n" : "both resets", write ? "write" : "read"));
+                       reset_name[kind], access_name(write[0])));
         for (int step = 0; step < steps; step++) begin
           // known value before the access
           reg_write(address, 32'hC0DE_0000 | 32'(step));
