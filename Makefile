@@ -38,10 +38,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Run a command under a log and note its wall time
+# Run a command under a log and note its wall time. The recipe fails with the command.
 define timed
 	@mkdir -p $(LOGS)
-	@start=$$(date +%s); $(2) 2>&1 | tee $(LOGS)/$(1).log; \
+	@start=$$(date +%s); $(2) 2>&1 | tee $(LOGS)/$(1).log && \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt
 endef
 
