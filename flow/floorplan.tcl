@@ -10,8 +10,6 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # Set the outline and rows
-set site_width 0.054
-set row_height 0.270
 set core_right [expr {$die_width - $core_margin_x}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -33,6 +31,15 @@ puts "floorplan: column edges [lmap edge $edges {format %.3f $edge}], input stri
 if {abs([lindex $edges end] - $core_right) > 0.001} {
   error "floorplan: the columns do not fill the core"
 }
+
+# Narrow the outer columns beside the input strip, so that the strip is wider than the
+# two inner columns and both it and the outer lanes stay within their density
+set foot_west [expr {$core_margin_x + $outer_foot_sites * $site_width}]
+set foot_east [expr {$core_right - $outer_foot_sites * $site_width}]
+if {$outer_foot_sites > $outer_column_sites} {
+  error "floorplan: the outer columns must be narrower beside the input strip than above it"
+}
+puts "floorplan: input strip from x [format %.3f $foot_west] to [format %.3f $foot_east]"
 
 # Find the macros by master, and each lane's by its instance path
 set input_macros {}
@@ -63,22 +70,23 @@ set macro_width [[[ord::get_db] findMaster $lane_macro] getWidth]
 set macro_width [expr {$macro_width / double($dbu)}]
 
 # Stand each input slice at the east end of its third of the strip, pins to the west
-set third [expr {([lindex $edges 3] - [lindex $edges 1]) / 3}]
+set third [expr {($foot_east - $foot_west) / 3}]
 set slice 0
 foreach name $input_macros {
-  set east_end [expr {[lindex $edges 1] + ($slice + 1) * $third}]
+  set east_end [expr {$foot_west + ($slice + 1) * $third}]
   set x [grid_down [expr {$east_end - $macro_width}] $macro_grid_x]
   place_macro -macro_name $name -location [list $x 0] -orientation R0
   incr slice
 }
 
-# Stack each lane's memories from the bottom of its column, back to back with its
-# neighbour, so that the pin edges face the lane's own logic
+# Stack each lane's memories from the top of the input strip, back to back with its
+# neighbour, so that the pin edges face the lane's own logic. The outer lanes' feet
+# beside the strip hold logic only.
 set stacks [dict create \
-  0 [list [grid_down [expr {[lindex $edges 1] - $macro_width}] $macro_grid_x] 0 R0] \
+  0 [list [grid_down [expr {[lindex $edges 1] - $macro_width}] $macro_grid_x] $strip_top R0] \
   1 [list [grid_up [lindex $edges 1] $macro_grid_x] $strip_top MY] \
   2 [list [grid_down [expr {[lindex $edges 3] - $macro_width}] $macro_grid_x] $strip_top R0] \
-  3 [list [grid_up [lindex $edges 3] $macro_grid_x] 0 MY]]
+  3 [list [grid_up [lindex $edges 3] $macro_grid_x] $strip_top MY]]
 foreach lane $lanes {
   lassign [dict get $stacks $lane] x bottom orient
   set slice 0
@@ -122,11 +130,13 @@ set room_x0 [expr {$die_width / 2 - [lindex $top_cell_room 0] / 2}]
 set room_x1 [expr {$die_width / 2 + [lindex $top_cell_room 0] / 2}]
 set room_y0 [expr {$die_height - [lindex $top_cell_room 1]}]
 set regions [list \
-  input [list [list [lindex $edges 1] 0 [lindex $edges 3] $strip_top]] {u_llr_in.} \
-  lane0 [list [list [lindex $edges 0] 0 [lindex $edges 1] $control_bottom]] {g_lane[0].} \
+  input [list [list $foot_west 0 $foot_east $strip_top]] {u_llr_in.} \
+  lane0 [list [list [lindex $edges 0] 0 $foot_west $strip_top] \
+              [list [lindex $edges 0] $strip_top [lindex $edges 1] $control_bottom]] {g_lane[0].} \
   lane1 [list [list [lindex $edges 1] $strip_top [lindex $edges 2] $control_bottom]] {g_lane[1].} \
   lane2 [list [list [lindex $edges 2] $strip_top [lindex $edges 3] $control_bottom]] {g_lane[2].} \
-  lane3 [list [list [lindex $edges 3] 0 [lindex $edges 4] $control_bottom]] {g_lane[3].} \
+  lane3 [list [list $foot_east 0 [lindex $edges 4] $strip_top] \
+              [list [lindex $edges 3] $strip_top [lindex $edges 4] $control_bottom]] {g_lane[3].} \
   control [list [list [lindex $edges 0] $control_bottom $room_x0 $die_height] \
                 [list $room_x0 $control_bottom $room_x1 $room_y0] \
                 [list $room_x1 $control_bottom $right_edge $die_height]] {u_config. u_result. u_apb.}]
@@ -194,7 +204,7 @@ set south [list llr_valid llr_last llr_ready]
 for {set bit 0} {$bit < 192} {incr bit} {
   lappend south "llr_data\[$bit\]"
 }
-set middle [expr {([lindex $edges 1] + [lindex $edges 3]) / 2}]
+set middle [expr {($foot_west + $foot_east) / 2}]
 set x [on_track [expr {$middle - ([llength $south] - 1) * $llr_pin_pitch / 2}] $edge_pin_layer]
 foreach name $south {
   place_pin -pin_name $name -layer $edge_pin_layer -location [list $x 0] -force_to_die_boundary

@@ -92,6 +92,87 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $stacks V6 and V7 stacks between M6 and M8"
 
+# Join the rails on the south and north edges to the next rail of their net by short M3
+# stubs. The M5 straps end one row inside the core, and where no strap is stretched
+# down to an edge rail, the cells of that row would have no supply.
+set m2 [$tech findLayer M2]
+set m3 [$tech findLayer M3]
+set via23 [$tech findVia VIA23]
+set die_top [[$block getDieArea] yMax]
+set row_pitch [expr {round(2 * $row_height * $dbu)}]
+set stub_half [expr {[$m3 getWidth] / 2}]
+set stub_reach [expr {round(0.014 * $dbu)}]
+set stub_step [expr {round($edge_stub_pitch * $dbu)}]
+set m3_offset [expr {round(0.009 * $dbu)}]
+set m3_pitch [expr {round(0.036 * $dbu)}]
+set stubs 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set rails {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m2} { lappend rails $box }
+    }
+  }
+  set swire [lindex [$net getSWires] 0]
+  foreach rail $rails {
+    set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+    if {$y == 0} {
+      set inner [expr {$y + $row_pitch}]
+    } elseif {$y == $die_top} {
+      set inner [expr {$y - $row_pitch}]
+    } else {
+      continue
+    }
+    set x0 [expr {[$rail xMin] + $stub_step / 4}]
+    set x1 [expr {[$rail xMax] - $stub_step / 4}]
+    for {set x $x0} {$x <= $x1} {incr x $stub_step} {
+      set track [expr {$m3_offset + round(double($x - $m3_offset) / $m3_pitch) * $m3_pitch}]
+      set joined 0
+      foreach other $rails {
+        if {[$other yMin] < $inner && [$other yMax] > $inner &&
+            [$other xMin] < $track - $stub_reach && [$other xMax] > $track + $stub_reach} {
+          set joined 1
+        }
+      }
+      if {!$joined} continue
+      odb::dbSBox_create $swire $m3 [expr {$track - $stub_half}] [expr {min($y, $inner) - $stub_reach}] \
+        [expr {$track + $stub_half}] [expr {max($y, $inner) + $stub_reach}] STRIPE
+      odb::dbSBox_create $swire $via23 $track $y STRIPE
+      odb::dbSBox_create $swire $via23 $track $inner STRIPE
+      incr stubs
+    }
+  }
+}
+puts "pdn: $stubs M3 stubs join the edge rails"
+
+# Keep the supply pins on M8 and M9. The grid builder also makes a pin of any strap
+# that it stretches to the die edge while it joins parts of the grid.
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      set dropped 0
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] in {M8 M9}} {
+          lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          incr dropped
+        }
+      }
+      if {!$dropped} continue
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach shape $kept {
+        odb::dbBox_create $bpin {*}$shape
+      }
+      $bpin setPlacementStatus FIRM
+      puts "pdn: $dropped $net_name pin shapes below M8 dropped"
+    }
+  }
+}
+
 # Check that every shape and supply pin reaches the M9 pins
 foreach net_name {VDD VSS} {
   if {![check_power_grid -net $net_name]} {

@@ -4,18 +4,21 @@
 set design baalbek_scd
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
 set thread_count 8
 set dont_use_cells {*HB* DFFHQx4_* DFFHQN* DFFL* DFFASR* SDFL* DHL* DLL* ICG*}
 
-# Floorplan: outline, columns and strips from the first full synthesis (scripts/outline.py)
+# Floorplan: outline, columns and strips, written by scripts/outline.py --update from the netlist
 set target_utilisation 0.62
 set die_width 103.680
-set die_height 207.360
+set die_height 207.090
 set core_margin_x 0.540
-set outer_column_sites 409
-set inner_column_sites 541
+set outer_column_sites 431
+set outer_foot_sites 378
+set inner_column_sites 519
 set input_strip_rows 128
-set control_strip_rows 84
+set control_strip_rows 85
 
 # Floorplan: units by instance name, and the bands that hold them
 set unit_patterns {
@@ -69,6 +72,7 @@ set m9_offset 3.24
 set m7_stack_every 8
 set via_cut_pitch_m6 {0.34 0.08}
 set via_cut_pitch_m8 0.114
+set edge_stub_pitch 5.4
 
 # Scan
 set scan_flop SDFHx1_ASAP7_75t_L

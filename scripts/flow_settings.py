@@ -71,3 +71,46 @@ def kit_lefs(settings):
     return [os.path.join(lef_dir, 'asap7sc7p5t_28_L_1x_220121a.lef'),
             os.path.join(lef_dir, settings['input_macro'] + '.lef'),
             os.path.join(lef_dir, settings['lane_macro'] + '.lef')]
+
+
+SITE = 0.054
+ROW = 0.270
+
+
+def band_rects(margin, height, columns, strip_rows, control_rows):
+    """Column edges and the rectangles of each band.
+
+    columns is (outer_foot, outer, inner) in sites. The outer lane columns are
+    L-shaped: outer_foot sites wide beside the input strip and outer sites above it.
+    """
+    foot, outer, inner = columns
+    strip = strip_rows * ROW
+    control = height - control_rows * ROW
+    edges = [margin]
+    for sites in (outer, inner, inner, outer):
+        edges.append(edges[-1] + sites * SITE)
+    foot_west = margin + foot * SITE
+    foot_east = edges[4] - foot * SITE
+    return {
+        'edges': edges, 'foot': (foot_west, foot_east), 'strip': strip, 'control': control,
+        'bands': [
+            ('input strip', [(foot_west, 0.0, foot_east, strip)]),
+            ('lane 0 column', [(edges[0], 0.0, foot_west, strip), (edges[0], strip, edges[1], control)]),
+            ('lane 1 column', [(edges[1], strip, edges[2], control)]),
+            ('lane 2 column', [(edges[2], strip, edges[3], control)]),
+            ('lane 3 column', [(foot_east, 0.0, edges[4], strip), (edges[3], strip, edges[4], control)]),
+            ('control strip', [(edges[0], control, edges[4], height)]),
+        ],
+    }
+
+
+def rects_area(rects):
+    return sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in rects)
+
+
+def settings_layout(settings, height):
+    """band_rects with the floorplan's own settings."""
+    columns = tuple(int(settings[name]) for name in
+                    ('outer_foot_sites', 'outer_column_sites', 'inner_column_sites'))
+    return band_rects(number(settings, 'core_margin_x'), height, columns,
+                      int(settings['input_strip_rows']), int(settings['control_strip_rows']))

@@ -7,10 +7,9 @@ import math
 import re
 import sys
 
-from flow_settings import kit_lefs, lef_sizes, number, read_settings, tcl_pairs
+from flow_settings import (ROW, SITE, band_rects, kit_lefs, lef_sizes, number, read_settings,
+                           rects_area, tcl_pairs)
 
-SITE = 0.054
-ROW = 0.270
 WIDTH_STEP = 1.728
 
 
@@ -23,30 +22,11 @@ def netlist_cells(path):
             yield match.group(1), match.group(2).lstrip('\\')
 
 
-def bands(rows, outer, inner, plan):
-    """Return [(name, x0, x1, y0, y1, content)] for a core of this many rows."""
-    margin = plan['margin_x']
-    height = rows * ROW
-    control_bottom = height - plan['control_rows'] * ROW
-    strip_top = plan['input_rows'] * ROW
-    edges = [margin]
-    for sites in (outer, inner, inner, outer):
-        edges.append(edges[-1] + sites * SITE)
-    lane = plan['lane_cells'] + plan['lane_macros']
-    return [
-        ('input strip', edges[1], edges[3], 0.0, strip_top, plan['input_cells'] + plan['input_macros']),
-        ('lane 0 column', edges[0], edges[1], 0.0, control_bottom, lane),
-        ('lane 1 column', edges[1], edges[2], strip_top, control_bottom, lane),
-        ('lane 2 column', edges[2], edges[3], strip_top, control_bottom, lane),
-        ('lane 3 column', edges[3], edges[4], 0.0, control_bottom, lane),
-        ('control strip', edges[0], edges[4], control_bottom, height, plan['control_cells']),
-    ]
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('netlist')
     parser.add_argument('--settings', default='flow/settings.tcl')
+    parser.add_argument('--update', action='store_true', help='write the outline into the settings file')
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -80,7 +60,8 @@ def main():
     cell_area = sum(area.values())
     all_macros = sum(macro_area.values())
     total = cell_area + all_macros
-    lanes = len([m for m in ('lane 0', 'lane 1', 'lane 2', 'lane 3')])
+    lanes = len({re.match(r'g_lane\[(\d+)\]', name).group(1) for cell, name in netlist_cells(args.netlist)
+                 if cell == settings['lane_macro']})
     print(f'outline: {cells} cells, {flops} of them {plain}; the scan swap adds {swap:.1f} um2')
     for name in area:
         print(f'outline:   {name:8s} cells {area[name]:9.1f} um2  macros {macro_area[name]:8.1f} um2')
@@ -96,66 +77,97 @@ def main():
     # Strips: the input strip as tall as its macros on the 2.16 um grid, the control
     # strip from its area at the target density
     input_height = math.ceil(sizes[settings['input_macro']][1] / 2.16) * 2.16
+    strip_rows = round(input_height / ROW)
     control = area['control'] + area['top']
-    plan = {
-        'margin_x': margin_x, 'input_rows': round(input_height / ROW),
-        'input_cells': area['input'], 'input_macros': macro_area['input'],
-        'lane_cells': area['lanes'] / lanes, 'lane_macros': macro_area['lanes'] / lanes,
-        'control_cells': control,
-    }
+    lane = area['lanes'] / lanes + macro_area['lanes'] / lanes
+    contents = [area['input'] + macro_area['input'], lane, lane, lane, lane, control]
 
-    # The requirement fixes 1:2 and the target utilisation, so the width nearest the target
-    # at 1:2 is taken, and the columns are split to keep the fullest band as low as it goes
-    def best_split(rows, core_sites):
+    def densities(rows, columns, control_rows):
+        layout = band_rects(margin_x, rows * ROW, columns, strip_rows, control_rows)
+        return [content / rects_area(rects) for content, (_, rects) in zip(contents, layout['bands'])]
+
+    # Split the core so that the fullest band is as low as it goes, then the next. The outer
+    # columns are L-shaped: narrower beside the input strip, so that the strip can be wider
+    # than the two inner columns, and wider above it. The lane bands' heights are fixed by
+    # the strips, so each band's density is worked out directly here.
+    def best_split(rows, core_sites, control_rows):
+        core_width = core_sites * SITE
+        strip = strip_rows * ROW
+        middle = (rows - strip_rows - control_rows) * ROW
+        control_density = control / (core_width * control_rows * ROW)
         found = None
-        for inner in range(core_sites // 4, core_sites // 2):
-            outer = (core_sites - 2 * inner) // 2
-            if 2 * (outer + inner) != core_sites:
-                continue
-            worst = max(c / ((x1 - x0) * (y1 - y0)) for _, x0, x1, y0, y1, c in
-                        bands(rows, outer, inner, plan))
-            if found is None or worst < found[2]:
-                found = (outer, inner, worst)
-        return found
+        for inner in range(core_sites // 8, core_sites // 2):
+            outer = core_sites // 2 - inner
+            inner_density = lane / (inner * SITE * middle)
+            for foot in range(outer // 4, outer):
+                outer_density = lane / ((foot * strip + outer * middle) * SITE)
+                input_density = contents[0] / ((core_width - 2 * foot * SITE) * strip)
+                ranked = sorted((control_density, inner_density, outer_density, input_density), reverse=True)
+                if found is None or ranked < found[0]:
+                    found = (ranked, (foot, outer, inner))
+        return found[0][0], found[1]
 
+    # Try the widths around the ideal one, each with the heights within 0.5% of 1:2
     candidates = []
     for steps in (nearest - 1, nearest, nearest + 1, nearest + 2):
         width = steps * WIDTH_STEP
         core_sites = round((width - 2 * margin_x) / SITE)
         core_width = core_sites * SITE
-        plan['control_rows'] = math.ceil(control / (target * core_width * ROW))
-        rows = round(2 * width / ROW)
-        util = total / (core_width * rows * ROW)
-        outer, inner, worst = best_split(rows, core_sites)
-        print(f'outline:   W {width:8.3f} ({steps} x {WIDTH_STEP})  {rows} rows  H {rows * ROW:8.3f}  '
-              f'1 : {rows * ROW / width:.3f}  utilisation {100 * util:.2f}%  '
-              f'fullest band {100 * worst:.2f}% (outer {outer}, inner {inner} sites)')
-        candidates.append((abs(util - target), width, rows, outer, inner, worst, core_width,
-                           plan['control_rows']))
-    _, width, rows, outer, inner, worst, core_width, plan['control_rows'] = min(candidates)
-    if worst > target:
-        print(f'outline: at this outline the fullest band is {100 * worst:.2f}%, above the '
-              f'{100 * target:.0f}% that the bands are planned for')
+        control_rows = math.ceil(control / (target * core_width * ROW))
+        for rows in range(math.ceil(1.995 * width / ROW), math.floor(2.005 * width / ROW) + 1):
+            util = total / (core_width * rows * ROW)
+            if util > target:
+                continue
+            worst, columns = best_split(rows, core_sites, control_rows)
+            print(f'outline:   W {width:8.3f} ({steps} x {WIDTH_STEP})  {rows} rows  H {rows * ROW:8.3f}  '
+                  f'1 : {rows * ROW / width:.3f}  utilisation {100 * util:.2f}%  fullest band {100 * worst:.2f}% '
+                  f'(outer {columns[1]} sites, {columns[0]} beside the strip, inner {columns[2]})')
+            candidates.append((worst > target, target - util, abs(rows * ROW / width - 2), width, rows,
+                               columns, control_rows, core_width, worst))
+            if worst <= target:
+                break
+
+    # Take the outline nearest the target utilisation, and nearest 1:2 after that, among
+    # those whose bands all fit
+    over, _, _, width, rows, columns, control_rows, core_width, worst = min(candidates)
     height = rows * ROW
     core = core_width * height
-    print(f'outline: input strip {plan["input_rows"]} rows ({input_height:.2f} um), control strip '
-          f'{plan["control_rows"]} rows for {control:.1f} um2 (top-level cells counted there)')
-    print(f'outline: chosen W {width:.3f} um and {rows} rows: outer columns {outer} sites, '
-          f'inner columns {inner} sites')
+    layout = band_rects(margin_x, height, columns, strip_rows, control_rows)
+    print(f'outline: input strip {strip_rows} rows ({input_height:.2f} um), control strip '
+          f'{control_rows} rows for {control:.1f} um2 (top-level cells counted there)')
+    print(f'outline: chosen W {width:.3f} um and {rows} rows: outer columns {columns[1]} sites, '
+          f'{columns[0]} beside the input strip, inner columns {columns[2]} sites')
     print(f'outline: die {width:.3f} x {height:.3f} um (1 : {height / width:.3f}), core {core:.1f} um2, '
           f'starting utilisation {total:.1f} / {core:.1f} = {100 * total / core:.2f}%')
-    for name, x0, x1, y0, y1, content in bands(rows, outer, inner, plan):
-        print(f'outline:   {name:14s} x {x0:8.3f} to {x1:8.3f}  y {y0:8.2f} to {y1:8.2f}  '
-              f'{content:8.1f} um2  {100 * content / ((x1 - x0) * (y1 - y0)):.2f}%')
+    for content, (name, rects) in zip(contents, layout['bands']):
+        shape = '  '.join(f'x {x0:7.3f} to {x1:7.3f} y {y0:7.2f} to {y1:7.2f}' for x0, y0, x1, y1 in rects)
+        print(f'outline:   {name:14s} {content:8.1f} um2 in {rects_area(rects):8.1f} um2  '
+              f'{100 * content / rects_area(rects):.2f}%  {shape}')
+    values = {
+        'die_width': f'{width:.3f}', 'die_height': f'{height:.3f}',
+        'outer_column_sites': columns[1], 'outer_foot_sites': columns[0], 'inner_column_sites': columns[2],
+        'input_strip_rows': strip_rows, 'control_strip_rows': control_rows, 'm9_pitch': f'{width / 8:.3f}',
+    }
     print('outline: settings')
-    print(f'set die_width {width:.3f}')
-    print(f'set die_height {height:.3f}')
-    print(f'set outer_column_sites {outer}')
-    print(f'set inner_column_sites {inner}')
-    print(f'set input_strip_rows {plan["input_rows"]}')
-    print(f'set control_strip_rows {plan["control_rows"]}')
-    print(f'set m9_pitch {width / 8:.3f}')
+    for name, value in values.items():
+        print(f'set {name} {value}')
+    if args.update:
+        update_settings(args.settings, values)
+        print(f'outline: wrote the settings into {args.settings}')
+    if over:
+        print(f'outline: FAIL, the fullest band is {100 * worst:.2f}%, above {100 * target:.0f}%')
+        return 1
     return 0
+
+
+def update_settings(path, values):
+    """Replace the value of each named plain `set` line of a Tcl settings file."""
+    text = open(path).read()
+    for name, value in values.items():
+        text, count = re.subn(rf'^set {name} .*$', f'set {name} {value}', text, flags=re.M)
+        if count != 1:
+            raise SystemExit(f'outline: {path} has {count} lines that set {name}, one expected')
+    open(path, 'w').write(text)
 
 
 if __name__ == '__main__':
