@@ -188,7 +188,6 @@ module baalbek_scd_tb;
   int case_first_frame [MAX_CASES];
   int case_frames [MAX_CASES];
   int case_first_config [MAX_CASES];
-  int case_configs [MAX_CASES];
   int case_count = 0;
   int pool_frames_used = 0;
   int pool_configs_used = 0;
@@ -267,7 +266,6 @@ module baalbek_scd_tb;
     case_first_frame[case_count] = first_frame;
     case_frames[case_count] = frames;
     case_first_config[case_count] = first_config;
-    case_configs[case_count] = configs;
     pool_frames_used += frames;
     pool_configs_used += configs;
     note($sformatf("loaded case %s: %0d frames, %0d configurations", name, frames, configs));
@@ -567,7 +565,6 @@ module baalbek_scd_tb;
   bit slot_free_before = 1'b0;
   bit ready_reported = 1'b0;
   int own_beats = 0;
-  bit partial_frames_allowed = 1'b0;
 
   // stat_done marks the cycle after the one that shows beat 7 on res_out.
   localparam int DONE_LAG = 1;
