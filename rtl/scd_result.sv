@@ -1,0 +1,146 @@
+// Result FIFO and chain register
+
+module scd_result #(
+  parameter int LANES = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  input  logic [LANES-1:0]        res_valid,
+  output logic [LANES-1:0]        res_ready,
+  input  logic [LANES-1:0][127:0] res_data,
+  input  logic [LANES-1:0][7:0]   res_frame,
+  input  logic [LANES-1:0][2:0]   res_beat,
+
+  input  logic [3:0]              instance_number,
+  output logic                    fifo_empty,
+  output logic                    stat_done,
+
+  input  logic                    res_in_valid,
+  input  logic [14:0]             res_in_tag,
+  input  logic [127:0]            res_in_data,
+  output logic                    res_out_valid,
+  output logic [14:0]             res_out_tag,
+  output logic [127:0]            res_out_data
+);
+
+  localparam int LANE_BITS = $clog2(LANES);
+
+  // Lane arbitration
+
+  logic [LANES-1:0]     transfer;
+  logic                 push;
+  logic                 pop;
+  logic [2:0]           count;
+  logic [2:0]           count_next;
+  logic [LANE_BITS-1:0] last_lane;
+  logic [LANE_BITS-1:0] pick;
+  logic                 pick_valid;
+  logic [LANES-1:0]     candidates;
+  logic [127:0]         push_data;
+  logic [7:0]           push_frame;
+  logic [2:0]           push_beat;
+
+  assign transfer = res_valid & res_ready;
+  assign push = |transfer;
+  assign count_next = count + {2'd0, push} - {2'd0, pop};
+
+  // Leave out a lane that transfers now, since its next beat is not yet valid.
+  assign candidates = res_valid & ~transfer;
+
+  always_comb begin
+    pick = last_lane;
+    pick_valid = 1'b0;
+    for (int step = LANES; step >= 1; step--) begin
+      if (candidates[(int'(last_lane) + step) % LANES]) begin
+        pick = LANE_BITS'((int'(last_lane) + step) % LANES);
+        pick_valid = 1'b1;
+      end
+    end
+  end
+
+  // Grant one cycle ahead, so that res_ready leaves a register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_ready <= '0;
+      last_lane <= LANE_BITS'(LANES - 1);
+    end else begin
+      res_ready <= '0;
+      if (pick_valid & (count_next != 3'd4)) begin
+        res_ready[pick] <= 1'b1;
+        last_lane <= pick;
+      end
+    end
+  end
+
+  always_comb begin
+    push_data = '0;
+    push_frame = '0;
+    push_beat = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (res_ready[lane]) begin
+        push_data = push_data | res_data[lane];
+        push_frame = push_frame | res_frame[lane];
+        push_beat = push_beat | res_beat[lane];
+      end
+    end
+  end
+
+  // Result FIFO
+
+  logic [3:0][127:0] entry_data;
+  logic [3:0][7:0]   entry_frame;
+  logic [3:0][2:0]   entry_beat;
+  logic [1:0]        write_pointer;
+  logic [1:0]        read_pointer;
+  logic [127:0]      head_data;
+  logic [7:0]        head_frame;
+  logic [2:0]        head_beat;
+
+  assign fifo_empty = count == 3'd0;
+  assign pop = ~fifo_empty & ~res_in_valid & ~rst;
+  assign head_data = entry_data[read_pointer];
+  assign head_frame = entry_frame[read_pointer];
+  assign head_beat = entry_beat[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= 3'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+    end else begin
+      count <= count_next;
+      if (push)
+        write_pointer <= write_pointer + 2'd1;
+      if (pop)
+        read_pointer <= read_pointer + 2'd1;
+    end
+  end
+
+  // Entries are read only while counted, so they have no reset.
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_data[write_pointer] <= push_data;
+      entry_frame[write_pointer] <= push_frame;
+      entry_beat[write_pointer] <= push_beat;
+    end
+  end
+
+  // Chain register
+
+  // No reset, so that beats from the west keep passing while this block is
+  // in reset. A beat from the west always wins over an own beat.
+  always_ff @(posedge clk) begin
+    res_out_valid <= res_in_valid | pop;
+    res_out_tag <= res_in_valid ? res_in_tag : {instance_number, head_frame, head_beat};
+    res_out_data <= res_in_valid ? res_in_data : head_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stat_done <= 1'b0;
+    else
+      stat_done <= pop & (head_beat == 3'd7);
+  end
+
+endmodule
