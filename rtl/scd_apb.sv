@@ -30,9 +30,7 @@ module scd_apb (
   logic core_in_reset;
   logic acknowledge_seen;
 
-  scd_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
+  scd_sync u_core_reset_sync (
     .clk       (apb_clk),
     .rst       (apb_rst),
     .level_in  (core_reset),
@@ -56,11 +54,11 @@ module scd_apb (
 
   logic [9:0] word_address;
   logic       mapped;
-  logic       setup_phase;
+  logic       refused;
 
   assign word_address = apb_paddr[11:2];
   assign mapped = (word_address <= 10'h002) | (word_address[9:5] == 5'b00010) | (word_address[9:2] == 8'b0010_0000);
-  assign setup_phase = apb_psel & ~apb_penable;
+  assign refused = ~mapped | (apb_pwrite & (word_address == 10'h001)) | core_in_reset;
 
   // Transfer control
 
@@ -74,10 +72,16 @@ module scd_apb (
   logic        ready_q;
   logic        error_q;
   logic [31:0] read_data_q;
+  logic        start;
 
   assign apb_pready = ready_q & ~apb_rst;
-  assign apb_pslverr = error_q;
+  assign apb_pslverr = error_q & ~apb_rst;
   assign apb_prdata = read_data_q;
+
+  // A transfer whose setup phase fell inside a bus reset starts in its
+  // access phase, so any selected cycle that is not the last of a transfer
+  // starts one.
+  assign start = (state == IDLE) & apb_psel & ~ready_q;
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
@@ -88,10 +92,11 @@ module scd_apb (
       read_data_q <= 32'd0;
     end else begin
       ready_q <= 1'b0;
+      error_q <= 1'b0;
       case (state)
         IDLE: begin
-          if (setup_phase) begin
-            if (~mapped | core_in_reset) begin
+          if (start) begin
+            if (refused) begin
               ready_q <= 1'b1;
               error_q <= 1'b1;
               read_data_q <= 32'd0;
@@ -140,7 +145,7 @@ module scd_apb (
   // They have no reset, so that a bus reset during a request cannot change
   // them while the decoder side may still be sampling them.
   always_ff @(posedge apb_clk) begin
-    if (~apb_rst && state == IDLE && setup_phase) begin
+    if (~apb_rst & start) begin
       request_write <= apb_pwrite;
       request_address <= word_address;
       request_data <= apb_pwdata;

@@ -33,71 +33,44 @@ module scd_llr_in #(
     return {{2{llr[5]}}, llr};
   endfunction
 
-  // Stream registers at the pins
+  // Stream interface
 
-  logic         ready_q;
-  logic         accept;
-  logic         beat_clk;
-  logic         pin_valid;
-  logic         pin_last;
-  logic [191:0] pin_data;
-  logic         consume;
+  logic ready_q;
+  logic accept;
 
   assign llr_ready = ready_q & ~rst;
   assign accept = llr_valid & llr_ready;
 
-  // Load the beat registers only while ready is high, so a beat that waits
-  // for a slot is held without a multiplexer on the input path.
-  scd_clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (ready_q | rst),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    pin_last <= llr_last;
-    pin_data <= llr_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      pin_valid <= 1'b0;
-    else
-      pin_valid <= accept | (pin_valid & ~consume);
-  end
-
   // Framing
 
+  // The frame state is updated on the edge that transfers a beat, so that
+  // the registered ready already knows whether the next beat is a beat 0.
   logic [4:0] beat_count;
   logic       discarding;
   logic       frame_open;
   logic [1:0] write_slot;
   logic [2:0] full_count;
   logic [1:0] read_slot;
-  logic       room;
+  logic       store;
   logic       frame_complete;
   logic       frame_drop;
   logic       slot_release;
   logic       discarding_next;
   logic       frame_open_next;
   logic [2:0] full_count_next;
-  logic       buffer_write;
 
-  assign room = discarding | frame_open | (full_count != 3'd4);
-  assign consume = pin_valid & room;
-  assign buffer_write = consume & ~discarding;
-  assign frame_complete = buffer_write & pin_last & (beat_count == 5'd31);
-  assign frame_drop = buffer_write & (pin_last ^ (beat_count == 5'd31));
+  assign store = accept & ~discarding;
+  assign frame_complete = store & llr_last & (beat_count == 5'd31);
+  assign frame_drop = store & (llr_last ^ (beat_count == 5'd31));
 
   always_comb begin
     discarding_next = discarding;
     frame_open_next = frame_open;
-    if (consume & discarding & pin_last)
+    if (accept & discarding & llr_last)
       discarding_next = 1'b0;
-    if (buffer_write)
-      frame_open_next = ~pin_last & (beat_count != 5'd31);
-    if (buffer_write & ~pin_last & (beat_count == 5'd31))
+    if (store)
+      frame_open_next = ~llr_last & (beat_count != 5'd31);
+    if (store & ~llr_last & (beat_count == 5'd31))
       discarding_next = 1'b1;
   end
 
@@ -124,11 +97,38 @@ module scd_llr_in #(
       full_count <= full_count_next;
       frame_error <= frame_drop;
       ready_q <= discarding_next | frame_open_next | (full_count_next != 3'd4);
-      if (buffer_write)
+      if (store)
         beat_count <= frame_open_next ? beat_count + 5'd1 : 5'd0;
       if (frame_complete)
         write_slot <= write_slot + 2'd1;
     end
+  end
+
+  // Beat registers
+
+  logic         beat_clk;
+  logic         beat_write;
+  logic [6:0]   beat_address;
+  logic [191:0] beat_data;
+
+  // Load only while ready is high, so the data pins go straight into flops.
+  scd_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (ready_q | rst),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_address <= {write_slot, beat_count};
+    beat_data <= llr_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      beat_write <= 1'b0;
+    else
+      beat_write <= store;
   end
 
   // Input buffer
@@ -143,9 +143,9 @@ module scd_llr_in #(
       .read_enable   (read_enable),
       .read_address  (read_address),
       .read_data     (read_data[64*k +: 64]),
-      .write_enable  (buffer_write),
-      .write_address ({write_slot, beat_count}),
-      .write_data    (pin_data[64*k +: 64]),
+      .write_enable  (beat_write),
+      .write_address (beat_address),
+      .write_data    (beat_data[64*k +: 64]),
       .write_mask    ({64{1'b1}})
     );
   end
@@ -297,6 +297,6 @@ module scd_llr_in #(
   // Status
 
   assign loader_idle = ~(loading | issued_valid | held_valid | odd_pending | (|load_we) | (|load_claim));
-  assign input_busy = (pin_valid & ~discarding) | frame_open | (full_count != 3'd0) | ~loader_idle;
+  assign input_busy = frame_open | beat_write | (full_count != 3'd0) | ~loader_idle;
 
 endmodule

@@ -136,11 +136,17 @@ module scd_result #(
     res_out_data <= res_in_valid ? res_in_data : head_data;
   end
 
+  // Pulse in the cycle after beat 7 shows on the chain.
+  logic last_beat_out;
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      last_beat_out <= 1'b0;
       stat_done <= 1'b0;
-    else
-      stat_done <= pop & (head_beat == 3'd7);
+    end else begin
+      last_beat_out <= pop & (head_beat == 3'd7);
+      stat_done <= last_beat_out;
+    end
   end
 
 endmodule
