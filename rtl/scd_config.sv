@@ -184,11 +184,10 @@ module scd_config #(
       read_value = node_types[access_address[1:0]];
   end
 
+  // The response has no reset. An acknowledge that the bus side has seen
+  // just before a reset then still returns the value read before it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      response_data <= 32'd0;
-      response_error <= 1'b0;
-    end else if (access_pending) begin
+    if (access_pending) begin
       response_data <= access_write ? 32'd0 : read_value;
       response_error <= refused | ~mapped;
     end
