@@ -44,18 +44,24 @@ module baalbek_scd #(
   // Resets
 
   logic rst;
+  logic rst_next;
+  logic chain_reset;
   logic apb_rst;
   logic core_reset_early;
 
-  scd_reset_sync u_rst_sync (
+  scd_reset_sync #(
+    .COPIES (2)
+  ) u_rst_sync (
     .clk        (clk),
     .reset_n_in (rst_n),
-    .reset_out  (rst)
+    .reset_next (rst_next),
+    .reset_out  ({chain_reset, rst})
   );
 
   scd_reset_sync u_apb_rst_sync (
     .clk        (apb_clk),
     .reset_n_in (apb_rst_n),
+    .reset_next (),
     .reset_out  (apb_rst)
   );
 
@@ -63,6 +69,7 @@ module baalbek_scd #(
   scd_reset_sync u_core_rst_apb_sync (
     .clk        (apb_clk),
     .reset_n_in (rst_n),
+    .reset_next (),
     .reset_out  (core_reset_early)
   );
 
@@ -84,6 +91,7 @@ module baalbek_scd #(
   ) u_llr_in (
     .clk         (clk),
     .rst         (rst),
+    .rst_next    (rst_next),
     .scan_en     (scan_en),
     .llr_valid   (llr_valid),
     .llr_last    (llr_last),
@@ -202,6 +210,7 @@ module baalbek_scd #(
   ) u_result (
     .clk             (clk),
     .rst             (rst),
+    .chain_reset     (chain_reset),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
     .res_data        (res_data),

@@ -5,6 +5,7 @@ module scd_llr_in #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               rst_next,
   input  logic               scan_en,
 
   input  logic               llr_valid,
@@ -35,10 +36,8 @@ module scd_llr_in #(
 
   // Stream interface
 
-  logic ready_q;
   logic accept;
 
-  assign llr_ready = ready_q & ~rst;
   assign accept = llr_valid & llr_ready;
 
   // Framing
@@ -90,13 +89,15 @@ module scd_llr_in #(
       write_slot <= 2'd0;
       full_count <= 3'd0;
       frame_error <= 1'b0;
-      ready_q <= 1'b0;
+      llr_ready <= 1'b0;
     end else begin
       discarding <= discarding_next;
       frame_open <= frame_open_next;
       full_count <= full_count_next;
       frame_error <= frame_drop;
-      ready_q <= discarding_next | frame_open_next | (full_count_next != 3'd4);
+      // Fall on the edge at which the reset asserts, so that no gate is
+      // needed behind this register for the reset mask.
+      llr_ready <= ~rst_next & (discarding_next | frame_open_next | (full_count_next != 3'd4));
       if (store)
         beat_count <= frame_open_next ? beat_count + 5'd1 : 5'd0;
       if (frame_complete)
@@ -114,7 +115,7 @@ module scd_llr_in #(
   // Load only while ready is high, so the data pins go straight into flops.
   scd_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (ready_q | rst),
+    .enable      (llr_ready | rst),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );

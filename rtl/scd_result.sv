@@ -5,6 +5,7 @@ module scd_result #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    chain_reset,
 
   input  logic [LANES-1:0]        res_valid,
   output logic [LANES-1:0]        res_ready,
@@ -48,25 +49,33 @@ module scd_result #(
   // Leave out a lane that transfers now, since its next beat is not yet valid.
   assign candidates = res_valid & ~transfer;
 
+  // Take the lowest candidate above the last grant, else the lowest one.
   always_comb begin
     pick = last_lane;
     pick_valid = 1'b0;
-    for (int step = LANES; step >= 1; step--) begin
-      if (candidates[(int'(last_lane) + step) % LANES]) begin
-        pick = LANE_BITS'((int'(last_lane) + step) % LANES);
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (candidates[lane] & (LANE_BITS'(lane) <= last_lane)) begin
+        pick = LANE_BITS'(lane);
+        pick_valid = 1'b1;
+      end
+    end
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (candidates[lane] & (LANE_BITS'(lane) > last_lane)) begin
+        pick = LANE_BITS'(lane);
         pick_valid = 1'b1;
       end
     end
   end
 
-  // Grant one cycle ahead, so that res_ready leaves a register.
+  // Grant one cycle ahead, so that res_ready leaves a register. The room
+  // check leaves out this cycle's pop to keep res_in_valid off the path.
   always_ff @(posedge clk) begin
     if (rst) begin
       res_ready <= '0;
       last_lane <= LANE_BITS'(LANES - 1);
     end else begin
       res_ready <= '0;
-      if (pick_valid & (count_next != 3'd4)) begin
+      if (pick_valid & ((count + {2'd0, push}) != 3'd4)) begin
         res_ready[pick] <= 1'b1;
         last_lane <= pick;
       end
@@ -98,7 +107,7 @@ module scd_result #(
   logic [2:0]        head_beat;
 
   assign fifo_empty = count == 3'd0;
-  assign pop = ~fifo_empty & ~res_in_valid & ~rst;
+  assign pop = ~fifo_empty & ~res_in_valid & ~chain_reset;
   assign head_data = entry_data[read_pointer];
   assign head_frame = entry_frame[read_pointer];
   assign head_beat = entry_beat[read_pointer];
