@@ -15,3 +15,7 @@ PNR_CMD = $(LAYPNR) -exit
 # Simulation and equivalence, for the targets that follow the layout
 SIM_CMD = $(POPPY) sim
 EQUIV_CMD = $(EQCHECK) --config
+
+# Steps that the layout scripts leave to the place-and-route tool's own commands
+export FLOW_HOOKS := $(abspath tools/hooks)
+ROUTE_HOOKS := tools/hooks/route_repair.tcl
