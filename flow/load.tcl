@@ -24,10 +24,29 @@ read_lef $platform_dir/lef/$lane_macro.lef
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Read the slow corner
-foreach group {INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz
-               AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib} {
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$group
+# Read the slow corner, or each corner that the stage names in timing_corners. The
+# register files have one view, which every corner shares.
+if {![info exists timing_corners]} {
+  set timing_corners {ss}
 }
-read_liberty $platform_dir/lib/NLDM/$input_macro.lib
-read_liberty $platform_dir/lib/NLDM/$lane_macro.lib
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+set corner_libraries [dict create]
+foreach corner $timing_corners {
+  set tag [string toupper $corner]
+  set files {}
+  foreach group [list INVBUF_LVT_${tag}_nldm_220122.lib.gz SIMPLE_LVT_${tag}_nldm_211120.lib.gz \
+                      AO_LVT_${tag}_nldm_211120.lib.gz OA_LVT_${tag}_nldm_211120.lib.gz SEQ_LVT_${tag}_nldm_220123.lib] {
+    lappend files $platform_dir/lib/NLDM/asap7sc7p5t_$group
+  }
+  lappend files $platform_dir/lib/NLDM/$input_macro.lib $platform_dir/lib/NLDM/$lane_macro.lib
+  foreach file $files {
+    if {[llength $timing_corners] > 1} {
+      read_liberty -corner $corner $file
+    } else {
+      read_liberty $file
+    }
+  }
+  dict set corner_libraries $corner $files
+}

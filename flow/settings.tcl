@@ -15,10 +15,10 @@ set die_width 103.680
 set die_height 207.090
 set core_margin_x 0.540
 set outer_column_sites 431
-set outer_foot_sites 378
+set outer_foot_sites 380
 set inner_column_sites 519
 set input_strip_rows 128
-set control_strip_rows 85
+set control_strip_rows 87
 
 # Floorplan: units by instance name, and the bands that hold them
 set unit_patterns {
@@ -34,6 +34,7 @@ set input_macro fakeregfile_128x64
 set lane_macro fakeregfile_64x64
 set macro_halo 1.08
 set hold_room 2.7
+set pin_column_keepout 0.072
 set lane_stack_pitch 28.08
 set macro_grid_x 0.432
 set macro_grid_y 2.16
@@ -85,3 +86,23 @@ set scan_en_fanout 24
 # Placement
 set place_density 0.72
 set setup_margin 0
+
+# Clock tree: trunks on M5 and M6, large buffers, the skew bound below the 60 ps target
+set clock_routing_layers M5-M6
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 25
+set macro_clock_pins {rclk wclk}
+
+# Timing repair after the tree
+set hold_cells {*HB*}
+set hold_margin 5
+set cts_setup_margin 0
+
+# Routing: capacity kept back on every layer for the detailed router, and fill
+set routing_adjustment 0.25
+set grt_setup_margin 0
+set route_setup_margin 0
+set route_end_iteration 64
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
