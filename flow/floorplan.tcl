@@ -118,6 +118,13 @@ foreach inst [$block getInsts] {
     set soft [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {min([$box xMax] + $room, $right)}] [$box yMax]]
   }
   $soft setSoft
+
+  # Keep signal wires on M5 off the column above the pins. Wires that cross the macro there
+  # take the tracks that the pins' vias need, and the router then leaves shorts at the pins.
+  set keepout [expr {round($pin_column_keepout * $dbu)}]
+  set pin_edge [expr {[$inst getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] [expr {$pin_edge - $keepout}] [$box yMin] \
+    [expr {$pin_edge + $keepout}] [$box yMax]
   puts "floorplan: [$inst getName] at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient]"
 }
 

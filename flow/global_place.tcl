@@ -12,7 +12,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Place for timing with ideal clocks. The netlist stays as it is here, since new
 # buffers would find no room outside the bands' regions.
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 report_design_area
 
 # Release the bands, so that stitching and repair place their cells where they are needed

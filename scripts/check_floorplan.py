@@ -19,11 +19,12 @@ PHYSICAL = ('TAPCELL', 'FILLER', 'DECAP')
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, name='check_floorplan'):
+        self.name = name
         self.misses = 0
 
     def check(self, ok, text):
-        print(f'check_floorplan: {"ok  " if ok else "MISS"} {text}')
+        print(f'{self.name}: {"ok  " if ok else "MISS"} {text}')
         if not ok:
             self.misses += 1
         return ok
@@ -244,6 +245,8 @@ def check_m7(report, settings, lef, layout, width):
             for layer, rect in geometry:
                 if layer == 'M7':
                     shapes.append((item['net'], (x + rect[0], x + rect[2])))
+        elif item['layer'] == 'M7' and 'rect' in item:
+            shapes.append((item['net'], (item['rect'][0], item['rect'][2])))
         elif item['layer'] == 'M7':
             wire = item['width'] if item['width'] else lef.widths['M7']
             (xa, _), (xb, _) = item['from'], item['to']

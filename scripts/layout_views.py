@@ -226,6 +226,22 @@ class Def:
                     width = self.um(words[i])
                     i += 1
                 continue
+            if word == 'RECT' and layer and points and words[i + 1] == '(':
+                # A patch, given around the last point of the path
+                x, y = points[-1]
+                dx0, dy0, dx1, dy1 = (self.um(w) for w in words[i + 2:i + 6])
+                self.routing.append({'net': name, 'special': special, 'layer': layer,
+                                     'rect': (x + dx0, y + dy0, x + dx1, y + dy1)})
+                i += 7
+                continue
+            if word == 'VIRTUAL' and layer and words[i + 1] == '(':
+                # A jump to a new point with no wire between
+                self._flush(name, special, layer, width, points)
+                last = points[-1] if points else (0, 0)
+                x, y = words[i + 2], words[i + 3]
+                points = [(last[0] if x == '*' else self.um(x), last[1] if y == '*' else self.um(y))]
+                i = words.index(')', i) + 1
+                continue
             if word == '(' and layer:
                 x, y = words[i + 1], words[i + 2]
                 last = points[-1] if points else (0, 0)

@@ -74,8 +74,9 @@ def main():
     print(f'outline: core at {100 * target:.0f}% = {core_needed:.1f} um2; a 1:2 rectangle of it is '
           f'{ideal:.3f} um wide, nearest multiple {nearest} x {WIDTH_STEP} = {nearest * WIDTH_STEP:.3f} um')
 
-    # Strips: the input strip as tall as its macros on the 2.16 um grid, the control
-    # strip from its area at the target density
+    # Strips: the input strip as tall as its macros on the 2.16 um grid. The control strip
+    # is at least as tall as its area at the target density needs, and taller where that
+    # evens out the bands.
     input_height = math.ceil(sizes[settings['input_macro']][1] / 2.16) * 2.16
     strip_rows = round(input_height / ROW)
     control = area['control'] + area['top']
@@ -105,7 +106,7 @@ def main():
                 ranked = sorted((control_density, inner_density, outer_density, input_density), reverse=True)
                 if found is None or ranked < found[0]:
                     found = (ranked, (foot, outer, inner))
-        return found[0][0], found[1]
+        return found[0], found[1]
 
     # Try the widths around the ideal one, each with the heights within 0.5% of 1:2
     candidates = []
@@ -113,12 +114,14 @@ def main():
         width = steps * WIDTH_STEP
         core_sites = round((width - 2 * margin_x) / SITE)
         core_width = core_sites * SITE
-        control_rows = math.ceil(control / (target * core_width * ROW))
+        least_control = math.ceil(control / (target * core_width * ROW))
         for rows in range(math.ceil(1.995 * width / ROW), math.floor(2.005 * width / ROW) + 1):
             util = total / (core_width * rows * ROW)
             if util > target:
                 continue
-            worst, columns = best_split(rows, core_sites, control_rows)
+            worst, columns, control_rows = min(best_split(rows, core_sites, control_rows) + (control_rows,)
+                                               for control_rows in range(least_control, least_control + 12))
+            worst = worst[0]
             print(f'outline:   W {width:8.3f} ({steps} x {WIDTH_STEP})  {rows} rows  H {rows * ROW:8.3f}  '
                   f'1 : {rows * ROW / width:.3f}  utilisation {100 * util:.2f}%  fullest band {100 * worst:.2f}% '
                   f'(outer {columns[1]} sites, {columns[0]} beside the strip, inner {columns[2]})')
