@@ -11,22 +11,27 @@ $(error FLOW_HOME must point at the flow scripts, whose asap7 platform holds the
 endif
 
 DESIGN := baalbek_scd
-BUILD := build
+BUILD ?= build
 SYNTH := $(BUILD)/synth
 LAYOUT := $(BUILD)/layout
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 PYTHON ?= python3
+export FLOW_BUILD_DIR := $(abspath $(BUILD))
 
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 FLOW_COMMON := flow/load.tcl flow/settings.tcl
 NETLIST := $(SYNTH)/$(DESIGN).v
 PLACED_DEF := $(LAYOUT)/$(DESIGN).place.def
+ROUTED_DEF := $(LAYOUT)/$(DESIGN).def
+GDS := $(LAYOUT)/$(DESIGN).gds
 
-.PHONY: all synth outline floorplan pdn scan place check-floorplan clean FORCE
+.PHONY: all synth outline floorplan pdn scan place check-floorplan cts route gds layout \
+  clock-report check-m7 ci-flow clean FORCE
 
 all: place
 
@@ -76,20 +81,64 @@ $(eval $(call pnr_stage,4_global,global_place,$(LAYOUT)/3_scan.odb))
 $(eval $(call pnr_stage,5_stitch,stitch,$(LAYOUT)/4_global.odb))
 $(eval $(call pnr_stage,6_place,detail_place,$(LAYOUT)/5_stitch.odb))
 
+$(eval $(call pnr_stage,7_cts,cts,$(LAYOUT)/6_place.odb,flow/modes.tcl flow/clock_arrivals.tcl))
+$(eval $(call pnr_stage,8_grt,global_route,$(LAYOUT)/7_cts.odb,flow/modes.tcl))
+$(eval $(call pnr_stage,9_route,detail_route,$(LAYOUT)/8_grt.odb,flow/modes.tcl))
+$(eval $(call pnr_stage,10_final,route_repair,$(LAYOUT)/9_route.odb,flow/modes.tcl $(ROUTE_HOOKS)))
+
 $(LAYOUT)/3_scan.def $(LAYOUT)/scan_chains.tsv: ;
 $(LAYOUT)/3_scan.def: $(LAYOUT)/3_scan.odb
 $(LAYOUT)/scan_chains.tsv: $(LAYOUT)/5_stitch.odb
 $(PLACED_DEF): $(LAYOUT)/6_place.odb
+$(ROUTED_DEF) $(REPORTS)/route_drc.rpt: $(LAYOUT)/10_final.odb ;
+$(REPORTS)/route_clock_arrivals.tsv: $(REPORTS)/flow_checks.txt ;
+$(REPORTS)/cts_clock_arrivals.tsv: $(LAYOUT)/7_cts.odb ;
 
-# Picture of the placed layout
-$(REPORTS)/$(DESIGN).place.png: $(PLACED_DEF) flow/image.tcl
-	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit flow/image.tcl > $(LOGS)/image.log 2>&1
+# Pictures of the placed and the routed layout
+$(REPORTS)/$(DESIGN).%.png: $(LAYOUT)/$(DESIGN).%.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/image.tcl > $(LOGS)/image.$*.log 2>&1
+
+$(REPORTS)/$(DESIGN).route.png: $(ROUTED_DEF) flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/image.tcl > $(LOGS)/image.route.log 2>&1
+
+# GDS from the routed DEF, with the kit's cells as instances. The register files have no
+# layout in the kit and stay empty cells, black boxes to sign-off.
+$(STAMPS)/gds.sha: $(ROUTED_DEF) FORCE
+	$(call stamp,$(ROUTED_DEF) flow/gds.py flow/settings.tcl)
+
+$(GDS): $(STAMPS)/gds.sha
+	$(call timed,gds,$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ROUTED_DEF) -rd gds_file=$@)
 
 floorplan: $(LAYOUT)/1_floorplan.odb
 pdn: $(LAYOUT)/2_pdn.odb
 scan: $(LAYOUT)/3_scan.odb
 place: $(LAYOUT)/6_place.odb $(REPORTS)/$(DESIGN).place.png
+cts: $(LAYOUT)/7_cts.odb
+route: $(LAYOUT)/10_final.odb $(REPORTS)/flow_checks.txt $(REPORTS)/$(DESIGN).route.png
+gds: $(GDS)
+layout: route gds
+
+# Insertion delay and skew of the decoder clock after the tree and after routing
+clock-report: $(REPORTS)/cts_clock_arrivals.tsv $(REPORTS)/route_clock_arrivals.tsv
+	$(PYTHON) scripts/clock_report.py $(REPORTS)/cts_clock_arrivals.tsv
+	$(PYTHON) scripts/clock_report.py $(REPORTS)/route_clock_arrivals.tsv
+
+# No M7 shape on a reserved track in the routed block
+check-m7: $(ROUTED_DEF)
+	$(PYTHON) scripts/check_m7.py $(ROUTED_DEF)
+
+# Timing on extracted wires and the checks of the routed block, in a session of their own
+$(REPORTS)/flow_checks.txt: $(LAYOUT)/10_final.odb flow/route_report.tcl flow/clock_arrivals.tcl \
+  flow/modes.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	$(call timed,route_report,$(PNR_CMD) flow/route_report.tcl)
+
+# The flow at full size through detailed routing, held to its checks. A miss fails unless
+# signoff/pending lists its key (scripts/flow_checks.py names the keys).
+ci-flow: $(REPORTS)/flow_checks.txt
+	$(PYTHON) scripts/flow_checks.py $(REPORTS)/flow_checks.txt --log $(LOGS)/route_report.log \
+	  --drc $(REPORTS)/route_drc.rpt --pending signoff/pending
 
 # Floorplan and scan targets of the placed block
 check-floorplan: $(LAYOUT)/6_place.odb
