@@ -101,7 +101,7 @@ set hold_margin 5
 set cts_setup_margin 0
 
 # Routing: capacity kept back on every layer for the detailed router, and fill
-set routing_adjustment 0.25
+set routing_adjustment 0.10
 set grt_setup_margin 0
 set route_setup_margin 0
 set route_end_iteration 64
