@@ -28,22 +28,18 @@ module scd_llr_in #(
 
   localparam int LANE_BITS = $clog2(LANES);
 
+  // Clamp -32 and sign-extend
   function automatic logic [7:0] widen(input logic [5:0] llr);
     if (llr == 6'b100000)
       return 8'b1110_0001;
     return {{2{llr[5]}}, llr};
   endfunction
 
-  // Stream interface
-
-  logic accept;
-
-  assign accept = llr_valid & llr_ready;
-
   // Framing
 
   // The frame state is updated on the edge that transfers a beat, so that
   // the registered ready already knows whether the next beat is a beat 0.
+  logic       accept;
   logic [4:0] beat_count;
   logic       discarding;
   logic       frame_open;
@@ -58,6 +54,7 @@ module scd_llr_in #(
   logic       frame_open_next;
   logic [2:0] full_count_next;
 
+  assign accept = llr_valid & llr_ready;
   assign store = accept & ~discarding;
   assign frame_complete = store & llr_last & (beat_count == 5'd31);
   assign frame_drop = store & (llr_last ^ (beat_count == 5'd31));
@@ -252,11 +249,18 @@ module scd_llr_in #(
   logic [191:0] read_held;
   logic [191:0] low_beat;
   logic [95:0]  high_upper;
+  logic         read_clk;
   logic         low_clk;
   logic         high_clk;
 
-  // Capture every cycle because the macro output holds between reads.
-  always_ff @(posedge clk)
+  scd_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issued_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk)
     read_held <= read_data;
 
   scd_clock_gate u_low_gate (
