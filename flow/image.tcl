@@ -9,11 +9,14 @@ read_lef $platform_dir/lef/$input_macro.lef
 read_lef $platform_dir/lef/$lane_macro.lef
 read_def $def_file
 
-# Drop the supply wires and routing obstructions from this session, so that cells show
+# Drop the supply wires, pins and routing obstructions from this session, so that cells show
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    }
   }
 }
 foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
