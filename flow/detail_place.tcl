@@ -9,6 +9,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Legalise the stitched design before timing it
 detailed_placement
+
+# Buffer every input and output port but the clocks and scan_en, so that each port meets
+# one cell whatever repair does behind it. scan_en has its own tree from the stitching.
+buffer_ports -inputs -outputs
+detailed_placement
 estimate_parasitics -placement
 
 # Repair slew, load and fanout, then setup at the slow corner
