@@ -151,19 +151,21 @@ module scd_llr_in #(
   // Dispatch and buffer reads
 
   logic                 loading;
+  logic                 final_read;
   logic [4:0]           read_index;
   logic [LANE_BITS-1:0] next_lane;
   logic [LANE_BITS-1:0] read_lane;
   logic                 start;
 
   assign start = enable & ~loading & (full_count != 3'd0) & lane_idle[next_lane];
-  assign slot_release = loading & (read_index == 5'd31);
+  assign slot_release = final_read;
   assign read_enable = loading;
   assign read_address = {read_slot, read_index[0], read_index[4:1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       loading <= 1'b0;
+      final_read <= 1'b0;
       read_index <= 5'd0;
       read_slot <= 2'd0;
       next_lane <= '0;
@@ -174,6 +176,8 @@ module scd_llr_in #(
         read_lane <= next_lane;
         next_lane <= (next_lane == LANE_BITS'(LANES - 1)) ? '0 : next_lane + 1'b1;
       end
+      // Flag the last read a cycle ahead to keep the compare off the ready path.
+      final_read <= loading & (read_index == 5'd30);
       if (loading)
         read_index <= read_index + 5'd1;
       if (slot_release) begin

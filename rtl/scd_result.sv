@@ -32,8 +32,9 @@ module scd_result #(
   logic [LANES-1:0]     transfer;
   logic                 push;
   logic                 pop;
+  logic [2:0]           write_pointer;
+  logic [2:0]           read_pointer;
   logic [2:0]           count;
-  logic [2:0]           count_next;
   logic [LANE_BITS-1:0] last_lane;
   logic [LANE_BITS-1:0] pick;
   logic                 pick_valid;
@@ -44,7 +45,7 @@ module scd_result #(
 
   assign transfer = res_valid & res_ready;
   assign push = |transfer;
-  assign count_next = count + {2'd0, push} - {2'd0, pop};
+  assign count = write_pointer - read_pointer;
 
   // Leave out a lane that transfers now, since its next beat is not yet valid.
   assign candidates = res_valid & ~transfer;
@@ -100,38 +101,38 @@ module scd_result #(
   logic [3:0][127:0] entry_data;
   logic [3:0][7:0]   entry_frame;
   logic [3:0][2:0]   entry_beat;
-  logic [1:0]        write_pointer;
-  logic [1:0]        read_pointer;
+  logic              own_waiting;
   logic [127:0]      head_data;
   logic [7:0]        head_frame;
   logic [2:0]        head_beat;
 
-  assign fifo_empty = count == 3'd0;
-  assign pop = ~fifo_empty & ~res_in_valid & ~chain_reset;
-  assign head_data = entry_data[read_pointer];
-  assign head_frame = entry_frame[read_pointer];
-  assign head_beat = entry_beat[read_pointer];
+  // The pointers carry a wrap bit and no count is kept, so that res_in_valid
+  // reaches only the read pointer and the chain register.
+  assign fifo_empty = write_pointer == read_pointer;
+  assign own_waiting = ~fifo_empty & ~chain_reset;
+  assign pop = own_waiting & ~res_in_valid;
+  assign head_data = entry_data[read_pointer[1:0]];
+  assign head_frame = entry_frame[read_pointer[1:0]];
+  assign head_beat = entry_beat[read_pointer[1:0]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= 3'd0;
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
     end else begin
-      count <= count_next;
       if (push)
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 3'd1;
       if (pop)
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 3'd1;
     end
   end
 
   // Entries are read only while counted, so they have no reset.
   always_ff @(posedge clk) begin
     if (push) begin
-      entry_data[write_pointer] <= push_data;
-      entry_frame[write_pointer] <= push_frame;
-      entry_beat[write_pointer] <= push_beat;
+      entry_data[write_pointer[1:0]] <= push_data;
+      entry_frame[write_pointer[1:0]] <= push_frame;
+      entry_beat[write_pointer[1:0]] <= push_beat;
     end
   end
 
@@ -140,7 +141,7 @@ module scd_result #(
   // No reset, so that beats from the west keep passing while this block is
   // in reset. A beat from the west always wins over an own beat.
   always_ff @(posedge clk) begin
-    res_out_valid <= res_in_valid | pop;
+    res_out_valid <= res_in_valid | own_waiting;
     res_out_tag <= res_in_valid ? res_in_tag : {instance_number, head_frame, head_beat};
     res_out_data <= res_in_valid ? res_in_data : head_data;
   end
