@@ -1,0 +1,20 @@
+# Equivalence commands of the netlist checks
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+# Liberty of the cells that synthesis maps to, and of the register files
+EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS = $(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,INVBUF_LVT_SS_nldm_220122.lib.gz \
+  SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
+  SEQ_LVT_SS_nldm_220123.lib) $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib
+
+# Reference from the RTL without the scan outputs, which only the stitched netlist drives.
+# The runner adds the RTL files and runs it in the check's folder.
+EQUIV_REF_CMD = $(GATESYN) ref --top baalbek_scd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+  --findings in/findings.txt -o in/ref.v
+
+# The check itself, on the job written from the template. Only exit 0 is a proof.
+EQUIV_CHECK_CMD = $(EQCHECK) --config
+EQUIV_JOB = tools/eqcheck/job.yaml.in
+EQUIV_BUDGET_S = 1800

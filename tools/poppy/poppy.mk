@@ -1,0 +1,8 @@
+# Simulator commands of the netlist checks
+
+POPPY ?= poppy
+
+# Scan shift and the four-state run after reset. The runners add the file list and the
+# plusargs. Netlists run from X with the kit's cell models and without their specify blocks.
+SCAN_SIM_CMD = $(POPPY) sim -nospecify --top scan_shift_tb -f
+XCHECK_SIM_CMD = $(POPPY) sim -nospecify --top xcheck_tb -f
