@@ -697,9 +697,9 @@ module baalbek_scd_tb;
         isolated_checked++;
         if (latency > max_isolated_latency)
           max_isolated_latency = latency;
-        if (latency > LANE_FRAME_CYCLES + QUEUE_ALLOWANCE)
+        if (latency > LANE_BUDGET_CYCLES + QUEUE_ALLOWANCE)
           fail($sformatf("isolated frame %0d took %0d cycles from its last LLR beat to its last result beat (limit %0d)",
-                         number, latency, LANE_FRAME_CYCLES + QUEUE_ALLOWANCE));
+                         number, latency, LANE_BUDGET_CYCLES + QUEUE_ALLOWANCE));
       end
     end
   endfunction
@@ -1157,11 +1157,13 @@ module baalbek_scd_tb;
   endtask
 
   // Send every frame of a case, bringing in each configuration as it is needed.
-  task automatic send_case(int case_index, bit isolate_first = 1'b0);
+  // A rotation starts the case that many frames in, which moves each frame to
+  // another lane.
+  task automatic send_case(int case_index, bit isolate_first = 1'b0, int rotation = 0);
     int reference;
     int config_number;
     for (int f = 0; f < case_frames[case_index]; f++) begin
-      reference = case_first_frame[case_index] + f;
+      reference = case_first_frame[case_index] + (f + rotation) % case_frames[case_index];
       config_number = int'(map_pool[reference]);
       if (config_number != config_in_force || !shadow_ctrl[0]) begin
         if (config_number != config_in_force)
@@ -1235,12 +1237,30 @@ module baalbek_scd_tb;
   task automatic test_nodes();
     string names [9] = '{"rate0", "rate1", "repetition", "spc", "mixed_types",
                          "llr_limits", "ties", "saturation", "frozen_mask"};
+    string corners [5] = '{"ties", "llr_limits", "saturation", "spc", "frozen_mask"};
     int c;
     start_block(4'd9);
     foreach (names[i]) begin
       c = load_case(names[i]);
       note($sformatf("nodes: case %s, its first frame alone", names[i]));
       send_case(c, 1'b1);
+    end
+    wait_quiet();
+
+    // Every lane has its own decoders, so the rare minima, ties and limits
+    // must pass through each of them, and each lane is timed on its own.
+    note("nodes: an SPC frame alone in every lane, against the lane budget");
+    c = load_case("spc");
+    use_config(int'(map_pool[case_first_frame[c]]));
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_frame(case_first_frame[c]);
+      wait_frames_done();
+    end
+    foreach (corners[i]) begin
+      c = load_case(corners[i]);
+      note($sformatf("nodes: case %s, each frame in every lane", corners[i]));
+      for (int rotation = 0; rotation < LANES; rotation++)
+        send_case(c, 1'b0, rotation);
     end
     wait_quiet();
     if (isolated_checked == 0)

@@ -34,7 +34,9 @@ def design_files():
     path = os.path.join(ROOT, "design.json")
     if os.path.exists(path):
         with open(path) as handle:
-            return json.load(handle)["files"]
+            design = json.load(handle)
+        models = [f"rtl/models/{name}.v" for name in design.get("macros") or []]
+        return models + design["files"]
     files = sorted(glob.glob(os.path.join(ROOT, "rtl", "models", "*.v")))
     files += sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))
     return [os.path.relpath(name, ROOT) for name in files]

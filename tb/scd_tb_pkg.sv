@@ -14,10 +14,14 @@ package scd_tb_pkg;
   localparam int LANE_FRAME_CYCLES = 768;
   localparam int FRAME_PERIOD_GOAL = 192;
 
+  // A lane's budget is the reference schedule's worst case, every 16-node a
+  // repetition or SPC node, from the claim to beat 7 entering the result FIFO.
+  localparam int LANE_BUDGET_CYCLES = 616;
+
   // The isolated-frame allowance covers what lies outside a lane: the stream
-  // register and framer, the loader's claim, the result arbiter, the result
-  // FIFO and the chain register, with margin for the output register stages.
-  localparam int QUEUE_ALLOWANCE = 40;
+  // register and framer, the loader's first reads before the claim, the result
+  // FIFO and the chain register.
+  localparam int QUEUE_ALLOWANCE = 8;
 
   // register map
   localparam logic [11:0] ADDR_CTRL = 12'h000;
