@@ -154,44 +154,6 @@ VIEW_SDC := $(VIEWS)/$(DESIGN).func.view.sdc
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 PORT_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).ports.tsv)
 
-.PHONY: views handoff
-
-$(SPEF): $(REPORTS)/flow_checks.txt ;
-
-# Abstract, netlist, pin order and constraints in one session, timing views one corner a session
-$(VIEW_SDC): $(LAYOUT)/10_final.odb flow/views.tcl flow/modes.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-	$(call timed,views,$(PNR_CMD) flow/views.tcl)
-
-$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pins.tsv $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc: $(VIEW_SDC) ;
-
-$(VIEWS)/$(DESIGN).lef: $(VIEW_SDC) scripts/abstract_lef.py
-	$(PYTHON) scripts/abstract_lef.py $(VIEWS)/$(DESIGN).merged.lef $(VIEWS)/$(DESIGN).exact.lef -o $@
-
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SDC) $(SPEF) flow/timing_view.tcl
-	$(call timed,timing_view_$*,VIEW_CORNER=$* $(PNR_CMD) flow/timing_view.tcl)
-
-views: $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS)
-
-# Hand-off: abstract, timing views, pin order, netlist, parasitics, constraints and GDS
-HANDOFF_FILES := $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS)/$(DESIGN).pins.tsv $(VIEWS)/$(DESIGN).v \
-  $(SPEF) $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc $(GDS)
-
-handoff: $(HANDOFF_FILES)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(HANDOFF_FILES) $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
-	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
-
-# Hand-off views of the routed block
-VIEWS := $(BUILD)/views
-HANDOFF := $(BUILD)/handoff
-SPEF := $(LAYOUT)/$(DESIGN).spef
-VIEW_CORNERS := ss tt ff
-VIEW_SDC := $(VIEWS)/$(DESIGN).func.view.sdc
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
-PORT_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).ports.tsv)
-
 .PHONY: views handoff check-liberty
 
 $(SPEF): $(REPORTS)/flow_checks.txt ;
