@@ -154,7 +154,7 @@ VIEW_SDC := $(VIEWS)/$(DESIGN).func.view.sdc
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 PORT_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).ports.tsv)
 
-.PHONY: views handoff check-liberty
+.PHONY: views handoff check-liberty check-lef-pins check-slvt
 
 $(SPEF): $(REPORTS)/flow_checks.txt ;
 
@@ -180,6 +180,13 @@ check-liberty: $(VIEW_LIBS) $(PORT_REPORTS)
 	$(PYTHON) scripts/check_liberty.py $(VIEW_SDC) --expect $(VIEW_CORNERS) \
 	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS)/$(DESIGN)_$(corner).lib \
 	    $(VIEWS)/$(DESIGN)_$(corner).ports.tsv)
+
+# Chain pins paired across the abstract, and the SLVT share of the routed block
+check-lef-pins: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
+	$(PYTHON) scripts/check_lef_pins.py $(VIEWS)/$(DESIGN).lef --netlist $(VIEWS)/$(DESIGN).v
+
+check-slvt: $(ROUTED_DEF)
+	$(PYTHON) scripts/check_slvt.py $(ROUTED_DEF) --limit 25
 
 # Hand-off: abstract, timing views, pin order, netlist, parasitics, constraints and GDS
 HANDOFF_FILES := $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS)/$(DESIGN).pins.tsv $(VIEWS)/$(DESIGN).v \
