@@ -154,7 +154,7 @@ VIEW_SDC := $(VIEWS)/$(DESIGN).func.view.sdc
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 PORT_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).ports.tsv)
 
-.PHONY: views handoff check-liberty check-lef-pins check-slvt
+.PHONY: views handoff check-liberty check-lef-pins check-slvt check-views-broken
 
 $(SPEF): $(REPORTS)/flow_checks.txt ;
 
@@ -187,6 +187,28 @@ check-lef-pins: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
 
 check-slvt: $(ROUTED_DEF)
 	$(PYTHON) scripts/check_slvt.py $(ROUTED_DEF) --limit 25
+
+# The same checks on copies with one fault each, which they must find
+SPOILED := $(VIEWS)/spoiled
+
+define must_fail
+	@if $(2) > $(1) 2>&1; then tail -5 $(1); echo "$@: the spoiled copy passed"; exit 1; fi
+	@grep -m 1 -F "$(3)" $(1) || (tail -5 $(1); echo "$@: failed, but not with '$(3)'"; exit 1)
+endef
+
+check-views-broken: views $(PORT_REPORTS) $(ROUTED_DEF)
+	@mkdir -p $(SPOILED)
+	$(PYTHON) scripts/spoil_views.py liberty $(VIEWS)/$(DESIGN)_tt.lib $(SPOILED)/$(DESIGN)_tt.lib
+	$(call must_fail,$(SPOILED)/check_liberty.log,$(PYTHON) scripts/check_liberty.py $(VIEW_SDC) \
+	  --expect tt --corner tt $(SPOILED)/$(DESIGN)_tt.lib $(VIEWS)/$(DESIGN)_tt.ports.tsv,\
+	  MISS delay_max res_out_data[5] against clk (rise))
+	$(PYTHON) scripts/spoil_views.py lef $(VIEWS)/$(DESIGN).lef $(SPOILED)/$(DESIGN).lef
+	$(call must_fail,$(SPOILED)/check_lef_pins.log,$(PYTHON) scripts/check_lef_pins.py \
+	  $(SPOILED)/$(DESIGN).lef --netlist $(VIEWS)/$(DESIGN).v,143 of 144 west chain pins)
+	$(PYTHON) scripts/spoil_views.py def $(ROUTED_DEF) $(SPOILED)/$(DESIGN).def
+	$(call must_fail,$(SPOILED)/check_slvt.log,$(PYTHON) scripts/check_slvt.py $(SPOILED)/$(DESIGN).def \
+	  --limit 25,MISS)
+	@echo "$@: every check failed on its spoiled copy"
 
 # Hand-off: abstract, timing views, pin order, netlist, parasitics, constraints and GDS
 HANDOFF_FILES := $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS)/$(DESIGN).pins.tsv $(VIEWS)/$(DESIGN).v \
