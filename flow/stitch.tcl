@@ -217,9 +217,9 @@ while {[llength $loads] > $scan_en_fanout} {
   set inputs {}
   for {set start 0} {$start < [llength $sorted]} {incr start $scan_en_fanout} {
     set group [lrange $sorted $start [expr {$start + $scan_en_fanout - 1}]]
-    set name "scan_en_tree_${level}_[expr {$start / $scan_en_fanout}]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set index "${level}_[expr {$start / $scan_en_fanout}]"
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_$index"]
+    set net [odb::dbNet_create $block "scan_en_net_$index"]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
