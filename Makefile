@@ -1,6 +1,7 @@
 # BAALBEK-SCD build
 
 include tools/tools.mk
+include tests/verif.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -31,7 +32,8 @@ ROUTED_DEF := $(LAYOUT)/$(DESIGN).def
 GDS := $(LAYOUT)/$(DESIGN).gds
 
 .PHONY: all synth outline floorplan pdn scan place check-floorplan cts route gds layout \
-  clock-report check-m7 ci-flow clean FORCE
+  clock-report check-m7 ci-flow clean FORCE test-model test-lane signoff-function signoff-early \
+  signoff ci check-slvt check-lef-pins
 
 all: place
 
@@ -220,6 +222,35 @@ handoff: $(HANDOFF_FILES)
 	cp $(HANDOFF_FILES) $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+
+# Reference model and its vectors
+test-model:
+	$(PYTHON) tests/test_model.py
+	$(PYTHON) -m model.schedule
+
+# Lane testbench over every vector case
+test-lane:
+	$(PYTHON) tb/run_lane.py
+
+# Sign-off's function checks on the RTL and bench, and its early checks on the placed block
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
+	  --out $(BUILD)/signoff_function
+
+signoff-early: $(LAYOUT)/6_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+# Whole sign-off on the routed block, then the project's own checks
+signoff: layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty verif handoff
+
+# Continuous integration
+ci: test-model test-lane signoff-function layout ci-flow check-floorplan check-m7 clock-report \
+  check-slvt check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken xcheck xcheck-broken equiv
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS)
