@@ -236,15 +236,24 @@ test-lane:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-signoff-function:
+# Register file views without power tables, so that power and IR drop take each macro at
+# the specification's figure (power.macro_mw) rather than the kit's placeholder energies
+MACRO_VIEWS := $(BUILD)/macro_views/fakeregfile_64x64.lib $(BUILD)/macro_views/fakeregfile_128x64.lib
+
+$(BUILD)/macro_views/%.lib: scripts/macro_power_view.py
+	$(PYTHON) scripts/macro_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+macro-views: $(MACRO_VIEWS)
+
+signoff-function: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
 	  --out $(BUILD)/signoff_function
 
-signoff-early: $(LAYOUT)/6_place.odb
+signoff-early: $(LAYOUT)/6_place.odb $(MACRO_VIEWS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 # Whole sign-off on the routed block, then the project's own checks
-signoff: layout
+signoff: layout $(MACRO_VIEWS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty verif handoff
 
