@@ -12,7 +12,7 @@ baalbek_scd,exceptions,8
 baalbek_scd,hold_slack_ns,0.00905
 baalbek_scd,max_delays_ns,0.709
 baalbek_scd,period_ns,0.709
-baalbek_scd,power_mw,172.831
+baalbek_scd,power_mw,50.7777
 baalbek_scd,setup_slack_ns,0.015327
 baalbek_scd,synth_cells,61212
 baalbek_scd,timed_endpoints,50182
