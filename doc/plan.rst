@@ -375,6 +375,29 @@ chains are stitched after the first global placement, by location.
 Floorplan
 =========
 
+As built
+--------
+
+The tables below were derived from the estimated cell area. The layout uses the
+synthesized area instead (61,212 cells, 9,026 um2 placed with 4,588 um2 of
+macros), and ``python3 scripts/outline.py build/synth/baalbek_scd.v`` prints its
+arithmetic. The die is 103.680 x 207.090 um (60 x 1.728 um wide, 767 rows of
+0.270 um), 21,471 um2, and the starting utilisation is 60.25%. The width moves
+in steps of 1.728 um, so the core moves in steps of about 1.7%. The step below
+gives about 62.3%, at which no band can stay at or below 62%, so 62% is an open
+target.
+
+The input strip as wide as the two inner lane columns left the outer columns
+above 62%. The outer lane columns are therefore L-shaped, 431 sites wide above the
+input strip and 380 beside it, the inner columns 519 sites, the input strip
+x 21.06 to 82.62 um and 128 rows high, and the control strip 87 rows from
+y 183.60 um. Every band starts at about 60.3% (control strip 59.9%), and the
+band rule judges starting density only. The lane macro stacks start at the top
+of the input strip (y = 34.56 + 28.08 m um) at x 15.12, 24.192 (mirrored), 71.28
+and 79.92 (mirrored). The input macros stand at x 32.832, 53.568 and 73.872. The
+M9 pitch is 12.96 um, and a 0.144 um M5 keep-out lies over every macro pin
+column.
+
 Outline
 -------
 
