@@ -36,8 +36,8 @@ Runs
      - 0
      - 0
      - 9,026 cells + 4,588 macros
-   * - Scan enable names, macro power (``af9f3f9``, ``f571592``)
-     - GDS, sign-off
+   * - Scan enable names, macro power (``e6e4f9e``)
+     - GDS, SIGNOFF PASS
      - +15.3 (sign-off)
      - 0
      - +9.1
