@@ -132,11 +132,10 @@ Data path
        ``scd_sync``, ``scd_reset_sync``
      -
 
-The estimate is about 71,000 cells after synthesis. Clock tree, setup repair and
-one hold cell on each of 2,704 macro input pins add 7,000 to 12,000, which puts
-four lanes near the 78,000 placed cells of the requirements. ``LANES`` stays at
-4 unless the first synthesis and placement predict a placed count that another
-value meets more closely, and the floorplan below is derived for 4.
+The estimates add up to about 71,000 cells. The first synthesis of the
+committed RTL gave 61,212 cells, and the routed block holds 69,701 logic cells
+after the clock tree and repair, both counted by sign-off. ``LANES`` is 4, and
+the floorplan below is derived for 4.
 
 Input buffer and loader
 -----------------------
@@ -248,7 +247,9 @@ The best case (every 16-node rate-0 or rate-1) is 552 cycles. If the g operand
 select cannot share the cycle of the read, each of the 31 row g steps waits one
 cycle more, and ``python3 -m model.schedule --g-select 1`` gives 583 and 647.
 The budget of a lane is the model's worst case for the variant that the RTL
-builds, 616 or 647 cycles, against the 768 of the requirements. Four lanes in
+builds, 616 or 647 cycles, against the 768 of the requirements. The RTL builds
+the first variant. The lane testbench (``tb/run_lane.py``) measures 548 to 612
+cycles per frame without stalls, 4 under the model's 552 to 616. Four lanes in
 turn then take a frame every 154 (or 162) cycles, and the sustained bench run
 must report at most 192. The loader takes 36 cycles per frame and is shared, so
 it limits the block to one frame per 36 cycles, well clear of either.
@@ -329,14 +330,9 @@ the clock gates need to open and pass a reset edge to the registers behind them.
 Stripe reset
 ------------
 
-The chain registers have no reset, so after power-up the chain of a stripe may
-hold random beats. To reset a stripe, hold every ``rst_n`` low together for at
-least 15 ``clk`` edges (3 for the synchronisers to assert and 12 more for a
-beat with valid at 0 to pass through twelve chain registers), and keep
-``res_in_valid`` of the westmost copy at 0 throughout. Then no stale or random
-beat leaves the east end. At the functional clocks the single-block minimum of
-``rst_n``, more than 32 ``clk`` periods, already covers this. In the shift mode
-it is only 8 ``clk`` periods, and the 15 edges apply.
+The chain registers have no reset, so a stripe of abutted copies needs a
+longer ``rst_n`` than one block in the shift mode. The integration notes
+(BAALBEK-SCD integration notes), section Stripe reset, give the rule.
 
 Handshake
 ---------
@@ -375,35 +371,13 @@ chains are stitched after the first global placement, by location.
 Floorplan
 =========
 
-As built
---------
-
-The tables below were derived from the estimated cell area. The layout uses the
-synthesized area instead (61,212 cells, 9,026 um2 placed with 4,588 um2 of
-macros), and ``python3 scripts/outline.py build/synth/baalbek_scd.v`` prints its
-arithmetic. The die is 103.680 x 207.090 um (60 x 1.728 um wide, 767 rows of
-0.270 um), 21,471 um2, and the starting utilisation is 60.25%. The width moves
-in steps of 1.728 um, so the core moves in steps of about 1.7%. The step below
-gives about 62.3%, at which no band can stay at or below 62%, so 62% is an open
-target.
-
-The input strip as wide as the two inner lane columns left the outer columns
-above 62%. The outer lane columns are therefore L-shaped, 431 sites wide above the
-input strip and 380 beside it, the inner columns 519 sites, the input strip
-x 21.06 to 82.62 um and 128 rows high, and the control strip 87 rows from
-y 183.60 um. Every band starts at about 60.3% (control strip 59.9%), and the
-band rule judges starting density only. The lane macro stacks start at the top
-of the input strip (y = 34.56 + 28.08 m um) at x 15.12, 24.192 (mirrored), 71.28
-and 79.92 (mirrored). The input macros stand at x 32.832, 53.568 and 73.872. The
-M9 pitch is 12.96 um, and a 0.144 um M5 keep-out lies over every macro pin
-column.
-
 Outline
 -------
 
-The outline is fixed at RTL freeze from a starting utilisation of 62% of cells
-and macros in a rectangle of width to height 1:2. The cell area is the estimate
-above (about 9,500 um2) until synthesis gives a figure.
+The outline was fixed at RTL freeze from the first synthesis of the committed
+RTL, 61,212 cells. ``python3 scripts/outline.py build/synth/baalbek_scd.v``
+prints the arithmetic below from that netlist, with every plain flip-flop
+counted at the size of the scan flip-flop that replaces it (812.2 um2 more).
 
 .. list-table::
    :header-rows: 1
@@ -411,32 +385,34 @@ above (about 9,500 um2) until synthesis gives a figure.
 
    * - Item
      - Area (um2)
+   * - standard cells of ``scd_llr_in``
+     - 441.3
+   * - standard cells of the four lanes
+     - 6,325.3
+   * - standard cells of ``scd_config``, ``scd_result`` and ``scd_apb``
+     - 1,436.9
+   * - standard cells of the top level
+     - 6.2
    * - 16 lane macros, 16 x 8.36 x 28.0
      - 3,745.3
    * - 3 input macros, 3 x 8.36 x 33.6
      - 842.7
-   * - standard cells (estimate)
-     - 9,500.0
    * - total
-     - 14,088.0
-   * - core area at 62%
-     - 22,722.5
+     - 12,797.6
 
-A 1:2 rectangle of that area is 106.59 um wide. The width must be a multiple of
+At 62% this needs a core of 20,641 um2. The width must be a multiple of
 1.728 um, the least common multiple of the 0.054 um site and three 0.064 um M7
 pitches, so that the rows and the reserved M7 tracks (every third) continue
-unbroken from one abutted copy to the next. The nearest multiple is 62 x 1.728 =
-107.136 um (61 x 1.728 = 105.408 um is further off). A check in CI holds the
-width to this rule.
+unbroken from one abutted copy to the next. The height must be a whole number of
+0.270 um rows within 0.5% of twice the width. The core leaves 0.54 um (10 sites)
+free on the west and east, so that the standard cells of neighbouring copies
+stay 1.08 um apart, and none on the south and north, where nothing abuts.
 
-The core leaves 0.54 um (10 sites) free on the west and east, so that the
-standard cells of neighbouring copies stay 1.08 um apart, and none on the south
-and north, where nothing abuts. The core is therefore 106.056 um wide (1,964
-sites). The height must be a whole number of 0.270 um rows. 22,722.5 / 106.056
-gives 214.25 um, and 794 rows (214.38 um, 61.96%) would be nearest, but they
-leave only 14 um2 of slack, less than the 18 um2 that the control strip loses to
-whole rows, so one band would go above 62%. 795 rows are the least that keep
-every band at or below 62%:
+One width step of 1.728 um is 1.7% of the width, and because the height follows
+the width, the core area moves by about 3.4% a step. The step below the chosen
+width, 59 x 1.728 = 101.952 um, gives about 62.2% at 1:2 and at least 62.1% at the
+tallest allowed height, so it cannot meet the band rule below. The chosen outline
+is the next step up:
 
 .. list-table::
    :header-rows: 1
@@ -445,86 +421,83 @@ every band at or below 62%:
    * - Quantity
      - Value
    * - die
-     - 107.136 x 214.65 um (1 : 2.004), 22,996.7 um2
+     - 103.680 x 207.090 um (60 x 1.728 um, 767 rows, 1 : 1.997), 21,471 um2
    * - core
-     - x 0.54 to 106.596, y 0 to 214.65, 795 rows, 22,764.9 um2
+     - x 0.54 to 103.14, y 0 to 207.09, 1,900 sites, 21,247 um2
    * - starting utilisation
-     - 14,088.0 / 22,764.9 = 61.89%
+     - 12,797.6 / 21,247.4 = 60.23%
+
+The specification's starting utilisation of 62% is therefore not met. It is an
+open target, listed with its figure among the pending items of sign-off.
 
 Bands
 -----
 
 From south to north the block has three bands: the input strip, the lane
-columns and the control strip. A full-width input strip as tall as the input
-macros would be only 34% full and push the lane columns to 68%, so the input
-strip spans only the two inner lane columns, and the outer columns run down to
-the south edge. Every band's density is its units' cell and macro area over its
-own area, with the unit areas of the estimate (0.134 um2 per cell). A check in CI
-holds the placed density of each band to at most 62%.
+columns and the control strip. The input strip is as tall as the input macros
+(128 rows, 34.56 um). A full-width strip would be only a third full, and a strip
+exactly as wide as the two inner columns left the other bands above 62%, so the
+outer lane columns are L-shaped. They are 380 sites wide beside the input strip
+and 431 sites above it, and the inner columns are 519 sites wide. The control
+strip is the top 87 rows. ``scripts/outline.py`` chooses these widths from the
+netlist so that the fullest band is as empty as it can be.
+
+No band may start above 62%. A band's starting density is the area of its own
+units' cells after the scan swap plus the macros in it, over the band's area.
+``make check-floorplan`` judges that density and prints the density after
+placement, which is not judged because repair and the clock tree add cells of
+neighbouring nets to a band. The figures are from that check on the placed
+block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 17 17 17 21 10 10 8
+   :widths: 16 28 18 12 12
 
    * - Band
      - x (um)
      - y (um)
-     - Units (um2)
-     - Content (um2)
-     - Area (um2)
-     - Density
+     - At the start
+     - Placed
    * - input strip
-     - 24.462 to 82.674
+     - 21.06 to 82.62
      - 0 to 34.56
-     - ``scd_llr_in`` 401.4, 3 macros 842.7
-     - 1,244.1
-     - 2,011.8
-     - 61.84%
+     - 60.4%
+     - 61.7%
    * - lane 0 column
-     - 0.54 to 24.462
-     - 0 to 194.13
-     - ``scd_lane`` 1,940.1, 4 macros 936.3
-     - 2,876.5
-     - 4,644.0
-     - 61.94%
+     - 0.54 to 21.06, and 0.54 to 23.814 above the strip
+     - 0 to 183.60
+     - 60.3%
+     - 61.2%
    * - lane 1 column
-     - 24.462 to 53.568
-     - 34.56 to 194.13
-     - as lane 0
-     - 2,876.5
-     - 4,644.4
-     - 61.93%
+     - 23.814 to 51.84
+     - 34.56 to 183.60
+     - 60.3%
+     - 61.3%
    * - lane 2 column
-     - 53.568 to 82.674
-     - 34.56 to 194.13
-     - as lane 0
-     - 2,876.5
-     - 4,644.4
-     - 61.93%
+     - 51.84 to 79.866
+     - 34.56 to 183.60
+     - 60.3%
+     - 61.3%
    * - lane 3 column
-     - 82.674 to 106.596
-     - 0 to 194.13
-     - as lane 0
-     - 2,876.5
-     - 4,644.0
-     - 61.94%
+     - 82.62 to 103.14, and 79.866 to 103.14 above the strip
+     - 0 to 183.60
+     - 60.3%
+     - 61.2%
    * - control strip
-     - 0.54 to 106.596
-     - 194.13 to 214.65
-     - ``scd_config`` 802.8, ``scd_result`` 401.4, ``scd_apb`` 133.8
-     - 1,338.0
-     - 2,176.3
-     - 61.48%
+     - 0.54 to 103.14
+     - 183.60 to 207.09
+     - 59.6%
+     - 64.0%
 
-The outer columns are 443 sites wide and the inner ones 539, the input strip is
-128 rows high and the control strip 76. In each lane column, slice m's f/g units,
-its registers and its quarter of the row-level partial sums sit beside macro m.
-The 32-node stage, the constituent decoders, the remaining partial sums, the
-controller and the result assembly fill the column above the macros. The control
-strip holds ``scd_result`` with the chain register at the middle of the width,
-and ``scd_config`` and ``scd_apb`` beside it. The load bus thus runs only a short
-way up from the input strip, and the result beats and table reads stay near the
-top.
+The placer fences each unit into its band. A room of 8.64 x 2.7 um at the middle
+of the north edge, beside the clock and reset pins, is left to the top level's
+own cells. ``scripts/outline.py`` counts those cells in the control strip, which
+gives it 59.9% there. In each lane column, slice m's f/g units, its registers and
+its quarter of the row-level partial sums sit beside macro m. The 32-node stage,
+the constituent decoders, the remaining partial sums, the controller and the
+result assembly fill the column above the macros. The control strip holds
+``scd_result`` with the chain register at the middle of the width, and
+``scd_config`` and ``scd_apb`` beside it.
 
 Macros
 ------
@@ -532,8 +505,7 @@ Macros
 Every macro has its pins on its west edge, on M4. A macro is placed with its
 origin on a grid of 0.432 um in x (the least common multiple of the site and the
 0.048 um M5 pitch) and 2.16 um in y (the least common multiple of the row and
-the 0.048 um M4 pitch), so that its pins lie on tracks. Each macro has a keep-out
-of 1.08 um for the other cells.
+the 0.048 um M4 pitch), so that its pins lie on tracks.
 
 .. list-table::
    :header-rows: 1
@@ -545,36 +517,42 @@ of 1.08 um for the other cells.
      - y (um)
      - Pins face
    * - input buffer slice k, k = 0 to 2
-     - 35.424, 54.864, 74.304
+     - 32.832, 53.568, 73.872
      - R0
      - 0
      - the slice's write and read logic to the west
    * - lane 0, slice m = 0 to 3
-     - 15.984
+     - 15.12
      - R0
-     - 28.08m
+     - 34.56 + 28.08m
      - lane 0 logic (west)
    * - lane 1, slice m
-     - 24.624
+     - 24.192
      - MY
      - 34.56 + 28.08m
      - lane 1 logic (east)
    * - lane 2, slice m
-     - 74.304
+     - 71.28
      - R0
      - 34.56 + 28.08m
      - lane 2 logic (west)
    * - lane 3, slice m
-     - 82.944
+     - 79.92
      - MY
-     - 28.08m
+     - 34.56 + 28.08m
      - lane 3 logic (east)
 
-The three input macros stand along the south edge, one at the east end of each
-third of the input strip, below the LLR pins. Each lane's four macros are stacked
-from the bottom of its column on the side next to its neighbour, so lanes 0 and 1
-and lanes 2 and 3 stand back to back, 0.28 um apart. The stack pitch of 28.08 um
+The three input macros stand on the south edge at the east end of each third of
+the input strip, below the LLR pins of their slice. Each lane's four macros are
+stacked from the top of the input strip on the side next to its neighbour, so
+lanes 0 and 1 and lanes 2 and 3 stand back to back. The stack pitch of 28.08 um
 (104 rows) leaves 0.08 um between macros.
+
+Each macro has a keep-out of 1.08 um for other cells, and a soft blockage 2.7 um
+wider along its pin edge keeps global placement out so that hold buffers find
+room there later. Signal wires on M5 are kept out of a 0.144 um column over
+every macro pin edge. Wires that crossed the macro there took the tracks that
+the pins' vias need, and the router then left shorts at the pins.
 
 Pins
 ----
@@ -603,15 +581,16 @@ Pins
      - ``res_out_*`` at exactly the offsets and layers of their west partners
    * - north
      - M5
-     - ``clk`` on the track nearest the middle (53.568 um) with ``rst_n`` next
+     - ``clk`` on the track nearest the middle (51.852 um) with ``rst_n`` next
        to it, the APB pins to the west, the status and scan pins to the east,
        0.384 um apart (8 tracks)
 
-A check on the LEF confirms that every west chain pin matches its east partner
-in offset and layer. Signals route on M7 and below. Every third M7 track, at
-x = 0.016 + 0.192i um, stays empty across the whole block for the chip's buses.
-The reserved tracks line up across abutted copies because the width is a
-multiple of 0.192 um.
+Signals route on M2 to M7. Every third M7 track, at x = 0.016 + 0.192i um,
+carries a routing blockage across the whole block and stays empty for the chip's
+buses. The reserved tracks line up across abutted copies because the width is a
+multiple of 0.192 um. ``make check-floorplan`` also holds the pins to their
+edges and layers, the chain pins to their partners, the routing layers and the
+reserved tracks.
 
 Power grid
 ==========
@@ -648,16 +627,21 @@ Power grid
    * - M9
      - vertical
      - 1.6
-     - 13.392
+     - 12.96
      - eight pairs per copy, carrying the ``VDD`` and ``VSS`` pins
 
 The pitch of each layer is that of one supply. VDD and VSS straps alternate at
 half the pitch. The M5 pitch puts at least three straps of each supply over
 every 8.36 um macro. The M8 straps sit at the same height in every copy, so they
 abut. They join the M6 straps by V6 and V7 stacks whose M7 pads sit only on
-unreserved M7 tracks, and a check in CI finds any M7 shape, signal or supply, on
-a reserved track. The M9 pitch divides the width exactly, so the straps of a
-whole stripe form one uniform grid for the chip's grid to land on.
+unreserved M7 tracks, and ``make check-m7`` finds any M7 shape, signal or
+supply, on a reserved track of the routed block. The M9 pitch is an eighth of
+the width, so the straps of a whole stripe form one uniform grid for the chip's
+grid to land on. The supply pins are on M8 and M9 only.
+
+The rails of the south and north rows join the next rail of their net by M3
+stubs, because the straps end one row inside the core and one rail segment
+between two input macros was otherwise cut off.
 
 Clock tree
 ==========
@@ -734,10 +718,10 @@ delay cells are kept for hold repair only, with one per pin in the cell budget.
 Power and IR drop
 =================
 
-At 1.41 GHz the block is expected to draw 60 to 100 mW at TT (an estimate from
-the cell count, not a measurement). The macros take 24 mW of that, at 1.2 mW per
-64x64 and 1.6 mW per 128x64. The block is the only level of the hierarchy, so
-the whole static drop limit of 2% of the supply on each rail is its own. The
-analysis feeds the grid at the block's M9 supply pins, where the chip's grid
-joins it, and the integration notes give the current per pin and the power
-density from that analysis, so that the chip can budget its own share.
+The analysis takes 1.2 mW for each 64x64 macro and 1.6 mW for each 128x64
+macro, 26.9 mW in all, in place of the power tables of the kit's register file
+views. The block is the only level of the hierarchy, so the whole static drop
+limit of 2% of the supply on each rail is its own. The analysis feeds the grid
+at the block's M9 supply pins, where the chip's grid joins it. The integration
+notes give the power, the current per pin, the power density and the drop from
+the sign-off run, so that the chip can budget its own share.
