@@ -452,8 +452,11 @@ Both clocks must run during either reset. The minimum low time of each port is:
      - 20 ns
      - 40 ns
 
-The plan, section Resets, shows what these lengths cover, and gives the rule
-for resetting a stripe of abutted copies.
+A ``rst_n`` pulse shorter than its minimum is outside the specification. A
+write in flight can then take effect in the ``clk`` domain and still end with
+``apb_pslverr``. The plan, section Minimum reset lengths, shows what these
+lengths cover, and the integration notes (BAALBEK-SCD integration notes),
+section Stripe reset, give the longer rule for a stripe of abutted copies.
 
 Entering a reset
 ----------------
@@ -469,10 +472,14 @@ works normally for two or three edges:
   and no effect, or completes before the APB side sees the reset. A read that
   completes returns the register's value from before the reset, and a write that
   completes is then undone by the reset. Either outcome is allowed.
-* An APB access in flight when ``apb_rst_n`` falls gets no ``apb_pready``. The
-  APB master is reset with the slave and must drop ``apb_psel`` while
-  ``apb_rst_n`` is 0. A write in flight takes effect entirely or not at all, and
-  you must read the register back to know which.
+* An APB access in flight when ``apb_rst_n`` falls may still complete on the
+  first or second ``apb_clk`` edge after the fall, because ``apb_pready`` is
+  masked by the synchronised reset, which takes two edges to assert. Such an
+  access ends as it would without the reset. From the third edge on the access
+  gets no ``apb_pready``. The APB master is reset with the slave and must drop
+  ``apb_psel`` while ``apb_rst_n`` is 0. A write that does not complete takes
+  effect entirely or not at all, and you must read the register back to know
+  which.
 
 No APB access that started before a reset, or during ``rst_n``, takes effect
 after the reset ends.
