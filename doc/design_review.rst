@@ -4,11 +4,13 @@ BAALBEK-SCD design review
 
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R12
-come from the first review, S1 to S4 from a second review of the fixed plan, and
-N1 to N5 from checking the plan's numbers while the specification was written.
-Every fix is part of the specification, that is the plan and the interface
-document. The last column names what covers each case, and says so plainly where
-nothing does yet.
+come from the first review, S1 to S4 from a second review of the fixed plan,
+N1 to N5 from checking the plan's numbers while the specification was written,
+and L1 and L2 from faults found in the layout and in sign-off that changed the
+plan or the flow.
+Every fix is part of the specification, that is the plan, the interface
+document and the integration notes. The last column names what covers each
+case. Sign-off figures are from the whole run on commit e6e4f9e.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +36,8 @@ nothing does yet.
      - high
      - The lane's gate opens with the loader's claim, one cycle before the
        first write.
-     - bench run test=ramp (first frame into each lane after reset); the
-       sign-off bench on the netlist, not yet run
+     - bench run test=ramp (first frame into each lane after reset), also on
+       the routed netlist in sign-off's gate-level simulation
    * - R3
      - The cycle table added up to 652, not the 620 it stated, and its reasoning
        about bubbles was wrong.
@@ -51,8 +53,8 @@ nothing does yet.
      - high
      - Every gate's enable is its functional enable ORed with the domain's
        reset.
-     - bench run test=random_start; the four-state check after reset is not
-       yet covered
+     - bench run test=random_start; ``make xcheck``, which requires every
+       clock gate's enable to be 1 during reset
    * - R5
      - The APB side cannot see the ``clk`` reset, so an access during
        ``rst_n``, or one in flight when it falls, hangs or returns a wrong value
@@ -77,8 +79,7 @@ nothing does yet.
      - The domain's reset masks ``llr_ready``, ``apb_pready`` and own-beat
        insertion. The windows in which the mask is not yet active are
        specified (see N4).
-     - reset monitors in every bench run; sign-off crossings check, not yet
-       run
+     - reset monitors in every bench run; sign-off crossings check
    * - R8
      - Without a framing rule a reset in mid-frame, or an early or late
        ``llr_last``, shifts every later frame or overwrites a waiting slot.
@@ -96,7 +97,7 @@ nothing does yet.
      - Band sizes come from a table of unit areas with no band above 62%, the
        row-level partial sums sit in the slices, and the lane columns reach the
        control strip.
-     - CI band density check after placement, not yet covered
+     - ``make check-floorplan`` (band densities at the start)
    * - R10
      - Hold at the 2,704 macro input pins (50 ps at every corner) needs repair
        cells that the cell budget left out, and a macro clock offset would
@@ -104,14 +105,17 @@ nothing does yet.
      - medium
      - HB delay cells are kept for hold repair, one per pin is budgeted, and
        macro clock pins count in the skew with no offset.
-     - sign-off hold slack at FF and the skew script, not yet covered
+     - sign-off hold slack at FF (+9.1 ps); ``make clock-report``
+       (insertion delay and skew at SS and FF over flip-flops and macro
+       clock pins)
    * - R11
      - The M8 straps cannot reach M6 without M7 shapes, and a full-width M7
        strap would cover reserved tracks.
      - high
      - M8 straps lie over M6 straps and join them by V6 and V7 stacks with M7
        pads on unreserved tracks only.
-     - CI reserved-track check, not yet covered; sign-off power grid check
+     - ``make check-m7`` on the routed DEF; the abstract writer refuses an M7
+       obstruction on a reserved track; sign-off grid check
    * - R12
      - Feeding the IR analysis along the M9 straps hides part of the drop, and
        the chip gets no figure to budget its own share.
@@ -119,14 +123,15 @@ nothing does yet.
      - The 2% stays the block's own. The analysis feeds at the M9 supply pins,
        and the integration notes give the current per pin and the power
        density.
-     - sign-off ir check and the integration notes, not yet covered
+     - sign-off ir check (0.81% on VSS, 0.67% on VDD); the integration notes
+       give the current per pin and the power density
    * - S1
      - A reset mask that asserts asynchronously on ``res_out_valid`` or
        ``llr_ready`` can leave the flip-flops behind it metastable.
      - medium
      - Two scan flip-flops follow each reset synchroniser, so every domain
        reset asserts and releases on a clock edge.
-     - bench run test=resets; sign-off crossings check, not yet run
+     - bench run test=resets; sign-off crossings check
    * - S2
      - After a short ``rst_n`` a request raised before the reset can still be
        carried out after it.
@@ -140,8 +145,9 @@ nothing does yet.
        tracks from one abutted copy to the next, so the chip's buses meet
        blocked tracks.
      - high
-     - The width is 62 x 1.728 = 107.136 um.
-     - CI width check, not yet covered
+     - The width is 60 x 1.728 = 103.680 um.
+     - width check in ``scripts/check_floorplan.py`` (``make
+       check-floorplan``)
    * - S4
      - The chain registers have no reset, so a stripe may pass stale or random
        beats east after a reset.
@@ -149,16 +155,16 @@ nothing does yet.
      - Hold every ``rst_n`` of the stripe low together for 15 ``clk`` edges
        with the westmost ``res_in_valid`` low. The single-block minimum covers
        this at the functional clocks, not in the shift mode.
-     - not yet covered (needs a stripe simulation)
+     - rule in the integration notes, section Stripe reset; twelve copies are
+       not simulated
    * - N1
      - At 62% overall, a full-width input strip of 34.56 um holds only
        1,244 um2 in 3,665 um2 (34%), so the lane columns must hold 11,506 um2 in
        16,923 um2 (68%), above the 62% limit.
      - high
-     - The input strip spans only the two inner lane columns, the outer columns
-       reach the south edge and are narrower, and the core has 795 rows. Every
-       band is at or below 62%.
-     - CI band density check after placement, not yet covered
+     - The input strip is narrower than the full width, and the outer columns
+       reach the south edge beside it (see L1).
+     - ``make check-floorplan``
    * - N2
      - A read completes its handshake, and ``rst_n`` falls so that ``rst``
        clears the read data register at the edge at which the APB side samples
@@ -196,3 +202,20 @@ nothing does yet.
      - low
      - ``STATUS`` is specified to read 0x0000_0001 after reset.
      - bench run test=apb (reset values)
+   * - L1
+     - With the input strip exactly as wide as the two inner lane columns, no
+       split of the synthesized area kept every band at or below 62% at the
+       start.
+     - high
+     - The outer lane columns are L-shaped: 380 sites wide beside the input
+       strip and 431 above it, with the input strip wider than the inner
+       columns. Every band starts at 60.4% or less.
+     - ``make check-floorplan``
+   * - L2
+     - The scan enable tree gave a buffer and its output net one name, so
+       sign-off's netlist reader refused the routed netlist and every netlist
+       check failed.
+     - high
+     - Buffers and nets of the tree are named apart.
+     - sign-off's netlist checks (parasitics, equivalence, gate-level
+       simulation)
