@@ -169,13 +169,17 @@ $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pins.tsv $(VIEWS)/$(DESIGN).func.sdc $(V
 $(VIEWS)/$(DESIGN).lef: $(VIEW_SDC) scripts/abstract_lef.py
 	$(PYTHON) scripts/abstract_lef.py $(VIEWS)/$(DESIGN).merged.lef $(VIEWS)/$(DESIGN).exact.lef -o $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SDC) $(SPEF) flow/timing_view.tcl
+# Write each corner's model, then put in the clock pulse widths that the same session
+# timed with the clock reconvergence credit, which the model writer leaves out
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SDC) $(SPEF) flow/timing_view.tcl scripts/liberty_pulse_width.py \
+  scripts/check_liberty.py $(FLOW_COMMON)
 	$(call timed,timing_view_$*,VIEW_CORNER=$* $(PNR_CMD) flow/timing_view.tcl)
+	$(PYTHON) scripts/liberty_pulse_width.py $(VIEWS)/$(DESIGN)_$*.model.lib $(VIEWS)/$(DESIGN)_$*.pulse.tsv -o $@
 
 views: $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS)
 
 # Every arc of each corner's model against timing on the routed block at that corner
-$(VIEWS)/$(DESIGN)_%.ports.tsv: $(VIEW_SDC) $(SPEF) flow/port_timing.tcl
+$(VIEWS)/$(DESIGN)_%.ports.tsv: $(VIEW_SDC) $(SPEF) flow/port_timing.tcl $(FLOW_COMMON)
 	$(call timed,port_timing_$*,VIEW_CORNER=$* $(PNR_CMD) flow/port_timing.tcl)
 
 check-liberty: $(VIEW_LIBS) $(PORT_REPORTS)
