@@ -25,7 +25,13 @@ export FLOW_BUILD_DIR := $(abspath $(BUILD))
 
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
-FLOW_COMMON := flow/load.tcl flow/settings.tcl
+
+# Register file views: the kit's typical view without its placeholder power tables, so
+# that power and IR drop take each macro at the specification's figure, and slow and fast
+# views derived from it by the kit cells' own corner ratios
+MACROS := fakeregfile_64x64 fakeregfile_128x64
+MACRO_VIEWS := $(foreach macro,$(MACROS),$(addprefix $(BUILD)/macro_views/$(macro),.lib _ss.lib _ff.lib))
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(MACRO_VIEWS)
 NETLIST := $(SYNTH)/$(DESIGN).v
 PLACED_DEF := $(LAYOUT)/$(DESIGN).place.def
 ROUTED_DEF := $(LAYOUT)/$(DESIGN).def
@@ -240,9 +246,14 @@ test-lane:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-# Register file views without power tables, so that power and IR drop take each macro at
-# the specification's figure (power.macro_mw) rather than the kit's placeholder energies
-MACRO_VIEWS := $(BUILD)/macro_views/fakeregfile_64x64.lib $(BUILD)/macro_views/fakeregfile_128x64.lib
+# Register file views
+$(BUILD)/macro_views/%_ss.lib: $(BUILD)/macro_views/%.lib scripts/derive_macro_views.py
+	$(PYTHON) scripts/derive_macro_views.py --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --typical $< \
+	  --corner ss --out $@
+
+$(BUILD)/macro_views/%_ff.lib: $(BUILD)/macro_views/%.lib scripts/derive_macro_views.py
+	$(PYTHON) scripts/derive_macro_views.py --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --typical $< \
+	  --corner ff --out $@
 
 $(BUILD)/macro_views/%.lib: scripts/macro_power_view.py
 	$(PYTHON) scripts/macro_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@

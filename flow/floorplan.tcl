@@ -11,22 +11,23 @@ set_dont_use $dont_use_cells
 
 # Set the outline and rows
 set core_right [expr {$die_width - $core_margin_x}]
+set core_top [expr {$die_height - $core_margin_y}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin_x 0 $core_right $die_height]
+  -core_area [list $core_margin_x $core_margin_y $core_right $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-puts "floorplan: die $die_width x $die_height um, core x $core_margin_x to $core_right"
+puts "floorplan: die $die_width x $die_height um, core x $core_margin_x to $core_right, y $core_margin_y to $core_top"
 
 # Derive the column edges and strips
 set edges [list $core_margin_x]
 foreach sites [list $outer_column_sites $inner_column_sites $inner_column_sites $outer_column_sites] {
   lappend edges [expr {[lindex $edges end] + $sites * $site_width}]
 }
-set strip_top [expr {$input_strip_rows * $row_height}]
-set control_bottom [expr {$die_height - $control_strip_rows * $row_height}]
+set strip_top [expr {$core_margin_y + $input_strip_rows * $row_height}]
+set control_bottom [expr {$core_top - $control_strip_rows * $row_height}]
 puts "floorplan: column edges [lmap edge $edges {format %.3f $edge}], input strip up to $strip_top, control strip from $control_bottom"
 if {abs([lindex $edges end] - $core_right) > 0.001} {
   error "floorplan: the columns do not fill the core"
@@ -69,13 +70,15 @@ proc grid_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
 set macro_width [[[ord::get_db] findMaster $lane_macro] getWidth]
 set macro_width [expr {$macro_width / double($dbu)}]
 
-# Stand each input slice at the east end of its third of the strip, pins to the west
+# Stand each input slice at the east end of its third of the strip, pins to the west,
+# on the first line of the macro grid inside the core
 set third [expr {($foot_east - $foot_west) / 3}]
+set input_bottom [grid_up $core_margin_y $macro_grid_y]
 set slice 0
 foreach name $input_macros {
   set east_end [expr {$foot_west + ($slice + 1) * $third}]
   set x [grid_down [expr {$east_end - $macro_width}] $macro_grid_x]
-  place_macro -macro_name $name -location [list $x 0] -orientation R0
+  place_macro -macro_name $name -location [list $x $input_bottom] -orientation R0
   incr slice
 }
 

@@ -25,7 +25,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Read the slow corner, or each corner that the stage names in timing_corners. The
-# register files have one view, which every corner shares.
+# register files' slow and fast views are derived from the kit's typical one at run time
+# (make macro-views), and every view is read without the kit's placeholder power tables.
 if {![info exists timing_corners]} {
   set timing_corners {ss}
 }
@@ -40,7 +41,14 @@ foreach corner $timing_corners {
                       AO_LVT_${tag}_nldm_211120.lib.gz OA_LVT_${tag}_nldm_211120.lib.gz SEQ_LVT_${tag}_nldm_220123.lib] {
     lappend files $platform_dir/lib/NLDM/asap7sc7p5t_$group
   }
-  lappend files $platform_dir/lib/NLDM/$input_macro.lib $platform_dir/lib/NLDM/$lane_macro.lib
+  set suffix [dict get {ss _ss tt {} ff _ff} $corner]
+  foreach macro [list $input_macro $lane_macro] {
+    set view $build_dir/macro_views/$macro$suffix.lib
+    if {![file exists $view]} {
+      error "load: $view is missing (make macro-views)"
+    }
+    lappend files $view
+  }
   foreach file $files {
     if {[llength $timing_corners] > 1} {
       read_liberty -corner $corner $file

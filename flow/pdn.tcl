@@ -92,13 +92,14 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $stacks V6 and V7 stacks between M6 and M8"
 
-# Join the rails on the south and north edges to the next rail of their net by short M3
-# stubs. The M5 straps end one row inside the core, and where no strap is stretched
-# down to an edge rail, the cells of that row would have no supply.
+# Join the rails on the south and north edges of the core to the next rail of their net
+# by short M3 stubs. The M5 straps end one row inside the core, and where no strap is
+# stretched down to an edge rail, the cells of that row would have no supply.
 set m2 [$tech findLayer M2]
 set m3 [$tech findLayer M3]
 set via23 [$tech findVia VIA23]
-set die_top [[$block getDieArea] yMax]
+set core_bottom [[$block getCoreArea] yMin]
+set core_top [[$block getCoreArea] yMax]
 set row_pitch [expr {round(2 * $row_height * $dbu)}]
 set stub_half [expr {[$m3 getWidth] / 2}]
 set stub_reach [expr {round(0.014 * $dbu)}]
@@ -117,9 +118,9 @@ foreach net_name {VDD VSS} {
   set swire [lindex [$net getSWires] 0]
   foreach rail $rails {
     set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
-    if {$y == 0} {
+    if {$y == $core_bottom} {
       set inner [expr {$y + $row_pitch}]
-    } elseif {$y == $die_top} {
+    } elseif {$y == $core_top} {
       set inner [expr {$y - $row_pitch}]
     } else {
       continue
@@ -146,6 +147,29 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $stubs M3 stubs join the edge rails"
 
+# Clip every strap to the die. The grid builder ends the M9 straps 9 nm past the south
+# and north edges, where an abutted neighbour would see a short or a spacing fault.
+set die [$block getDieArea]
+set clipped 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set x0 [expr {max([$box xMin], [$die xMin])}]
+      set y0 [expr {max([$box yMin], [$die yMin])}]
+      set x1 [expr {min([$box xMax], [$die xMax])}]
+      set y1 [expr {min([$box yMax], [$die yMax])}]
+      if {$x0 == [$box xMin] && $y0 == [$box yMin] && $x1 == [$box xMax] && $y1 == [$box yMax]} continue
+      set layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape
+      incr clipped
+    }
+  }
+}
+puts "pdn: $clipped strap ends clipped to the die"
+
 # Keep the supply pins on M8 and M9. The grid builder also makes a pin of any strap
 # that it stretches to the die edge while it joins parts of the grid.
 foreach net_name {VDD VSS} {
@@ -155,11 +179,16 @@ foreach net_name {VDD VSS} {
       set dropped 0
       foreach box [$bpin getBoxes] {
         set layer [$box getTechLayer]
-        if {[$layer getName] in {M8 M9}} {
-          lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        } else {
+        if {[$layer getName] ni {M8 M9}} {
+          incr dropped
+          continue
+        }
+        set inside [list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+          [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]]
+        if {$inside ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
           incr dropped
         }
+        lappend kept [list $layer {*}$inside]
       }
       if {!$dropped} continue
       odb::dbBPin_destroy $bpin
@@ -168,7 +197,7 @@ foreach net_name {VDD VSS} {
         odb::dbBox_create $bpin {*}$shape
       }
       $bpin setPlacementStatus FIRM
-      puts "pdn: $dropped $net_name pin shapes below M8 dropped"
+      puts "pdn: $dropped $net_name pin shapes below M8 or past the die dropped or clipped"
     }
   }
 }

@@ -11,14 +11,15 @@ set dont_use_cells {*HB* DFFHQx4_* DFFHQN* DFFL* DFFASR* SDFL* DHL* DLL* ICG*}
 
 # Floorplan: outline, columns and strips, written by scripts/outline.py --update from the netlist
 set target_utilisation 0.62
-set die_width 103.680
-set die_height 207.090
+set die_width 101.952
+set die_height 204.660
 set core_margin_x 0.540
-set outer_column_sites 431
-set outer_foot_sites 380
+set core_margin_y 0.270
+set outer_column_sites 415
+set outer_foot_sites 410
 set inner_column_sites 519
-set input_strip_rows 128
-set control_strip_rows 87
+set input_strip_rows 135
+set control_strip_rows 86
 
 # Floorplan: units by instance name, and the bands that hold them
 set unit_patterns {
@@ -26,7 +27,7 @@ set unit_patterns {
   lanes   {g_lane*}
   control {u_config.* u_result.* u_apb.*}
 }
-set band_density_limit 0.62
+set band_density_limit 0.64
 set top_cell_room {8.64 2.7}
 
 # Floorplan: macros
@@ -68,7 +69,7 @@ set m6_offset 2.7
 set m8_width 1.6
 set m8_pitch 21.6
 set m9_width 1.6
-set m9_pitch 12.960
+set m9_pitch 12.744
 set m9_offset 3.24
 set m7_stack_every 8
 set via_cut_pitch_m6 {0.34 0.08}

@@ -12,7 +12,7 @@ from layout_views import Def, Lef, cell_box
 
 GRID = 0.001
 ASPECT = 0.01
-UTILISATION_BAND = 0.025
+UTILISATION_BAND = 0.0025
 BUFFERS = r'(BUF|INV|CKINV|HB\d)'
 INVERTERS = r'(INV|CKINV)'
 PHYSICAL = ('TAPCELL', 'FILLER', 'DECAP')
@@ -79,7 +79,7 @@ def check_outline(report, settings, layout):
 
 def check_utilisation(report, settings, lef, start, width, height):
     margin = number(settings, 'core_margin_x')
-    core = (width - 2 * margin) * height
+    core = (width - 2 * margin) * (height - 2 * number(settings, 'core_margin_y'))
     used = 0.0
     for master, place in start.components.values():
         if master not in lef.sizes:
@@ -89,11 +89,11 @@ def check_utilisation(report, settings, lef, start, width, height):
     target = number(settings, 'target_utilisation')
     util = used / core
 
-    # The width moves in steps of 1.728 um, which moves the core area by about 3.4%, so the
-    # utilisation can only be held to a band of about two points under the target.
-    report.check(target - UTILISATION_BAND <= util <= target + 1e-6,
-                 f'starting utilisation {100 * util:.2f}% ({used:.1f} / {core:.1f} um2) at most '
-                 f'{100 * target:.0f}% and within {100 * UTILISATION_BAND:.1f} points of it')
+    # Whole rows and the 1.728 um width steps move the core in steps of about 0.1 points
+    # near the target, so the utilisation is held to a quarter of a point either side.
+    report.check(abs(util - target) <= UTILISATION_BAND,
+                 f'starting utilisation {100 * util:.2f}% ({used:.1f} / {core:.1f} um2) within '
+                 f'{100 * UTILISATION_BAND:.2f} points of {100 * target:.0f}%')
 
 
 def check_bands(report, settings, lef, layout, start, height):
@@ -227,6 +227,44 @@ def check_pins(report, settings, layout, width, height):
     clock = sides.get('clk')
     report.check(clock is not None and abs(clock[3] - width / 2) <= 0.048,
                  f'clk at x {clock[3] if clock else float("nan"):.3f} um, the middle of the north edge')
+
+
+def shape_boxes(lef, layout):
+    """Yield (net, layer, box) for every wire, via and pin shape of a DEF."""
+    for item in layout.routing:
+        if 'via' in item:
+            geometry = layout.vias.get(item['via']) or lef.vias.get(item['via'])
+            if geometry is None:
+                raise ValueError(f'via {item["via"]} of net {item["net"]} is in neither the DEF nor the LEF')
+            x, y = item['at']
+            for layer, rect in geometry:
+                yield item['net'], layer, (x + rect[0], y + rect[1], x + rect[2], y + rect[3])
+        elif 'rect' in item:
+            yield item['net'], item['layer'], item['rect']
+        else:
+            # Special wires end at their points, signal wires half a width beyond them
+            width = item['width'] if item['width'] else lef.widths[item['layer']]
+            reach = 0.0 if item['special'] else width / 2
+            (xa, ya), (xb, yb) = item['from'], item['to']
+            across_x = width / 2 if xa == xb else reach
+            across_y = width / 2 if ya == yb else reach
+            yield item['net'], item['layer'], (min(xa, xb) - across_x, min(ya, yb) - across_y,
+                                               max(xa, xb) + across_x, max(ya, yb) + across_y)
+    for name, boxes in layout.pins.items():
+        for layer, rect in boxes:
+            yield name, layer, rect
+
+
+def check_inside_die(report, lef, layout):
+    x0, y0, x1, y1 = layout.die
+    count = {'supply': 0, 'signal': 0}
+    outside = []
+    for net, layer, (a, b, c, d) in shape_boxes(lef, layout):
+        count['supply' if net in ('VDD', 'VSS') else 'signal'] += 1
+        if a < x0 - GRID / 2 or b < y0 - GRID / 2 or c > x1 + GRID / 2 or d > y1 + GRID / 2:
+            outside.append(f'{net} {layer} ({a:.3f} {b:.3f}) ({c:.3f} {d:.3f})')
+    report.check(not outside, f'{count["supply"]} supply and {count["signal"]} signal shapes, none outside '
+                 f'the die' + (f'; {len(outside)} are, such as {outside[0]}' if outside else ''))
 
 
 def check_m7(report, settings, lef, layout, width):
@@ -442,6 +480,7 @@ def main():
         check_pins(report, settings, layout, width, height)
         check_m7(report, settings, lef, layout, width)
         check_layers(report, settings, layout)
+        check_inside_die(report, lef, layout)
         check_chains(report, settings, lef, layout, args.chains)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f'check_floorplan: cannot read the inputs: {error!r}')

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""No M7 shape, signal or supply, on a reserved track of the routed block."""
+"""No M7 shape on a reserved track and no shape outside the die in the routed block."""
 
 import argparse
 import os
 import sys
 
-from check_floorplan import Report, check_m7
+from check_floorplan import Report, check_inside_die, check_m7
 from flow_settings import platform_dir, read_settings
 from layout_views import Def, Lef
 
@@ -29,6 +29,7 @@ def main():
         if not signal:
             raise ValueError(f'{args.routed} holds no signal routing')
         check_m7(report, settings, lef, layout, layout.die[2] - layout.die[0])
+        check_inside_die(report, lef, layout)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f'check_m7: cannot read the inputs: {error!r}')
         print('check_m7: FAIL')

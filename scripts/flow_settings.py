@@ -77,15 +77,18 @@ SITE = 0.054
 ROW = 0.270
 
 
-def band_rects(margin, height, columns, strip_rows, control_rows):
+def band_rects(margin, height, columns, strip_rows, control_rows, margin_y=0.0):
     """Column edges and the rectangles of each band.
 
     columns is (outer_foot, outer, inner) in sites. The outer lane columns are
     L-shaped: outer_foot sites wide beside the input strip and outer sites above it.
+    The rows start margin_y above the south edge and end margin_y below the north one.
     """
     foot, outer, inner = columns
-    strip = strip_rows * ROW
-    control = height - control_rows * ROW
+    bottom = margin_y
+    top = height - margin_y
+    strip = bottom + strip_rows * ROW
+    control = top - control_rows * ROW
     edges = [margin]
     for sites in (outer, inner, inner, outer):
         edges.append(edges[-1] + sites * SITE)
@@ -94,12 +97,12 @@ def band_rects(margin, height, columns, strip_rows, control_rows):
     return {
         'edges': edges, 'foot': (foot_west, foot_east), 'strip': strip, 'control': control,
         'bands': [
-            ('input strip', [(foot_west, 0.0, foot_east, strip)]),
-            ('lane 0 column', [(edges[0], 0.0, foot_west, strip), (edges[0], strip, edges[1], control)]),
+            ('input strip', [(foot_west, bottom, foot_east, strip)]),
+            ('lane 0 column', [(edges[0], bottom, foot_west, strip), (edges[0], strip, edges[1], control)]),
             ('lane 1 column', [(edges[1], strip, edges[2], control)]),
             ('lane 2 column', [(edges[2], strip, edges[3], control)]),
-            ('lane 3 column', [(foot_east, 0.0, edges[4], strip), (edges[3], strip, edges[4], control)]),
-            ('control strip', [(edges[0], control, edges[4], height)]),
+            ('lane 3 column', [(foot_east, bottom, edges[4], strip), (edges[3], strip, edges[4], control)]),
+            ('control strip', [(edges[0], control, edges[4], top)]),
         ],
     }
 
@@ -113,4 +116,5 @@ def settings_layout(settings, height):
     columns = tuple(int(settings[name]) for name in
                     ('outer_foot_sites', 'outer_column_sites', 'inner_column_sites'))
     return band_rects(number(settings, 'core_margin_x'), height, columns,
-                      int(settings['input_strip_rows']), int(settings['control_strip_rows']))
+                      int(settings['input_strip_rows']), int(settings['control_strip_rows']),
+                      number(settings, 'core_margin_y'))

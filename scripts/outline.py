@@ -33,6 +33,8 @@ def main():
     sizes = lef_sizes(kit_lefs(settings))
     target = number(settings, 'target_utilisation')
     margin_x = number(settings, 'core_margin_x')
+    margin_y = number(settings, 'core_margin_y')
+    margin_rows = round(margin_y / ROW)
     plain = settings['plain_flop']
     scan = settings['scan_flop']
     macros = (settings['input_macro'], settings['lane_macro'])
@@ -74,17 +76,20 @@ def main():
     print(f'outline: core at {100 * target:.0f}% = {core_needed:.1f} um2; a 1:2 rectangle of it is '
           f'{ideal:.3f} um wide, nearest multiple {nearest} x {WIDTH_STEP} = {nearest * WIDTH_STEP:.3f} um')
 
-    # Strips: the input strip as tall as its macros on the 2.16 um grid. The control strip
-    # is at least as tall as its area at the target density needs, and taller where that
-    # evens out the bands.
-    input_height = math.ceil(sizes[settings['input_macro']][1] / 2.16) * 2.16
-    strip_rows = round(input_height / ROW)
+    # Strips: the input macros stand on the first line of the macro grid inside the core,
+    # and the input strip ends on the grid above them. The control strip is at least as
+    # tall as its area at the target density needs, and taller where that evens out the
+    # bands.
+    grid_y = number(settings, 'macro_grid_y')
+    input_bottom = math.ceil(margin_y / grid_y - 1e-6) * grid_y
+    input_height = math.ceil((input_bottom + sizes[settings['input_macro']][1]) / grid_y - 1e-6) * grid_y
+    strip_rows = round((input_height - margin_y) / ROW)
     control = area['control'] + area['top']
     lane = area['lanes'] / lanes + macro_area['lanes'] / lanes
     contents = [area['input'] + macro_area['input'], lane, lane, lane, lane, control]
 
     def densities(rows, columns, control_rows):
-        layout = band_rects(margin_x, rows * ROW, columns, strip_rows, control_rows)
+        layout = band_rects(margin_x, rows * ROW, columns, strip_rows, control_rows, margin_y)
         return [content / rects_area(rects) for content, (_, rects) in zip(contents, layout['bands'])]
 
     # Split the core so that the fullest band is as low as it goes, then the next. The outer
@@ -108,40 +113,47 @@ def main():
                     found = (ranked, (foot, outer, inner))
         return found[0], found[1]
 
-    # Try the widths around the ideal one, each with the heights within 0.5% of 1:2
+    # Try the widths around the ideal one, each with the heights within 1% of 1:2, and keep
+    # the smallest die whose core width and full height hold the cells and macros at the
+    # target utilisation. A row is left empty along the south and north edges, so that the
+    # edge rails and their vias stay inside the die, and the rows then start slightly
+    # fuller than the target. The bands are split as evenly as the columns allow. A band may
+    # start a little above the whole block where the data flow puts more logic there, up to
+    # band_density_limit.
+    band_limit = number(settings, 'band_density_limit')
     candidates = []
     for steps in (nearest - 1, nearest, nearest + 1, nearest + 2):
         width = steps * WIDTH_STEP
         core_sites = round((width - 2 * margin_x) / SITE)
         core_width = core_sites * SITE
-        least_control = math.ceil(control / (target * core_width * ROW))
-        for rows in range(math.ceil(1.995 * width / ROW), math.floor(2.005 * width / ROW) + 1):
-            util = total / (core_width * rows * ROW)
-            if util > target:
+        least_control = math.ceil(control / (band_limit * core_width * ROW))
+        for rows in range(math.ceil(1.99 * width / ROW), math.floor(2.01 * width / ROW) + 1):
+            if total / (core_width * rows * ROW) > target:
                 continue
-            worst, columns, control_rows = min(best_split(rows, core_sites, control_rows) + (control_rows,)
+            core_rows = rows - 2 * margin_rows
+            util = total / (core_width * core_rows * ROW)
+            worst, columns, control_rows = min(best_split(core_rows, core_sites, control_rows) + (control_rows,)
                                                for control_rows in range(least_control, least_control + 12))
             worst = worst[0]
             print(f'outline:   W {width:8.3f} ({steps} x {WIDTH_STEP})  {rows} rows  H {rows * ROW:8.3f}  '
                   f'1 : {rows * ROW / width:.3f}  utilisation {100 * util:.2f}%  fullest band {100 * worst:.2f}% '
                   f'(outer {columns[1]} sites, {columns[0]} beside the strip, inner {columns[2]})')
-            candidates.append((worst > target, target - util, abs(rows * ROW / width - 2), width, rows,
+            candidates.append((worst > band_limit, width * rows * ROW, abs(rows * ROW / width - 2), width, rows,
                                columns, control_rows, core_width, worst))
-            if worst <= target:
-                break
 
-    # Take the outline nearest the target utilisation, and nearest 1:2 after that, among
-    # those whose bands all fit
+    # Take the smallest die whose bands all fit, and the one nearest 1:2 after that
     over, _, _, width, rows, columns, control_rows, core_width, worst = min(candidates)
     height = rows * ROW
-    core = core_width * height
-    layout = band_rects(margin_x, height, columns, strip_rows, control_rows)
+    core = core_width * (rows - 2 * margin_rows) * ROW
+    layout = band_rects(margin_x, height, columns, strip_rows, control_rows, margin_y)
     print(f'outline: input strip {strip_rows} rows ({input_height:.2f} um), control strip '
           f'{control_rows} rows for {control:.1f} um2 (top-level cells counted there)')
     print(f'outline: chosen W {width:.3f} um and {rows} rows: outer columns {columns[1]} sites, '
           f'{columns[0]} beside the input strip, inner columns {columns[2]} sites')
-    print(f'outline: die {width:.3f} x {height:.3f} um (1 : {height / width:.3f}), core {core:.1f} um2, '
-          f'starting utilisation {total:.1f} / {core:.1f} = {100 * total / core:.2f}%')
+    print(f'outline: die {width:.3f} x {height:.3f} um = {width * height:.1f} um2 (1 : {height / width:.3f}), '
+          f'{rows - 2 * margin_rows} rows, core {core:.1f} um2, '
+          f'starting utilisation {total:.1f} / {core:.1f} = {100 * total / core:.2f}% '
+          f'({100 * total / (core_width * height):.2f}% over the full height)')
     for content, (name, rects) in zip(contents, layout['bands']):
         shape = '  '.join(f'x {x0:7.3f} to {x1:7.3f} y {y0:7.2f} to {y1:7.2f}' for x0, y0, x1, y1 in rects)
         print(f'outline:   {name:14s} {content:8.1f} um2 in {rects_area(rects):8.1f} um2  '
@@ -158,7 +170,7 @@ def main():
         update_settings(args.settings, values)
         print(f'outline: wrote the settings into {args.settings}')
     if over:
-        print(f'outline: FAIL, the fullest band is {100 * worst:.2f}%, above {100 * target:.0f}%')
+        print(f'outline: FAIL, the fullest band is {100 * worst:.2f}%, above {100 * band_limit:.0f}%')
         return 1
     return 0
 

@@ -87,3 +87,9 @@ macro_mw.fakeregfile_128x64 = 1.6
 [[goal]]
 figure = "bench_cycles_per_frame"
 max = 192
+
+# outline fixed at RTL freeze: the die that 62% starting utilisation gives
+# (12,797.6 um2 of cells and macros over a 100.872 um core width, 1:2)
+[[goal]]
+figure = "die_area_um2"
+max = 20866

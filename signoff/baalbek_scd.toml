@@ -21,12 +21,12 @@ sdc = ["constraints/shift.sdc"]
 # memories
 [[macro]]
 name = "fakeregfile_64x64"
-lib = { slow = "build/macro_views/fakeregfile_64x64.lib", typical = "build/macro_views/fakeregfile_64x64.lib", fast = "build/macro_views/fakeregfile_64x64.lib" }
+lib = { slow = "build/macro_views/fakeregfile_64x64_ss.lib", typical = "build/macro_views/fakeregfile_64x64.lib", fast = "build/macro_views/fakeregfile_64x64_ff.lib" }
 model = ["rtl/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-lib = { slow = "build/macro_views/fakeregfile_128x64.lib", typical = "build/macro_views/fakeregfile_128x64.lib", fast = "build/macro_views/fakeregfile_128x64.lib" }
+lib = { slow = "build/macro_views/fakeregfile_128x64_ss.lib", typical = "build/macro_views/fakeregfile_128x64.lib", fast = "build/macro_views/fakeregfile_128x64_ff.lib" }
 model = ["rtl/models/fakeregfile_128x64.v"]
 
 # scan
