@@ -162,7 +162,7 @@ VIEW_SDC := $(VIEWS)/$(DESIGN).func.view.sdc
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 PORT_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).ports.tsv)
 
-.PHONY: views handoff check-liberty check-lef-pins check-slvt check-views-broken
+.PHONY: views handoff handoff-commit check-liberty check-lef-pins check-slvt check-views-broken
 
 $(SPEF): $(REPORTS)/flow_checks.txt ;
 
@@ -222,16 +222,27 @@ check-views-broken: views $(PORT_REPORTS) $(ROUTED_DEF)
 	  --limit 25,MISS)
 	@echo "$@: every check failed on its spoiled copy"
 
-# Hand-off: abstract, timing views, pin order, netlist, parasitics, constraints and GDS
-HANDOFF_FILES := $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS)/$(DESIGN).pins.tsv $(VIEWS)/$(DESIGN).v \
-  $(SPEF) $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc $(GDS)
+# Hand-off. The views go to chip integration and are also committed in handoff/, each
+# with a header that names its make target and scripts. The netlist, parasitics and GDS
+# stay build outputs, since the repository holds no netlist, SPEF or GDS.
+HANDOFF_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).pins.tsv \
+  $(DESIGN).func.sdc $(DESIGN).shift.sdc
+HANDOFF_BUILT := $(VIEWS)/$(DESIGN).v $(SPEF) $(GDS)
 
-handoff: $(HANDOFF_FILES)
+handoff: $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) $(HANDOFF_BUILT) scripts/head_view.py
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(HANDOFF_FILES) $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
-	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+	for name in $(HANDOFF_VIEWS); do $(PYTHON) scripts/head_view.py $(VIEWS)/$$name $(HANDOFF)/$$name || exit 1; done
+	cp $(HANDOFF_BUILT) $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) $(notdir $(HANDOFF_BUILT)) > SHA256SUMS
+	@cat $(HANDOFF)/SHA256SUMS
+	@echo "handoff: $(words $(HANDOFF_VIEWS) $(HANDOFF_BUILT)) files in $(HANDOFF)"
+
+# Refresh the committed views from the hand-off just built
+handoff-commit: handoff
+	mkdir -p handoff
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) handoff/
+	@echo "handoff-commit: $(words $(HANDOFF_VIEWS)) views copied into handoff/"
 
 # Reference model and its vectors
 test-model:
