@@ -245,7 +245,6 @@ module stripe_tb;
   bit stripe_low = 1'b0;
   bit stripe_done_once = 1'b0;
   int stripe_low_edges = 0;
-  int stripe_high_edges = 0;
   int copy_fall_edges [COPIES];
   bit copy_single_low [COPIES];
   int passed_in_reset [COPIES];
@@ -352,7 +351,6 @@ module stripe_tb;
   int west_percent = 0;
   int last_west_edge = 0;
   logic [142:0] west_queue [$];
-  int west_sent = 0;
 
   task automatic run_west_driver();
     logic [31:0] draw;
@@ -530,12 +528,8 @@ module stripe_tb;
       finish_run();
     end
 
-    if (stripe_low) begin
+    if (stripe_low)
       stripe_low_edges++;
-      stripe_high_edges = 0;
-    end else begin
-      stripe_high_edges++;
-    end
     if (await_first)
       first_wait_edges++;
     for (int c = 0; c < COPIES; c++) begin
@@ -558,7 +552,6 @@ module stripe_tb;
       if (stripe_low)
         fail("res_in_valid of the westmost copy is 1 during the stripe reset");
       west_queue.push_back({west_tag, west_data});
-      west_sent++;
       last_west_edge = clk_cycle;
     end
 
@@ -782,27 +775,6 @@ module stripe_tb;
         finish_run();
       end
     end while (busy);
-  endtask
-
-  function automatic bit frame_leaving(int c);
-    for (int n = 0; n < 256; n++)
-      if (frame_state[c][n] == ACTIVE && frame_next_beat[c][n] > 0)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  // Wait until a frame of copy c has left in part, so that its other beats
-  // wait in the copy.
-  task automatic wait_leaving(int c, int limit_cycles);
-    int start;
-    start = clk_cycle;
-    while (!frame_leaving(c)) begin
-      clk_step();
-      if (clk_cycle - start > limit_cycles) begin
-        fail($sformatf("copy %0d: no frame has left in part after %0d cycles", c, limit_cycles));
-        finish_run();
-      end
-    end
   endtask
 
   task automatic wait_streams(int limit_cycles);
