@@ -3,9 +3,9 @@ Stripe bench
 
 The stripe reset rule of the integration notes (section Stripe reset) had been
 derived from the chain's structure only. The stripe bench (tests/README.rst,
-section Stripe bench) now simulates twelve abutted copies of the RTL of commit
-``8d3f865``, whose ``rtl/`` is that of the frozen design. Both targets were run
-from the project root::
+section Stripe bench) now simulates twelve abutted copies of the frozen RTL.
+Both targets were run from the project root on commit ``2e06ad6``, and gave the
+same lines on the bench's first commit, ``8d3f865``::
 
     make stripe-bench
     make stripe-bench-broken
