@@ -6,3 +6,7 @@ POPPY ?= poppy
 # plusargs. Netlists run from X with the kit's cell models and without their specify blocks.
 SCAN_SIM_CMD = $(POPPY) sim -nospecify --top scan_shift_tb -f
 XCHECK_SIM_CMD = $(POPPY) sim -nospecify --top xcheck_tb -f
+
+# Twelve abutted copies of the RTL from a random two-state start. The runner puts each
+# run's seed in place of {seed}.
+STRIPE_SIM_CMD = $(POPPY) sim --top stripe_tb --two-state-module baalbek_scd --two-state=random:{seed} -f
