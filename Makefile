@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tests/verif.mk
+include tests/stripe/stripe.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -284,8 +285,9 @@ signoff: layout $(MACRO_VIEWS)
 	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty verif handoff
 
 # Continuous integration
-ci: test-model test-lane signoff-function layout ci-flow check-floorplan check-m7 clock-report \
-  check-slvt check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken xcheck xcheck-broken equiv
+ci: test-model test-lane signoff-function stripe-bench stripe-bench-broken layout ci-flow check-floorplan \
+  check-m7 clock-report check-slvt check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken \
+  xcheck xcheck-broken equiv
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS)
