@@ -82,3 +82,33 @@ reason = "held stable in apb_clk while the request is high, and taken in clk onl
 scheme = "qualified"
 from = ["u_config.response_data", "u_config.response_error"]
 reason = "held stable in clk while the acknowledge is high, and taken in apb_clk only after the synchronised acknowledge rises"
+
+# hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "handoff/baalbek_scd.lef"
+built = "build/handoff/baalbek_scd.lef"
+
+[[rebuilt]]
+committed = "handoff/baalbek_scd_ss.lib"
+built = "build/handoff/baalbek_scd_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/baalbek_scd_tt.lib"
+built = "build/handoff/baalbek_scd_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/baalbek_scd_ff.lib"
+built = "build/handoff/baalbek_scd_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/baalbek_scd.pins.tsv"
+built = "build/handoff/baalbek_scd.pins.tsv"
+
+[[rebuilt]]
+committed = "handoff/baalbek_scd.func.sdc"
+built = "build/handoff/baalbek_scd.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/baalbek_scd.shift.sdc"
+built = "build/handoff/baalbek_scd.shift.sdc"
+
