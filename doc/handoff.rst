@@ -3,34 +3,66 @@ BAALBEK-SCD hand-off views
 ==========================
 
 The routed block goes to chip integration as an abstract, three timing models,
-a pin-order file, the netlist, its parasitics, its constraints and the GDS.
-``make handoff`` writes them all from the routed database
-(``build/layout/10_final.odb``) and gathers them in ``build/handoff`` with their
-SHA-256 sums. The tools that run each step are listed in ``tools/README.rst``.
+a pin-order file, the constraints of each mode, the netlist, its parasitics and
+the GDS. ``make handoff`` writes them all from the routed database
+(``build/layout/10_final.odb``), gathers them in ``build/handoff`` and prints
+their SHA-256 sums, which it also writes to ``build/handoff/SHA256SUMS``. The
+tools that run each step are listed in ``tools/README.rst``.
 
 Files
 =====
 
+The views that you build the chip with are committed in ``handoff/``. The
+netlist, the parasitics and the GDS are not, because the repository holds no
+netlist, SPEF or GDS. They stay build outputs of ``make handoff``, and you check
+the copies that you receive against the printed sums.
+
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 30 50 20
 
    * - File
      - Content
+     - Committed
    * - ``baalbek_scd.lef``
-     - abstract: outline, pins as routed, obstructions, supply pins on M8 and M9
-   * - ``baalbek_scd_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing models of the functional mode, one per corner
+     - abstract: outline, pins as routed, obstructions, supply pins on M8
+       and M9
+     - ``handoff/``
+   * - ``baalbek_scd_ss.lib``
+     - timing model of the functional mode at SS, 0.63 V, 100 C
+     - ``handoff/``
+   * - ``baalbek_scd_tt.lib``
+     - timing model of the functional mode at TT, 0.7 V, 25 C
+     - ``handoff/``
+   * - ``baalbek_scd_ff.lib``
+     - timing model of the functional mode at FF, 0.77 V, 0 C
+     - ``handoff/``
    * - ``baalbek_scd.pins.tsv``
      - pin order: port, edge, layer and offset in um
+     - ``handoff/``
+   * - ``baalbek_scd.func.sdc``, ``baalbek_scd.shift.sdc``
+     - constraints of each mode as resolved on the routed block, port
+       budgets included
+     - ``handoff/``
    * - ``baalbek_scd.v``
      - routed netlist without fill, decap and tap cells
+     - no
    * - ``baalbek_scd.spef``
      - extracted parasitics of the routed block
-   * - ``baalbek_scd.func.sdc``, ``baalbek_scd.shift.sdc``
-     - constraints of each mode as timed on the routed block
+     - no
    * - ``baalbek_scd.gds``
      - layout, with the register files as empty cells
+     - no
+
+Each committed view begins with a comment that says it is generated, which
+scripts write it and that ``make handoff`` makes it. These lines replace the
+writing tool's own first comment lines, which carry its version. The views hold
+no date, path or host name, so two runs on the same routed block give the same
+bytes. After a new layout, run ``make handoff-commit``, which builds the
+hand-off and copies the seven views into ``handoff/``, and commit them. Sign-off
+compares each committed view with the one in ``build/handoff`` (the
+``[[rebuilt]]`` entries of ``signoff/baalbek_scd.toml``), so ``make handoff``
+must run before it.
 
 Abstract
 ========
@@ -40,20 +72,19 @@ supply straps of M8 and M9 as merged obstructions. On M7 it keeps every shape
 as drawn, so that every third M7 track (x = 0.016 + 0.192i um) stays open for
 the chip's buses over the stripe. The layout itself carries routing blockages
 on those tracks, which the abstract leaves out. The ``VDD`` and ``VSS`` pins are
-the eight M9 straps of each supply and short M8 stubs at the west and east
-edges, where the M8 straps of neighbouring copies abut. Note that the M9
-straps reach 9 nm past the south and north edges of the outline.
+the M9 straps of each supply and short M8 stubs at the west and east edges,
+where the M8 straps of neighbouring copies abut.
 
 Pin order
 =========
 
-``baalbek_scd.pins.tsv`` has one line per signal pin. The offset is the centre
-of the pin along its edge, measured from the south-west corner: x on the south
-and north edges, y on the west and east edges. The lines run south, east,
-north and west, each edge in order of offset. A result-chain input
-(``res_in_*``) on the west edge and its output (``res_out_*``) on the east edge
-have the same offset and layer, so that two copies placed side by side connect
-by abutment.
+``baalbek_scd.pins.tsv`` has one line per signal pin after its comment lines,
+which begin with ``#``. The offset is the centre of the pin along its edge,
+measured from the south-west corner: x on the south and north edges, y on the
+west and east edges. The lines run south, east, north and west, each edge in
+order of offset. A result-chain input (``res_in_*``) on the west edge and its
+output (``res_out_*``) on the east edge have the same offset and layer, so that
+two copies placed side by side connect by abutment.
 
 Timing models
 =============
@@ -62,8 +93,56 @@ Each model is written in a session that loads its corner alone, from the
 functional constraints without their ``set_driving_cell`` lines
 (``build/views/baalbek_scd.func.view.sdc``) and with the parasitics of
 ``baalbek_scd.spef``. The kit's extraction rules hold one process corner, so
-one extraction serves all three corners. The models follow these rules, which
-you need when you time the top with them:
+one extraction serves all three corners. The session reads the same cell and
+register-file views as the layout flow at that corner (``flow/load.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Corner
+     - Conditions
+     - Register-file view
+   * - SS
+     - 0.63 V, 100 C
+     - derived from the kit's typical view
+   * - TT
+     - 0.7 V, 25 C
+     - the kit's typical view
+   * - FF
+     - 0.77 V, 0 C
+     - derived from the kit's typical view
+
+The kit gives the register files a typical view only. The slow and fast views
+are that view with its tables scaled by the ratio of the kit's own SS or FF
+cells to TT (``make macro-views``, ``scripts/derive_macro_views.py``). These
+are the ratios that ``scripts/derive_macro_views.py --ratios`` prints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Table of the register file
+     - SS
+     - FF
+   * - clock to output, and the least period
+     - 1.4489
+     - 0.7307
+   * - output transition
+     - 1.4917
+     - 0.7345
+   * - setup
+     - 1.2466
+     - 1.1445
+   * - hold
+     - 1.4160
+     - 0.7759, not applied
+
+A hold constraint is never made smaller than the typical view's, so the FF view
+keeps the typical hold. Figures that depend on the register files at SS and FF
+rest on these derived views and are estimates.
+
+The models follow these rules, which you need when you time the top with them:
 
 * Setup and hold at the inputs include the block's 5% derates but not its
   clock uncertainty, which the top applies.
@@ -75,8 +154,17 @@ you need when you time the top with them:
 * The reset inputs are modelled as plain paths to their synchronisers. Their
   bound of one decoder period, without clock latency, must be set again in the
   top's constraints.
-* ``min_pulse_width`` on ``clk`` leaves out the clock reconvergence credit, so
-  it asks for more than the block needs (see Results).
+* ``min_pulse_width`` on ``clk`` and ``apb_clk`` is the pulse width that the
+  routed block's own timing needs, with the clock reconvergence credit on the
+  shared part of the tree.
+
+The model writer leaves the reconvergence credit out of its pulse widths, which
+then ask 13 to 21 ps more than the block needs on ``clk``. The same session
+therefore sets the clock port's input slew to each point of the table's index,
+reads the pulse width check of every register and macro clock pin, and writes
+the widest need of each clock and level. ``scripts/liberty_pulse_width.py`` puts
+those widths into the written Liberty and reads the result back. The unedited
+model stays in ``build/views`` as ``baalbek_scd_<corner>.model.lib``.
 
 Checks
 ======
@@ -102,19 +190,112 @@ Checks
        by 20 ps, one east chain pin moved by one track, and a third of the
        logic cells turned SLVT
 
-``check-liberty`` times the routed database with the same constraints and
-parasitics as the model, at zero input slew and the constraints' output load
-of 4 fF, and reads each model table at that point. Each clock launches the
-port delays in turn. Setup, hold, the least period and the pulse widths are
-timed with the derates and the delays without them, as in the models. The
-check fails on a missing corner, an arc that either side lacks, or a line of a
-model that it cannot read. Output slews are not compared.
+``check-liberty`` times the routed database in a session of its own
+(``flow/port_timing.tcl``), with the same constraints and parasitics as the
+model, at zero input slew and the constraints' output load of 4 fF, and reads
+each model table at that point. Each clock launches the port delays in turn.
+Setup, hold, the least period and the pulse widths are timed with the derates
+and the delays without them, as in the models. The check fails on a missing
+corner, an arc that either side lacks, or a line of a model that it cannot
+read. Output slews are not compared. Note that the pulse widths of the models
+come from the same timing, so for them the check confirms the edit of the model
+rather than the model writer.
+
+Sign-off plants one fault for each of the project's own checks in a copy of
+the project and its build, and requires that the check passes without it and
+fails with it (``[[fault]]`` in ``signoff/baalbek_scd.toml``, release runs
+only). Each fault is a script in ``tests/faults`` that edits one built file, and
+each check runs directly on the built files, so the copy is not laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Check
+     - Fault
+     - Expected line
+   * - ``check-liberty``
+     - the SS model keeps the model writer's pulse widths
+       (``drop_pulse_credit.py``)
+     - ``MISS pulse_high clk against clk``
+   * - ``check-lef-pins``
+     - ``res_out_valid`` moves to the other chain layer in the abstract
+       (``lef_chain_layer.py``)
+     - ``143 of 144 west chain pins``
+   * - ``check-floorplan``
+     - ``res_out_data[7]`` moves one track along the east edge of the placed
+       DEF (``unpair_chain_pin.py``)
+     - ``1 not, such as res_in_data[7]``
+   * - ``clock-report``
+     - one register's clock arrives 80 ps late at SS
+       (``late_clock_sink.py``)
+     - ``MISS ss skew``
+   * - ``check-m7``
+     - one M7 signal wire of the routed DEF moves onto a reserved track
+       (``m7_reserved_track.py``)
+     - ``none on a reserved track; 1 are``
+   * - ``check-slvt``
+     - every second LVT logic cell of the routed DEF turns SLVT
+       (``slvt_swap.py``)
+     - ``check_slvt: MISS``
 
 Results
 =======
 
-These figures come from one run of ``make views``, ``check-liberty``,
-``check-lef-pins`` and ``check-slvt`` on the same routed database.
+.. note::
+
+   The figures below come from ``make check-liberty handoff`` on the routed
+   block of commit 4ab5464, with the view scripts of commit 18f9f06. They must
+   be taken again from the final layout.
+
+Largest difference of model from timing, in ps, per arc class and corner
+(model minus timing, at the arc named in the ``check-liberty`` log):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc class
+     - SS
+     - TT
+     - FF
+   * - setup (801 values)
+     - +1.17
+     - +0.88
+     - +0.66
+   * - hold (798)
+     - +0.01
+     - -0.01
+     - +0.01
+   * - clock to output, late (398)
+     - +0.73
+     - +0.33
+     - +0.44
+   * - clock to output, early (398)
+     - -0.31
+     - -0.30
+     - -0.22
+   * - clock tree path, late and early (8)
+     - 0.00
+     - -0.01
+     - 0.00
+   * - least period (2)
+     - +0.11
+     - +0.08
+     - +0.10
+   * - pulse width, high and low (4)
+     - 0.00
+     - 0.00
+     - 0.00
+   * - ``clk`` pulse width before the edit, high and low
+     - +19.71, +20.84
+     - +15.28, +15.77
+     - +12.77, +12.98
+
+Each model holds 2,409 arc values, and ``check-liberty`` finds no miss at any
+corner. The closest to its limit is the setup of ``apb_paddr[2]`` at SS, 1.17 ps
+against an allowed 10 ps. Without the edit, the ``clk`` pulse widths would miss
+at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -123,25 +304,14 @@ These figures come from one run of ``make views``, ``check-liberty``,
    * - Item
      - Result
    * - abstract
-     - 675 kB, 608 pins (606 signal, 2 supply), 5,926 M7 obstructions,
-       none on a reserved track
+     - 101.952 x 204.66 um, 608 pins (606 signal, 2 supply), 6,841 M7
+       shapes as drawn, none on a reserved track
    * - chain pins
      - 144 of 144 west pins at their east partner's offset and layer (M4 and
        M6)
-   * - arcs per model
-     - 2,409 values at each corner: 801 setup, 798 hold, 398 each of late and
-       early clock to output, 8 clock tree, 4 pulse width, 2 least period
-   * - port arcs (setup, hold, clock to output)
-     - largest difference 1.17 ps at SS, 0.82 ps at TT, 0.66 ps at FF
-   * - clock tree and least period
-     - largest difference 0.60 ps
-   * - ``clk`` pulse width
-     - model above timing by 18.9 ps at SS, 14.7 ps at TT and 9.9 ps at FF,
-       so ``check-liberty`` fails at SS and TT
    * - SLVT share
-     - 0 of 69,701 logic cells (0%)
+     - 0 of 70,840 logic cells (0%)
 
-The views take about 25 s and the Liberty check about 7 s. The models cover the
-functional mode only. The shift mode has its constraints in the hand-off but no
-model. The least period includes paths through the register files, whose
-Liberty is typical only, so it is an estimate at SS and FF.
+The views take about 50 s, the Liberty check a few seconds. The models cover
+the functional mode only. The shift mode has its constraints in the hand-off but
+no model.
