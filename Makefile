@@ -280,9 +280,9 @@ signoff-early: $(LAYOUT)/6_place.odb $(MACRO_VIEWS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 # Whole sign-off on the routed block, then the project's own checks
-signoff: layout $(MACRO_VIEWS)
+signoff: layout handoff $(MACRO_VIEWS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
-	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty verif handoff
+	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty verif
 
 # Continuous integration
 ci: test-model test-lane signoff-function stripe-bench stripe-bench-broken layout ci-flow check-floorplan \
