@@ -23,7 +23,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The register files have a typical view only, so they get twice the cell derate.
+# The register files' slow and fast views are derived from one typical view, so they get
+# twice the cell derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 

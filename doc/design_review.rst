@@ -6,11 +6,11 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R12
 come from the first review, S1 to S4 from a second review of the fixed plan,
 N1 to N5 from checking the plan's numbers while the specification was written,
-and L1 and L2 from faults found in the layout and in sign-off that changed the
-plan or the flow.
+L1 and L2 from faults found in the layout and in sign-off that changed the
+plan or the flow, and L3 to L9 from reading the first signed-off layout.
 Every fix is part of the specification, that is the plan, the interface
 document and the integration notes. The last column names what covers each
-case. Sign-off figures are from the whole run on commit e6e4f9e.
+case. Sign-off figures are from the whole run named in runs/README.rst.
 
 .. list-table::
    :header-rows: 1
@@ -152,11 +152,16 @@ case. Sign-off figures are from the whole run on commit e6e4f9e.
      - The chain registers have no reset, so a stripe may pass stale or random
        beats east after a reset.
      - medium
-     - Hold every ``rst_n`` of the stripe low together for 15 ``clk`` edges
-       with the westmost ``res_in_valid`` low. The single-block minimum covers
-       this at the functional clocks, not in the shift mode.
-     - rule in the integration notes, section Stripe reset; twelve copies are
-       not simulated
+     - Hold every ``rst_n`` of the stripe low together for at least 15 ``clk``
+       edges with the westmost ``res_in_valid`` low. The single-block minimum
+       (22.84 ns, 32 edges) covers this at the functional clocks, and the shift
+       mode needs 150 ns. Logic east of the stripe ignores ``res_out_valid``
+       while ``rst_n`` is low.
+     - ``make stripe-bench`` (twelve copies of the RTL from a random start, 15
+       edges at the shift clocks and 32 at the functional clocks, and resets of
+       copies 0, 6 and 11 alone in mid-traffic); ``make stripe-bench-broken``
+       (14 edges lets a stale beat out when a synchroniser asserts on the third
+       edge)
    * - N1
      - At 62% overall, a full-width input strip of 34.56 um holds only
        1,244 um2 in 3,665 um2 (34%), so the lane columns must hold 11,506 um2 in
@@ -219,3 +224,54 @@ case. Sign-off figures are from the whole run on commit e6e4f9e.
      - Buffers and nets of the tree are named apart.
      - sign-off's netlist checks (parasitics, equivalence, gate-level
        simulation)
+   * - L3
+     - The first outline, 103.680 x 207.090 um, started at 60.23%, so each copy
+       took 3% more die than 62% needs, twelve times over in the stripe. The
+       plan had ruled out the step below because no band could then start at or
+       below 62%, a rule of the plan and not of the specification.
+     - high
+     - The die is the smallest that holds the cells and macros at 62% over the
+       core width and full height, 101.952 x 204.660 um (20,865.5 um2). Bands
+       start at about the block's density, up to 64%. The rows start at 62.15%
+       and the bands at 61.3% to 62.3%.
+     - ``make check-floorplan`` (starting utilisation within 0.25 points of
+       62%, band densities); sign-off goal ``die_area_um2``
+   * - L4
+     - The grid builder ended the M9 straps 9 nm past the south and north
+       edges, and the rails of the edge rows, their via stacks and the M5 strap
+       ends reached up to 23 nm past them, where a neighbour or the chip's grid
+       would see a short or a spacing fault.
+     - medium
+     - One empty row along the south and north edges keeps the edge rails and
+       their vias inside the die, and ``flow/pdn.tcl`` clips every strap and
+       supply pin to the die.
+     - ``make check-floorplan`` on the placed block and ``make check-m7`` on the
+       routed block, both of which fail on any wire, via or pin outside the die
+       (the routed block of the first outline failed with 931 such shapes)
+   * - L5
+     - A pending row said that the locked ``cells`` limit was unmet, when it is
+       a ceiling of 156,000 that the block keeps.
+     - low
+     - The row is gone. The placed count is stated against the
+       specification's estimate of 78,000 instead.
+     - sign-off check ``size``
+   * - L6
+     - Every corner used the register files' one typical view with a 10% derate,
+       so paths launched or captured by the 19 macros were optimistic at SS,
+       where the kit's own cells are about 45% slower.
+     - high
+     - Slow and fast views are derived at run time from the typical view by the
+       kit cells' measured corner ratios (plan, section Register file corners),
+       and the flow's repair and sign-off use them, with the 10% derate kept.
+       The macro paths met timing without an RTL change: the worst write
+       setup has about 40 ps and the worst read 260 ps at SS.
+     - sign-off check ``slack`` with the derived views; ``make check-liberty``
+   * - L7
+     - The timing models' clk pulse-width constraint was 18.9 ps (SS) and
+       14.7 ps (TT) above the routed block's own check, because the model writer
+       leaves out the clock reconvergence credit.
+     - medium
+     - Each corner's model is written in a session of its own, and its clock
+       pulse widths are replaced by the routed block's own pulse-width check with
+       that credit (``scripts/liberty_pulse_width.py``).
+     - ``make check-liberty`` at SS, TT and FF, and ``make check-views-broken``

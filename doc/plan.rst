@@ -400,19 +400,22 @@ counted at the size of the scan flip-flop that replaces it (812.2 um2 more).
    * - total
      - 12,797.6
 
-At 62% this needs a core of 20,641 um2. The width must be a multiple of
-1.728 um, the least common multiple of the 0.054 um site and three 0.064 um M7
-pitches, so that the rows and the reserved M7 tracks (every third) continue
-unbroken from one abutted copy to the next. The height must be a whole number of
-0.270 um rows within 0.5% of twice the width. The core leaves 0.54 um (10 sites)
-free on the west and east, so that the standard cells of neighbouring copies
-stay 1.08 um apart, and none on the south and north, where nothing abuts.
+At 62% this needs 20,641 um2. The width must be a multiple of 1.728 um, the
+least common multiple of the 0.054 um site and three 0.064 um M7 pitches, so that
+the rows and the reserved M7 tracks (every third) continue unbroken from one
+abutted copy to the next. The height must be a whole number of 0.270 um rows
+within 1% of twice the width. The core leaves 0.54 um (10 sites) free on the
+west and east, so that the standard cells of neighbouring copies stay 1.08 um
+apart, and one empty row on the south and north. There the rows' edge rails, the
+vias that land on them and the ends of the straps would otherwise reach up to
+23 nm past the die, where a neighbouring block or the chip's grid would see
+them. ``make check-floorplan`` and ``make check-m7`` fail on any wire, via or pin
+outside the die.
 
-One width step of 1.728 um is 1.7% of the width, and because the height follows
-the width, the core area moves by about 3.4% a step. The step below the chosen
-width, 59 x 1.728 = 101.952 um, gives about 62.2% at 1:2 and at least 62.1% at the
-tallest allowed height, so it cannot meet the band rule below. The chosen outline
-is the next step up:
+The die is the smallest that holds the cells and macros at 62% over the core
+width and the full height: 59 x 1.728 um wide and 758 rows high. Its area is
+the sign-off goal ``die_area_um2`` of at most 20,866 um2. The two empty rows
+leave 756 rows to the cells, so the rows start at 62.15%.
 
 .. list-table::
    :header-rows: 1
@@ -421,33 +424,32 @@ is the next step up:
    * - Quantity
      - Value
    * - die
-     - 103.680 x 207.090 um (60 x 1.728 um, 767 rows, 1 : 1.997), 21,471 um2
+     - 101.952 x 204.660 um (59 x 1.728 um, 758 rows, 1 : 2.007), 20,865.5 um2
    * - core
-     - x 0.54 to 103.14, y 0 to 207.09, 1,900 sites, 21,247 um2
+     - x 0.54 to 101.412, y 0.27 to 204.39, 1,868 sites, 756 rows, 20,590.0 um2
    * - starting utilisation
-     - 12,797.6 / 21,247.4 = 60.23%
-
-The specification's starting utilisation of 62% is therefore not met. It is an
-open target, listed with its figure among the pending items of sign-off.
+     - 12,797.6 / 20,590.0 = 62.15% (61.99% over the full height)
 
 Bands
 -----
 
 From south to north the block has three bands: the input strip, the lane
-columns and the control strip. The input strip is as tall as the input macros
-(128 rows, 34.56 um). A full-width strip would be only a third full, and a strip
-exactly as wide as the two inner columns left the other bands above 62%, so the
-outer lane columns are L-shaped. They are 380 sites wide beside the input strip
-and 431 sites above it, and the inner columns are 519 sites wide. The control
-strip is the top 87 rows. ``scripts/outline.py`` chooses these widths from the
-netlist so that the fullest band is as empty as it can be.
+columns and the control strip. The input macros stand on the first line of the
+macro grid inside the core (y = 2.16 um), and the input strip ends on the grid
+line above them (135 rows, up to y = 36.72 um). A full-width strip would be only
+a third full, so the outer lane columns are L-shaped. They are 410 sites wide
+beside the input strip and 415 sites above it, and the inner columns are 519
+sites wide. The control strip is the top 86 rows. ``scripts/outline.py`` chooses
+these widths from the netlist so that the fullest band is as empty as it can be.
 
-No band may start above 62%. A band's starting density is the area of its own
+Bands start at about the whole block's density. A band may start a little
+above it where the data flow puts more logic, up to 64%, as long as placement
+and global routing converge. A band's starting density is the area of its own
 units' cells after the scan swap plus the macros in it, over the band's area.
 ``make check-floorplan`` judges that density and prints the density after
 placement, which is not judged because repair and the clock tree add cells of
 neighbouring nets to a band. The figures are from that check on the placed
-block.
+block of commit 4ab5464.
 
 .. list-table::
    :header-rows: 1
@@ -459,40 +461,40 @@ block.
      - At the start
      - Placed
    * - input strip
-     - 21.06 to 82.62
-     - 0 to 34.56
-     - 60.4%
-     - 61.7%
+     - 22.68 to 79.272
+     - 0.27 to 36.72
+     - 62.2%
+     - 64.1%
    * - lane 0 column
-     - 0.54 to 21.06, and 0.54 to 23.814 above the strip
-     - 0 to 183.60
-     - 60.3%
-     - 61.2%
+     - 0.54 to 22.68, and 0.54 to 22.95 above the strip
+     - 0.27 to 181.17
+     - 62.3%
+     - 63.7%
    * - lane 1 column
-     - 23.814 to 51.84
-     - 34.56 to 183.60
-     - 60.3%
-     - 61.3%
+     - 22.95 to 50.976
+     - 36.72 to 181.17
+     - 62.2%
+     - 63.4%
    * - lane 2 column
-     - 51.84 to 79.866
-     - 34.56 to 183.60
-     - 60.3%
-     - 61.3%
+     - 50.976 to 79.002
+     - 36.72 to 181.17
+     - 62.2%
+     - 63.5%
    * - lane 3 column
-     - 82.62 to 103.14, and 79.866 to 103.14 above the strip
-     - 0 to 183.60
-     - 60.3%
-     - 61.2%
+     - 79.272 to 101.412, and 79.002 to 101.412 above the strip
+     - 0.27 to 181.17
+     - 62.3%
+     - 63.5%
    * - control strip
-     - 0.54 to 103.14
-     - 183.60 to 207.09
-     - 59.6%
-     - 64.0%
+     - 0.54 to 101.412
+     - 181.17 to 204.39
+     - 61.3%
+     - 65.4%
 
 The placer fences each unit into its band. A room of 8.64 x 2.7 um at the middle
 of the north edge, beside the clock and reset pins, is left to the top level's
 own cells. ``scripts/outline.py`` counts those cells in the control strip, which
-gives it 59.9% there. In each lane column, slice m's f/g units, its registers and
+gives it 61.6% there. In each lane column, slice m's f/g units, its registers and
 its quarter of the row-level partial sums sit beside macro m. The 32-node stage,
 the constituent decoders, the remaining partial sums, the controller and the
 result assembly fill the column above the macros. The control strip holds
@@ -517,33 +519,33 @@ the 0.048 um M4 pitch), so that its pins lie on tracks.
      - y (um)
      - Pins face
    * - input buffer slice k, k = 0 to 2
-     - 32.832, 53.568, 73.872
+     - 32.832, 51.84, 70.848
      - R0
-     - 0
+     - 2.16
      - the slice's write and read logic to the west
    * - lane 0, slice m = 0 to 3
-     - 15.12
+     - 14.256
      - R0
-     - 34.56 + 28.08m
+     - 36.72 + 28.08m
      - lane 0 logic (west)
    * - lane 1, slice m
-     - 24.192
+     - 23.328
      - MY
-     - 34.56 + 28.08m
+     - 36.72 + 28.08m
      - lane 1 logic (east)
    * - lane 2, slice m
-     - 71.28
+     - 70.416
      - R0
-     - 34.56 + 28.08m
+     - 36.72 + 28.08m
      - lane 2 logic (west)
    * - lane 3, slice m
-     - 79.92
+     - 79.056
      - MY
-     - 34.56 + 28.08m
+     - 36.72 + 28.08m
      - lane 3 logic (east)
 
-The three input macros stand on the south edge at the east end of each third of
-the input strip, below the LLR pins of their slice. Each lane's four macros are
+The three input macros stand along the south edge at the east end of each third
+of the input strip, below the LLR pins of their slice. Each lane's four macros are
 stacked from the top of the input strip on the side next to its neighbour, so
 lanes 0 and 1 and lanes 2 and 3 stand back to back. The stack pitch of 28.08 um
 (104 rows) leaves 0.08 um between macros.
@@ -581,7 +583,7 @@ Pins
      - ``res_out_*`` at exactly the offsets and layers of their west partners
    * - north
      - M5
-     - ``clk`` on the track nearest the middle (51.852 um) with ``rst_n`` next
+     - ``clk`` on the track nearest the middle (50.988 um) with ``rst_n`` next
        to it, the APB pins to the west, the status and scan pins to the east,
        0.384 um apart (8 tracks)
 
@@ -627,7 +629,7 @@ Power grid
    * - M9
      - vertical
      - 1.6
-     - 12.96
+     - 12.744
      - eight pairs per copy, carrying the ``VDD`` and ``VSS`` pins
 
 The pitch of each layer is that of one supply. VDD and VSS straps alternate at
@@ -639,9 +641,12 @@ supply, on a reserved track of the routed block. The M9 pitch is an eighth of
 the width, so the straps of a whole stripe form one uniform grid for the chip's
 grid to land on. The supply pins are on M8 and M9 only.
 
-The rails of the south and north rows join the next rail of their net by M3
-stubs, because the straps end one row inside the core and one rail segment
-between two input macros was otherwise cut off.
+The rails of the south and north rows of the core join the next rail of their
+net by M3 stubs, because the straps end one row inside the core and one rail
+segment between two input macros was otherwise cut off. The grid builder ends
+the M9 straps 9 nm past the die, so ``flow/pdn.tcl`` clips every strap and supply
+pin to the die after building the grid. With the empty rows on the south and
+north, nothing else of the grid reaches the die's edge.
 
 Clock tree
 ==========
@@ -657,11 +662,59 @@ Timing
 ======
 
 The setup uncertainty is 25 ps and the hold uncertainty 8 ps. Cells and nets get
-5% derates, early and late, and the macros 10% because they have only a typical
-view. At most 25% of the cells may be SLVT. LVT is unrestricted.
+5% derates, early and late, and the macros 10% because their corner views are
+derived rather than characterised. At most 25% of the cells may be SLVT. LVT is
+unrestricted.
 
-A macro read leaves about 400 ps of the 709 ps period after its 218 ps
-clock-to-output and derate, so read data is only registered. An f/g unit has one
+Register file corners
+---------------------
+
+The kit gives each register file one view, at 0.7 V and 25 C, with a
+clock-to-output of 218 ps and 50 ps of setup and hold. Its own cells are about
+45% slower at SS (0.63 V, 100 C) than at TT, so that view would be optimistic
+at SS. ``scripts/derive_macro_views.py`` therefore writes a slow and a fast view
+of each register file at run time (``make macro-views``), scaling the typical
+view by ratios that it measures from the kit's SS/TT and FF/TT Liberty of
+``DFFHQNx1`` and ``BUFx4``, each the ratio of the table means:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ratio
+     - Source
+     - SS / TT
+     - FF / TT
+   * - clock-to-output, minimum period
+     - ``DFFHQNx1`` CLK to QN
+     - 1.449
+     - 0.731
+   * - output transition
+     - ``DFFHQNx1`` QN transition
+     - 1.492
+     - 0.734
+   * - setup
+     - ``DFFHQNx1`` D setup
+     - 1.247
+     - 1.144
+   * - hold
+     - ``DFFHQNx1`` D hold
+     - 1.416
+     - 0.776
+   * - cell delay and transition (for comparison)
+     - ``BUFx4`` A to Y
+     - 1.397, 1.467
+     - 0.755, 0.749
+
+A hold constraint is scaled only upwards and never falls below the typical
+view's 50 ps, so the fast view keeps 50 ps and the slow view has 70.8 ps. At SS
+the clock-to-output becomes 316 ps, and 347 ps with the 10% derate. Every stage of
+the flow, the timing views and sign-off read the slow view at SS, the typical
+view at TT and the fast view at FF. Synthesis, which fixed the netlist at RTL
+freeze, read the typical view.
+
+A macro read leaves about 340 ps of the 709 ps period after its derated slow
+clock-to-output, so read data is only registered. An f/g unit has one
 full cycle. The repetition sum and the parity decoder's minimum search take two
 stages each. The loop from a decision register through the xor network and the
 g operand select back to a register sets the clock.
