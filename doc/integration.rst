@@ -3,137 +3,312 @@ BAALBEK-SCD integration notes
 =============================
 
 The channel-decoding stripe of the chip holds twelve copies of BAALBEK-SCD side
-by side. Each copy is a 103.680 x 207.090 um hard macro that takes its LLR
+by side. Each copy is a hard macro of 101.952 x 204.660 um that takes its LLR
 stream from the south, passes the result chain from its west neighbour to its
 east neighbour, and is configured over APB from the north. The ports and
 registers are specified in the interface document (BAALBEK-SCD interface), and
 the views that you receive are described in the hand-off document (BAALBEK-SCD
 hand-off views).
 
-Abutment
-========
+Unless a figure says otherwise, it was read from the routed block of commit
+4ab5464 (``build/layout``), whose flow scripts and constraints are unchanged up
+to the commit of these notes.
+
+Outline and abutment
+====================
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 74
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - die
+     - 101.952 x 204.660 um (59 x 1.728 um wide, 758 rows of 0.270 um),
+       20,865.5 um2
+   * - core
+     - x 0.540 to 101.412 um, y 0.270 to 204.390 um
+   * - west and east margins
+     - 0.540 um (10 sites) without cells, so that the cells of neighbouring
+       copies stay 1.080 um apart
+   * - south and north margins
+     - one empty row (0.270 um)
+
+You place the copies in R0 at a pitch of exactly 101.952 um, with no gap. The
+width is a multiple of 1.728 um, the least common multiple of the 0.054 um site
+and three 0.064 um M7 pitches, so the rows, the reserved M7 tracks and the M9
+grid continue unbroken from one copy to the next. A mirrored copy would put its
+chain inputs on the east edge, so every copy must stand in R0.
+
+Pins
+====
+
+Every signal pin sits on the die edge, and its offset is the centre of the pin
+measured from the south-west corner (x on the south and north edges, y on the
+west and east edges). The table is read from the routed DEF
+(``build/layout/baalbek_scd.def``), and the committed pin-order file
+(``handoff/baalbek_scd.pins.tsv``) lists the same 606 pins with the same edges,
+layers and offsets line for line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 9 32 13 13 17
 
    * - Edge
-     - Layers
      - Pins
-   * - west
-     - M4 and M6
-     - ``res_in_valid``, ``res_in_tag``, ``res_in_data``
-   * - east
-     - M4 and M6
-     - ``res_out_valid``, ``res_out_tag``, ``res_out_data``
+     - Layer
+     - Order, in increasing offset
+     - First (um)
+     - Last (um)
+     - Pitch (um)
    * - south
+     - 195
      - M5
-     - ``llr_valid``, ``llr_last``, ``llr_data``, ``llr_ready``
+     - ``llr_valid``, ``llr_last``, ``llr_ready``, ``llr_data[0]`` to
+       ``llr_data[191]``
+     - x 23.052
+     - x 78.924
+     - 0.288
+   * - west
+     - 144
+     - M4 and M6, alternating from M4
+     - ``res_in_valid``, ``res_in_tag[0]`` to ``[14]``, ``res_in_data[0]`` to
+       ``[127]``
+     - y 186.060 (M4)
+     - y 199.760 (M6)
+     - 0.192 on each layer
+   * - east
+     - 144
+     - M4 and M6
+     - ``res_out_*`` in the order of the west edge
+     - y 186.060 (M4)
+     - y 199.760 (M6)
+     - 0.192 on each layer
    * - north
+     - 123
      - M5
-     - ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``, the APB pins, the status
-       pins and the scan pins
+     - ``apb_prdata[31:0]``, ``apb_pwdata[31:0]``, ``apb_paddr[11:0]`` (each
+       from bit 31 or 11 down), ``apb_pslverr``, ``apb_pready``,
+       ``apb_pwrite``, ``apb_penable``, ``apb_psel``, ``apb_rst_n``,
+       ``apb_clk``, ``clk``, ``rst_n``, ``stat_busy``, ``stat_done``,
+       ``stat_err``, ``scan_en``, then ``scan_in[k]``, ``scan_out[k]`` for
+       k = 0 to 16
+     - x 19.116
+     - x 65.964
+     - 0.384
 
-Every ``res_out_*`` pin on the east edge stands at exactly the offset and on the
-layer of its ``res_in_*`` partner on the west edge, so the east pins of one copy
-meet the west pins of the next without wires. Exactly one register lies between
-each pair. ``make check-lef-pins`` holds the abstract to this rule. Route the
-chain of the westmost copy from your own logic and take the chain of the
-eastmost copy into it.
+``clk`` is at x = 50.988 um on the north edge, on the M5 track nearest the
+middle. Bits 64k to 64k + 63 of ``llr_data`` lie over the input buffer slice k
+(bit 0 at x = 23.916 um, bit 64 at 42.348 um, bit 128 at 60.780 um). The pin
+shapes are 0.024 x 0.084 um on M4 and M5 and 0.032 x 0.070 um on M6.
+
+On the west and east edges the M4 pins lie at y = 186.060 + 0.192i um and the
+M6 pins at y = 186.128 + 0.192i um (i = 0 to 71), so the chain takes 13.7 um of
+each edge over the control strip. Every ``res_out_*`` pin has exactly the
+offset and layer of its ``res_in_*`` partner, so the east pins of one copy
+meet the west pins of the next without wires. ``scripts/check_lef_pins.py`` on
+the committed abstract (``handoff/baalbek_scd.lef``) reports "144 of 144 west
+chain pins at their east partner's offset and layer" and PASS. Route the chain
+of the westmost copy from your own logic, take the chain of the eastmost copy
+into it, and leave the pins between copies unrouted.
+
+Result chain
+============
+
+The chain has exactly one register per copy from ``res_in_*`` to
+``res_out_*``. Each copy is timed with 350 ps of input delay on ``res_in_*``
+and 360 ps of output delay on ``res_out_*`` in the 709 ps period, counted from
+the mean ``clk`` arrival at the block's registers, with 25 ps of setup and 8 ps
+of hold uncertainty. That leaves 334 ps inside the block from the west pins to
+the chain register and 324 ps from the chain register to the east pins. The
+slacks below are the worst over all 144 pins in the sign-off timing checks of
+the routed block (``signoff run signoff/baalbek_scd.toml --only
+slack,electrical``, reports in ``build/so_timing/timing/func``), functional
+mode, with 5% derates. That run passes with a worst setup slack of 37.7 ps at
+SS and a worst hold slack of 8.8 ps at FF over the whole block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Path
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Worst pin
+   * - ``res_in_*`` to chain register, setup
+     - 38.1
+     - 120.3
+     - 162.3
+     - ``res_in_valid``
+   * - ``res_in_*`` to chain register, hold
+     - 41.7
+     - 30.0
+     - 21.4
+     - ``res_in_data[4]``
+   * - chain register to ``res_out_*``, setup
+     - 146.5
+     - 205.0
+     - 237.4
+     - ``res_out_data[77]``
+   * - chain register to ``res_out_*``, hold
+     - 89.7
+     - 61.2
+     - 45.1
+     - ``res_out_data[38]``
+
+At SS the input side uses 296 ps of its 334 ps, most of it in the buffer tree
+of ``res_in_valid``, which selects between the west beat and an own beat for all
+144 bits. The output side uses 178 ps of its 324 ps.
+
+Between two abutted copies the chain is one flat path from the register of
+copy k to the register of copy k + 1. Adding the two sides gives that path
+210.6 ps of setup slack at SS and 74.5 ps of hold slack at FF, less the
+difference in ``clk`` arrival between the two copies. The chip's tree must
+therefore keep the ``clk`` pins of neighbouring copies well within 74 ps of
+each other. This sum assumes both copies at one corner, and was not timed
+flat.
 
 The chain carries the beats of every copy, so you must give each copy its own
 instance number in ``CTRL`` bits [11:8] over APB before you set its enable. The
 number appears in bits [14:11] of the tag of every beat that the copy inserts.
 
+Clock
+=====
+
+The ``clk`` tree starts at the ``clk`` pin and reaches every flip-flop and every
+register-file clock pin. Balance the chip's tree to the insertion delay below.
+The SS and FF figures are from ``python3 scripts/clock_report.py
+build/reports/route_clock_arrivals.tsv`` (``make clock-report``), which the
+flow writes on the routed database with its extracted parasitics. The TT figures
+come from an STA session of the router on the same database and SPEF
+(``build/layout/baalbek_scd.spef``) with the TT cell libraries and the register
+files' typical view, as ``flow/load.tcl`` reads them for ``timing_corners
+{tt}``, and the arrivals written as ``flow/clock_arrivals.tcl`` writes them. That
+session is not part of the flow. Each figure is a late arrival with the 5% derate,
+from the ``clk`` port driven by the constraints' ``BUFx8`` cell, over all 11,093
+sinks (38 of them register-file clock pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 14 19 19
+
+   * - Corner
+     - Insertion delay (ps)
+     - Earliest sink (ps)
+     - Skew (ps)
+     - Chain registers (ps)
+     - Model, early to late (ps)
+   * - SS
+     - 282.4
+     - 247.6
+     - 34.7
+     - 249.0 to 254.8
+     - 207.5 to 254.7
+   * - TT
+     - 213.8
+     - 186.7
+     - 27.1
+     - 188.0 to 193.2
+     - 159.3 to 195.3
+   * - FF
+     - 175.5
+     - 150.4
+     - 25.1
+     - 154.0 to 159.0
+     - 130.5 to 161.7
+
+The limits are 380 ps of insertion delay and 60 ps of skew at SS and FF. The
+latest sinks are register-file clock pins at every corner. The last column is
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` (rising, at
+zero input slew) in the committed timing models. The models carry no derate and
+no port driver, which the chip's timing adds. The ``apb_clk`` tree starts at its
+own north pin and serves only the control strip, with late arrivals of 63.5 to
+66.7 ps at SS, 47.8 to 50.6 ps at TT and 38.9 to 41.8 ps at FF.
+
 Stripe reset
 ============
 
 The chain registers have no reset, and a copy in reset still passes beats from
-the west. To clear the stripe, hold every ``rst_n`` low together for at least
-15 ``clk`` edges and keep ``res_in_valid`` of the westmost copy at 0
-throughout. A copy can still insert a beat on the first three edges after its
-``rst_n`` falls, while its synchroniser asserts the reset, and the 12 edges
-after that move a beat with valid at 0 through all twelve chain registers. No
-stale or random beat then leaves the east end.
+the west. To clear the stripe, hold every ``rst_n`` low together for at least 15
+``clk`` edges and keep ``res_in_valid`` of the westmost copy at 0 throughout. A
+copy can still insert a beat on the first three edges after its ``rst_n``
+falls, while its synchroniser asserts the reset, and the 12 edges after that
+move a beat with valid at 0 through all twelve chain registers.
 
 At the functional clocks the single-block minimum of 4 ``apb_clk`` plus 4
-``clk`` periods (22.84 ns, 32 ``clk`` periods) already covers this. In the shift
+``clk`` periods (22.84 ns, 32 ``clk`` edges) already covers this. In the shift
 mode both clocks run at 100 MHz and that minimum is only 80 ns, 8 ``clk``
-periods, so hold every ``rst_n`` low for at least 150 ns there. The rule was
-derived from the chain's structure and was not simulated on twelve copies.
+edges, so there you must hold every ``rst_n`` low for at least 150 ns.
 
-Clock
-=====
+While ``rst_n`` is low, stale beats and beats from the random power-up state
+still leave the east end (up to 15 in the stripe bench). The logic east of the
+stripe must ignore ``res_out_valid`` until ``rst_n`` has risen. From the first
+``clk`` edge with ``rst_n`` high, every beat at the east end is a decoded beat
+of a frame sent after the reset.
 
-The ``clk`` tree starts at the ``clk`` pin in the middle of the north edge (x =
-51.852 um) and reaches every flip-flop and every register-file clock pin.
-Balance the chip's tree to the insertion delay below. ``make clock-report``
-(``python3 scripts/clock_report.py build/reports/route_clock_arrivals.tsv``)
-gives these figures on the routed block of commit 54fd4dd, the block that the
-whole sign-off runs checked:
+``make stripe-bench`` simulates twelve abutted copies of the RTL from a random
+start state with this rule at both clock sets and with the synchronisers
+resolving on the third edge, and passes. ``make stripe-bench-broken`` holds
+``rst_n`` low for 14 edges and lets a stale beat of copy 0 out of the east end
+one edge after ``rst_n`` rises. Both runs, on commit 2e06ad6, are recorded in
+the run record Stripe bench.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 26 26 28
+Supply pins and grid
+====================
 
-   * - Corner
-     - Insertion delay (ps)
-     - Skew (ps)
-     - Limit (ps)
-   * - SS
-     - 261.4
-     - 30.9
-     - 380 and 60
-   * - FF
-     - 162.0
-     - 17.3
-     - 380 and 60
-
-Both figures are taken over 11,093 clock pins, 38 of them on register files.
-The ``apb_clk`` tree starts at its own north pin and serves only the control
-strip, with an insertion delay of 67 to 70 ps at SS.
-
-Power grid
-==========
+The ``VDD`` and ``VSS`` pins are on M8 and M9 only. These shapes are read from
+the routed DEF and are the same in the committed abstract.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 12 12 50
+   :widths: 8 10 14 34 34
 
    * - Layer
-     - Direction
+     - Net
      - Width (um)
-     - Pitch (um)
-     - At the boundary
-   * - M7
-     - vertical
-     -
-     - 0.192
-     - every third track (x = 0.016 + 0.192i um) left empty for the chip's
-       buses
-   * - M8
-     - horizontal
-     - 1.6
-     - 21.6
-     - straps at the same heights in every copy, with ``VDD`` and ``VSS`` pin
-       stubs at the west and east edges where neighbours abut
+     - Position (um)
+     - Extent (um)
    * - M9
-     - vertical
-     - 1.6
-     - 12.96
-     - eight ``VDD`` and eight ``VSS`` straps, all of them pins
+     - ``VSS``
+     - 1.600
+     - 8 straps, centres x = 3.780 + 12.744k, k = 0 to 7
+     - y 0.261 to 204.399
+   * - M9
+     - ``VDD``
+     - 1.600
+     - 8 straps, centres x = 10.152 + 12.744k, k = 0 to 7
+     - y 0.261 to 204.399
+   * - M8
+     - ``VSS``
+     - 1.600
+     - 10 stubs on each of the west and east edges, centres y = 2.442 +
+       21.6k, k = 0 to 9
+     - x 0 to 0.040 and 101.912 to 101.952
+   * - M8
+     - ``VDD``
+     - 1.600
+     - 10 stubs on each of the west and east edges, centres y = 7.842 +
+       21.6k, k = 0 to 9
+     - x 0 to 0.040 and 101.912 to 101.952
 
-The pitch is that of one supply, and the two supplies alternate at half of it.
-The M9 pitch is an eighth of the width, so the straps of twelve copies form one
-uniform grid. Connect the chip's grid to every M9 strap.
+The M9 pitch is an eighth of the width, and the last ``VDD`` strap of one copy
+lies half a pitch (6.372 um) from the first ``VSS`` strap of the next, so the
+straps of the whole stripe form one uniform grid. Connect the chip's grid to
+every M9 strap. The M8 straps run across the full width at the same heights in
+every copy and join their neighbours through the edge stubs. Inside the block
+M8 joins M6 through V6 and V7 stacks whose M7 pads sit on unreserved tracks
+only. The M9 straps end 0.261 um inside the south and north edges.
 
 Power and IR drop
 =================
 
-These figures are from the whole sign-off run on commit e6e4f9e, which passed
-every check. Power is taken on the bench's sustained workload at TT with
-``clk`` at 709 ps. Each register file counts at 1.2 mW (64x64) or 1.6 mW
-(128x64), and glitch power is left out, so the figures are estimates.
+The figures below are from a sign-off run of the layout checks on the routed
+block (``signoff run signoff/baalbek_scd.toml`` with ``--only`` set to the
+placement, grid, routing, power, drop and deck checks, report in
+``build/so_layout``). Power is taken on the bench's sustained workload at TT,
+0.7 V, with ``clk`` at 709 ps. Each register file counts at 1.2 mW (64x64) or
+1.6 mW (128x64), and glitch power is left out, so the figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -142,42 +317,92 @@ every check. Power is taken on the bench's sustained workload at TT with
    * - Figure
      - Value
    * - total power at TT
-     - 50.8 mW, 26.9 mW of it in the register files
+     - 51.46 mW, 26.84 mW of it in the register files
    * - supply current at 0.7 V
-     - 72.5 mA
-   * - current per ``VDD`` pin (8 M9 straps)
-     - 9.1 mA
-   * - power density over the 21,471 um2 die
-     - 2.36 W/mm2 (2,365 mW/mm2)
-   * - static drop of the block, fed at its M9 pins
-     - 0.67% (4.7 mV) on ``VDD``, 0.81% (5.7 mV) on ``VSS``
+     - 73.5 mA on each of ``VDD`` and ``VSS``
+   * - current per M9 pin, mean over 8 straps
+     - 9.19 mA
+   * - current per M9 pin, largest
+     - 11.85 mA (``VDD``, x = 73.872 um), 13.28 mA (``VSS``, x = 80.244 um)
+   * - power density over the 20,865.5 um2 die
+     - 2.47 W/mm2
+   * - static drop on ``VDD``, fed at its M9 pins
+     - 0.66% (4.60 mV), worst at x = 68.634, y = 62.640 um
+   * - static drop on ``VSS``, fed at its M9 pins
+     - 0.98% (6.84 mV), worst at x = 50.166, y = 34.290 um
 
-The drop is the block's own share of the 2% limit. The drops of the chip's
-grid down to the M9 pins add to it.
+The current per pin is the current through the V8 vias under each M9 strap in
+the drop analysis's current report (``ir/VDD.current.csv`` and
+``ir/VSS.current.csv`` of that run), which adds up to the 73.5 mA of the total
+power. The outermost strap of each net carries the least, 4.84 mA on ``VDD``
+and 4.89 mA on ``VSS``.
+
+The block is the only level of this design's hierarchy, so sign-off holds it to
+the whole static drop limit of 2% (14 mV) on each rail, measured from its M9 pins
+as ideal supplies. The block's own drop is 0.66% on ``VDD`` and 0.98% on
+``VSS``. The drop of the chip's
+grid down to the M9 pins adds to these figures, so the chip must keep its own
+drop within what is left of its limit per rail.
+
+Layers over the block
+=====================
+
+Over a copy you may draw only these:
+
+* wires on the reserved M7 tracks, which are every third M7 track, at
+  x = 0.016 + 0.192i um (i = 0 to 530, 531 tracks on this width)
+* the chip's grid on M8 and M9, landing on the block's M9 straps
+
+Every other shape on M1 to M9 over the block belongs to the block. The layout
+carries a routing blockage on each reserved track over the whole height, and
+``python3 scripts/check_m7.py build/layout/baalbek_scd.def`` (``make
+check-m7``) reports that 531 of 531 reserved tracks are blocked and that none of
+the 32,754 M7 shapes of the routed block is on one. The abstract keeps M7 as
+drawn, so your router sees the reserved tracks open. Because 101.952 um is 531
+times 0.192 um, the reserved tracks continue at the same pitch across the
+boundary between copies.
 
 Hand-off files
 ==============
 
-``make handoff`` writes the abstract, the three Liberty models, the pin order,
-the netlist, the parasitics, the constraints and the GDS into
-``build/handoff``. The hand-off document lists them with the rules that the
-timing models follow.
-
-Open items
-==========
+The views in ``handoff/`` are committed, and ``make handoff`` rebuilds them from
+the routed database together with the files that stay build outputs. It writes
+all of them to ``build/handoff`` and prints their SHA-256 sums, which it also
+writes to ``build/handoff/SHA256SUMS``. Check the copies that you receive
+against those sums. After a new layout, ``make handoff-commit`` copies the
+rebuilt views into ``handoff/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 34 46 20
 
-   * - Item
-     - Effect on integration
-   * - ``clk`` pulse width in the SS and TT models
-     - The model asks 18.9 ps (SS) and 14.7 ps (TT) more than the routed
-       block needs, because the model leaves out the clock reconvergence
-       credit. A check at the top with these models is pessimistic. Every
-       setup, hold and clock-to-output arc agrees within 1.2 ps.
-   * - M9 straps past the outline
-     - The M9 straps reach 9 nm past the south and north edges of the outline.
-       Keep other M9 shapes of the chip at least that far plus their spacing
-       from those edges.
+   * - File
+     - Content
+     - Where
+   * - ``baalbek_scd.lef``
+     - abstract: outline, pins, obstructions, M7 as drawn, supply pins on M8
+       and M9
+     - ``handoff/``
+   * - ``baalbek_scd_ss.lib``, ``baalbek_scd_tt.lib``, ``baalbek_scd_ff.lib``
+     - timing models of the functional mode at SS, TT and FF
+     - ``handoff/``
+   * - ``baalbek_scd.pins.tsv``
+     - pin order: port, edge, layer and offset
+     - ``handoff/``
+   * - ``baalbek_scd.func.sdc``, ``baalbek_scd.shift.sdc``
+     - constraints of each mode, port budgets included
+     - ``handoff/``
+   * - ``baalbek_scd.v``
+     - routed netlist
+     - ``make handoff``
+   * - ``baalbek_scd.spef``
+     - extracted parasitics
+     - ``make handoff``
+   * - ``baalbek_scd.gds``
+     - layout, with the register files as empty cells
+     - ``make handoff``
+
+The committed views (commit 18f9f06) are byte for byte those that ``make
+handoff`` builds from the routed block of commit 4ab5464. The timing models
+cover the functional mode only, and the hand-off document gives the rules that
+they follow when you time the top with them.
