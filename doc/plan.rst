@@ -577,7 +577,7 @@ Pins
      - over the control strip from south to north: ``res_in_valid``,
        ``res_in_tag[0]`` to ``[14]``, ``res_in_data[0]`` to ``[127]``,
        alternating M4 and M6 from M4, 0.192 um apart on each layer (4 M4 tracks,
-       3 M6 tracks), centred on the strip and spanning 13.8 um
+       3 M6 tracks), centred on the strip and spanning 13.7 um
    * - east
      - M4 and M6
      - ``res_out_*`` at exactly the offsets and layers of their west partners
