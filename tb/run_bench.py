@@ -42,18 +42,48 @@ def design_files():
     return [os.path.relpath(name, ROOT) for name in files]
 
 
-def write_file_list(folder):
+def bench_files():
+    path = os.path.join(ROOT, "design.json")
+    if os.path.exists(path):
+        with open(path) as handle:
+            design = json.load(handle)
+        if design.get("bench"):
+            return design["bench"]["files"]
+    return BENCH_FILES
+
+
+def edit_copy(files, edit, folder):
+    # Apply FILE::OLD::NEW to a copy of one design file, for a run that must fail.
+    target, old, new = edit.split("::")
+    if target not in files:
+        raise SystemExit(f"{target} is not a design file")
+    with open(os.path.join(ROOT, target)) as handle:
+        text = handle.read()
+    if text.count(old) != 1:
+        raise SystemExit(f"'{old}' is not found exactly once in {target}")
+    copy = os.path.join(folder, "edited", os.path.basename(target))
+    os.makedirs(os.path.dirname(copy), exist_ok=True)
+    with open(copy, "w") as handle:
+        handle.write(text.replace(old, new))
+    print(f"{target} copied to {copy} with '{old}' replaced by '{new}'", flush=True)
+    return [copy if name == target else name for name in files]
+
+
+def write_file_list(folder, files):
     os.makedirs(folder, exist_ok=True)
     path = os.path.join(folder, "bench.f")
     with open(path, "w") as handle:
-        for name in [KIT_CELLS] + design_files() + BENCH_FILES:
+        for name in files:
             handle.write(name + "\n")
     return path
 
 
-def build(folder, threads):
-    write_file_list(folder)
-    sources = [os.path.join(ROOT, name) for name in [KIT_CELLS] + design_files() + BENCH_FILES]
+def build(folder, threads, edit=None):
+    files = [KIT_CELLS] + design_files() + bench_files()
+    if edit:
+        files = edit_copy(files, edit, folder)
+    write_file_list(folder, files)
+    sources = [os.path.join(ROOT, name) for name in files]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
                "--timescale", "1ns/1ps", "--top-module", "baalbek_scd_tb",
                "-j", str(threads), "--Mdir", os.path.join(folder, "obj"), "-o", "bench"] + sources
@@ -84,7 +114,7 @@ def run(binary, plusargs, folder):
         lines = handle.read().splitlines()
     passed = result.returncode == 0 and any(line == "BENCH PASS" for line in lines[-6:]) \
         and not any("BENCH FAIL" in line for line in lines)
-    first_error = next((line for line in lines if line.startswith("ERROR")), "")
+    first_error = next((line for line in lines if line.startswith("ERROR") or line.startswith("%Error")), "")
     figures = [line for line in lines if line.startswith("FIGURE")]
     return passed, seconds, first_error, figures, log
 
@@ -95,13 +125,14 @@ def main():
     parser.add_argument("--folder", default=os.path.join(ROOT, "build", "tb", "verilator"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--list", action="store_true", help="only write the file list, bench.f, for other simulators")
+    parser.add_argument("--edit", help="FILE::OLD::NEW: run on a copy of the design with one text replaced")
     args = parser.parse_args()
 
     if args.list:
-        print(write_file_list(os.path.join(ROOT, "build", "tb")))
+        print(write_file_list(os.path.join(ROOT, "build", "tb"), [KIT_CELLS] + design_files() + bench_files()))
         return 0
 
-    binary = build(args.folder, args.threads)
+    binary = build(args.folder, args.threads, args.edit)
     if binary is None:
         return 1
     total = 0.0

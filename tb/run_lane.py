@@ -13,6 +13,7 @@ LANE_FILES = [os.path.join(ROOT, "tb", "kit_cells.v")] + sorted(glob.glob(os.pat
     os.path.join(ROOT, "rtl", "scd_ram_64x64.sv"),
     os.path.join(ROOT, "rtl", "scd_clock_gate.sv"),
     os.path.join(ROOT, "rtl", "models", "fakeregfile_64x64.v"),
+    os.path.join(ROOT, "tb", "scd_psum_check.sv"),
     os.path.join(ROOT, "tb", "scd_lane_tb.sv"),
 ]
 
