@@ -472,14 +472,32 @@ works normally for two or three edges:
   and no effect, or completes before the APB side sees the reset. A read that
   completes returns the register's value from before the reset, and a write that
   completes is then undone by the reset. Either outcome is allowed.
-* An APB access in flight when ``apb_rst_n`` falls may still complete on the
-  first or second ``apb_clk`` edge after the fall, because ``apb_pready`` is
-  masked by the synchronised reset, which takes two edges to assert. Such an
-  access ends as it would without the reset. From the third edge on the access
-  gets no ``apb_pready``. The APB master is reset with the slave and must drop
-  ``apb_psel`` while ``apb_rst_n`` is 0. A write that does not complete takes
-  effect entirely or not at all, and you must read the register back to know
-  which.
+* An APB access in flight when ``apb_rst_n`` falls may still complete, because
+  ``apb_pready`` and ``apb_pslverr`` are masked by the synchronised reset, which
+  takes two edges to assert. Such an access ends as it would without the reset.
+  The edge at which the mask acts depends on the phase of the fall, counted in
+  rising ``apb_clk`` edges after it:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - ``apb_rst_n`` falls
+       - Last edge that can complete the access
+       - ``apb_pready`` and ``apb_pslverr`` are 0 at
+     * - 2.5 ns (half a period) or more before the next edge
+       - the second
+       - the third and every later edge until the reset ends
+     * - less than 2.5 ns before the next edge
+       - the third
+       - the fourth and every later edge until the reset ends
+
+  The constraints bound the path from ``apb_rst_n`` to its synchroniser to
+  709 ps, so a fall half a period ahead of an edge is always taken at that edge.
+  A fall that meets the budget of the other APB inputs is therefore in the
+  first row. The APB master is reset with the slave and must drop ``apb_psel``
+  while ``apb_rst_n`` is 0. A write that does not complete takes effect entirely
+  or not at all, and you must read the register back to know which.
 
 No APB access that started before a reset, or during ``rst_n``, takes effect
 after the reset ends.

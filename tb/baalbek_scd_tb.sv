@@ -341,6 +341,25 @@ module baalbek_scd_tb;
            (apb_rst_n === 1'b1 && apb_reset_taken && apb_high_edges < RESET_RELEASE_EDGES);
   endfunction
 
+  // Note the phase of every apb_rst_n fall. A fall at least half an apb_clk period
+  // before the next rising edge counts that edge as the first after it.
+  bit apb_fall_early = 1'b1;
+
+  always @(negedge apb_rst_n) begin
+    int to_edge;
+    to_edge = APB_PERIOD_PS - (now_ps() + APB_PERIOD_PS - APB_PHASE_PS) % APB_PERIOD_PS;
+    apb_fall_early = to_edge >= APB_PERIOD_PS / 2;
+  end
+
+  // apb_pready and apb_pslverr are 0 from the second edge after an early fall, or the
+  // third after a late one, until the logic leaves the reset.
+  function automatic bit apb_outputs_masked();
+    int edges;
+    edges = apb_fall_early ? RESET_ASSERT_EDGES - 1 : RESET_ASSERT_EDGES;
+    return (apb_rst_n !== 1'b1 && apb_low_edges >= edges) ||
+           (apb_rst_n === 1'b1 && apb_reset_taken && apb_high_edges < RESET_RELEASE_EDGES);
+  endfunction
+
   // The APB side sees the decoder clock in reset from the third of its own
   // edges after rst_n falls, and out of it from the eighth after rst_n rises.
   function automatic bit apb_sees_clk_reset();
@@ -872,8 +891,9 @@ module baalbek_scd_tb;
   endtask
 
   always @(posedge apb_sample) begin
-    if (apb_logic_in_reset() && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
-      fail($sformatf("apb_pready %b apb_pslverr %b while apb_rst_n holds the slave in reset", apb_pready, apb_pslverr));
+    if (apb_outputs_masked() && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      fail($sformatf("apb_pready %b apb_pslverr %b at edge %0d after apb_rst_n fell %s", apb_pready, apb_pslverr,
+                     apb_low_edges + 1, apb_fall_early ? "early" : "late"));
   end
 
   typedef enum int {EXPECT_OK, EXPECT_ERROR, EXPECT_EITHER} outcome_t;
