@@ -1,0 +1,93 @@
+# Proofs and checks that answer the surviving mutants of sign-off
+
+PYTHON ?= python3
+YOSYS ?= yosys
+SBY ?= sby
+PROOFS := build/proofs
+PROOF_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PROOF_LIBS = $(PROOF_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(PROOF_LIB_DIR)/fakeregfile_128x64.lib
+PROOF_SBY_SECONDS ?= 2700
+PROOF_JOB ?= $(dir $(EQUIV_JOB))proof_job.yaml.in
+proof_comma := ,
+proof_space := $(subst ,, )
+PROOF_LIB_LIST = $(subst $(proof_space),$(proof_comma) ,$(patsubst %,'%',$(PROOF_LIBS)))
+
+.PHONY: proofs proof-loader-idle proof-loader-idle-broken mutant-checks
+
+proofs: proof-loader-idle proof-loader-idle-broken mutant-checks
+
+# Generic gate netlist of one top: proof_netlist(top, sources, netlist)
+define proof_netlist
+	@mkdir -p $(dir $(3))
+	TMPDIR=/tmp $(YOSYS) -q -l $(3).log -p "read_verilog -sv -lib tests/proofs/macro_stubs.sv tb/kit_cells.v; \
+	  plugin -i slang; read_slang --top $(1) $(2); synth -flatten -top $(1); write_verilog -noexpr -noattr $(3)"
+endef
+
+# Register-by-register equivalence of in/golden.v and in/candidate.v: proof_job(folder, golden top,
+# candidate top) writes the job, and proof_equiv(folder, golden top, candidate top) also runs it.
+define proof_job
+	sed -e "s|@GOLDEN_TOP@|$(2)|" -e "s|@CANDIDATE_TOP@|$(3)|" -e "s|@LIBS@|$(PROOF_LIB_LIST)|" $(PROOF_JOB) > $(1)/in/job.yaml
+endef
+
+define proof_equiv
+	$(call proof_job,$(1),$(2),$(3))
+	cd $(1) && $(EQUIV_CMD) in/job.yaml > check.out 2>&1; status=$$?; grep -i -m 3 "verdict\|found difference" check.out; exit $$status
+endef
+
+LOADER_SOURCES := rtl/scd_clock_gate.sv rtl/scd_ram_128x64.sv
+LOADER_FLAGS := tests/proofs/loader_flags.sv
+CONFIG_SOURCES := rtl/scd_sync.sv rtl/scd_clock_gate.sv rtl/scd_config.sv tests/proofs/config_flags.sv
+
+# The idle flag of the loader without its load write term (sign-off's mutant
+# '|load_we stuck at 0'). Three steps, each of which must pass:
+# 1. the changed loader equals the original once both flags are masked during load writes,
+# 2. the configuration block ignores both flags while any lane is busy,
+# 3. no lane is idle while a load write for it is in flight (lanes and loader, from reset).
+proof-loader-idle:
+	@echo "proof-loader-idle: 1. the changed loader outside load writes"
+	@mkdir -p $(PROOFS)/loader_idle/loader/in
+	$(PYTHON) tests/proofs/edit_copy.py rtl/scd_llr_in.sv $(PROOFS)/loader_idle/loader/changed.sv --replace " | (|load_we) | " " | "
+	$(call proof_netlist,scd_llr_in_flags,$(LOADER_SOURCES) rtl/scd_llr_in.sv $(LOADER_FLAGS),$(PROOFS)/loader_idle/loader/in/golden.v)
+	$(call proof_netlist,scd_llr_in_flags,$(LOADER_SOURCES) $(PROOFS)/loader_idle/loader/changed.sv $(LOADER_FLAGS),$(PROOFS)/loader_idle/loader/in/candidate.v)
+	$(call proof_equiv,$(PROOFS)/loader_idle/loader,scd_llr_in_flags,scd_llr_in_flags)
+	@echo "proof-loader-idle: 2. the configuration block with the flags masked while a lane is busy"
+	@mkdir -p $(PROOFS)/loader_idle/config/in
+	$(call proof_netlist,scd_config,$(CONFIG_SOURCES),$(PROOFS)/loader_idle/config/in/golden.v)
+	$(call proof_netlist,scd_config_masked,$(CONFIG_SOURCES),$(PROOFS)/loader_idle/config/in/candidate.v)
+	$(call proof_equiv,$(PROOFS)/loader_idle/config,scd_config,scd_config_masked)
+	@echo "proof-loader-idle: 3. no load write to an idle lane"
+	timeout $(PROOF_SBY_SECONDS) $(SBY) -f tests/proofs/loader_idle.sby -d $(PROOFS)/loader_idle/invariant > $(PROOFS)/loader_idle.sby.log 2>&1 || \
+	  (tail -5 $(PROOFS)/loader_idle.sby.log; exit 1)
+	@tail -1 $(PROOFS)/loader_idle.sby.log
+	@echo "proof-loader-idle: proved"
+
+# Step 1 on a loader without the 'loading' term, which is not redundant, must fail.
+proof-loader-idle-broken:
+	@mkdir -p $(PROOFS)/loader_broken/in
+	$(PYTHON) tests/proofs/edit_copy.py rtl/scd_llr_in.sv $(PROOFS)/loader_broken/changed.sv --replace "~(loading | " "~("
+	$(call proof_netlist,scd_llr_in_flags,$(LOADER_SOURCES) rtl/scd_llr_in.sv $(LOADER_FLAGS),$(PROOFS)/loader_broken/in/golden.v)
+	$(call proof_netlist,scd_llr_in_flags,$(LOADER_SOURCES) $(PROOFS)/loader_broken/changed.sv $(LOADER_FLAGS),$(PROOFS)/loader_broken/in/candidate.v)
+	$(call proof_job,$(PROOFS)/loader_broken,scd_llr_in_flags,scd_llr_in_flags)
+	@if (cd $(PROOFS)/loader_broken && $(EQUIV_CMD) in/job.yaml > check.out 2>&1); then \
+	  echo "$@: the loader without 'loading' passed"; exit 1; fi
+	@grep -q "Found difference for PO: loader_idle" $(PROOFS)/loader_broken/check.out || \
+	  (echo "$@: failed, but not on loader_idle"; exit 1)
+	@echo "$@: failed as it must, on loader_idle"
+
+# Bench runs on copies of the RTL with one survivor each, which the bench's own
+# checks must catch: bench_must_fail(name, run, FILE::OLD::NEW, message)
+define bench_must_fail
+	@mkdir -p $(PROOFS)/bench
+	@if $(PYTHON) tb/run_bench.py --folder $(PROOFS)/bench/$(1) --only "$(2)" --edit "$(3)" > $(PROOFS)/bench/$(1).log 2>&1; then \
+	  tail -5 $(PROOFS)/bench/$(1).log; echo "mutant-checks: $(1) passed the bench"; exit 1; fi
+	@grep -h -m 1 -F "$(4)" $(PROOFS)/bench/$(1)/*.log || \
+	  (tail -5 $(PROOFS)/bench/$(1).log; echo "mutant-checks: $(1) failed, but not with '$(4)'"; exit 1)
+	@echo "mutant-checks: $(1) caught"
+endef
+
+mutant-checks:
+	$(call bench_must_fail,psum_term,test=ramp,rtl/scd_lane_psum_level.sv::(sums[q] & {4{~clear}})::((sums[q] & {4{~clear}}) ^ 4'b0001),but the decisions folded since its clear give)
+	$(call bench_must_fail,psum_register,test=ramp,rtl/scd_lane_psum_level.sv::(decision & {4{contain[q]}})::(decision & {4{contain[q]}}) ^ ((q == 0) ? 4'b0100 : 4'b0000),but the decisions folded since its clear give)
+	$(call bench_must_fail,write_clock,test=stalls,rtl/scd_ram_128x64.sv::.wclk      (clk)::.wclk      (~clk),before the rising edge that writes it)
+	$(call bench_must_fail,pready_mask,test=reset_handshake,rtl/scd_apb.sv::ready_q & ~apb_rst;::ready_q;,after apb_rst_n fell early)
+	$(call bench_must_fail,idle_lane_load,test=ramp,rtl/scd_lane_result.sv::lane_idle <= 1'b0;::lane_idle <= lane_idle;,load write to a lane that is idle)
