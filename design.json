@@ -30,7 +30,7 @@
   "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "baalbek_scd_tb",
-    "files": ["tb/scd_tb_pkg.sv", "tb/scd_ram_check.sv", "tb/scd_psum_check.sv", "tb/scd_load_check.sv", "tb/baalbek_scd_tb.sv"],
+    "files": ["tb/scd_tb_pkg.sv", "tb/baalbek_scd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 15,

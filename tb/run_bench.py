@@ -26,6 +26,10 @@ RUNS = [
 ]
 PERIOD_NS = "0.709"
 
+# Checks bound into modules of the design. Sign-off refuses a bench that reaches inside
+# the design, so they stay out of design.json and run only here.
+BOUND_CHECKS = ["tb/scd_ram_check.sv", "tb/scd_psum_check.sv", "tb/scd_load_check.sv"]
+
 # Models of the PDK cells in the RTL, for simulation outside sign-off
 KIT_CELLS = "tb/kit_cells.v"
 
@@ -79,7 +83,7 @@ def write_file_list(folder, files):
 
 
 def build(folder, threads, edit=None):
-    files = [KIT_CELLS] + design_files() + bench_files()
+    files = [KIT_CELLS] + design_files() + BOUND_CHECKS + bench_files()
     if edit:
         files = edit_copy(files, edit, folder)
     write_file_list(folder, files)
