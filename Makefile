@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tests/verif.mk
 include tests/stripe/stripe.mk
+include tests/proofs/proofs.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -285,7 +286,8 @@ signoff: layout handoff $(MACRO_VIEWS)
 	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty verif
 
 # Continuous integration
-ci: test-model test-lane signoff-function stripe-bench stripe-bench-broken layout ci-flow check-floorplan \
+ci: test-model test-lane signoff-function mutant-checks proof-loader-idle-broken stripe-bench stripe-bench-broken \
+  layout ci-flow check-floorplan \
   check-m7 clock-report check-slvt check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken \
   xcheck xcheck-broken equiv
 
