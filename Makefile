@@ -39,7 +39,7 @@ PLACED_DEF := $(LAYOUT)/$(DESIGN).place.def
 ROUTED_DEF := $(LAYOUT)/$(DESIGN).def
 GDS := $(LAYOUT)/$(DESIGN).gds
 
-.PHONY: all synth outline floorplan pdn scan place check-floorplan cts route gds layout \
+.PHONY: all synth outline floorplan pdn scan place check-floorplan cts route gds layout worst-paths picture \
   clock-report check-m7 ci-flow clean FORCE test-model test-lane signoff-function signoff-early \
   signoff ci check-slvt check-lef-pins
 
@@ -284,6 +284,15 @@ signoff-early: $(LAYOUT)/6_place.odb $(MACRO_VIEWS)
 signoff: layout handoff $(MACRO_VIEWS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty verif
+
+# The layout picture of runs/, scaled down from the routed block's
+picture: $(REPORTS)/$(DESIGN).route.png
+	convert $< -resize 300x runs/$(DESIGN)_route.png
+
+# The worst paths of the last whole sign-off run, for runs/
+worst-paths:
+	$(PYTHON) scripts/path_excerpts.py $(BUILD)/signoff/$(DESIGN) \
+	  --command 'signoff run $(SIGNOFF_CONFIG) -j 8 --record' -o runs/worst_paths.txt
 
 # Continuous integration
 ci: test-model test-lane signoff-function mutant-checks proof-loader-idle-broken stripe-bench stripe-bench-broken \

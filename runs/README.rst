@@ -45,4 +45,21 @@ Runs
      - 0
      - 9,026 cells + 4,588 macros
 
-Records of the runs that decided something are in ``runs/*.rst``.
+   * - Outline at 62%, derived register-file corners (layout ``4ab5464``, sign-off
+       on ``7cd8b03``)
+     - GDS, SIGNOFF PASS
+     - +37.7 (sign-off)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 9,134 cells + 4,588 macros
+
+The last row's figures come from ``signoff run signoff/baalbek_scd.toml -j 8
+--record`` on commit ``7cd8b03`` (``runs/signoff.csv``,
+``runs/signoff_report_excerpt.txt``) and the layout is that of commit ``4ab5464``,
+which a rebuild from the committed files reproduced byte for byte. Records of the
+runs that decided something are in ``runs/*.rst``: ``signoff_first.rst`` (the
+first whole sign-off), ``closure_62.rst`` (the outline at 62%, the strap ends and
+the register-file corners), ``worst_paths.rst`` (the worst paths of the recorded run)
+and ``stripe_bench.rst`` (twelve abutted copies).

@@ -4,16 +4,16 @@ baalbek_scd,bench_frame_latency_cycles,620
 baalbek_scd,bench_lane_interval_max,584
 baalbek_scd,bench_steady_from_ns,4611
 baalbek_scd,bench_steady_to_ns,7532
-baalbek_scd,cell_area_um2,9025.78
-baalbek_scd,core_area_um2,21247.4
-baalbek_scd,die_area_um2,21471.1
+baalbek_scd,cell_area_um2,9133.82
+baalbek_scd,core_area_um2,20590
+baalbek_scd,die_area_um2,20865.5
 baalbek_scd,excepted_endpoints,340
 baalbek_scd,exceptions,8
-baalbek_scd,hold_slack_ns,0.00905
+baalbek_scd,hold_slack_ns,0.008783
 baalbek_scd,max_delays_ns,0.709
 baalbek_scd,period_ns,0.709
-baalbek_scd,power_mw,50.7777
-baalbek_scd,setup_slack_ns,0.015327
+baalbek_scd,power_mw,51.4619
+baalbek_scd,setup_slack_ns,0.037703
 baalbek_scd,synth_cells,61212
 baalbek_scd,timed_endpoints,50182
-baalbek_scd,wire_length_um,449251
+baalbek_scd,wire_length_um,441266
