@@ -275,3 +275,28 @@ case. Sign-off figures are from the whole run named in runs/README.rst.
        pulse widths are replaced by the routed block's own pulse-width check with
        that credit (``scripts/liberty_pulse_width.py``).
      - ``make check-liberty`` at SS, TT and FF, and ``make check-views-broken``
+   * - L8
+     - Four mutants of sign-off's draws survived the bench, with reasons but no
+       test: an inverted register-file write clock, an inverted partial-sum
+       level bit, ``apb_rst`` stuck at 0 in the ``apb_pready`` mask and
+       ``|load_we`` stuck at 0 in the loader's idle flag.
+     - medium
+     - The interface document gives the exact edge at which ``apb_pready`` is
+       masked for each phase of ``apb_rst_n``, and the bench checks it, so that
+       mutant fails at the ports. Checks bound into the register-file models,
+       the partial-sum levels and the lanes catch the write clock, the level
+       bit and a load write into an idle lane in copies of the RTL. Sign-off's
+       bench may not reach inside the design, so those three still survive
+       sign-off's draw. ``compute_word[2]`` in the lane controller survives
+       too and is neither caught nor proved equivalent.
+     - bench run test=reset_handshake; ``make mutant-checks``;
+       ``make proof-loader-idle`` (two of three steps proved, the third
+       undecided, so the target fails)
+   * - L9
+     - The README gave the worst slack but no path, so nobody could say what
+       bounds the clock.
+     - low
+     - The five worst setup paths at SS and hold paths at FF of each mode are
+       kept from the recorded run, each with what bounds it and what would be
+       tried next.
+     - ``make worst-paths``, runs/worst_paths.rst
