@@ -122,9 +122,9 @@ the mean ``clk`` arrival at the block's registers, with 25 ps of setup and 8 ps
 of hold uncertainty. That leaves 334 ps inside the block from the west pins to
 the chain register and 324 ps from the chain register to the east pins. The
 slacks below are the worst over all 144 pins in the sign-off timing checks of
-the routed block (``signoff run signoff/baalbek_scd.toml --only
-slack,electrical``, reports in ``build/so_timing/timing/func``), functional
-mode, with 5% derates. That run passes with a worst setup slack of 37.7 ps at
+the routed block (the whole run ``signoff run signoff/baalbek_scd.toml -j 8
+--record`` on commit 7cd8b03, reports in ``build/signoff/baalbek_scd/timing/func``),
+functional mode, with 5% derates. That run passes with a worst setup slack of 37.7 ps at
 SS and a worst hold slack of 8.8 ps at FF over the whole block.
 
 .. list-table::
@@ -185,7 +185,10 @@ come from an STA session of the router on the same database and SPEF
 (``build/layout/baalbek_scd.spef``) with the TT cell libraries and the register
 files' typical view, as ``flow/load.tcl`` reads them for ``timing_corners
 {tt}``, and the arrivals written as ``flow/clock_arrivals.tcl`` writes them. That
-session is not part of the flow. Each figure is a late arrival with the 5% derate,
+session is not part of the flow, so the TT row is not rebuilt by ``make``. The
+recorded sign-off run on commit 7cd8b03 gives its own clock figures
+(``clock_arrival_clk_func_*_ns`` in its report) of 236.4 ps at SS, 179.4 ps at TT
+and 147.3 ps at FF. Each figure is a late arrival with the 5% derate,
 from the ``clk`` port driven by the constraints' ``BUFx8`` cell, over all 11,093
 sinks (38 of them register-file clock pins).
 
@@ -303,10 +306,8 @@ only. The M9 straps end 0.261 um inside the south and north edges.
 Power and IR drop
 =================
 
-The figures below are from a sign-off run of the layout checks on the routed
-block (``signoff run signoff/baalbek_scd.toml`` with ``--only`` set to the
-placement, grid, routing, power, drop and deck checks, report in
-``build/so_layout``). Power is taken on the bench's sustained workload at TT,
+The figures below are from the same whole sign-off run on commit 7cd8b03
+(report in ``build/signoff/baalbek_scd``). Power is taken on the bench's sustained workload at TT,
 0.7 V, with ``clk`` at 709 ps. Each register file counts at 1.2 mW (64x64) or
 1.6 mW (128x64), and glitch power is left out, so the figures are estimates.
 
