@@ -6,7 +6,8 @@ SBY ?= sby
 PROOFS := build/proofs
 PROOF_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PROOF_LIBS = $(PROOF_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(PROOF_LIB_DIR)/fakeregfile_128x64.lib
-PROOF_SBY_SECONDS ?= 2700
+PROOF_SBY_SECONDS ?= 300
+PROOF_SBY_JOBS ?= 4
 PROOF_JOB ?= $(dir $(EQUIV_JOB))proof_job.yaml.in
 proof_comma := ,
 proof_space := $(subst ,, )
@@ -20,7 +21,7 @@ proofs: proof-loader-idle proof-loader-idle-broken mutant-checks
 define proof_netlist
 	@mkdir -p $(dir $(3))
 	TMPDIR=/tmp $(YOSYS) -q -l $(3).log -p "read_verilog -sv -lib tests/proofs/macro_stubs.sv tb/kit_cells.v; \
-	  plugin -i slang; read_slang --top $(1) $(2); synth -flatten -top $(1); write_verilog -noexpr -noattr $(3)"
+	  read_slang --top $(1) $(2); synth -flatten -top $(1); write_verilog -noexpr -noattr $(3)"
 endef
 
 # Register-by-register equivalence of in/golden.v and in/candidate.v: proof_job(folder, golden top,
@@ -55,13 +56,18 @@ proof-loader-idle:
 	$(call proof_netlist,scd_config,$(CONFIG_SOURCES),$(PROOFS)/loader_idle/config/in/golden.v)
 	$(call proof_netlist,scd_config_masked,$(CONFIG_SOURCES),$(PROOFS)/loader_idle/config/in/candidate.v)
 	$(call proof_equiv,$(PROOFS)/loader_idle/config,scd_config,scd_config_masked)
-	@echo "proof-loader-idle: 3. no load write to an idle lane"
-	timeout $(PROOF_SBY_SECONDS) $(SBY) -f tests/proofs/loader_idle.sby -d $(PROOFS)/loader_idle/invariant > $(PROOFS)/loader_idle.sby.log 2>&1 || \
-	  (tail -5 $(PROOFS)/loader_idle.sby.log; exit 1)
-	@tail -1 $(PROOFS)/loader_idle.sby.log
+	@echo "proof-loader-idle: 3. no load write to an idle lane, by k-induction for each lane"
+	@mkdir -p $(PROOFS)/loader_idle
+	TMPDIR=/tmp timeout $(PROOF_SBY_SECONDS) $(SBY) -f -j $(PROOF_SBY_JOBS) tests/proofs/loader_idle.sby --prefix $(PROOFS)/loader_idle/invariant \
+	  lane0 lane1 lane2 lane3 > $(PROOFS)/loader_idle.sby.log 2>&1 || (grep "DONE\|failed assertion" $(PROOFS)/loader_idle.sby.log; exit 1)
+	@test `grep -c "successful proof by k-induction" $(PROOFS)/loader_idle.sby.log` -eq 4 || \
+	  (echo "proof-loader-idle: not every lane was proved"; exit 1)
+	@grep "DONE" $(PROOFS)/loader_idle.sby.log
 	@echo "proof-loader-idle: proved"
 
-# Step 1 on a loader without the 'loading' term, which is not redundant, must fail.
+# Step 1 on a loader without the 'loading' term, which is not redundant, must fail, and so
+# must step 3 on a loader that never claims a lane, with a trace that ends in a load write
+# to the idle lane.
 proof-loader-idle-broken:
 	@mkdir -p $(PROOFS)/loader_broken/in
 	$(PYTHON) tests/proofs/edit_copy.py rtl/scd_llr_in.sv $(PROOFS)/loader_broken/changed.sv --replace "~(loading | " "~("
@@ -72,7 +78,15 @@ proof-loader-idle-broken:
 	  echo "$@: the loader without 'loading' passed"; exit 1; fi
 	@grep -q "Found difference for PO: loader_idle" $(PROOFS)/loader_broken/check.out || \
 	  (echo "$@: failed, but not on loader_idle"; exit 1)
-	@echo "$@: failed as it must, on loader_idle"
+	@echo "$@: step 1 failed as it must, on loader_idle"
+	@mkdir -p $(PROOFS)/loader_idle_broken
+	$(PYTHON) tests/proofs/edit_copy.py rtl/scd_llr_in.sv $(PROOFS)/loader_idle_broken/scd_llr_in.sv \
+	  --replace "load_claim[held_lane] <= 1'b1;" "load_claim[held_lane] <= 1'b0;"
+	@if TMPDIR=/tmp timeout $(PROOF_SBY_SECONDS) $(SBY) -f tests/proofs/loader_idle.sby --prefix $(PROOFS)/loader_idle_broken/invariant broken \
+	  > $(PROOFS)/loader_idle_broken.sby.log 2>&1; then echo "$@: the loader without its claim passed step 3"; exit 1; fi
+	@grep -q "DONE (FAIL" $(PROOFS)/loader_idle_broken.sby.log && grep -q "Assert failed.*no_idle_write" $(PROOFS)/loader_idle_broken.sby.log || \
+	  (tail -5 $(PROOFS)/loader_idle_broken.sby.log; echo "$@: step 3 did not fail on no_idle_write"; exit 1)
+	@echo "$@: step 3 failed as it must, with a load write to an idle lane"
 
 # Bench runs on copies of the RTL with one survivor each, which the bench's own
 # checks must catch: bench_must_fail(name, run, FILE::OLD::NEW, message)
