@@ -77,7 +77,7 @@ outline: $(NETLIST)
 # Layout stages: each reads the previous database and writes its own.
 # pnr_stage(database, script, input, extra inputs)
 define pnr_stage
-$(STAMPS)/$(1).sha: $(3) FORCE
+$(STAMPS)/$(1).sha: $(3) $(4) $(FLOW_COMMON) FORCE
 	$$(call stamp,$(3) $(4) flow/$(2).tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(LAYOUT)/$(1).odb: $(STAMPS)/$(1).sha
@@ -295,10 +295,9 @@ worst-paths:
 	  --command 'signoff run $(SIGNOFF_CONFIG) -j 8 --record' -o runs/worst_paths.txt
 
 # Continuous integration
-ci: test-model test-lane signoff-function mutant-checks proof-loader-idle-broken stripe-bench stripe-bench-broken \
-  layout ci-flow check-floorplan \
-  check-m7 clock-report check-slvt check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken \
-  xcheck xcheck-broken equiv
+ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-loader-idle-broken \
+  stripe-bench stripe-bench-broken layout ci-flow check-floorplan check-m7 clock-report check-slvt \
+  check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken xcheck xcheck-broken equiv
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS)
