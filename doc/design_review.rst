@@ -285,13 +285,14 @@ case. Sign-off figures are from the whole run named in runs/README.rst.
        masked for each phase of ``apb_rst_n``, and the bench checks it, so that
        mutant fails at the ports. Checks bound into the register-file models,
        the partial-sum levels and the lanes catch the write clock, the level
-       bit and a load write into an idle lane in copies of the RTL. Sign-off's
+       bit and a load write into an idle lane in copies of the RTL, and a
+       proof shows the ``|load_we`` term redundant. Sign-off's
        bench may not reach inside the design, so those three still survive
        sign-off's draw. ``compute_word[2]`` in the lane controller survives
        too and is neither caught nor proved equivalent.
      - bench run test=reset_handshake; ``make mutant-checks``;
-       ``make proof-loader-idle`` (two of three steps proved, the third
-       undecided, so the target fails)
+       ``make proof-loader-idle``, which proves the ``|load_we`` term redundant
+       in the functional mode (equivalence and k-induction)
    * - L9
      - The README gave the worst slack but no path, so nobody could say what
        bounds the clock.
