@@ -286,10 +286,12 @@ case. Sign-off figures are from the whole run named in runs/README.rst.
        mutant fails at the ports. Checks bound into the register-file models,
        the partial-sum levels and the lanes catch the write clock, the level
        bit and a load write into an idle lane in copies of the RTL, and a
-       proof shows the ``|load_we`` term redundant. Sign-off's
-       bench may not reach inside the design, so those three still survive
-       sign-off's draw. ``compute_word[2]`` in the lane controller survives
-       too and is neither caught nor proved equivalent.
+       proof shows the ``|load_we`` term redundant. Sign-off's bench may not
+       reach inside the design, so the write clock and level bit mutants still
+       survive sign-off's draw, and the ``|load_we`` mutant still counts as a
+       survivor in the draw that has it. ``compute_word[2]`` in the lane
+       controller, a third survivor of the default draw, is neither caught nor
+       proved equivalent.
      - bench run test=reset_handshake; ``make mutant-checks``;
        ``make proof-loader-idle``, which proves the ``|load_we`` term redundant
        in the functional mode (equivalence and k-induction)
