@@ -58,7 +58,8 @@ Runs
 The last row's figures come from ``signoff run signoff/baalbek_scd.toml -j 8
 --record`` on commit ``7cd8b03`` (``runs/signoff.csv``,
 ``runs/signoff_report_excerpt.txt``) and the layout is that of commit ``4ab5464``,
-which a rebuild from the committed files reproduced byte for byte. Records of the
+which a rebuild from a clean checkout reproduced (netlist and DEF byte for byte,
+the GDS but for its time stamps). Records of the
 runs that decided something are in ``runs/*.rst``: ``signoff_first.rst`` (the
 first whole sign-off), ``closure_62.rst`` (the outline at 62%, the strap ends and
 the register-file corners), ``worst_paths.rst`` (the worst paths of the recorded run)

@@ -91,4 +91,6 @@ Result
 The worst setup paths of this run are port paths (``llr_valid`` and
 ``res_in_valid``), not register-file paths (runs/worst_paths.rst). The flow's own final report gave +35.7 ps and +8.4 ps.
 Sign-off figures are from the whole run named in runs/README.rst. A rebuild from the
-committed files gave the same netlist, DEF and GDS, byte for byte.
+committed files in an empty build folder gave the same netlist and DEF byte for
+byte, and a GDS that differs only in the time stamps of its library and cell
+records.
