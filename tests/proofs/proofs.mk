@@ -13,9 +13,9 @@ proof_comma := ,
 proof_space := $(subst ,, )
 PROOF_LIB_LIST = $(subst $(proof_space),$(proof_comma) ,$(patsubst %,'%',$(PROOF_LIBS)))
 
-.PHONY: proofs proof-loader-idle proof-loader-idle-broken mutant-checks
+.PHONY: proofs proof-loader-idle proof-loader-idle-broken proof-child-address proof-child-address-broken mutant-checks
 
-proofs: proof-loader-idle proof-loader-idle-broken mutant-checks
+proofs: proof-loader-idle proof-loader-idle-broken proof-child-address proof-child-address-broken mutant-checks
 
 # Generic gate netlist of one top: proof_netlist(top, sources, netlist)
 define proof_netlist
@@ -87,6 +87,42 @@ proof-loader-idle-broken:
 	@grep -q "DONE (FAIL" $(PROOFS)/loader_idle_broken.sby.log && grep -q "Assert failed.*no_idle_write" $(PROOFS)/loader_idle_broken.sby.log || \
 	  (tail -5 $(PROOFS)/loader_idle_broken.sby.log; echo "$@: step 3 did not fail on no_idle_write"; exit 1)
 	@echo "$@: step 3 failed as it must, with a load write to an idle lane"
+
+# The child address with bit 2 stuck at 1 on the default arm of buffer_address (sign-off's
+# mutant 'compute_word[2] stuck at 1' in child_address), which serves only compute_level 0.
+PROOF_CHILD_SECONDS ?= 900
+CHILD_ADDRESS_OLD := "assign child_address = buffer_address(compute_level - 3'd1, compute_word);"
+CHILD_ADDRESS_NEW := "assign child_address = (3'(compute_level - 3'd1) <= 3'd3) ? buffer_address(compute_level - 3'd1, compute_word) : {1'b0, compute_word[4:3], 1'b1, compute_word[1:0]};"
+
+define child_address_copy
+	@mkdir -p $(PROOFS)/child_address
+	$(PYTHON) tests/proofs/edit_copy.py rtl/scd_lane_ctrl.sv $(PROOFS)/child_address/changed_ctrl.sv --replace $(CHILD_ADDRESS_OLD) $(CHILD_ADDRESS_NEW)
+endef
+
+# The changed lane equals the original at every port, register and register file pin,
+# except a write address while its write enable is 0, by k-induction from reset.
+proof-child-address:
+	@echo "proof-child-address: the changed lane against the original, by k-induction"
+	$(child_address_copy)
+	TMPDIR=/tmp timeout $(PROOF_CHILD_SECONDS) $(SBY) -f tests/proofs/child_address.sby --prefix $(PROOFS)/child_address/miter proof \
+	  > $(PROOFS)/child_address.sby.log 2>&1 || (grep "DONE\|failed assertion" $(PROOFS)/child_address.sby.log; exit 1)
+	@grep -q "successful proof by k-induction" $(PROOFS)/child_address.sby.log || \
+	  (echo "proof-child-address: not proved"; exit 1)
+	@grep "DONE" $(PROOFS)/child_address.sby.log
+	@echo "proof-child-address: proved"
+
+# The same comparison with each write address shown whatever its enable must fail,
+# with a trace in which the two lanes differ.
+proof-child-address-broken:
+	$(child_address_copy)
+	@mkdir -p $(PROOFS)/child_address_broken
+	$(PYTHON) tests/proofs/edit_copy.py tests/proofs/child_address_pins.sv $(PROOFS)/child_address_broken/child_address_pins.sv \
+	  --replace "macro_write_enable[m] ? address : 6'd0" "address"
+	@if TMPDIR=/tmp timeout $(PROOF_CHILD_SECONDS) $(SBY) -f tests/proofs/child_address.sby --prefix $(PROOFS)/child_address_broken/miter broken \
+	  > $(PROOFS)/child_address_broken.sby.log 2>&1; then echo "$@: the unmasked write address passed"; exit 1; fi
+	@grep -q "DONE (FAIL" $(PROOFS)/child_address_broken.sby.log && grep -q "Assert failed.*same_lane" $(PROOFS)/child_address_broken.sby.log || \
+	  (tail -5 $(PROOFS)/child_address_broken.sby.log; echo "$@: did not fail on same_lane"; exit 1)
+	@echo "$@: failed as it must, on the idle write address"
 
 # Bench runs on copies of the RTL with one survivor each, which the bench's own
 # checks must catch: bench_must_fail(name, run, FILE::OLD::NEW, message)
