@@ -290,11 +290,12 @@ case. Sign-off figures are from the whole run named in runs/README.rst.
        reach inside the design, so the write clock and level bit mutants still
        survive sign-off's draw, and the ``|load_we`` mutant still counts as a
        survivor in the draw that has it. ``compute_word[2]`` in the lane
-       controller, a third survivor of the default draw, is neither caught nor
-       proved equivalent.
+       controller, a third survivor of the default draw, is proved to change
+       only a register file's write address while its write enable is 0.
      - bench run test=reset_handshake; ``make mutant-checks``;
        ``make proof-loader-idle``, which proves the ``|load_we`` term redundant
-       in the functional mode (equivalence and k-induction)
+       in the functional mode (equivalence and k-induction);
+       ``make proof-child-address``
    * - L9
      - The README gave the worst slack but no path, so nobody could say what
        bounds the clock.
