@@ -242,11 +242,9 @@ each check runs directly on the built files, so the copy is not laid out again.
 Results
 =======
 
-.. note::
-
-   The figures below come from ``make check-liberty handoff`` on the routed
-   block of commit 4ab5464, with the view scripts of commit 18f9f06. They must
-   be taken again from the final layout.
+The figures below come from ``make check-liberty`` within ``make signoff`` of
+the release run, on a clean checkout of commit 5ea7e18 with an empty build
+folder (``runs/release_1.0.txt``). Its routed block is that of commit 4ab5464.
 
 Largest difference of model from timing, in ps, per arc class and corner
 (model minus timing, at the arc named in the ``check-liberty`` log):
