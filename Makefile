@@ -302,3 +302,6 @@ ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS)
+
+# Release 1.1 ECO
+include eco/eco.mk

@@ -341,6 +341,15 @@ no crossing.
      - 0x0000_0000
      - Read: [15:0] number of dropped frames, held at 0xFFFF once it gets
        there. A write of any value clears the count and the sticky frame error.
+   * - 0x00C
+     - ``FRAMECNT``
+     - rw
+     - 0x0000_0000
+     - Read: [31:0] number of decoded frames whose beat 7 was inserted on the
+       chain since the ``clk`` domain's reset or since the last write of
+       ``FRAMECNT``, modulo 2^32 (section Frame count). A write of any value
+       clears the count. Release 1.1 and later; in release 1.0 the address is
+       unmapped.
    * - 0x100 + 4k, k = 0 to 31
      - ``FROZEN[k]``
      - rw
@@ -384,8 +393,36 @@ Error responses
      - yes
      - no error
 
-Reads are always allowed. Writes to ``CTRL`` and ``ERRCNT`` are allowed whenever
-the ``clk`` domain is out of reset.
+Reads are always allowed. Writes to ``CTRL``, ``ERRCNT`` and ``FRAMECNT`` are
+allowed whenever the ``clk`` domain is out of reset.
+
+Frame count
+-----------
+
+``FRAMECNT`` counts the frames that leave on the chain, so that a stripe's
+firmware can balance its copies by their decoded-frame rates. In what follows,
+the insertion edge of a frame is the ``clk`` edge that loads its beat 7 into the
+chain register, after which ``res_out_*`` show the beat for one cycle and
+``stat_done`` is 1 in the cycle after that.
+
+* A frame enters the count on the second ``clk`` edge after its insertion edge,
+  the edge at which its ``stat_done`` pulse ends.
+* A read samples the count on the ``clk`` edge that takes the read in the
+  ``clk`` domain (the edge that loads the response for the bus side). It
+  returns the count as it stood just before that edge: every frame whose
+  insertion edge is at least three edges earlier, and none later. The value then
+  crosses to the bus side with the response, as for every register.
+* A write clears the count on the ``clk`` edge that takes it. A frame whose
+  insertion edge is that edge or a later one is counted after the clear. A frame
+  inserted before that edge is not counted, even though it enters the count
+  only after the clear would have let it.
+* A reset of the ``clk`` domain sets the count to 0. Frames whose beat 7 leaves
+  on the edges between ``rst_n`` falling and the domain's reset (section
+  Entering a reset) are not counted after it. A reset of the APB side alone does
+  not change the count.
+* Dropped frames give no beats and are not counted. West beats that pass
+  through the chain are not counted either: each copy counts its own frames.
+* The count wraps from 0xFFFF_FFFF to 0 and is not held.
 
 Tables and the enable
 ---------------------
@@ -555,5 +592,24 @@ Where requests meet
        count reads 1 and the sticky error stays set.
    * - A frame error while the count is 0xFFFF
      - The count stays at 0xFFFF and the sticky error is set.
+   * - A write of ``FRAMECNT`` on the insertion edge of a frame
+     - The clear takes effect first and that frame is counted after it. The
+       count reads 1 once the frame has entered it (section Frame count).
+   * - A write of ``FRAMECNT`` one or two edges after the insertion edge of a
+       frame
+     - The frame was inserted before the write and is not counted. The count
+       reads 0.
+   * - A read of ``FRAMECNT`` on the insertion edge of a frame, or on either of
+       the two edges after it
+     - The read returns the count without that frame. A read on the third edge
+       after the insertion edge or later includes it.
+   * - ``rst_n`` alone while frames leave
+     - The count returns to 0 with the ``clk`` domain's reset and counts from 0
+       the frames whose insertion edge follows the reset's end. A read in
+       flight ends as in Entering a reset.
+   * - ``apb_rst_n`` alone while frames leave
+     - The count carries on. An access in flight ends as in Entering a reset.
+   * - Both resets while frames leave
+     - As for ``rst_n`` alone.
    * - An APB access during ``rst_n``, or in flight when it falls
      - As in Entering a reset.
