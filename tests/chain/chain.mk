@@ -1,0 +1,33 @@
+# Flat timing of the result chain between two abutted copies
+
+PYTHON ?= python3
+CHAIN := build/chain
+CHAIN_VIEWS ?= build/views
+CHAIN_NETLIST ?= $(CHAIN_VIEWS)/baalbek_scd.v
+CHAIN_SPEF ?= build/layout/baalbek_scd.spef
+CHAIN_MACRO_VIEWS ?= build/macro_views
+CHAIN_OUT ?= $(CHAIN)
+CHAIN_STA_CMD ?= $(PNR_CMD)
+CHAIN_RUN = $(PYTHON) tests/chain/run_chain.py --views $(CHAIN_VIEWS) --netlist $(CHAIN_NETLIST) \
+  --spef $(CHAIN_SPEF) --macro-views $(CHAIN_MACRO_VIEWS) --tool "$(CHAIN_STA_CMD)" --threads 4
+
+# Offset of copy 1's clk after copy 0's, in ps, and one beyond the hold side of the window
+CHAIN_OFFSET ?= 0
+CHAIN_BROKEN_OFFSET ?= 80
+
+.PHONY: chain-timing chain-timing-offset chain-timing-broken
+
+chain-timing:
+	$(CHAIN_RUN) --out $(CHAIN_OUT)
+
+chain-timing-offset:
+	$(CHAIN_RUN) --out $(CHAIN_OUT)/offset --offset $(CHAIN_OFFSET)
+
+# Copy 1's clk that late must leave a hold path between the copies short.
+chain-timing-broken:
+	@mkdir -p $(CHAIN_OUT)
+	@if $(CHAIN_RUN) --out $(CHAIN_OUT)/broken --offset $(CHAIN_BROKEN_OFFSET) > $(CHAIN_OUT)/broken.log 2>&1; then \
+	  tail -5 $(CHAIN_OUT)/broken.log; echo "$@: $(CHAIN_BROKEN_OFFSET) ps passed"; exit 1; fi
+	@grep -m 1 "FAIL negative hold slack" $(CHAIN_OUT)/broken.log || \
+	  (tail -5 $(CHAIN_OUT)/broken.log; echo "$@: failed, but not with a negative hold slack"; exit 1)
+	@echo "$@: failed as it must, see $(CHAIN_OUT)/broken.log"
