@@ -4,6 +4,7 @@ include tools/tools.mk
 include tests/verif.mk
 include tests/stripe/stripe.mk
 include tests/proofs/proofs.mk
+include tests/chain/chain.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
