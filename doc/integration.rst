@@ -161,13 +161,61 @@ At SS the input side uses 296 ps of its 334 ps, most of it in the buffer tree
 of ``res_in_valid``, which selects between the west beat and an own beat for all
 144 bits. The output side uses 178 ps of its 324 ps.
 
-Between two abutted copies the chain is one flat path from the register of
-copy k to the register of copy k + 1. Adding the two sides gives that path
-210.6 ps of setup slack at SS and 74.5 ps of hold slack at FF, less the
-difference in ``clk`` arrival between the two copies. The chip's tree must
-therefore keep the ``clk`` pins of neighbouring copies well within 74 ps of
-each other. This sum assumes both copies at one corner, and was not timed
-flat.
+Between two abutted copies the chain is one flat path from the chain register
+of copy k to the chain register of copy k + 1. ``make chain-timing`` times
+that path flat on a top of two copies whose ``clk`` pins see the clock at the
+same time. It is timed once with the block's timing models at SS and FF, which
+match the committed views of release 1.0 line for line below their header, as
+your timing will use them. It is timed again with the routed netlist of each copy and
+the block's extracted parasitics, with each chain net joined at its abutted pin.
+Both take the block's period and uncertainties and the 5% derates of the
+sign-off timing, in the functional mode. The table gives the worst slack over
+all 144 chain bits from ``make chain-timing`` on commit 3020774, run on the
+views and parasitics that ``make signoff`` rebuilt from commit 1e4deb9
+(``build/chain/summary.tsv``). The method is described in the chain timing notes
+(Chain timing between abutted copies).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Copy k to copy k + 1
+     - SS, models (ps)
+     - SS, netlist (ps)
+     - FF, models (ps)
+     - FF, netlist (ps)
+   * - setup
+     - 241.1
+     - 245.0
+     - 438.9
+     - 442.0
+   * - hold
+     - 138.8
+     - 141.8
+     - 73.1
+     - 75.6
+
+The models give 4.0 ps (SS) and 3.2 ps (FF) less setup slack than the netlist,
+and 2.9 ps (SS) and 2.5 ps (FF) less hold slack. Bit by bit they give 2.8 to
+7.1 ps less setup slack at both corners, and from 3.2 ps less to 1.6 ps more
+hold slack. They give more hold slack than the netlist only on
+``res_in_data[63]`` and ``res_in_data[76]``, by at most 1.6 ps (at FF), and
+neither of these bits holds the worst path.
+
+If ``clk`` reaches copy k + 1 later than copy k, the difference adds to the
+setup slack of the path and comes off its hold slack. If it arrives earlier,
+the reverse applies. With the worst slack of both corners and both methods,
+``clk`` at copy k + 1 may therefore arrive up to 241.0 ps before and up to
+73.0 ps after ``clk`` at copy k. Hold binds, at FF with the models. Your clock
+tree must keep each copy's ``clk`` within this window of its west neighbour's.
+``make chain-timing-offset CHAIN_OFFSET=73`` applies the offset as source
+latency at the ``clk`` pin of copy k + 1 and passes with 0.06 ps of hold slack,
+while 74 ps fails on hold at FF. On the setup side, -241 ps passes and -242 ps
+fails at SS. ``make chain-timing-broken`` applies 80 ps and fails as it must,
+with -6.9 ps of hold slack at FF. The window assumes both copies at one corner
+and ``clk`` at zero slew at both pins. These figures are those of release 1.0,
+and the same targets take the views, netlist, parasitics and register-file views
+of a later release as arguments.
 
 The chain carries the beats of every copy, so you must give each copy its own
 instance number in ``CTRL`` bits [11:8] over APB before you set its enable. The
