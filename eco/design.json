@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -68,7 +68,8 @@
       "+test=resets +seed=5",
       "+test=reset_handshake +seed=6",
       "+test=random_start +start=together +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=random_start +start=separate +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=random_start +start=separate +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=framecnt +seed=9"
     ]
   },
   "spec": "doc/plan.rst",
