@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -88,12 +88,68 @@
+@@ -88,12 +88,127 @@
  functional clocks, apb_rst_n: 20 ns), except in the one test that holds
  ``rst_n`` low to make accesses during it.
  
@@ -15,8 +15,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +``rst_n`` and the domain's reset are dropped with it. West beats never enter
 +the list, whatever their tag.
 +
-+The bench cannot see the ``clk`` edge that takes an access. It lies after the
-+first ``clk`` edge that follows the rise of ``apb_psel`` and no later than the
++The bench cannot see the ``clk`` edge that takes an access. It is no earlier
++than the first ``clk`` edge after the rise of ``apb_psel`` and no later than the
 +last ``clk`` edge before ``apb_pready`` is sampled at 1. Every ``FRAMECNT`` read
 +is therefore checked against a range:
 +
@@ -35,30 +35,89 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +from before the reset. A write that ``apb_rst_n`` cut off may have cleared the
 +count or not.
 +
-+The same-edge rules of the write (interface specification, section Where
-+requests meet) are checked by a sweep in ``+test=framecnt``. A frame is queued
-+on a quiet block and a ``FRAMECNT`` access is started so that the frame's
-+insertion edge lands a chosen number of ``clk`` edges (the offset) after the
-+first ``clk`` edge that follows the access's setup edge. The clocks are
-+generated in whole picoseconds, so the bench computes that edge exactly, and it
-+uses only apb_clk edges whose next four each follow the last by seven ``clk``
-+edges, so that the offset is the same whichever of them starts the crossing.
-+A read trial clears the count before the frame and reads 1 when it includes the
-+frame. A write trial reads the count once the block is quiet, and reads 1 when
-+the frame was counted after the clear. The offsets are swept every four edges
-+over the whole access, then filled in around each change.
++The same-edge rules (interface specification, section Where requests meet) are
++checked by a sweep in ``+test=framecnt``. A frame is queued on a quiet block and
++one access is started so that an event of the frame lands a chosen number of
++``clk`` edges (the offset) after the first ``clk`` edge that follows the
++access's setup edge. The clocks are generated in whole picoseconds, so the bench
++computes that edge exactly. It uses only ``apb_clk`` edges whose next four each
++follow the last by seven ``clk`` edges, so that the offset is the same whichever
++of them starts the crossing. There are three kinds of trial:
 +
-+Each kind of access must change its outcome at exactly one offset. By the read
-+rule, the edge that takes an access lies three edges after the last offset at
-+which a read includes the frame. The sweep places that edge from the reads and
-+checks every write against it: a write on the insertion edge keeps the frame (it
-+reads 1), and a write one or two edges after it loses the frame (it reads 0).
-+This checks the read rule and the write rule against each other to the edge,
-+and it rests on one assumption that the ports cannot show, that the ``clk``
-+domain takes a read and a write on the same edge after their setup edge.
-+Without that assumption the write outcomes are only bounded like any other
-+write, and a fault that moved the edge of reads and writes alike would not be
-+seen.
++.. list-table::
++   :header-rows: 1
++   :widths: 22 22 56
++
++   * - Access
++     - Event of the frame
++     - Outcome
++   * - ``STATUS`` read
++     - the edge after which ``stat_busy`` shows 0
++     - busy or not
++   * - ``FRAMECNT`` read
++     - insertion edge
++     - 1 when the read includes the frame (the count is cleared first)
++   * - ``FRAMECNT`` write
++     - insertion edge
++     - 1 when a read on the quiet block finds the frame kept
++
++``STATUS.busy`` is the signal on ``stat_busy``, so a ``STATUS`` read shows busy
++exactly when it is taken no later than the edge after which ``stat_busy`` falls.
++The ``STATUS`` reads therefore place the edge that takes an access. The offsets
++are swept every four edges over the whole access, then filled in around the
++change of the ``STATUS`` reads and at the offsets of the rules. With that edge
++known, every ``FRAMECNT`` trial is checked exactly:
++
++* a read taken on the insertion edge or on either of the two edges after it
++  misses the frame, and a read on the third edge or later includes it,
++* a write taken on the insertion edge keeps the frame (it reads 1), and a write
++  one or two edges after it loses the frame (it reads 0).
++
++This rests on one assumption that the ports cannot show, that the ``clk``
++domain takes every register access on the same edge after its setup edge. A
++design that took a ``STATUS`` read on another edge than a ``FRAMECNT`` access
++would fail the sweep with a correct count, and only the bounds above would then
++hold.
++
++Failing copies
++--------------
++
++The ``FRAMECNT`` checks were run on copies of the release 1.1 sources from
++``make eco-src`` with one fault each at the count's input in ``baalbek_scd``
++(its ``frame_done`` connection), built with Verilator as ``tb/run_bench.py``
++builds them. The APB slave of those copies also decodes 0x00C, because the
++release 1.1 sources refuse it (see Known misses), so that the count can be
++reached at all. Every copy failed:
++
++.. list-table::
++   :header-rows: 1
++   :widths: 30 15 55
++
++   * - Fault
++     - Runs failed
++     - First failure of ``+test=framecnt +seed=9``
++   * - input tied to 0, so no frame is counted
++     - 10 of 11
++     - ``FRAMECNT reads 0, expected 4``
++   * - ``stat_done`` through one more register, so a frame enters the count
++       one edge late
++     - 1 of 11
++     - ``a FRAMECNT read taken 3 edges after the frame's event misses the
++       frame``, then a write one edge after it that keeps the frame
++   * - own beat 7 on ``res_out`` in place of ``stat_done``, so a frame enters
++       the count one edge early
++     - 1 of 11
++     - ``a FRAMECNT read taken 2 edges after the frame's event includes the
++       frame``
++   * - every beat 7 on ``res_out``, west beats included, one cycle later
++     - 6 of 11
++     - ``FRAMECNT reads 9, expected 0``
++
++The run without faults passes on the same copy. ``+test=reset_handshake``
++decodes no frame, so only the west fault shows there. Before the ``STATUS``
++reads were added to the sweep, the copies with the late and the early input
++passed every run, because they move the read and the write rules by the same
++edge.
 +
  Runs
  ====
@@ -71,7 +130,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -104,7 +160,8 @@
+@@ -104,7 +219,8 @@
       - Review items
     * - ``+test=workload``
       - The 60 frames of ``sustained`` back to back with the enable set, no stall
@@ -81,7 +140,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         Prints ``FIGURE cycles_per_frame`` over the second half of the frames and
         fails above 192. Its activity is the one for power (``FIGURE
         steady_from_ns`` and ``steady_to_ns`` bound the steady state).
-@@ -125,14 +182,16 @@
+@@ -125,14 +241,16 @@
       - R1, R2
     * - ``+test=stalls +seed=3``
       - Random gaps in ``llr_valid`` with west traffic in 85% of the cycles, then
@@ -100,22 +159,23 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         writes refused while enabled and while frames are in the lanes, frames
         waiting in the input buffer across a table change (they must decode with
         the new tables), and a new instance number while beats leave.
-@@ -164,6 +223,14 @@
+@@ -164,6 +282,15 @@
         ``+verilator+rand+reset+2 +verilator+seed+8``
       - The same with ``apb_rst_n`` and then ``rst_n``, each alone.
       - R2, R4, R7
 +   * - ``+test=framecnt +seed=9``
 +     - ``FRAMECNT`` from reset, cleared by writes of several values with no
 +       traffic, counting frames between west beats with a read every 97 cycles,
-+       cleared by writes while frames leave, the edge sweep (section Frame
-+       count), and ``rst_n`` alone, ``apb_rst_n`` alone and both, each twice
-+       while a beat 7 is due, with a ``FRAMECNT`` read in the first cycle after
-+       the first and a write after the second.
++       cleared by writes while frames leave, the edge sweep of ``FRAMECNT``
++       writes and reads and ``STATUS`` reads (section Frame count), and
++       ``rst_n`` alone, ``apb_rst_n`` alone and both, each twice while a beat 7
++       is due, with a ``FRAMECNT`` read in the first cycle after the first and
++       a write after the second.
 +     - R6
  
  Running it
  ==========
-@@ -180,6 +247,12 @@
+@@ -180,6 +307,12 @@
  ``+period_ns=0.709``, from the project root, because the vectors are read from
  tests/cases.
  
@@ -128,7 +188,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``--edit FILE::OLD::NEW`` builds the bench on a copy of the design with one
  text replaced. ``make mutant-checks`` uses it to run the bench on a copy with
  each former sign-off survivor (see Known misses), and fails unless every copy
-@@ -200,6 +273,9 @@
+@@ -200,11 +333,20 @@
    have their own simulations (tests/README.rst).
  * ``LANES`` below 4: the bench assumes four lanes for the lane interval.
  * A clear of ``ERRCNT`` on the very edge of a new frame error.
@@ -138,6 +198,17 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  * The stripe reset rule for twelve abutted copies.
  
  Known misses
+ ------------
+ 
++On the release 1.1 sources (``make eco-src``), every run fails at its first
++``FRAMECNT`` access, which ends at once with ``apb_pslverr`` (``read of 00c
++ended with pslverr after 0 wait states``). The address decode of the APB slave
++still ends at ``ERRCNT`` (0x008), so 0x00C is answered as an unmapped address,
++where the specification gives ``FRAMECNT`` at 0x00C.
++
+ Sign-off runs its mutants with the bench of design.json alone, so the bound
+ checks never see them (and they could not act on most of them anyway, because
+ sign-off simulates a flattened copy of the RTL in which only the kit cells and
 diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
 --- a/tb/baalbek_scd_tb.sv
 +++ b/tb/baalbek_scd_tb.sv
@@ -170,7 +241,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
    // Reset state seen from the ports
  
    int clk_low_edges = 0;
-@@ -547,6 +569,91 @@
+@@ -547,6 +569,95 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -190,6 +261,10 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
 +  int framecnt_bounded_reads = 0;
 +  int framecnt_frames = 0;
 +  int framecnt_resets = 0;
++
++  // last clk edge after which stat_busy fell
++  logic busy_before = 1'b0;
++  int busy_fall_edge = 0;
 +
 +  // gap between beats 6 and 7 of the last own frame, to aim a reset at a beat 7
 +  int beat6_edge [256];
@@ -262,7 +337,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
    // Framing model and result scoreboard
  
    int frame_beat = 0;
-@@ -600,6 +707,7 @@
+@@ -600,6 +711,7 @@
      discarding = 1'b0;
      recent_accepts = '0;
      clear_shadow();
@@ -270,7 +345,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
    endfunction
  
    function automatic void accept_frame(int expected);
-@@ -705,7 +813,12 @@
+@@ -705,7 +817,12 @@
                       res_out_data ^ expected_data));
      expect_next_beat[number]++;
  
@@ -283,7 +358,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
        expect_active[number] = 1'b0;
        active_frames--;
        completed_frames++;
-@@ -754,6 +867,8 @@
+@@ -754,6 +871,8 @@
        end else if (clk_judging && res_out_valid === 1'b1) begin
          observe_own_beat();
          own_last = (res_out_tag[2:0] == 3'd7);
@@ -292,7 +367,17 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
        end else if (clk_judging && res_out_valid !== 1'b0) begin
          fail("res_out_valid is unknown");
        end
-@@ -839,6 +954,8 @@
+@@ -800,6 +919,9 @@
+       fail($sformatf("stat_done is %b, expected %b", stat_done, done_history[DONE_LAG]));
+ 
+     // stat_busy
++    if (busy_before === 1'b1 && stat_busy === 1'b0)
++      busy_fall_edge = clk_edge;
++    busy_before = stat_busy;
+     if (active_frames != 0 || frame_beat != 0 || discarding || llr_taken)
+       busy_quiet = 0;
+     else if (busy_quiet < 1000000)
+@@ -839,6 +961,8 @@
    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                              output logic [31:0] read_data, output bit error, output int waits);
      bit late_reported;
@@ -301,7 +386,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
      apb_psel = 1'b1;
      apb_penable = 1'b0;
      apb_pwrite = write;
-@@ -853,6 +970,7 @@
+@@ -853,6 +977,7 @@
      @(posedge apb_clk);
      #(APB_DRIVE_PS * 1ps);
      if (apb_rst_n !== 1'b1) begin
@@ -309,7 +394,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
        apb_aborted = 1'b1;
        apb_psel = 1'b0;
        return;
-@@ -860,6 +978,7 @@
+@@ -860,6 +985,7 @@
      apb_penable = 1'b1;
      forever begin
        @(posedge apb_sample);
@@ -317,7 +402,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
        if (apb_rst_n !== 1'b1) begin
          apb_aborted = 1'b1;
          break;
-@@ -929,6 +1048,8 @@
+@@ -929,6 +1055,8 @@
        expected_drops = 0;
        expected_error = 1'b0;
        error_settle = 0;
@@ -326,7 +411,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
      end else if (index >= 0) begin
        shadow_config[index] = data;
        config_in_force = -1;
-@@ -949,6 +1070,8 @@
+@@ -949,6 +1077,8 @@
      bit in_reset;
      bit relaxed;
      bit reset_met;
@@ -335,7 +420,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
  
      word_address = {address[11:2], 2'b00};
      slot = shadow_slot(address);
-@@ -957,6 +1080,8 @@
+@@ -957,6 +1087,8 @@
      relaxed = apb_may_see_clk_reset() && !in_reset;
      falls_before = clk_reset_falls - (rst_n !== 1'b1 ? 1 : 0);
      expected = shadow_value(address);
@@ -344,7 +429,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
      if (word_address == ADDR_ERRCNT && write)
        errcnt_write_open = 1'b1;
      if (word_address == ADDR_CTRL && write) begin
-@@ -973,6 +1098,8 @@
+@@ -973,6 +1105,8 @@
  
      // dropped by apb_rst_n: a write took effect whole or not at all
      if (apb_aborted) begin
@@ -353,7 +438,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
        if (write && slot >= 0 && !reset_met) begin
          shadow_unsure[slot] = 1'b1;
          shadow_other[slot] = (slot == CONFIG_WORDS) ? (data & CTRL_MASK) : data;
-@@ -998,7 +1125,7 @@
+@@ -998,7 +1132,7 @@
        if (error)
          return;
      end else if (outcome == EXPECT_OK && error) begin
@@ -362,7 +447,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
        return;
      end else if (outcome == EXPECT_ERROR && !error) begin
        fail($sformatf("write of %h to %h accepted where it must be refused", data, address));
-@@ -1019,6 +1146,10 @@
+@@ -1019,6 +1153,10 @@
        fail($sformatf("read of %h returned unknown bits %h", address, read_data));
      if (word_address == ADDR_STATUS)
        return;
@@ -373,7 +458,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
      if (slot >= 0 && shadow_unsure[slot] && read_data === shadow_other[slot]) begin
        apply_write(address, read_data);
        shadow_unsure[slot] = 1'b0;
-@@ -1224,7 +1355,10 @@
+@@ -1224,7 +1362,10 @@
          fail("the sustained case must use one configuration");
        queue_frame(case_first_frame[c] + f);
      end
@@ -385,7 +470,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
      if (completed_frames != case_frames[c]) begin
        fail($sformatf("only %0d of %0d frames completed, no figure", completed_frames, case_frames[c]));
        return;
-@@ -1320,17 +1454,25 @@
+@@ -1320,17 +1461,25 @@
      llr_gap_percent = 30;
      west_percent = 85;
      send_case(c);
@@ -417,7 +502,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
  
      note("stalls: a full input buffer while enable is low");
      llr_gap_percent = 0;
-@@ -1421,7 +1563,7 @@
+@@ -1421,7 +1570,7 @@
      logic [31:0] status;
      int done_before;
      outcome_t outcome;
@@ -426,7 +511,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
                                     12'h210, 12'h300, 12'h800, 12'hFFC, 12'h0A4};
      c = load_case("two_configs");
      start_block(4'd7);
-@@ -1429,6 +1571,7 @@
+@@ -1429,6 +1578,7 @@
      note("apb: reset values");
      reg_read(ADDR_CTRL, value);
      reg_read(ADDR_ERRCNT, value);
@@ -434,7 +519,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
      for (int w = 0; w < CONFIG_WORDS; w++)
        reg_read(config_word_address(w), value);
      read_status(status);
-@@ -1446,6 +1589,8 @@
+@@ -1446,6 +1596,8 @@
      reg_read(ADDR_CTRL | 12'h3, value);
      reg_write(ADDR_ERRCNT, 32'hFFFF_FFFF);
      reg_read(ADDR_ERRCNT, value);
@@ -443,7 +528,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
  
      note("apb: unmapped addresses and STATUS writes end at once with an error");
      foreach (unmapped[i]) begin
-@@ -1577,6 +1722,7 @@
+@@ -1577,6 +1729,7 @@
      logic [31:0] value;
      reg_read(ADDR_CTRL, value);
      reg_read(ADDR_ERRCNT, value);
@@ -451,25 +536,30 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
      for (int w = 0; w < CONFIG_WORDS; w += 3)
        reg_read(config_word_address(w), value);
    endtask
-@@ -1792,6 +1938,359 @@
+@@ -1792,6 +1945,387 @@
    endtask
  
    // ------------------------------------------------------------------
 +  // Frame count tests
 +
-+  // One access of the FRAMECNT edge sweep. The offset is the frame's insertion
-+  // edge less the first clk edge after the access's setup edge.
++  // One access of the edge sweep: a FRAMECNT write or read, or a STATUS read.
++  // Its offset is the frame's insertion edge, or for STATUS the edge after
++  // which stat_busy fell, less the first clk edge after the access's setup edge.
++  typedef enum int {SWEEP_WRITE, SWEEP_READ, SWEEP_STATUS} sweep_kind_t;
++
 +  typedef struct {
-+    bit write;
++    sweep_kind_t kind;
 +    bit counted;
 +    int offset;
 +  } framecnt_trial_t;
 +
 +  framecnt_trial_t framecnt_trials [$];
++  string sweep_name [3] = '{"FRAMECNT write", "FRAMECNT read", "STATUS read"};
 +
 +  // clk edges from queueing a frame on a quiet block to its insertion edge,
-+  // for each lane in turn
++  // for each lane in turn, and from that edge to the fall of stat_busy
 +  int framecnt_frame_delay [LANES];
++  int framecnt_busy_lag = 1;
 +
 +  // Where the next apb_clk edges each follow the last by the same number of
 +  // clk edges, the clk edge that takes an access lies the same number of edges
@@ -493,35 +583,40 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
 +  task automatic measure_frame_delay(int reference);
 +    int queued;
 +    int lane;
++    int insertion;
 +    for (int i = 0; i < LANES; i++) begin
 +      clk_cycles(1);
 +      queued = clk_edge;
 +      lane = accepted_frames % LANES;
 +      queue_frame(reference);
 +      wait_quiet();
-+      framecnt_frame_delay[lane] = framecnt_edges[framecnt_edges.size() - 1] - queued;
-+      note($sformatf("framecnt: a frame queued on a quiet block is inserted %0d clk edges later (lane turn %0d)",
-+                     framecnt_frame_delay[lane], lane));
++      insertion = framecnt_edges[framecnt_edges.size() - 1];
++      framecnt_frame_delay[lane] = insertion - queued;
++      framecnt_busy_lag = busy_fall_edge - insertion;
++      note($sformatf("framecnt: a frame queued on a quiet block is inserted %0d clk edges later (lane turn %0d), and stat_busy falls %0d edges after that",
++                     framecnt_frame_delay[lane], lane, framecnt_busy_lag));
 +    end
 +  endtask
 +
-+  // Queue a frame and start one FRAMECNT access so that the frame's insertion
-+  // edge lands a chosen number of clk edges after the first clk edge that
-+  // follows the access's setup edge. A read trial clears the count first, so
-+  // that the read returns 1 exactly when it includes the frame. A write trial
-+  // reads the count once the block is quiet again.
-+  task automatic framecnt_trial(bit write, int target, int reference);
++  // Queue a frame and start one access so that the frame's event lands a
++  // chosen number of clk edges after the first clk edge that follows the
++  // access's setup edge. A FRAMECNT read clears the count first, so that it
++  // reads 1 exactly when it includes the frame. A FRAMECNT write reads the
++  // count once the block is quiet again, and reads 1 when it kept the frame.
++  // A STATUS read counts when it shows busy.
++  task automatic framecnt_trial(sweep_kind_t kind, int target, int reference);
 +    int wait_edges;
 +    int setup_cycle;
-+    int insertion;
++    int event_edge;
 +    int first_cycle;
 +    int number;
 +    int lane;
 +    int queued;
++    int lag;
 +    logic [31:0] value;
 +    framecnt_trial_t trial;
 +
-+    if (!write)
++    if (kind == SWEEP_READ)
 +      reg_write(ADDR_FRAMECNT, next_random(main_random_state));
 +    clk_cycles(1 + random_below(8));
 +
@@ -530,13 +625,14 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
 +    setup_cycle = 0;
 +    first_cycle = apb_cycle + 8;
 +    lane = accepted_frames % LANES;
++    lag = kind == SWEEP_STATUS ? framecnt_busy_lag : 0;
 +    for (int j = 0; j < 64 && wait_edges < 0; j++) begin
-+      insertion = clk_edge + j + framecnt_frame_delay[lane];
++      event_edge = clk_edge + j + framecnt_frame_delay[lane] + lag;
 +      for (int n = first_cycle; n < first_cycle + framecnt_frame_delay[lane]; n++) begin
 +        number = clk_edge_after_apb(n);
-+        if (number > insertion - target)
++        if (number > event_edge - target)
 +          break;
-+        if (number == insertion - target && apb_edges_even(n)) begin
++        if (number == event_edge - target && apb_edges_even(n)) begin
 +          wait_edges = j;
 +          setup_cycle = n;
 +          break;
@@ -553,133 +649,150 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
 +    queue_frame(reference);
 +    wait (apb_cycle >= setup_cycle - 1);
 +    #(APB_DRIVE_PS * 1ps);
-+    if (write)
-+      reg_write(ADDR_FRAMECNT, next_random(main_random_state));
-+    else
-+      reg_read(ADDR_FRAMECNT, value);
++    case (kind)
++      SWEEP_WRITE: reg_write(ADDR_FRAMECNT, next_random(main_random_state));
++      SWEEP_READ: reg_read(ADDR_FRAMECNT, value);
++      default: read_status(value);
++    endcase
 +    if (apb_request_cycle != setup_cycle - 1)
 +      fail("framecnt: the access of a sweep trial started late");
-+    trial.write = write;
-+    trial.counted = !write && value == 32'd1;
++    trial.kind = kind;
++    trial.counted = (kind == SWEEP_READ && value == 32'd1) || (kind == SWEEP_STATUS && value[STATUS_BUSY]);
 +    wait_frames_done();
 +    clk_cycles(8);
-+    insertion = framecnt_edges[framecnt_edges.size() - 1];
-+    trial.offset = insertion - clk_edge_after_apb(setup_cycle);
-+    framecnt_frame_delay[lane] = insertion - queued;
++    event_edge = framecnt_edges[framecnt_edges.size() - 1];
++    framecnt_frame_delay[lane] = event_edge - queued;
++    if (kind == SWEEP_STATUS)
++      event_edge = busy_fall_edge;
++    trial.offset = event_edge - clk_edge_after_apb(setup_cycle);
 +    reg_read(ADDR_FRAMECNT, value);
-+    if (write)
++    if (kind == SWEEP_WRITE)
 +      trial.counted = value == 32'd1;
-+    else if (value !== 32'd1)
++    else if (kind == SWEEP_READ && value !== 32'd1)
 +      fail($sformatf("framecnt: FRAMECNT reads %0d after one frame on a cleared count", value));
-+    note($sformatf("framecnt: %s at offset %0d %s the frame", access_name(write), trial.offset,
-+                   trial.counted ? (write ? "keeps" : "includes") : (write ? "loses" : "misses")));
++    note($sformatf("framecnt: %s at offset %0d %s", sweep_name[kind], trial.offset, sweep_outcome(kind, trial.counted)));
 +    framecnt_trials.push_back(trial);
 +  endtask
 +
-+  // Find where the sweep outcomes change: the write's first offset that keeps
-+  // the frame and last that loses it, the read's last offset that includes it
-+  // and first that misses it.
-+  function automatic void framecnt_steps(output int write_kept, output int write_lost, output int read_seen,
-+                                         output int read_missed);
-+    write_kept = 1000;
-+    write_lost = -1000;
-+    read_seen = -1000;
-+    read_missed = 1000;
-+    foreach (framecnt_trials[i]) begin
-+      if (framecnt_trials[i].write && framecnt_trials[i].counted && framecnt_trials[i].offset < write_kept)
-+        write_kept = framecnt_trials[i].offset;
-+      if (framecnt_trials[i].write && !framecnt_trials[i].counted && framecnt_trials[i].offset > write_lost)
-+        write_lost = framecnt_trials[i].offset;
-+      if (!framecnt_trials[i].write && framecnt_trials[i].counted && framecnt_trials[i].offset > read_seen)
-+        read_seen = framecnt_trials[i].offset;
-+      if (!framecnt_trials[i].write && !framecnt_trials[i].counted && framecnt_trials[i].offset < read_missed)
-+        read_missed = framecnt_trials[i].offset;
-+    end
++  function automatic string sweep_outcome(sweep_kind_t kind, bit counted);
++    if (kind == SWEEP_WRITE)
++      return counted ? "keeps the frame" : "loses the frame";
++    if (kind == SWEEP_READ)
++      return counted ? "includes the frame" : "misses the frame";
++    return counted ? "shows busy" : "shows not busy";
 +  endfunction
 +
-+  function automatic bit framecnt_tried(bit write, int offset);
++  // Return the highest offset of a kind with the given outcome, or the lowest.
++  function automatic int sweep_edge(sweep_kind_t kind, bit counted, bit highest);
++    int found;
++    found = highest ? -1000 : 1000;
 +    foreach (framecnt_trials[i])
-+      if (framecnt_trials[i].write == write && framecnt_trials[i].offset == offset)
++      if (framecnt_trials[i].kind == kind && framecnt_trials[i].counted == counted)
++        if (highest ? framecnt_trials[i].offset > found : framecnt_trials[i].offset < found)
++          found = framecnt_trials[i].offset;
++    return found;
++  endfunction
++
++  function automatic bit sweep_tried(sweep_kind_t kind, int offset);
++    foreach (framecnt_trials[i])
++      if (framecnt_trials[i].kind == kind && framecnt_trials[i].offset == offset)
 +        return 1'b1;
 +    return 1'b0;
 +  endfunction
 +
-+  // Return an offset that the sweep still needs for its writes or its reads,
-+  // or 1000 when it has them all: every offset between the last outcome of
-+  // one kind and the first of the other, and the three around each change.
-+  function automatic int framecnt_next_offset(bit write);
-+    int write_kept;
-+    int write_lost;
-+    int read_seen;
-+    int read_missed;
-+    framecnt_steps(write_kept, write_lost, read_seen, read_missed);
-+    if (write) begin
-+      if (write_kept == 1000 || write_lost == -1000)
-+        return 1000;
-+      for (int offset = write_lost + 1; offset < write_kept; offset++)
-+        if (!framecnt_tried(1'b1, offset))
-+          return offset;
-+      for (int offset = read_seen + FRAMECNT_READ_EDGES - 2; offset <= read_seen + FRAMECNT_READ_EDGES; offset++)
-+        if (read_seen > -1000 && !framecnt_tried(1'b1, offset))
-+          return offset;
-+      return 1000;
-+    end
-+    if (read_seen == -1000 || read_missed == 1000)
-+      return 1000;
-+    for (int offset = read_seen + 1; offset < read_missed; offset++)
-+      if (!framecnt_tried(1'b0, offset))
-+        return offset;
-+    for (int offset = read_seen; offset <= read_seen + FRAMECNT_READ_EDGES; offset++)
-+      if (!framecnt_tried(1'b0, offset))
++  // Return the first offset from first to last that a kind has not tried, or 1000.
++  function automatic int sweep_missing(sweep_kind_t kind, int first, int last);
++    for (int offset = first; offset <= last; offset++)
++      if (!sweep_tried(kind, offset))
 +        return offset;
 +    return 1000;
 +  endfunction
 +
-+  // Sweep writes and reads coarsely across the insertion edge, then fill in
-+  // the offsets around each change. The read's last offset that includes the
-+  // frame gives the clk edge that takes an access: three edges after it. A
-+  // write on that edge or before it keeps the frame (the write on the
-+  // insertion edge), and a write one or two edges earlier loses it (the write
-+  // one or two edges after the insertion edge). This holds when the clk
-+  // domain takes a read and a write on the same edge after the setup edge.
++  // Return the edge that takes an access, as its offset: the first offset at
++  // which a STATUS read still shows busy. It is -1000 until the STATUS reads
++  // change at one offset.
++  function automatic int sweep_taken();
++    int busy;
++    int idle;
++    busy = sweep_edge(SWEEP_STATUS, 1'b1, 1'b0);
++    idle = sweep_edge(SWEEP_STATUS, 1'b0, 1'b1);
++    if (busy == 1000 || idle == -1000 || busy != idle + 1)
++      return -1000;
++    return busy;
++  endfunction
++
++  // Return the next trial that the sweep needs, as a kind and an offset, or 0
++  // when it has them all: every offset between the last STATUS read of one
++  // outcome and the first of the other, then the reads and writes around the
++  // edge that takes an access.
++  function automatic bit sweep_next(output sweep_kind_t kind, output int offset);
++    int taken;
++    kind = SWEEP_STATUS;
++    offset = sweep_missing(SWEEP_STATUS, sweep_edge(SWEEP_STATUS, 1'b0, 1'b1) + 1,
++                           sweep_edge(SWEEP_STATUS, 1'b1, 1'b0) - 1);
++    if (offset != 1000 && offset > -1000)
++      return 1'b1;
++    taken = sweep_taken();
++    if (taken == -1000)
++      return 1'b0;
++    kind = SWEEP_READ;
++    offset = sweep_missing(SWEEP_READ, taken - FRAMECNT_READ_EDGES, taken);
++    if (offset != 1000)
++      return 1'b1;
++    kind = SWEEP_WRITE;
++    offset = sweep_missing(SWEEP_WRITE, taken - 2, taken);
++    return offset != 1000;
++  endfunction
++
++  // Sweep FRAMECNT writes and reads and STATUS reads coarsely across the
++  // frame's events, then fill in the offsets around each change. STATUS.busy
++  // is the signal on stat_busy, so the STATUS reads place the edge that takes
++  // an access exactly. By the rules of the frame count, a FRAMECNT read on
++  // that edge includes the frame when its insertion edge lies at least three
++  // edges earlier, and a write on that edge keeps the frame when it was
++  // inserted on that edge or later.
 +  task automatic framecnt_sweep(int reference, int first, int last);
-+    int write_kept;
-+    int write_lost;
-+    int read_seen;
-+    int read_missed;
++    sweep_kind_t kind;
 +    int offset;
 +    int taken;
++    bit expected;
 +    for (int target = first; target <= last; target += 4) begin
-+      framecnt_trial(1'b1, target, reference);
-+      framecnt_trial(1'b0, target, reference);
++      framecnt_trial(SWEEP_STATUS, target, reference);
++      if ((target - first) % 8 == 0) begin
++        framecnt_trial(SWEEP_WRITE, target, reference);
++        framecnt_trial(SWEEP_READ, target, reference);
++      end
 +    end
 +    for (int pass = 0; pass < 24; pass++) begin
-+      offset = framecnt_next_offset(1'b0);
-+      if (offset != 1000) begin
-+        framecnt_trial(1'b0, offset, reference);
-+        continue;
-+      end
-+      offset = framecnt_next_offset(1'b1);
-+      if (offset == 1000)
++      if (!sweep_next(kind, offset))
 +        break;
-+      framecnt_trial(1'b1, offset, reference);
++      framecnt_trial(kind, offset, reference);
 +    end
 +
-+    framecnt_steps(write_kept, write_lost, read_seen, read_missed);
-+    taken = read_seen + FRAMECNT_READ_EDGES;
-+    note($sformatf("framecnt: %0d trials, a read includes the frame up to offset %0d and misses it from %0d, a write keeps it from offset %0d and loses it up to %0d",
-+                   framecnt_trials.size(), read_seen, read_missed, write_kept, write_lost));
-+    if (read_missed != read_seen + 1 || framecnt_next_offset(1'b0) != 1000) begin
-+      fail("framecnt: the sweep found no single offset at which a read stops including the frame");
++    taken = sweep_taken();
++    note($sformatf("framecnt: %0d trials, STATUS shows busy from offset %0d, a FRAMECNT read includes the frame up to offset %0d, a write keeps it from offset %0d",
++                   framecnt_trials.size(), sweep_edge(SWEEP_STATUS, 1'b1, 1'b0), sweep_edge(SWEEP_READ, 1'b1, 1'b1),
++                   sweep_edge(SWEEP_WRITE, 1'b1, 1'b0)));
++    if (taken == -1000) begin
++      fail("framecnt: the STATUS reads of the sweep do not change at one offset");
 +      return;
 +    end
-+    if (framecnt_next_offset(1'b1) != 1000)
-+      fail("framecnt: the sweep has no write at some offset around the edge that takes it");
++    if (sweep_next(kind, offset))
++      fail($sformatf("framecnt: the sweep has no %s at offset %0d", sweep_name[kind], offset));
 +    note($sformatf("framecnt: the clk edge that takes an access is %0d edges after the setup edge's", taken));
-+    foreach (framecnt_trials[i])
-+      if (framecnt_trials[i].write && framecnt_trials[i].counted != (framecnt_trials[i].offset >= taken))
-+        fail($sformatf("framecnt: a write taken %0d edges after the insertion edge %s the frame",
-+                       taken - framecnt_trials[i].offset, framecnt_trials[i].counted ? "keeps" : "loses"));
++    foreach (framecnt_trials[i]) begin
++      offset = framecnt_trials[i].offset;
++      case (framecnt_trials[i].kind)
++        SWEEP_WRITE: expected = offset >= taken;
++        SWEEP_READ: expected = offset <= taken - FRAMECNT_READ_EDGES;
++        default: expected = offset >= taken;
++      endcase
++      if (framecnt_trials[i].counted != expected)
++        fail($sformatf("framecnt: a %s taken %0d edges after the frame's event %s (expected: %s)",
++                       sweep_name[framecnt_trials[i].kind], taken - offset,
++                       sweep_outcome(framecnt_trials[i].kind, framecnt_trials[i].counted),
++                       sweep_outcome(framecnt_trials[i].kind, expected)));
++    end
 +  endtask
 +
 +  // Read FRAMECNT every so many cycles until the queued frames have left.
@@ -811,7 +924,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
    // Main
  
    initial begin
-@@ -1845,9 +2344,11 @@
+@@ -1845,9 +2379,11 @@
        "resets": test_resets();
        "reset_handshake": test_reset_handshake();
        "random_start": test_random_start();
