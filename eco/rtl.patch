@@ -41,40 +41,60 @@ diff -ru a/rtl/scd_config.sv b/rtl/scd_config.sv
  
    assign drained = ~enable & (&lane_idle) & loader_idle & fifo_empty;
    assign refused = access_write & table_select & ~drained;
-@@ -141,6 +144,32 @@
+@@ -141,6 +144,52 @@
        stat_busy <= input_busy | ~(&lane_idle) | ~fifo_empty;
    end
  
-+  // Decoded-frame count. frame_done is the result unit's stat_done, which is 1 in the
-+  // cycle after the edge that follows the insertion of a beat 7, so the count takes a
-+  // frame two edges after its insertion. A write clears the count on the edge at which it
-+  // takes effect; a frame inserted on that edge or later is counted after the clear, and
-+  // one inserted before it, whose pulse is still on its way, is not: the pulse that
-+  // arrives on the edge after a write (write_seen) is dropped, and one that arrives with
-+  // the write is overridden by it.
++  // Decoded-frame count
++
++  // frame_done is the result unit's stat_done, 1 in the cycle after the edge that follows
++  // the insertion of a beat 7, so the count takes a frame two edges after its insertion.
++  // A write clears the count on the edge at which it takes effect. A frame inserted on
++  // that edge or later is counted after the clear, and one inserted before it is not:
++  // its pulse, still on its way, is dropped on the edge after the write (write_seen) or
++  // overridden by the write itself.
 +  logic        framecnt_write;
 +  logic        write_seen;
++  logic        count_step;
 +  logic [31:0] frame_count;
++  logic [2:0]  byte_full;
 +
 +  assign framecnt_write = access_pending & access_write & framecnt_select;
++  assign count_step = frame_done & ~write_seen;
 +
++  // Count in four bytes. A carry into a byte comes from registered flags that mark each
++  // lower byte at 0xff, so that no carry runs through more than one byte in a cycle.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      write_seen <= 1'b0;
 +      frame_count <= 32'd0;
++      byte_full <= 3'd0;
 +    end else begin
 +      write_seen <= framecnt_write;
-+      if (framecnt_write)
++      if (framecnt_write) begin
 +        frame_count <= 32'd0;
-+      else if (frame_done & ~write_seen)
-+        frame_count <= frame_count + 32'd1;
++        byte_full <= 3'd0;
++      end else if (count_step) begin
++        frame_count[7:0] <= frame_count[7:0] + 8'd1;
++        byte_full[0] <= frame_count[7:0] == 8'hfe;
++        if (byte_full[0]) begin
++          frame_count[15:8] <= frame_count[15:8] + 8'd1;
++          byte_full[1] <= frame_count[15:8] == 8'hfe;
++        end
++        if (&byte_full[1:0]) begin
++          frame_count[23:16] <= frame_count[23:16] + 8'd1;
++          byte_full[2] <= frame_count[23:16] == 8'hfe;
++        end
++        if (&byte_full[2:0])
++          frame_count[31:24] <= frame_count[31:24] + 8'd1;
++      end
 +    end
 +  end
 +
    // Frozen set and node types
  
    logic              table_clk;
-@@ -182,6 +211,8 @@
+@@ -182,6 +231,8 @@
        read_value = frozen[access_address[4:0]];
      if (node_type_select)
        read_value = node_types[access_address[1:0]];
