@@ -7,7 +7,8 @@ working concrete cases through it and recomputing its budgets. Rows R1 to R12
 come from the first review, S1 to S4 from a second review of the fixed plan,
 N1 to N5 from checking the plan's numbers while the specification was written,
 L1 and L2 from faults found in the layout and in sign-off that changed the
-plan or the flow, and L3 to L9 from reading the first signed-off layout.
+plan or the flow, L3 to L9 from reading the first signed-off layout, and L10 to
+L12 from reading release 1.0.
 Every fix is part of the specification, that is the plan, the interface
 document and the integration notes. The last column names what covers each
 case. Sign-off figures are from the whole run named in runs/README.rst.
@@ -304,3 +305,34 @@ case. Sign-off figures are from the whole run named in runs/README.rst.
        kept from the recorded run, each with what bounds it and what would be
        tried next.
      - ``make worst-paths``, runs/worst_paths.rst
+   * - L10
+     - The README said that release 1.0 is tagged ``v1.0``, but the repository
+       holds the branch main and no tag, so nothing that a reader can check
+       supported the sentence.
+     - low
+     - Every release is identified by its commits in the README's table of
+       releases: the commit of its release run, the last commit of the release
+       and what changed. No sentence rests on a tag.
+     - README, section Releases
+   * - L11
+     - The plan gave the register files 26.9 mW at 1.2 and 1.6 mW each, but
+       16 x 1.2 + 3 x 1.6 = 24.0 mW, and the integration notes gave 26.84 mW.
+     - low
+     - Sign-off's power report of release 1.0 gives each register file the
+       view's leakage of 128.9 uW and its pins' switching on top of the
+       specification's figure: 24.0 + 2.45 + 0.39 = 26.84 mW, 12% over the
+       specification's figure. The plan states the split, and that the drop
+       analysis is fed the same power, so its figures are slightly pessimistic.
+     - power report of the release 1.0 sign-off run
+       (``power/instances.tsv``), doc/plan.rst, section Power and IR drop
+   * - L12
+     - The integration notes added each side's port slack and said the chain
+       between abutted copies was not timed flat, so a neighbour's clock offset
+       that the chain tolerates was not known.
+     - medium
+     - A top of two copies joined by abutment is timed flat at SS and FF, with
+       the timing models and with the routed netlist and extracted parasitics of
+       each copy. The integration notes give the clock offset window between
+       neighbours from it, and the difference between the two methods.
+     - ``make chain-timing``; ``make chain-timing-broken`` (an offset beyond
+       the window fails)

@@ -772,8 +772,15 @@ Power and IR drop
 =================
 
 The analysis takes 1.2 mW for each 64x64 macro and 1.6 mW for each 128x64
-macro, 26.9 mW in all, in place of the power tables of the kit's register file
-views. The block is the only level of the hierarchy, so the whole static drop
+macro, 24.0 mW for the 19 register files, in place of the power tables of the
+kit's register file views. The views keep the kit's leakage of 128.9 uW for each
+macro, and sign-off's power analysis also prices their pins' switching, so the
+register files count 26.84 mW in the sign-off figure: 24.0 mW from the
+specification, 2.45 mW of view leakage and 0.39 mW of pin switching (power report
+of the release 1.0 sign-off run). That is 2.84 mW, or 12%, over the
+specification's figure. The drop analysis is fed the same 51.5 mW in all (its
+logs give 5.15e-02 W on each rail), so its figures carry the extra 2.84 mW and
+are slightly pessimistic. No correction is made for it. The block is the only level of the hierarchy, so the whole static drop
 limit of 2% of the supply on each rail is its own. The analysis feeds the grid
 at the block's M9 supply pins, where the chip's grid joins it. The integration
 notes give the power, the current per pin, the power density and the drop from

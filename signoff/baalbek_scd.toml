@@ -9,35 +9,6 @@ synth = "build/synth/baalbek_scd.v"
 def = "build/layout/baalbek_scd.def"
 gds = "build/layout/baalbek_scd.gds"
 
-# hand-off views, committed and rebuilt by make handoff
-[[rebuilt]]
-committed = "handoff/baalbek_scd.lef"
-built = "build/handoff/baalbek_scd.lef"
-
-[[rebuilt]]
-committed = "handoff/baalbek_scd_ss.lib"
-built = "build/handoff/baalbek_scd_ss.lib"
-
-[[rebuilt]]
-committed = "handoff/baalbek_scd_tt.lib"
-built = "build/handoff/baalbek_scd_tt.lib"
-
-[[rebuilt]]
-committed = "handoff/baalbek_scd_ff.lib"
-built = "build/handoff/baalbek_scd_ff.lib"
-
-[[rebuilt]]
-committed = "handoff/baalbek_scd.pins.tsv"
-built = "build/handoff/baalbek_scd.pins.tsv"
-
-[[rebuilt]]
-committed = "handoff/baalbek_scd.func.sdc"
-built = "build/handoff/baalbek_scd.func.sdc"
-
-[[rebuilt]]
-committed = "handoff/baalbek_scd.shift.sdc"
-built = "build/handoff/baalbek_scd.shift.sdc"
-
 # the project's own checks, each on its built files with one planted fault
 [[fault]]
 name = "liberty_pulse_width_credit"

@@ -41,3 +41,73 @@ max = 900
 [[goal]]
 figure = "nets_rerouted"
 max = 3000
+
+# hand-off views of release 1.1, committed and rebuilt by make eco-handoff
+[[rebuilt]]
+committed = "handoff/baalbek_scd.lef"
+built = "build/eco/handoff/baalbek_scd.lef"
+
+[[rebuilt]]
+committed = "handoff/baalbek_scd_ss.lib"
+built = "build/eco/handoff/baalbek_scd_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/baalbek_scd_tt.lib"
+built = "build/eco/handoff/baalbek_scd_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/baalbek_scd_ff.lib"
+built = "build/eco/handoff/baalbek_scd_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/baalbek_scd.pins.tsv"
+built = "build/eco/handoff/baalbek_scd.pins.tsv"
+
+[[rebuilt]]
+committed = "handoff/baalbek_scd.func.sdc"
+built = "build/eco/handoff/baalbek_scd.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/baalbek_scd.shift.sdc"
+built = "build/eco/handoff/baalbek_scd.shift.sdc"
+
+# the project's own checks, each on its built files with one planted fault
+[[fault]]
+name = "liberty_pulse_width_credit"
+build = "python3 tests/faults/drop_pulse_credit.py build/eco/views/baalbek_scd_ss.model.lib build/eco/views/baalbek_scd_ss.lib"
+command = "python3 scripts/check_liberty.py build/eco/views/baalbek_scd.func.view.sdc --expect ss tt ff --corner ss build/eco/views/baalbek_scd_ss.lib build/eco/views/baalbek_scd_ss.ports.tsv --corner tt build/eco/views/baalbek_scd_tt.lib build/eco/views/baalbek_scd_tt.ports.tsv --corner ff build/eco/views/baalbek_scd_ff.lib build/eco/views/baalbek_scd_ff.ports.tsv"
+says = "MISS pulse_high clk against clk"
+needs = ["build/eco/views/baalbek_scd_ss.model.lib", "build/eco/views/baalbek_scd_ss.lib", "build/eco/views/baalbek_scd_tt.lib", "build/eco/views/baalbek_scd_ff.lib"]
+release = true
+
+[[fault]]
+name = "lef_chain_pin_layer"
+build = "python3 tests/faults/lef_chain_layer.py build/eco/views/baalbek_scd.lef"
+command = "python3 scripts/check_lef_pins.py build/eco/views/baalbek_scd.lef --netlist build/eco/views/baalbek_scd.v"
+says = "143 of 144 west chain pins"
+needs = ["build/eco/views/baalbek_scd.v"]
+release = true
+
+[[fault]]
+name = "clock_sink_late"
+build = "python3 tests/faults/late_clock_sink.py build/eco/reports/route_clock_arrivals.tsv"
+command = "python3 scripts/clock_report.py build/eco/reports/route_clock_arrivals.tsv"
+says = "MISS ss skew"
+needs = ["build/eco/reports/route_clock_arrivals.tsv"]
+release = true
+
+[[fault]]
+name = "m7_wire_on_reserved_track"
+build = "python3 tests/faults/m7_reserved_track.py build/eco/layout/baalbek_scd.def"
+command = "python3 scripts/check_m7.py build/eco/layout/baalbek_scd.def"
+says = "none on a reserved track; 1 are"
+needs = ["build/eco/layout/baalbek_scd.def"]
+release = true
+
+[[fault]]
+name = "slvt_share_exceeded"
+build = "python3 tests/faults/slvt_swap.py build/eco/layout/baalbek_scd.def"
+command = "python3 scripts/check_slvt.py build/eco/layout/baalbek_scd.def --limit 25"
+says = "check_slvt: MISS"
+needs = ["build/eco/layout/baalbek_scd.def"]
+release = true
