@@ -281,10 +281,13 @@ signoff-function: $(MACRO_VIEWS)
 signoff-early: $(LAYOUT)/6_place.odb $(MACRO_VIEWS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-# Whole sign-off on the routed block, then the project's own checks
-signoff: layout handoff $(MACRO_VIEWS)
+# Whole sign-off on release 1.0's routed block and on the ECO's, each followed by the
+# project's own checks on its build
+signoff: layout handoff eco-handoff $(MACRO_VIEWS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty verif
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8
+	$(MAKE) eco-checks
 
 # The layout picture of runs/, scaled down from the routed block's
 picture: $(REPORTS)/$(DESIGN).route.png
@@ -299,7 +302,8 @@ worst-paths:
 ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-loader-idle-broken \
   proof-child-address proof-child-address-broken \
   stripe-bench stripe-bench-broken layout ci-flow check-floorplan check-m7 clock-report check-slvt \
-  check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken xcheck xcheck-broken equiv
+  check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken xcheck xcheck-broken equiv \
+  eco-signoff-function eco-layout
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS)

@@ -91,7 +91,7 @@ $(ECO_LAYOUT)/10_final.odb: $(STAMPS)/eco_final.sha
 
 $(ECO_LAYOUT)/$(DESIGN).def: $(ECO_LAYOUT)/10_final.odb ;
 
-.PHONY: eco eco-route eco-layout eco-views eco-handoff eco-signoff
+.PHONY: eco eco-route eco-layout eco-views eco-handoff eco-handoff-commit eco-signoff-function
 eco-route: $(ECO_LAYOUT)/10_final.odb
 
 # The flow's own reports, GDS, picture and views on the ECO database, by the same rules
@@ -110,3 +110,15 @@ eco-handoff: eco-layout
 	$(ECO_MAKE) handoff
 
 eco: eco-handoff
+
+# Hand-off views of release 1.1 into handoff/
+eco-handoff-commit: eco-handoff
+	mkdir -p handoff
+	cp $(addprefix $(ECO)/handoff/,$(HANDOFF_VIEWS)) handoff/
+	@echo "eco-handoff-commit: $(words $(HANDOFF_VIEWS)) views of release 1.1 copied into handoff/"
+
+# Sign-off's function checks on the patched RTL and bench
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+
+eco-signoff-function: $(ECO_SRC)/.patched $(MACRO_VIEWS)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff_eco_function
