@@ -340,7 +340,7 @@ def trace_clock(layout, lef, drivers, net):
     return None
 
 
-def check_chains(report, settings, lef, layout, chain_file):
+def check_chains(report, settings, lef, layout, chain_file, start=None, added=None):
     if not os.path.exists(chain_file):
         report.check(False, f'chain order {chain_file} is missing')
         return
@@ -376,9 +376,12 @@ def check_chains(report, settings, lef, layout, chain_file):
     listed = [entry[2] for members in chains.values() for entry in members]
     report.check(set(listed) == scan_flops and len(listed) == len(scan_flops),
                  f'{len(listed)} chain places for {len(scan_flops)} scan flops, each once')
-    lengths = [len(chains.get(i, [])) for i in range(clk_chains)]
-    report.check(lengths and max(lengths) - min(lengths) <= 1,
-                 f'clk chains of {min(lengths)} to {max(lengths)} flops, within one')
+    if added is None:
+        lengths = [len(chains.get(i, [])) for i in range(clk_chains)]
+        report.check(lengths and max(lengths) - min(lengths) <= 1,
+                     f'clk chains of {min(lengths)} to {max(lengths)} flops, within one')
+    else:
+        check_added_flops(report, chains, clk_chains, scan_flops, start, added)
     broken = []
     mixed = []
     for index, members in sorted(chains.items()):
@@ -408,6 +411,49 @@ def check_chains(report, settings, lef, layout, chain_file):
             loose.append(name)
     report.check(not loose, 'every scan enable is driven from scan_en through buffers' +
                  (f'; {len(loose)} are not, such as {loose[0]}' if loose else ''))
+
+
+def read_added_flops(path):
+    """The scan flops of an ECO's cell listing (cell and master a line, with a header)."""
+    flops = set()
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header[:2] != ['cell', 'master']:
+            raise ValueError(f'{path} has no cell listing header')
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip('\n').split('\t')
+            if len(fields) != 2:
+                raise ValueError(f'{path}:{number}: cannot read "{line.strip()}"')
+            if fields[1].startswith('SDFH'):
+                flops.add(fields[0])
+    return flops
+
+
+def check_added_flops(report, chains, clk_chains, scan_flops, start, added):
+    """Chain balance after an ECO: the start chains within one, plus the listed new flops."""
+    start_flops = {name for name, (master, _) in start.components.items() if master.startswith('SDFH')}
+    new = scan_flops - start_flops
+    unlisted = sorted(new - added)
+    stray = sorted(added - new)
+    report.check(not unlisted and not stray,
+                 f'{len(new)} scan flops beyond the start, {len(added)} listed as added' +
+                 (f'; {len(unlisted)} not listed, such as {unlisted[0]}' if unlisted else '') +
+                 (f'; {len(stray)} listed but not new, such as {stray[0]}' if stray else ''))
+
+    # Take the listed flops out of each chain, so that the stitching's own balance is judged
+    lengths = []
+    grown = []
+    for index in range(clk_chains):
+        members = [entry[2] for entry in chains.get(index, [])]
+        extra = sum(name in added for name in members)
+        lengths.append(len(members) - extra)
+        if extra:
+            grown.append(f'chain {index} +{extra}')
+    longest = max(len(chains.get(i, [])) for i in range(clk_chains))
+    report.check(lengths and max(lengths) - min(lengths) <= 1,
+                 f'clk chains of {min(lengths)} to {max(lengths)} start flops, within one, '
+                 f'and {sum(name in added for name in scan_flops)} added flops '
+                 f'({", ".join(grown) or "none in a clk chain"}), so the longest has {longest}')
 
 
 def trace_back(layout, drivers, net, skip=None):
@@ -459,6 +505,8 @@ def main():
     parser.add_argument('--start', required=True, help='DEF of the floorplan with the scan flops')
     parser.add_argument('--chains', required=True, help='chain order written by the stitching')
     parser.add_argument('--settings', default='flow/settings.tcl')
+    parser.add_argument('--added-flops', help='cell listing of an ECO, whose new scan flops the chains '
+                        'carry beyond their start balance')
     args = parser.parse_args()
     report = Report()
     try:
@@ -481,7 +529,8 @@ def main():
         check_m7(report, settings, lef, layout, width)
         check_layers(report, settings, layout)
         check_inside_die(report, lef, layout)
-        check_chains(report, settings, lef, layout, args.chains)
+        added = read_added_flops(args.added_flops) if args.added_flops else None
+        check_chains(report, settings, lef, layout, args.chains, start, added)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f'check_floorplan: cannot read the inputs: {error!r}')
         print('check_floorplan: FAIL')
