@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--drop-port", action="append", default=[], help="output that the reference leaves out")
     parser.add_argument("--budget", type=int, default=1800, help="seconds the check may take")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--rtl", default="rtl", help="folder that holds the RTL in place of rtl/, such as a patched copy")
     parser.add_argument("--swap-cell", nargs=2, metavar=("CELL", "OTHER"),
                         help="check a copy whose first CELL is an OTHER, which must fail")
     args = parser.parse_args()
@@ -67,8 +68,9 @@ def main():
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
     top = design["top"]
-    rtl = [os.path.join(ROOT, name) for name in design["files"]]
-    for name in [args.netlist, args.job] + args.lib:
+    rtl = [os.path.join(ROOT, args.rtl, os.path.relpath(name, "rtl")) if name.startswith("rtl/")
+           else os.path.join(ROOT, name) for name in design["files"]]
+    for name in [args.netlist, args.job] + args.lib + rtl:
         if not os.path.exists(name):
             fail(f"no {name}")
     if not os.path.isdir(args.stages):
@@ -99,7 +101,7 @@ def main():
     print(f"equiv: {args.netlist} copied without {', '.join(args.drop_port) or 'no port'}")
     shutil.copytree(args.stages, os.path.join(inputs, "st"))
 
-    print("equiv: writing the reference from the RTL")
+    print(f"equiv: writing the reference from the RTL in {args.rtl}")
     code, lines = run(shlex.split(args.ref_cmd) + rtl, folder, os.path.join(folder, "reference.log"), 600)
     if code != 0 or not os.path.exists(os.path.join(inputs, "ref.v")):
         fail(f"the reference was not written (exit code {code}), see {folder}/reference.log")
@@ -123,7 +125,7 @@ def main():
     outcome = OUTCOMES.get(code, f"exit code {code}")
     if code != 0:
         fail(f"{outcome} after {seconds:.0f} s, see {folder}/check.log")
-    print(f"equiv: PASS, {args.netlist} is equivalent to the RTL ({seconds:.0f} s)")
+    print(f"equiv: PASS, {args.netlist} is equivalent to the RTL in {args.rtl} ({seconds:.0f} s)")
 
 
 if __name__ == "__main__":

@@ -31,11 +31,17 @@ def fail(message):
     sys.exit(1)
 
 
-def design():
+def design(rtl_dir="rtl"):
+    # Files under rtl/ are taken from rtl_dir, such as a patched copy of rtl/
     with open(os.path.join(ROOT, "design.json")) as handle:
         data = json.load(handle)
-    models = [f"rtl/models/{name}.v" for name in data.get("macros") or []]
-    return data["top"], data["files"], models
+    files = [os.path.join(rtl_dir, os.path.relpath(name, "rtl")) if name.startswith("rtl/") else name
+             for name in data["files"]]
+    models = [os.path.join(rtl_dir, "models", f"{name}.v") for name in data.get("macros") or []]
+    for name in files + models:
+        if not os.path.exists(os.path.join(ROOT, name)):
+            fail(f"no design file {name}")
+    return data["top"], files, models
 
 
 def rtl_registers(files, models, out):
@@ -310,6 +316,7 @@ def main():
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--sim", required=True, help="simulator command, to which the file list and plusargs are added")
     parser.add_argument("--edit", help="FILE::OLD::NEW: check a copy of the RTL with one text replaced")
+    parser.add_argument("--rtl", default="rtl", help="folder that holds the RTL in place of rtl/, such as a patched copy")
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
 
@@ -317,7 +324,7 @@ def main():
     if os.path.isdir(out):
         shutil.rmtree(out)
     os.makedirs(out)
-    top, files, models = design()
+    top, files, models = design(args.rtl)
     if args.edit:
         files = edit_copy(files, args.edit, out)
 
@@ -340,7 +347,7 @@ def main():
         subject = args.netlist
     else:
         sources = [cells] + models + files + [BENCH]
-        subject = "the RTL"
+        subject = "the RTL" if args.rtl == "rtl" else f"the RTL in {args.rtl}"
     file_list = os.path.join(out, "xcheck.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(os.path.relpath(os.path.join(ROOT, name), ROOT) for name in sources) + "\n")
