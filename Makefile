@@ -310,3 +310,4 @@ clean:
 
 # Release 1.1 ECO
 include eco/eco.mk
+include eco/checks.mk
