@@ -88,8 +88,8 @@ proc existing_net {kind args} {
   if {$kind eq "port"} {
     set net [[$block findBTerm [lindex $args 0]] getNet]
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getInst] getMaster] getName]]} {
-      set net [[[lindex $loads 0] getInst] findITerm Y] getNet]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
     return $net
   }

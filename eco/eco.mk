@@ -48,7 +48,7 @@ ECO_PATCH := $(ECO)/patch.tsv
 
 $(ECO_PATCH): $(VIEWS)/$(DESIGN).v $(ECO_NETLIST) eco/netlist_diff.py
 	@mkdir -p $(ECO)
-	$(call timed,eco_diff,$(PYTHON) eco/netlist_diff.py $(VIEWS)/$(DESIGN).v $(ECO_NETLIST) --units u_config \
+	$(call timed,eco_diff,$(PYTHON) eco/netlist_diff.py $(VIEWS)/$(DESIGN).v $(ECO_NETLIST) --units u_config u_apb \
 	  --inserted-port 'scan_out*' \
 	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) -o $(ECO)/patch.json --table $@)
 

@@ -26,7 +26,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # routed repair is the tool's step (tools/hooks/route_repair.tcl).
 set_opt_config -area_per_period 100
 unset_dont_use $hold_cells
-set route_setup_margin 20
+set route_setup_margin 40
 source $::env(FLOW_HOOKS)/route_repair.tcl
 set_dont_use $hold_cells
 

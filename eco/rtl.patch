@@ -9,6 +9,18 @@ diff -ru a/rtl/baalbek_scd.sv b/rtl/baalbek_scd.sv
      .loader_idle     (loader_idle),
      .input_busy      (input_busy),
      .fifo_empty      (fifo_empty),
+diff -ru a/rtl/scd_apb.sv b/rtl/scd_apb.sv
+--- a/rtl/scd_apb.sv
++++ b/rtl/scd_apb.sv
+@@ -57,7 +57,7 @@
+   logic       refused;
+ 
+   assign word_address = apb_paddr[11:2];
+-  assign mapped = (word_address <= 10'h002) | (word_address[9:5] == 5'b00010) | (word_address[9:2] == 8'b0010_0000);
++  assign mapped = (word_address <= 10'h003) | (word_address[9:5] == 5'b00010) | (word_address[9:2] == 8'b0010_0000);
+   assign refused = ~mapped | (apb_pwrite & (word_address == 10'h001)) | core_in_reset;
+ 
+   // Transfer control
 diff -ru a/rtl/scd_config.sv b/rtl/scd_config.sv
 --- a/rtl/scd_config.sv
 +++ b/rtl/scd_config.sv
