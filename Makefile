@@ -306,7 +306,7 @@ ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-
   eco-signoff-function eco-layout
 
 clean:
-	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS)
+	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS) $(BUILD)/eco
 
 # Release 1.1 ECO
 include eco/eco.mk
