@@ -188,7 +188,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``--edit FILE::OLD::NEW`` builds the bench on a copy of the design with one
  text replaced. ``make mutant-checks`` uses it to run the bench on a copy with
  each former sign-off survivor (see Known misses), and fails unless every copy
-@@ -200,11 +333,20 @@
+@@ -200,11 +333,31 @@
    have their own simulations (tests/README.rst).
  * ``LANES`` below 4: the bench assumes four lanes for the lane interval.
  * A clear of ``ERRCNT`` on the very edge of a new frame error.
@@ -205,6 +205,17 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +ended with pslverr after 0 wait states``). The address decode of the APB slave
 +still ends at ``ERRCNT`` (0x008), so 0x00C is answered as an unmapped address,
 +where the specification gives ``FRAMECNT`` at 0x00C.
++
++For the same reason sign-off's coverage and mutants checks do not run on the
++release 1.1 sources. Run with the release 1.1 settings on the copy that also
++decodes 0x00C (section Failing copies), the default draw catches 26 of 30
++mutants over all modules and 20 of 20 in control logic. Its two mutants in the
++new logic, a bit of the ``FRAMECNT`` address match inverted and the count's
++write flag stuck at 0, are caught, the second only by the sweep of
++``+test=framecnt`` (a write one edge after the insertion edge keeps the frame).
++Its four survivors are release 1.0 survivors in the table below. The draws with
++``--seed 1`` and ``--seed 2`` hold no mutant of the count, and every survivor
++of theirs is in the table too.
 +
  Sign-off runs its mutants with the bench of design.json alone, so the bound
  checks never see them (and they could not act on most of them anyway, because
