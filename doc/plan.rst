@@ -373,12 +373,12 @@ on the routed release 1.0 block, and stitches each of them into the ``clk``
 chain where it adds the least wire. The ECO keeps every cell and net of release
 1.0 as it is, and rebalancing would restitch scan inputs across the whole block
 and route their nets again. The chains that pass through the control strip
-therefore take the new flip-flops (in the ECO build of commit e767838, chains 14
-and 15 took 18 each and reached 709 flip-flops, which adds 18 shift cycles). For
-release 1.1 ``make eco-check-floorplan`` reads the ECO's list of new cells.
-Every scan flip-flop that is not in the release 1.0 floorplan must be on that
-list, and without the listed flip-flops chains 0 to 15 must still be balanced to
-within one.
+therefore take the new flip-flops (in the ECO build of commit 96c74c1, chains 14
+and 15 took 19 and 17 and reached 710 and 708 flip-flops, so a shift takes 19
+cycles more). For release 1.1 ``make eco-check-floorplan`` reads the ECO's list
+of new cells. Every scan flip-flop that is not in the release 1.0 floorplan must
+be on that list, and without the listed flip-flops chains 0 to 15 must still be
+balanced to within one.
 
 Floorplan
 =========
