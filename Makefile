@@ -179,11 +179,13 @@ $(VIEWS)/$(DESIGN).lef: $(VIEW_SDC) scripts/abstract_lef.py
 	$(PYTHON) scripts/abstract_lef.py $(VIEWS)/$(DESIGN).merged.lef $(VIEWS)/$(DESIGN).exact.lef -o $@
 
 # Write each corner's model, then put in the clock pulse widths that the same session
-# timed with the clock reconvergence credit, which the model writer leaves out
+# timed with the clock reconvergence credit, which the model writer leaves out, and the
+# clocks' least periods
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SDC) $(SPEF) flow/timing_view.tcl scripts/liberty_pulse_width.py \
   scripts/check_liberty.py $(FLOW_COMMON)
 	$(call timed,timing_view_$*,VIEW_CORNER=$* $(PNR_CMD) flow/timing_view.tcl)
-	$(PYTHON) scripts/liberty_pulse_width.py $(VIEWS)/$(DESIGN)_$*.model.lib $(VIEWS)/$(DESIGN)_$*.pulse.tsv -o $@
+	$(PYTHON) scripts/liberty_pulse_width.py $(VIEWS)/$(DESIGN)_$*.model.lib $(VIEWS)/$(DESIGN)_$*.pulse.tsv \
+	  --periods $(VIEWS)/$(DESIGN)_$*.period.tsv -o $@
 
 views: $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS)
 

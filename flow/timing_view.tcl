@@ -22,6 +22,18 @@ set model $view_dir/${design}_$corner.model.lib
 write_timing_model -library_name ${design}_$corner $model
 puts "timing_view: wrote $model"
 
+# Time each clock's least period, uncertainty included as the model has it. The model
+# writer times flip-flops that an ECO hung on existing clock leaves apart from timing, so
+# scripts/liberty_pulse_width.py puts these periods into the model as well.
+with_output_to_variable text {report_clock_min_period}
+set table [open $view_dir/${design}_$corner.period.tsv w]
+puts $table "clock\tperiod"
+foreach {match name period} [regexp -all -inline {(\S+) period_min = (\S+)} $text] {
+  puts $table "$name\t$period"
+}
+close $table
+puts "timing_view: wrote $view_dir/${design}_$corner.period.tsv"
+
 # Time the clock pulse widths again for scripts/liberty_pulse_width.py, which puts them
 # into the model. The model writer leaves out the clock reconvergence credit, so its own
 # widths ask more than the registers need.

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
-"""Put the routed block's own clock pulse widths into a written timing model.
+"""Put the routed block's own clock pulse widths and periods into a written timing model.
 
 The model writer sums each clock pin's pulse width from the registers' own widths and
 the tree's delays, without the clock reconvergence credit that timing gives on the shared
 part of the tree. This script post-processes the written Liberty: it replaces the
 min_pulse_width tables of each clock pin with the widths that flow/timing_view.tcl
 measured on the routed block, with that credit, at each input slew of the table's index.
+
+With --periods it also replaces each clock pin's minimum_period with the least period
+that the same session timed. The model writer times flip-flops that an ECO hung on
+existing clock leaves apart from timing, and asked up to 92 ps more of release 1.1's
+clock at TT than the paths need.
 """
 
 import argparse
@@ -61,6 +66,36 @@ def pulse_timing(text, port):
     raise ValueError(f'pin {port} has no min_pulse_width arc')
 
 
+def read_periods(path):
+    """Return {clock port: least period} from the table of flow/timing_view.tcl."""
+    periods = {}
+    with open(path) as lines:
+        if next(lines).split() != ['clock', 'period']:
+            raise ValueError(f'{path}: the header is not the period table\'s')
+        for number, line in enumerate(lines, 2):
+            fields = line.rstrip('\n').split('\t')
+            if len(fields) != 2:
+                raise ValueError(f'{path} line {number}: cannot read {line.strip()!r}')
+            periods[fields[0]] = float(fields[1])
+    if not periods:
+        raise ValueError(f'{path} holds no periods')
+    return periods
+
+
+def period_timing(text, port):
+    """Return the span of the minimum_period timing group of a pin."""
+    match = re.search(r'\n\s*pin\("' + re.escape(port) + r'"\)\s*\{', text)
+    if not match:
+        raise ValueError(f'the model has no pin {port}')
+    end = group_span(text, match.start())
+    for timing in re.finditer(r'timing\(\)\s*\{', text[match.start():end]):
+        start = match.start() + timing.start()
+        stop = group_span(text, start)
+        if re.search(r'timing_type\s*:\s*minimum_period\s*;', text[start:stop]):
+            return start, stop
+    raise ValueError(f'pin {port} has no minimum_period arc')
+
+
 def template_index(library, name):
     for template in library.children('lu_table_template'):
         if template.args[0] == name:
@@ -75,6 +110,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('model', help='Liberty as the model writer wrote it')
     parser.add_argument('widths', help='pulse widths measured on the routed block')
+    parser.add_argument('--periods', help='least period of each clock, timed on the routed block')
     parser.add_argument('-o', '--output', required=True)
     args = parser.parse_args()
     try:
@@ -101,6 +137,20 @@ def main():
                 values = ','.join(f'{value:.2f}' for value in new)
                 timing = timing[:found.start(2)] + values + timing[found.end(2):]
             text = text[:start] + timing + text[stop:]
+
+        # Put in each clock's least period
+        periods = read_periods(args.periods) if args.periods else {}
+        for port, period in sorted(periods.items()):
+            start, stop = period_timing(text, port)
+            timing = text[start:stop]
+            found = list(re.finditer(r'(rise|fall)_constraint\(scalar\)\s*\{\s*values\("([^"]*)"\);\s*\}', timing))
+            if len(found) != 2:
+                raise ValueError(f'pin {port} has no scalar rise and fall minimum_period')
+            old = float(found[0].group(2))
+            for match in reversed(found):
+                timing = timing[:match.start(2)] + f'{period:.2f}' + timing[match.end(2):]
+            text = text[:start] + timing + text[stop:]
+            print(f'liberty_pulse_width: {port} minimum period {old:.2f} -> {period:.2f} ps')
 
         # Read the result back and compare each table with the widths it should hold
         library = parse_liberty(text)
