@@ -85,9 +85,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +The ``FRAMECNT`` checks were run on copies of the release 1.1 sources from
 +``make eco-src`` with one fault each at the count's input in ``baalbek_scd``
 +(its ``frame_done`` connection), built with Verilator as ``tb/run_bench.py``
-+builds them. The APB slave of those copies also decodes 0x00C, because the
-+release 1.1 sources refuse it (see Known misses), so that the count can be
-+reached at all. Every copy failed:
++builds them. The copies were made before the release 1.1 RTL patch gave the APB
++slave's own address map 0x00C, so each also had that decode mended. Every copy
++failed:
 +
 +.. list-table::
 +   :header-rows: 1
@@ -188,7 +188,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``--edit FILE::OLD::NEW`` builds the bench on a copy of the design with one
  text replaced. ``make mutant-checks`` uses it to run the bench on a copy with
  each former sign-off survivor (see Known misses), and fails unless every copy
-@@ -200,11 +333,31 @@
+@@ -200,11 +333,30 @@
    have their own simulations (tests/README.rst).
  * ``LANES`` below 4: the bench assumes four lanes for the lane interval.
  * A clear of ``ERRCNT`` on the very edge of a new frame error.
@@ -200,22 +200,21 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Known misses
  ------------
  
-+On the release 1.1 sources (``make eco-src``), every run fails at its first
-+``FRAMECNT`` access, which ends at once with ``apb_pslverr`` (``read of 00c
-+ended with pslverr after 0 wait states``). The address decode of the APB slave
-+still ends at ``ERRCNT`` (0x008), so 0x00C is answered as an unmapped address,
-+where the specification gives ``FRAMECNT`` at 0x00C.
++The first release 1.1 RTL patch left the APB slave's own address map ending at
++``ERRCNT`` (0x008), so every run failed at its first ``FRAMECNT`` access, which
++ended at once with ``apb_pslverr`` (``read of 00c ended with pslverr after 0
++wait states``). The RTL patch now maps 0x00C on the bus side too, and the whole
++release 1.1 sign-off run recorded in runs/eco_1.1.rst passes every run of this
++bench, with its coverage and mutant checks.
 +
-+For the same reason sign-off's coverage and mutants checks do not run on the
-+release 1.1 sources. Run with the release 1.1 settings on the copy that also
-+decodes 0x00C (section Failing copies), the default draw catches 26 of 30
-+mutants over all modules and 20 of 20 in control logic. Its two mutants in the
-+new logic, a bit of the ``FRAMECNT`` address match inverted and the count's
-+write flag stuck at 0, are caught, the second only by the sweep of
-+``+test=framecnt`` (a write one edge after the insertion edge keeps the frame).
-+Its four survivors are release 1.0 survivors in the table below. The draws with
-+``--seed 1`` and ``--seed 2`` hold no mutant of the count, and every survivor
-+of theirs is in the table too.
++Before that fix, the release 1.1 settings were run on a copy that also decoded
++0x00C. The default draw caught 26 of 30 mutants over all modules and 20 of 20 in
++control logic. Its two mutants in the new logic, a bit of the ``FRAMECNT``
++address match inverted and the count's write flag stuck at 0, were caught, the
++second only by the sweep of ``+test=framecnt`` (a write one edge after the
++insertion edge keeps the frame). Its four survivors are release 1.0 survivors in
++the table below. The draws with ``--seed 1`` and ``--seed 2`` hold no mutant of
++the count, and every survivor of theirs is in the table too.
 +
  Sign-off runs its mutants with the bench of design.json alone, so the bound
  checks never see them (and they could not act on most of them anyway, because
