@@ -17,3 +17,21 @@ baalbek_scd,setup_slack_ns,0.037703
 baalbek_scd,synth_cells,61212
 baalbek_scd,timed_endpoints,50182
 baalbek_scd,wire_length_um,441266
+baalbek_scd_eco,bench_cycles_per_frame,143
+baalbek_scd_eco,bench_frame_latency_cycles,620
+baalbek_scd_eco,bench_lane_interval_max,584
+baalbek_scd_eco,bench_steady_from_ns,4611
+baalbek_scd_eco,bench_steady_to_ns,7532
+baalbek_scd_eco,cell_area_um2,9201.54
+baalbek_scd_eco,core_area_um2,20590
+baalbek_scd_eco,die_area_um2,20865.5
+baalbek_scd_eco,excepted_endpoints,340
+baalbek_scd_eco,exceptions,8
+baalbek_scd_eco,hold_slack_ns,0.008783
+baalbek_scd_eco,max_delays_ns,0.709
+baalbek_scd_eco,period_ns,0.709
+baalbek_scd_eco,power_mw,50.9582
+baalbek_scd_eco,setup_slack_ns,0.026343
+baalbek_scd_eco,synth_cells,61358
+baalbek_scd_eco,timed_endpoints,50326
+baalbek_scd_eco,wire_length_um,453378
