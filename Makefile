@@ -289,7 +289,7 @@ signoff: layout handoff eco-handoff $(MACRO_VIEWS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty verif
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8
-	$(MAKE) -k eco-checks
+	$(MAKE) -k eco-checks eco-chain-timing chain-timing
 
 # The layout picture of runs/, scaled down from the routed block's
 picture: $(REPORTS)/$(DESIGN).route.png

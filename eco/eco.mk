@@ -91,7 +91,7 @@ $(ECO_LAYOUT)/10_final.odb: $(STAMPS)/eco_final.sha
 
 $(ECO_LAYOUT)/$(DESIGN).def: $(ECO_LAYOUT)/10_final.odb ;
 
-.PHONY: eco eco-route eco-layout eco-views eco-handoff eco-handoff-commit eco-signoff-function
+.PHONY: eco eco-route eco-layout eco-views eco-handoff eco-handoff-commit eco-signoff-function eco-chain-timing
 eco-route: $(ECO_LAYOUT)/10_final.odb
 
 # The flow's own reports, GDS, picture and views on the ECO database, by the same rules
@@ -122,3 +122,8 @@ ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 
 eco-signoff-function: $(ECO_SRC)/.patched $(MACRO_VIEWS)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff_eco_function
+
+# The result chain timed flat between two abutted copies of the release 1.1 block
+eco-chain-timing: eco-views
+	$(MAKE) chain-timing CHAIN_VIEWS=$(ECO)/views CHAIN_NETLIST=$(ECO)/views/$(DESIGN).v \
+	  CHAIN_SPEF=$(ECO_LAYOUT)/$(DESIGN).spef CHAIN_MACRO_VIEWS=$(ECO)/macro_views CHAIN_OUT=$(ECO)/chain
