@@ -13,9 +13,11 @@ proof_comma := ,
 proof_space := $(subst ,, )
 PROOF_LIB_LIST = $(subst $(proof_space),$(proof_comma) ,$(patsubst %,'%',$(PROOF_LIBS)))
 
-.PHONY: proofs proof-loader-idle proof-loader-idle-broken proof-child-address proof-child-address-broken mutant-checks
+.PHONY: proofs proof-loader-idle proof-loader-idle-broken proof-child-address proof-child-address-broken proof-framecnt \
+  proof-framecnt-broken mutant-checks
 
-proofs: proof-loader-idle proof-loader-idle-broken proof-child-address proof-child-address-broken mutant-checks
+proofs: proof-loader-idle proof-loader-idle-broken proof-child-address proof-child-address-broken proof-framecnt \
+  proof-framecnt-broken mutant-checks
 
 # Generic gate netlist of one top: proof_netlist(top, sources, netlist)
 define proof_netlist
@@ -123,6 +125,38 @@ proof-child-address-broken:
 	@grep -q "DONE (FAIL" $(PROOFS)/child_address_broken.sby.log && grep -q "Assert failed.*same_lane" $(PROOFS)/child_address_broken.sby.log || \
 	  (tail -5 $(PROOFS)/child_address_broken.sby.log; echo "$@: did not fail on same_lane"; exit 1)
 	@echo "$@: failed as it must, on the idle write address"
+
+# Release 1.1's frame count against a plain 32-bit count (sign-off's mutant 'bit 2 of
+# frame_count[31:24] + 8'd1 stuck at 1', which no bench reaches in 2^24 frames). The proof
+# reads the patched copy of the RTL in $(ECO_SRC), which framecnt.sby names.
+FRAMECNT_TOP_OLD := "frame_count[31:24] <= frame_count[31:24] + 8'd1;"
+FRAMECNT_TOP_NEW := "frame_count[31:24] <= (frame_count[31:24] + 8'd1) | 8'h04;"
+
+proof-framecnt: eco-src
+	@echo "proof-framecnt: the patched frame count against a 32-bit count, by k-induction"
+	@mkdir -p $(PROOFS)/framecnt
+	TMPDIR=/tmp timeout $(PROOF_SBY_SECONDS) $(SBY) -f tests/proofs/framecnt.sby --prefix $(PROOFS)/framecnt/count proof \
+	  > $(PROOFS)/framecnt.sby.log 2>&1 || (grep "DONE\|failed assertion" $(PROOFS)/framecnt.sby.log; exit 1)
+	@grep -q "successful proof by k-induction" $(PROOFS)/framecnt.sby.log || \
+	  (echo "proof-framecnt: not proved"; exit 1)
+	@grep "DONE" $(PROOFS)/framecnt.sby.log
+	@echo "proof-framecnt: proved"
+
+# The same proof on a copy with the survivor's fault. The fault is 2^24 frames from reset,
+# so the base case passes, and the induction step must fail on the top byte and on
+# nothing else.
+proof-framecnt-broken: eco-src
+	@mkdir -p $(PROOFS)/framecnt_broken
+	$(PYTHON) tests/proofs/edit_copy.py $(ECO_SRC)/rtl/scd_config.sv $(PROOFS)/framecnt_broken/scd_config.sv \
+	  --replace $(FRAMECNT_TOP_OLD) $(FRAMECNT_TOP_NEW)
+	@if TMPDIR=/tmp timeout $(PROOF_SBY_SECONDS) $(SBY) -f tests/proofs/framecnt.sby --prefix $(PROOFS)/framecnt_broken/count broken \
+	  > $(PROOFS)/framecnt_broken.sby.log 2>&1; then echo "$@: the count with the stuck top byte bit passed"; exit 1; fi
+	@grep -q "returned FAIL for induction" $(PROOFS)/framecnt_broken.sby.log && \
+	  test "`grep -c 'failed assertion' $(PROOFS)/framecnt_broken.sby.log`" -eq 1 && \
+	  grep -q "failed assertion .*count_top_byte" $(PROOFS)/framecnt_broken.sby.log || \
+	  (tail -5 $(PROOFS)/framecnt_broken.sby.log; echo "$@: did not fail on count_top_byte alone"; exit 1)
+	@grep "failed assertion" $(PROOFS)/framecnt_broken.sby.log
+	@echo "$@: failed as it must, on the top byte"
 
 # Bench runs on copies of the RTL with one survivor each, which the bench's own
 # checks must catch: bench_must_fail(name, run, FILE::OLD::NEW, message)
