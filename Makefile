@@ -302,7 +302,7 @@ worst-paths:
 
 # Continuous integration
 ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-loader-idle-broken \
-  proof-child-address proof-child-address-broken \
+  proof-child-address proof-child-address-broken proof-framecnt proof-framecnt-broken \
   stripe-bench stripe-bench-broken layout ci-flow check-floorplan check-m7 clock-report check-slvt \
   check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken xcheck xcheck-broken equiv \
   eco-signoff-function eco-layout
