@@ -188,7 +188,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``--edit FILE::OLD::NEW`` builds the bench on a copy of the design with one
  text replaced. ``make mutant-checks`` uses it to run the bench on a copy with
  each former sign-off survivor (see Known misses), and fails unless every copy
-@@ -200,11 +333,30 @@
+@@ -200,11 +333,41 @@
    have their own simulations (tests/README.rst).
  * ``LANES`` below 4: the bench assumes four lanes for the lane interval.
  * A clear of ``ERRCNT`` on the very edge of a new frame error.
@@ -215,6 +215,17 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +insertion edge keeps the frame). Its four survivors are release 1.0 survivors in
 +the table below. The draws with ``--seed 1`` and ``--seed 2`` hold no mutant of
 +the count, and every survivor of theirs is in the table too.
++
++The whole release 1.1 sign-off run's draw, on the patched RTL with the 0x00C map,
++catches 26 of 30 mutants over all modules and 19 of 20 in control logic. Its
++survivors are three of release 1.0's kinds (the input buffer's write clock, the
++child address and two partial-sum bits, in the table below) and one in the new
++logic: bit 2 of the top byte's increment (``frame_count[31:24] + 8'd1``) stuck at
++1. The top byte first counts after 2^24 frames, about 2.4 billion cycles, so no
++run from the ports reaches it. ``make proof-framecnt`` proves by k-induction that
++the count is a 32-bit counter modulo 2^32 from reset on, and
++``make proof-framecnt-broken`` shows that the same proof fails on exactly this
++mutant (tests/proofs/README.rst).
 +
  Sign-off runs its mutants with the bench of design.json alone, so the bound
  checks never see them (and they could not act on most of them anyway, because
