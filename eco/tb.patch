@@ -217,11 +217,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +the count, and every survivor of theirs is in the table too.
 +
 +The whole release 1.1 sign-off run's draw, on the patched RTL with the 0x00C map,
-+catches 26 of 30 mutants over all modules and 19 of 20 in control logic. Its
-+survivors are three of release 1.0's kinds (the input buffer's write clock, the
-+child address and two partial-sum bits, in the table below) and one in the new
-+logic: bit 2 of the top byte's increment (``frame_count[31:24] + 8'd1``) stuck at
-+1. The top byte first counts after 2^24 frames, about 2.4 billion cycles, so no
++catches 26 of 30 mutants over all modules and 19 of 20 in control logic. The
++four survivors of the 30 are of release 1.0's kinds in the table below (the input
++buffer's write clock, the child address and two partial-sum bits). The survivor
++of the 20 is in the new logic: bit 2 of the top byte's increment
++(``frame_count[31:24] + 8'd1``) stuck at 1. The top byte first counts after 2^24 frames, about 2.4 billion cycles, so no
 +run from the ports reaches it. ``make proof-framecnt`` proves by k-induction that
 +the count is a 32-bit counter modulo 2^32 from reset on, and
 +``make proof-framecnt-broken`` shows that the same proof fails on exactly this
