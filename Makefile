@@ -305,7 +305,7 @@ ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-
   proof-child-address proof-child-address-broken proof-framecnt proof-framecnt-broken \
   stripe-bench stripe-bench-broken layout ci-flow check-floorplan check-m7 clock-report check-slvt \
   check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken xcheck xcheck-broken equiv \
-  eco-signoff-function eco-layout
+  eco-signoff-function eco-layout eco-check-floorplan eco-equiv eco-equiv-broken
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS) $(BUILD)/eco
