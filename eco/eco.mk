@@ -127,3 +127,7 @@ eco-signoff-function: $(ECO_SRC)/.patched $(MACRO_VIEWS)
 eco-chain-timing: eco-views
 	$(MAKE) chain-timing CHAIN_VIEWS=$(ECO)/views CHAIN_NETLIST=$(ECO)/views/$(DESIGN).v \
 	  CHAIN_SPEF=$(ECO_LAYOUT)/$(DESIGN).spef CHAIN_MACRO_VIEWS=$(ECO)/macro_views CHAIN_OUT=$(ECO)/chain
+
+# The layout picture of runs/, from the ECO's routed block
+eco-picture: eco-layout
+	$(ECO_MAKE) picture

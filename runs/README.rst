@@ -55,12 +55,26 @@ Runs
      - 0
      - 9,134 cells + 4,588 macros
 
-The last row's figures come from ``signoff run signoff/baalbek_scd.toml -j 8
+   * - Release 1.1 ECO: FRAMECNT on the 1.0 database (ECO of ``96c74c1``,
+       sign-off started on ``50cb292``)
+     - GDS, SIGNOFF PASS
+     - +26.3 (sign-off)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 9,202 cells + 4,588 macros
+
+The release 1.1 row comes from ``signoff run signoff/baalbek_scd_eco.toml -j 8
+--record`` (``runs/signoff.csv``, rows ``baalbek_scd_eco``) and is described in
+``runs/eco_1.1.rst``, with what failed on the way. The 1.0 row before it
+comes from ``signoff run signoff/baalbek_scd.toml -j 8
 --record`` on commit ``7cd8b03`` (``runs/signoff.csv``,
 ``runs/signoff_report_excerpt.txt``) and the layout is that of commit ``4ab5464``,
 which a rebuild from a clean checkout reproduced (netlist and DEF byte for byte,
 the GDS but for its time stamps). Records of the
 runs that decided something are in ``runs/*.rst``: ``signoff_first.rst`` (the
 first whole sign-off), ``closure_62.rst`` (the outline at 62%, the strap ends and
-the register-file corners), ``worst_paths.rst`` (the worst paths of the recorded run)
+the register-file corners), ``worst_paths.rst`` (the worst paths of the recorded run), ``eco_1.1.rst`` (release
+1.1's ECO)
 and ``stripe_bench.rst`` (twelve abutted copies).
