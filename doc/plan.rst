@@ -264,6 +264,17 @@ turn into a result FIFO of four entries, and the chain register inserts the
 oldest entry in a cycle without a west beat. A lane is idle again once its beat
 7 has been taken.
 
+From release 1.1 the configuration unit counts the block's decoded frames in
+``FRAMECNT``. It takes ``stat_done`` from the result unit, which follows the
+insertion of each own beat 7 by two edges, so that the result unit and its chain
+paths stay as released. The count is four bytes with a registered flag on each of
+the lower three that marks it at 0xff, so a carry crosses at most one byte in a
+cycle. A 32-bit adder in one cycle missed the clock by 335 ps in the first ECO
+(``runs/eco_1.1.rst``). A write clears the count and drops the one ``stat_done``
+pulse that can still be on its way from a frame inserted before it. The APB side
+keeps its own map of the addresses that end at once with an error, and it maps
+0x00C from release 1.1 on.
+
 Clocks and resets
 =================
 
