@@ -89,6 +89,14 @@ needs = ["build/eco/views/baalbek_scd.v"]
 release = true
 
 [[fault]]
+name = "floorplan_chain_pin_unpaired"
+build = "python3 tests/faults/unpair_chain_pin.py build/eco/layout/baalbek_scd.def"
+command = "python3 scripts/check_floorplan.py build/eco/layout/baalbek_scd.def --start build/layout/3_scan.def --chains build/eco/layout/scan_chains.tsv --added-flops build/eco/layout/eco_cells.tsv"
+says = "1 not, such as res_in_data[7]"
+needs = ["build/eco/layout/baalbek_scd.def", "build/layout/3_scan.def", "build/eco/layout/scan_chains.tsv", "build/eco/layout/eco_cells.tsv"]
+release = true
+
+[[fault]]
 name = "clock_sink_late"
 build = "python3 tests/faults/late_clock_sink.py build/eco/reports/route_clock_arrivals.tsv"
 command = "python3 scripts/clock_report.py build/eco/reports/route_clock_arrivals.tsv"
