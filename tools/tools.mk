@@ -5,8 +5,9 @@ LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 
-# Synthesis: tools/synth.tcl NETLIST STAGES_DIR REPORT_DIR
-SYNTH_CMD = $(GATESYN) tools/synth.tcl
+# Synthesis: tools/synth.tcl NETLIST STAGES_DIR REPORT_DIR, or a copy of it as SYNTH_TOOL's script
+SYNTH_TOOL = $(GATESYN)
+SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
 
 # Place and route: one Tcl script a stage, in OpenROAD's commands
@@ -19,3 +20,4 @@ EQUIV_CMD = $(EQCHECK) --config
 # Steps that the layout scripts leave to the place-and-route tool's own commands
 export FLOW_HOOKS := $(abspath tools/hooks)
 ROUTE_HOOKS := tools/hooks/route_repair.tcl
+ECO_HOOKS := tools/hooks/eco_session.tcl tools/hooks/route_repair.tcl
