@@ -1,6 +1,4 @@
-# Release 1.1: the decoded-frame counter (FRAMECNT) as a functional ECO on the routed
-# release 1.0 database. rtl/ and tb/ stay the frozen design; the patches of eco/ are
-# applied to a copy in the build folder, and every ECO output lives under $(ECO).
+# Release 1.1 ECO
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
@@ -13,8 +11,8 @@ ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN).v
 
 .PHONY: eco-src eco-synth eco-diff
 
-# The patched copy: rtl/, tb/, the synthesis script and the constraints, with every patch
-# of eco/ applied in name order
+# Copy rtl/, tb/, the synthesis script and the constraints, and apply every patch of eco/
+# in name order. rtl/ and tb/ stay release 1.0's, so that make still rebuilds its database.
 $(STAMPS)/eco_src.sha: FORCE
 	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) eco/eco.mk)
 
@@ -36,7 +34,7 @@ $(STAMPS)/eco_rtl.sha: $(ECO_SRC)/.patched FORCE
 $(ECO_NETLIST): $(STAMPS)/eco_rtl.sha
 	@mkdir -p $(ECO_SYNTH)
 	@rm -rf $(ECO_SYNTH)/stages
-	$(call timed,eco_synth,$(GATESYN) $(ECO_SRC)/tools/synth.tcl $@ $(ECO_SYNTH)/stages $(ECO_REPORTS)/synth)
+	$(call timed,eco_synth,$(SYNTH_TOOL) $(ECO_SRC)/tools/synth.tcl $@ $(ECO_SYNTH)/stages $(ECO_REPORTS)/synth)
 
 eco-synth: $(ECO_NETLIST)
 
@@ -68,7 +66,7 @@ $(ECO)/macro_views/%: $(BUILD)/macro_views/%
 
 $(STAMPS)/eco_route.sha: $(ECO_PATCH) $(LAYOUT)/10_final.odb $(LAYOUT)/scan_chains.tsv $(ECO_MACRO_VIEWS) FORCE
 	$(call stamp,$(ECO_PATCH) $(LAYOUT)/10_final.odb $(LAYOUT)/scan_chains.tsv eco/eco_route.tcl \
-	  eco/apply_patch.tcl $(ECO_FLOW) $(ECO_MACRO_VIEWS))
+	  eco/apply_patch.tcl $(ECO_HOOKS) $(ECO_FLOW) $(ECO_MACRO_VIEWS))
 
 $(ECO_LAYOUT)/3_eco_route.odb: $(STAMPS)/eco_route.sha
 	@mkdir -p $(ECO_LAYOUT) $(ECO_REPORTS)
@@ -78,7 +76,7 @@ $(ECO_LAYOUT)/1_eco_netlist.odb $(ECO_LAYOUT)/2_eco_place.odb $(ECO_LAYOUT)/scan
   $(ECO_LAYOUT)/eco_cells.tsv $(ECO_LAYOUT)/start_cells.txt: $(ECO_LAYOUT)/3_eco_route.odb ;
 
 $(STAMPS)/eco_repair.sha: $(ECO_LAYOUT)/3_eco_route.odb FORCE
-	$(call stamp,$(ECO_LAYOUT)/3_eco_route.odb eco/eco_repair.tcl $(ROUTE_HOOKS) $(ECO_FLOW))
+	$(call stamp,$(ECO_LAYOUT)/3_eco_route.odb eco/eco_repair.tcl $(ECO_HOOKS) $(ECO_FLOW))
 
 $(ECO_LAYOUT)/4_eco_repair.odb: $(STAMPS)/eco_repair.sha
 	$(call timed,eco_repair,$(ECO_ENV) $(PNR_CMD) eco/eco_repair.tcl)

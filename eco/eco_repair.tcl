@@ -24,7 +24,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Repair setup and hold on the extracted wires, routing each round again. The flow's own
 # routed repair is the tool's step (tools/hooks/route_repair.tcl).
-set_opt_config -area_per_period 100
+source $::env(FLOW_HOOKS)/eco_session.tcl
+eco_repair_price
 unset_dont_use $hold_cells
 set route_setup_margin 40
 source $::env(FLOW_HOOKS)/route_repair.tcl

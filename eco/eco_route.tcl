@@ -34,8 +34,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: [llength $held] placed cells held"
 
-# Open the incremental session before the edits, so that only changed nets are routed again
-follow_edits
+# Open the incremental session before the edits, so that only changed nets are routed
+# again. The session is the tool's own step (tools/hooks/eco_session.tcl).
+source $::env(FLOW_HOOKS)/eco_session.tcl
+eco_session_open
 
 source $root/eco/apply_patch.tcl
 write_db $layout_dir/1_eco_netlist.odb
@@ -58,7 +60,7 @@ repair_design
 # Repair setup and hold on the new paths, with the delay cells freed for hold as the
 # flow's own repair does. The new cells are a few hundred in a block of 70,000, so area
 # is priced low against the period.
-set_opt_config -area_per_period 100
+eco_repair_price
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -69,7 +71,7 @@ eco_release_start $kept
 write_db $layout_dir/2_eco_place.odb
 
 # Route the changed nets, globally and then in detail on the guides
-set result [follow_edits]
+set result [eco_session_route]
 puts "eco: the global route of the changed nets gave $result"
 # The router stops a call once its count no longer falls; a further call goes on from its
 # wires, so call it again while that helps
