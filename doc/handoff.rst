@@ -9,6 +9,12 @@ the GDS. ``make handoff`` writes them all from the routed database
 their SHA-256 sums, which it also writes to ``build/handoff/SHA256SUMS``. The
 tools that run each step are listed in ``tools/README.rst``.
 
+``handoff/`` holds release 1.1's views. ``make eco-handoff`` writes them by the
+same rules from the ECO database (``build/eco/layout/10_final.odb``) into
+``build/eco/handoff``, and ``make eco-handoff-commit`` copies them into
+``handoff/``. For release 1.1 every build path below therefore lies under
+``build/eco``. Release 1.0's views stay in the history at commit 13f90f4.
+
 Files
 =====
 
@@ -58,11 +64,13 @@ Each committed view begins with a comment that says it is generated, which
 scripts write it and that ``make handoff`` makes it. These lines replace the
 writing tool's own first comment lines, which carry its version. The views hold
 no date, path or host name, so two runs on the same routed block give the same
-bytes. After a new layout, run ``make handoff-commit``, which builds the
-hand-off and copies the seven views into ``handoff/``, and commit them. Sign-off
-compares each committed view with the one in ``build/handoff`` (the
-``[[rebuilt]]`` entries of ``signoff/baalbek_scd.toml``), so ``make handoff``
-must run before it.
+bytes. After a new layout, run ``make handoff-commit`` (``make
+eco-handoff-commit`` after a new ECO database), which builds the hand-off and
+copies the seven views into ``handoff/``, and commit them. Sign-off compares each
+committed view with the one in ``build/eco/handoff`` (the ``[[rebuilt]]``
+entries of ``signoff/baalbek_scd_eco.toml``), so ``make eco-handoff`` must run
+before it. Release 1.0's configuration no longer compares views, since
+``handoff/`` holds release 1.1's.
 
 Abstract
 ========
@@ -150,7 +158,8 @@ The models follow these rules, which you need when you time the top with them:
   ``max_clock_tree_path``) carry no derate, so the top derates them as cell
   delays.
 * ``minimum_period`` includes the block's setup uncertainty of 25 ps, because
-  paths inside the block are not timed again at the top.
+  paths inside the block are not timed again at the top. It is the least period
+  that the routed block's own timing needs.
 * The reset inputs are modelled as plain paths to their synchronisers. Their
   bound of one decoder period, without clock latency, must be set again in the
   top's constraints.
@@ -165,6 +174,14 @@ reads the pulse width check of every register and macro clock pin, and writes
 the widest need of each clock and level. ``scripts/liberty_pulse_width.py`` puts
 those widths into the written Liberty and reads the result back. The unedited
 model stays in ``build/views`` as ``baalbek_scd_<corner>.model.lib``.
+
+The ``minimum_period`` of each clock is now written from the same session's
+timing too. On release 1.1 the model writer timed the 36 flip-flops that the ECO
+hung on existing clock leaves apart from timing, and asked 587.19 ps of ``clk``
+at TT where timing needs 494.98 ps, and 438.80 against 378.87 ps at FF, in the
+release run. The session therefore writes each clock's least period, with its
+uncertainty, to ``baalbek_scd_<corner>.period.tsv`` (``flow/timing_view.tcl``),
+and ``scripts/liberty_pulse_width.py`` puts it into the model.
 
 Checks
 ======
@@ -197,15 +214,24 @@ each model table at that point. Each clock launches the port delays in turn.
 Setup, hold, the least period and the pulse widths are timed with the derates
 and the delays without them, as in the models. The check fails on a missing
 corner, an arc that either side lacks, or a line of a model that it cannot
-read. Output slews are not compared. Note that the pulse widths of the models
-come from the same timing, so for them the check confirms the edit of the model
-rather than the model writer.
+read. Output slews are not compared. Note that the pulse widths and least
+periods of the models come from the same timing, so for those arcs the check
+confirms the edit of the model rather than the model writer.
+
+For release 1.1, ``make eco-check-liberty``, ``make eco-check-lef-pins`` and
+``make eco-check-slvt`` run the same checks on ``build/eco``. ``make
+check-views-broken`` spoils release 1.0's views only, and no ECO target runs it
+on ``build/eco``.
 
 Sign-off plants one fault for each of the project's own checks in a copy of
 the project and its build, and requires that the check passes without it and
 fails with it (``[[fault]]`` in ``signoff/baalbek_scd.toml``, release runs
-only). Each fault is a script in ``tests/faults`` that edits one built file, and
-each check runs directly on the built files, so the copy is not laid out again.
+only). ``signoff/baalbek_scd_eco.toml`` plants the same six faults in release
+1.1's build, the floorplan fault in the ECO's routed DEF. The configuration of
+release 1.1's release run, at commit 33ec332, held five of them, without the
+floorplan fault. Each fault is a script in ``tests/faults`` that edits one built
+file, and each check runs directly on the built files, so the copy is not laid
+out again.
 
 .. list-table::
    :header-rows: 1
