@@ -268,9 +268,11 @@ out again.
 Results
 =======
 
-The figures below come from ``make check-liberty`` within ``make signoff`` of
-the release run, on a clean checkout of commit 5ea7e18 with an empty build
-folder (``runs/release_1.0.txt``). Its routed block is that of commit 4ab5464.
+The figures below are release 1.1's. They come from ``make eco-check-liberty``,
+``make eco-check-lef-pins`` and ``make eco-check-slvt``, which ``make -k
+eco-checks`` runs within ``make signoff`` of the release run, on a clean checkout
+of commit 33ec332 with an empty build folder. The routed block is the ECO database
+that the same run built (``build/eco/layout/10_final.odb``).
 
 Largest difference of model from timing, in ps, per arc class and corner
 (model minus timing, at the arc named in the ``check-liberty`` log):
@@ -284,11 +286,11 @@ Largest difference of model from timing, in ps, per arc class and corner
      - TT
      - FF
    * - setup (801 values)
-     - +1.17
-     - +0.88
-     - +0.66
+     - +0.33
+     - +0.22
+     - +0.18
    * - hold (798)
-     - +0.01
+     - -0.01
      - -0.01
      - +0.01
    * - clock to output, late (398)
@@ -296,30 +298,37 @@ Largest difference of model from timing, in ps, per arc class and corner
      - +0.33
      - +0.44
    * - clock to output, early (398)
-     - -0.31
-     - -0.30
-     - -0.22
+     - -0.28
+     - -0.26
+     - -0.20
    * - clock tree path, late and early (8)
      - 0.00
-     - -0.01
+     - +0.01
      - 0.00
    * - least period (2)
-     - +0.11
-     - +0.08
-     - +0.10
+     - 0.00
+     - 0.00
+     - 0.00
    * - pulse width, high and low (4)
      - 0.00
      - 0.00
      - 0.00
    * - ``clk`` pulse width before the edit, high and low
-     - +19.71, +20.84
-     - +15.28, +15.77
-     - +12.77, +12.98
+     - +19.71, +20.85
+     - +15.29, +17.09
+     - +12.76, +14.28
+   * - ``clk`` least period before the edit
+     - +3.23
+     - +92.21
+     - +59.93
 
 Each model holds 2,409 arc values, and ``check-liberty`` finds no miss at any
-corner. The closest to its limit is the setup of ``apb_paddr[2]`` at SS, 1.17 ps
-against an allowed 10 ps. Without the edit, the ``clk`` pulse widths would miss
-at every corner.
+corner. The closest to its limit is the late clock to output of
+``res_out_data[12]`` at SS, 0.69 ps against an allowed 11.35 ps (3% of
+378.40 ps). Without the edit, the ``clk`` pulse widths would miss at every
+corner, and the ``clk`` least period at TT and FF. The rows before the edit
+compare the model writer's own model (``baalbek_scd_<corner>.model.lib``) with
+the same timing.
 
 .. list-table::
    :header-rows: 1
@@ -328,14 +337,15 @@ at every corner.
    * - Item
      - Result
    * - abstract
-     - 101.952 x 204.66 um, 608 pins (606 signal, 2 supply), 6,841 M7
+     - 101.952 x 204.66 um, 608 pins (606 signal, 2 supply), 7,431 M7
        shapes as drawn, none on a reserved track
    * - chain pins
      - 144 of 144 west pins at their east partner's offset and layer (M4 and
        M6)
    * - SLVT share
-     - 0 of 70,840 logic cells (0%)
+     - 0 of 71,543 logic cells (0%)
 
-The views take about 50 s, the Liberty check a few seconds. The models cover
-the functional mode only. The shift mode has its constraints in the hand-off but
-no model.
+The M7 shapes are counted by ``scripts/abstract_lef.py`` in ``make
+eco-handoff`` of the same run. The views take about 40 s, the Liberty check's
+timing about 10 s. The models cover the functional mode only. The shift mode has
+its constraints in the hand-off but no model.
