@@ -10,9 +10,13 @@ registers are specified in the interface document (BAALBEK-SCD interface), and
 the views that you receive are described in the hand-off document (BAALBEK-SCD
 hand-off views).
 
-Unless a figure says otherwise, it was read from the routed block of commit
-4ab5464 (``build/layout``), whose flow scripts and constraints are unchanged up
-to the commit of these notes.
+The figures are those of release 1.1, which adds the register ``FRAMECNT`` as an
+ECO on release 1.0's routed block. Unless a figure says otherwise, it was read
+from the outputs of release 1.1's release run, ``make signoff`` on a clean
+checkout of commit 33ec332 with an empty build folder, which rebuilds release
+1.0's routed block (``build/layout``) and the ECO database on it
+(``build/eco/layout``). These notes with release 1.0's figures are those of
+commit 4b4afbc.
 
 Outline and abutment
 ====================
@@ -45,10 +49,11 @@ Pins
 
 Every signal pin sits on the die edge, and its offset is the centre of the pin
 measured from the south-west corner (x on the south and north edges, y on the
-west and east edges). The table is read from the routed DEF
-(``build/layout/baalbek_scd.def``), and the committed pin-order file
-(``handoff/baalbek_scd.pins.tsv``) lists the same 606 pins with the same edges,
-layers and offsets line for line.
+west and east edges). The table is read from the pin-order file that the release
+run wrote from the ECO database (``build/eco/views/baalbek_scd.pins.tsv``). It
+lists the same 606 pins with the same edges, layers and offsets line for line as
+the committed ``handoff/baalbek_scd.pins.tsv`` and as release 1.0's, because the
+ECO keeps every pin (sign-off's ``frozen`` check).
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +112,10 @@ M6 pins at y = 186.128 + 0.192i um (i = 0 to 71), so the chain takes 13.7 um of
 each edge over the control strip. Every ``res_out_*`` pin has exactly the
 offset and layer of its ``res_in_*`` partner, so the east pins of one copy
 meet the west pins of the next without wires. ``scripts/check_lef_pins.py`` on
-the committed abstract (``handoff/baalbek_scd.lef``) reports "144 of 144 west
-chain pins at their east partner's offset and layer" and PASS. Route the chain
+release 1.1's abstract (``make eco-check-lef-pins`` in the release run, on
+``build/eco/views/baalbek_scd.lef``, which is the committed
+``handoff/baalbek_scd.lef`` below its header) reports "144 of 144 west chain
+pins at their east partner's offset and layer" and PASS. Route the chain
 of the westmost copy from your own logic, take the chain of the eastmost copy
 into it, and leave the pins between copies unrouted.
 
@@ -122,10 +129,10 @@ the mean ``clk`` arrival at the block's registers, with 25 ps of setup and 8 ps
 of hold uncertainty. That leaves 334 ps inside the block from the west pins to
 the chain register and 324 ps from the chain register to the east pins. The
 slacks below are the worst over all 144 pins in the sign-off timing checks of
-the routed block (the whole run ``signoff run signoff/baalbek_scd.toml -j 8
---record`` on commit 7cd8b03, reports in ``build/signoff/baalbek_scd/timing/func``),
-functional mode, with 5% derates. That run passes with a worst setup slack of 37.7 ps at
-SS and a worst hold slack of 8.8 ps at FF over the whole block.
+the ECO's routed block (``signoff run signoff/baalbek_scd_eco.toml -j 8`` in
+the release run, reports in ``build/signoff/baalbek_scd_eco/timing/func``),
+functional mode, with 5% derates. That run passes with a worst setup slack of
+26.3 ps at SS and a worst hold slack of 8.8 ps at FF over the whole block.
 
 .. list-table::
    :header-rows: 1
@@ -137,29 +144,29 @@ SS and a worst hold slack of 8.8 ps at FF over the whole block.
      - FF (ps)
      - Worst pin
    * - ``res_in_*`` to chain register, setup
-     - 38.1
-     - 120.3
-     - 162.3
+     - 35.7
+     - 118.5
+     - 160.3
      - ``res_in_valid``
    * - ``res_in_*`` to chain register, hold
-     - 41.7
-     - 30.0
-     - 21.4
+     - 41.9
+     - 30.1
+     - 20.9
      - ``res_in_data[4]``
    * - chain register to ``res_out_*``, setup
-     - 146.5
-     - 205.0
-     - 237.4
+     - 146.8
+     - 205.2
+     - 238.2
      - ``res_out_data[77]``
    * - chain register to ``res_out_*``, hold
-     - 89.7
+     - 89.5
      - 61.2
-     - 45.1
+     - 45.6
      - ``res_out_data[38]``
 
-At SS the input side uses 296 ps of its 334 ps, most of it in the buffer tree
+At SS the input side uses 298 ps of its 334 ps, most of it in the buffer tree
 of ``res_in_valid``, which selects between the west beat and an own beat for all
-144 bits. The output side uses 178 ps of its 324 ps.
+144 bits. The output side uses 177 ps of its 324 ps.
 
 Between two abutted copies the chain is one flat path from the chain register
 of copy k to the chain register of copy k + 1. ``make chain-timing`` times
