@@ -171,16 +171,18 @@ of ``res_in_valid``, which selects between the west beat and an own beat for all
 Between two abutted copies the chain is one flat path from the chain register
 of copy k to the chain register of copy k + 1. ``make chain-timing`` times
 that path flat on a top of two copies whose ``clk`` pins see the clock at the
-same time. It is timed once with the block's timing models at SS and FF, which
-match the committed views of release 1.0 line for line below their header, as
-your timing will use them. It is timed again with the routed netlist of each copy and
-the block's extracted parasitics, with each chain net joined at its abutted pin.
-Both take the block's period and uncertainties and the 5% derates of the
-sign-off timing, in the functional mode. The table gives the worst slack over
-all 144 chain bits from ``make chain-timing`` on commit 3020774, run on the
-views and parasitics that ``make signoff`` rebuilt from commit 1e4deb9
-(``build/chain/summary.tsv``). The method is described in the chain timing notes
-(Chain timing between abutted copies).
+same time, and ``make eco-chain-timing`` does the same with release 1.1's
+views, netlist and parasitics. It is timed once with the block's timing models
+at SS and FF, as your timing will use them (release 1.1's match the committed
+views line for line below their header). It is timed again with the routed netlist of each
+copy and the block's extracted parasitics, with each chain net joined at its
+abutted pin. Both take the block's period and uncertainties and the 5% derates
+of the sign-off timing, in the functional mode. The table gives the worst slack
+over all 144 chain bits from ``make eco-chain-timing``
+(``build/eco/chain/summary.tsv``) and, for release 1.0, from ``make
+chain-timing`` (``build/chain/summary.tsv``), both run by ``make signoff`` in
+the release run. The method is described in the chain timing notes (Chain
+timing between abutted copies).
 
 .. list-table::
    :header-rows: 1
@@ -191,38 +193,57 @@ views and parasitics that ``make signoff`` rebuilt from commit 1e4deb9
      - SS, netlist (ps)
      - FF, models (ps)
      - FF, netlist (ps)
-   * - setup
-     - 241.1
-     - 245.0
-     - 438.9
-     - 442.0
-   * - hold
-     - 138.8
-     - 141.8
-     - 73.1
-     - 75.6
+   * - setup, release 1.1
+     - 238.88
+     - 242.85
+     - 437.63
+     - 440.80
+   * - hold, release 1.1
+     - 139.10
+     - 142.01
+     - 73.24
+     - 75.75
+   * - setup, release 1.0
+     - 241.07
+     - 245.04
+     - 438.85
+     - 442.03
+   * - hold, release 1.0
+     - 138.84
+     - 141.76
+     - 73.06
+     - 75.57
 
-The models give 4.0 ps (SS) and 3.2 ps (FF) less setup slack than the netlist,
-and 2.9 ps (SS) and 2.5 ps (FF) less hold slack. Bit by bit they give 2.8 to
-7.1 ps less setup slack at both corners, and from 3.2 ps less to 1.6 ps more
-hold slack. They give more hold slack than the netlist only on
-``res_in_data[63]`` and ``res_in_data[76]``, by at most 1.6 ps (at FF), and
-neither of these bits holds the worst path.
+On release 1.1 the models give 4.0 ps (SS) and 3.2 ps (FF) less setup slack
+than the netlist, and 2.9 ps (SS) and 2.5 ps (FF) less hold slack. Bit by bit
+they give 2.8 to 7.6 ps less setup slack at both corners, and from 3.2 ps less
+to 2.1 ps more hold slack. They give more hold slack than the netlist only on
+``res_in_data[63]``, ``res_in_data[69]`` and ``res_in_data[76]`` at SS and on
+these and ``res_in_data[29]``, ``res_in_data[32]`` and ``res_in_data[79]`` at FF,
+by at most 2.1 ps (``res_in_data[63]`` at SS), and none of these bits holds the
+worst path. Release 1.0 gives the same worst differences, 2.8 to 7.1 ps less
+setup slack bit by bit, and more hold slack only on ``res_in_data[63]`` and
+``res_in_data[76]``, by at most 1.6 ps.
 
 If ``clk`` reaches copy k + 1 later than copy k, the difference adds to the
 setup slack of the path and comes off its hold slack. If it arrives earlier,
 the reverse applies. With the worst slack of both corners and both methods,
-``clk`` at copy k + 1 may therefore arrive up to 241.0 ps before and up to
-73.0 ps after ``clk`` at copy k. Hold binds, at FF with the models. Your clock
-tree must keep each copy's ``clk`` within this window of its west neighbour's.
-``make chain-timing-offset CHAIN_OFFSET=73`` applies the offset as source
-latency at the ``clk`` pin of copy k + 1 and passes with 0.06 ps of hold slack,
-while 74 ps fails on hold at FF. On the setup side, -241 ps passes and -242 ps
-fails at SS. ``make chain-timing-broken`` applies 80 ps and fails as it must,
-with -6.9 ps of hold slack at FF. The window assumes both copies at one corner
-and ``clk`` at zero slew at both pins. These figures are those of release 1.0,
-and the same targets take the views, netlist, parasitics and register-file views
-of a later release as arguments.
+``clk`` at copy k + 1 may therefore arrive up to 238.88 ps before and up to
+73.24 ps after ``clk`` at copy k on release 1.1 (``make eco-chain-timing``
+prints the window [-238.88, +73.24] ps), and up to 241.07 ps before and 73.06 ps
+after on release 1.0. Hold binds, at FF with the models. Your clock tree must
+keep each copy's ``clk`` within this window of its west neighbour's. The window
+assumes both copies at one corner and ``clk`` at zero slew at both pins.
+
+The edges of the window were tried only on release 1.0's views, for the notes of
+commit 4b4afbc. ``make chain-timing-offset CHAIN_OFFSET=73`` applies the offset
+as source latency at the ``clk`` pin of copy k + 1 and passed with 0.06 ps of
+hold slack, while 74 ps failed on hold at FF. On the setup side, -241 ps passed
+and -242 ps failed at SS. ``make chain-timing-broken`` applies 80 ps and failed
+as it must, with -6.9 ps of hold slack at FF. The release run does not run these
+targets, and no run of them on release 1.1's views is recorded. They take the
+views, netlist, parasitics and register-file views of a release as arguments, as
+``make eco-chain-timing`` passes them.
 
 The chain carries the beats of every copy, so you must give each copy its own
 instance number in ``CTRL`` bits [11:8] over APB before you set its enable. The
