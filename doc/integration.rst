@@ -255,18 +255,14 @@ Clock
 The ``clk`` tree starts at the ``clk`` pin and reaches every flip-flop and every
 register-file clock pin. Balance the chip's tree to the insertion delay below.
 The SS and FF figures are from ``python3 scripts/clock_report.py
-build/reports/route_clock_arrivals.tsv`` (``make clock-report``), which the
-flow writes on the routed database with its extracted parasitics. The TT figures
-come from an STA session of the router on the same database and SPEF
-(``build/layout/baalbek_scd.spef``) with the TT cell libraries and the register
-files' typical view, as ``flow/load.tcl`` reads them for ``timing_corners
-{tt}``, and the arrivals written as ``flow/clock_arrivals.tcl`` writes them. That
-session is not part of the flow, so the TT row is not rebuilt by ``make``. The
-recorded sign-off run on commit 7cd8b03 gives its own clock figures
-(``clock_arrival_clk_func_*_ns`` in its report) of 236.4 ps at SS, 179.4 ps at TT
-and 147.3 ps at FF. Each figure is a late arrival with the 5% derate,
-from the ``clk`` port driven by the constraints' ``BUFx8`` cell, over all 11,093
-sinks (38 of them register-file clock pins).
+build/eco/reports/route_clock_arrivals.tsv`` (``make eco-clock-report``, run by
+``make signoff`` in the release run), which the flow writes on the ECO's routed
+database with its extracted parasitics. Each is a late arrival with the 5%
+derate, from the ``clk`` port driven by the constraints' ``BUFx8`` cell, over
+all 11,129 sinks (38 of them register-file clock pins). The flow writes these
+arrivals at SS and FF only. Release 1.0's TT row came from an STA session of the
+router outside the flow, which was not repeated for release 1.1, so the table
+gives no arrival at TT.
 
 .. list-table::
    :header-rows: 1
@@ -279,31 +275,42 @@ sinks (38 of them register-file clock pins).
      - Chain registers (ps)
      - Model, early to late (ps)
    * - SS
-     - 282.4
-     - 247.6
+     - 282.6
+     - 247.9
      - 34.7
-     - 249.0 to 254.8
+     - 249.2 to 255.1
      - 207.5 to 254.7
    * - TT
-     - 213.8
-     - 186.7
-     - 27.1
-     - 188.0 to 193.2
+     - not timed
+     - not timed
+     - not timed
+     - not timed
      - 159.3 to 195.3
    * - FF
-     - 175.5
-     - 150.4
+     - 175.6
+     - 150.5
      - 25.1
-     - 154.0 to 159.0
-     - 130.5 to 161.7
+     - 154.1 to 159.1
+     - 130.6 to 161.7
 
 The limits are 380 ps of insertion delay and 60 ps of skew at SS and FF. The
-latest sinks are register-file clock pins at every corner. The last column is
-the ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` (rising, at
-zero input slew) in the committed timing models. The models carry no derate and
-no port driver, which the chip's timing adds. The ``apb_clk`` tree starts at its
-own north pin and serves only the control strip, with late arrivals of 63.5 to
-66.7 ps at SS, 47.8 to 50.6 ps at TT and 38.9 to 41.8 ps at FF.
+latest sinks are register-file clock pins at SS and FF. The last column is the
+``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` (rising, at zero
+input slew) in the committed timing models. The models carry no derate and no
+port driver, which the chip's timing adds. The 36 flip-flops that the ECO added
+hang on existing clock leaves, and ``clk`` reaches them at 254.2 to 262.0 ps at
+SS and 156.6 to 162.9 ps at FF, inside the range of the other sinks.
+
+Sign-off's own clock figures (``clock_arrival_clk_func_*_ns`` in the report of
+``signoff run signoff/baalbek_scd_eco.toml`` in the release run) are 237.0 ps at
+SS, 179.8 ps at TT and 147.6 ps at FF. Each is the mean ``clk`` arrival at the
+flip-flops in sign-off's own timing, from which it counts the port budgets, so
+it is not an insertion delay and does not compare with the columns above. It is
+the only TT arrival that the release run gives.
+
+The ``apb_clk`` tree starts at its own north pin and serves only the control
+strip, with late arrivals of 63.6 to 66.9 ps at SS and 39.0 to 41.9 ps at FF
+(the same arrival file).
 
 Stripe reset
 ============
