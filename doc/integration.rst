@@ -389,9 +389,9 @@ only. The M9 straps end 0.261 um inside the south and north edges.
 Power and IR drop
 =================
 
-The figures below are from the same whole sign-off run on commit 7cd8b03
-(report in ``build/signoff/baalbek_scd``). Power is taken on the bench's sustained workload at TT,
-0.7 V, with ``clk`` at 709 ps. Each register file counts at 1.2 mW (64x64) or
+The figures below are from the same sign-off run of the release run (report in
+``build/signoff/baalbek_scd_eco``). Power is taken on the bench's sustained
+workload at TT, 0.7 V, with ``clk`` at 709 ps. Each register file counts at 1.2 mW (64x64) or
 1.6 mW (128x64), and glitch power is left out, so the figures are estimates.
 
 .. list-table::
@@ -401,32 +401,32 @@ The figures below are from the same whole sign-off run on commit 7cd8b03
    * - Figure
      - Value
    * - total power at TT
-     - 51.46 mW, 26.84 mW of it in the register files
+     - 50.96 mW, 26.83 mW of it in the register files
    * - supply current at 0.7 V
-     - 73.5 mA on each of ``VDD`` and ``VSS``
+     - 72.8 mA on each of ``VDD`` and ``VSS``
    * - current per M9 pin, mean over 8 straps
-     - 9.19 mA
+     - 9.10 mA
    * - current per M9 pin, largest
-     - 11.85 mA (``VDD``, x = 73.872 um), 13.28 mA (``VSS``, x = 80.244 um)
+     - 11.77 mA (``VDD``, x = 73.872 um), 13.19 mA (``VSS``, x = 80.244 um)
    * - power density over the 20,865.5 um2 die
-     - 2.47 W/mm2
+     - 2.44 W/mm2
    * - static drop on ``VDD``, fed at its M9 pins
-     - 0.66% (4.60 mV), worst at x = 68.634, y = 62.640 um
+     - 0.64% (4.49 mV), worst at x = 68.634, y = 62.640 um
    * - static drop on ``VSS``, fed at its M9 pins
-     - 0.98% (6.84 mV), worst at x = 50.166, y = 34.290 um
+     - 0.97% (6.82 mV), worst at x = 50.166, y = 34.290 um
 
 The current per pin is the current through the V8 vias under each M9 strap in
 the drop analysis's current report (``ir/VDD.current.csv`` and
-``ir/VSS.current.csv`` of that run), which adds up to the 73.5 mA of the total
-power. The outermost strap of each net carries the least, 4.84 mA on ``VDD``
-and 4.89 mA on ``VSS``.
+``ir/VSS.current.csv`` of that run), which adds up to the 72.8 mA of the total
+power. The outermost strap of each net carries the least, 4.76 mA on ``VDD``
+and 4.82 mA on ``VSS``. Release 1.0 drew 51.46 mW and 73.5 mA in the same run,
+and its drop was 0.66% on ``VDD`` and 0.98% on ``VSS``.
 
 The block is the only level of this design's hierarchy, so sign-off holds it to
 the whole static drop limit of 2% (14 mV) on each rail, measured from its M9 pins
-as ideal supplies. The block's own drop is 0.66% on ``VDD`` and 0.98% on
-``VSS``. The drop of the chip's
-grid down to the M9 pins adds to these figures, so the chip must keep its own
-drop within what is left of its limit per rail.
+as ideal supplies. The block's own drop is 0.64% on ``VDD`` and 0.97% on
+``VSS``. The drop of the chip's grid down to the M9 pins adds to these figures,
+so the chip must keep its own drop within what is left of its limit per rail.
 
 Layers over the block
 =====================
