@@ -338,13 +338,16 @@ start state with this rule at both clock sets and with the synchronisers
 resolving on the third edge, and passes. ``make stripe-bench-broken`` holds
 ``rst_n`` low for 14 edges and lets a stale beat of copy 0 out of the east end
 one edge after ``rst_n`` rises. Both runs, on commit 2e06ad6, are recorded in
-the run record Stripe bench.
+the run record Stripe bench. The stripe bench simulates release 1.0's RTL. No
+run of it on release 1.1's patched copy is recorded.
 
 Supply pins and grid
 ====================
 
-The ``VDD`` and ``VSS`` pins are on M8 and M9 only. These shapes are read from
-the routed DEF and are the same in the committed abstract.
+The ``VDD`` and ``VSS`` pins are on M8 and M9 only. These shapes were read from
+release 1.0's routed DEF. The ECO keeps every M8 and M9 wire (sign-off's
+``frozen`` check), and the supply pins of release 1.1's abstract in the release
+run are line for line those of release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -439,9 +442,10 @@ Over a copy you may draw only these:
 
 Every other shape on M1 to M9 over the block belongs to the block. The layout
 carries a routing blockage on each reserved track over the whole height, and
-``python3 scripts/check_m7.py build/layout/baalbek_scd.def`` (``make
-check-m7``) reports that 531 of 531 reserved tracks are blocked and that none of
-the 32,754 M7 shapes of the routed block is on one. The abstract keeps M7 as
+``python3 scripts/check_m7.py build/eco/layout/baalbek_scd.def`` (``make
+eco-check-m7`` in the release run) reports that 531 of 531 reserved tracks are
+blocked and that none of the 34,560 M7 shapes of release 1.1's routed block is on
+one (32,754 on release 1.0's). The abstract keeps M7 as
 drawn, so your router sees the reserved tracks open. Because 101.952 um is 531
 times 0.192 um, the reserved tracks continue at the same pitch across the
 boundary between copies.
@@ -454,7 +458,9 @@ the routed database together with the files that stay build outputs. It writes
 all of them to ``build/handoff`` and prints their SHA-256 sums, which it also
 writes to ``build/handoff/SHA256SUMS``. Check the copies that you receive
 against those sums. After a new layout, ``make handoff-commit`` copies the
-rebuilt views into ``handoff/``.
+rebuilt views into ``handoff/``. For release 1.1, ``make eco-handoff`` builds
+them from the ECO database into ``build/eco/handoff`` in the same way, and
+``make eco-handoff-commit`` copies them into ``handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +492,9 @@ rebuilt views into ``handoff/``.
      - layout, with the register files as empty cells
      - ``make handoff``
 
-The committed views (commit 18f9f06) are byte for byte those that ``make
-handoff`` builds from the routed block of commit 4ab5464. The timing models
-cover the functional mode only, and the hand-off document gives the rules that
-they follow when you time the top with them.
+The committed views are release 1.1's, last changed at commit 1c5ac7e. In the
+release run they were byte for byte those that ``make eco-handoff`` built from
+the ECO database (the ``[[rebuilt]]`` check of ``signoff/baalbek_scd_eco.toml``,
+7 of 7). Release 1.0's views stay in the history at commit 13f90f4. The timing
+models cover the functional mode only, and the hand-off document gives the rules
+that they follow when you time the top with them.
