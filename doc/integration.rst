@@ -168,21 +168,21 @@ At SS the input side uses 298 ps of its 334 ps, most of it in the buffer tree
 of ``res_in_valid``, which selects between the west beat and an own beat for all
 144 bits. The output side uses 177 ps of its 324 ps.
 
-Between two abutted copies the chain is one flat path from the chain register
-of copy k to the chain register of copy k + 1. ``make chain-timing`` times
-that path flat on a top of two copies whose ``clk`` pins see the clock at the
-same time, and ``make eco-chain-timing`` does the same with release 1.1's
-views, netlist and parasitics. It is timed once with the block's timing models
-at SS and FF, as your timing will use them (release 1.1's match the committed
-views line for line below their header). It is timed again with the routed netlist of each
-copy and the block's extracted parasitics, with each chain net joined at its
-abutted pin. Both take the block's period and uncertainties and the 5% derates
-of the sign-off timing, in the functional mode. The table gives the worst slack
-over all 144 chain bits from ``make eco-chain-timing``
+Between two abutted copies the chain is one flat path from the chain register of
+copy k to the chain register of copy k + 1. ``make chain-timing`` times that
+path flat on a top of two copies whose ``clk`` pins see the clock at the same
+time, and ``make eco-chain-timing`` does the same with release 1.1's views,
+netlist and parasitics. It is timed once with the block's timing models at SS
+and FF, as your timing will use them (release 1.1's match the committed views
+line for line below their header). It is timed again with the routed netlist of
+each copy and the block's extracted parasitics, with each chain net joined at
+its abutted pin. Both take the block's period and uncertainties and the 5%
+derates of the sign-off timing, in the functional mode. The table gives the
+worst slack over all 144 chain bits from ``make eco-chain-timing``
 (``build/eco/chain/summary.tsv``) and, for release 1.0, from ``make
 chain-timing`` (``build/chain/summary.tsv``), both run by ``make signoff`` in
-the release run. The method is described in the chain timing notes (Chain
-timing between abutted copies).
+the release run. The method is described in the chain timing notes (Chain timing
+between abutted copies).
 
 .. list-table::
    :header-rows: 1
@@ -444,11 +444,10 @@ Every other shape on M1 to M9 over the block belongs to the block. The layout
 carries a routing blockage on each reserved track over the whole height, and
 ``python3 scripts/check_m7.py build/eco/layout/baalbek_scd.def`` (``make
 eco-check-m7`` in the release run) reports that 531 of 531 reserved tracks are
-blocked and that none of the 34,560 M7 shapes of release 1.1's routed block is on
-one (32,754 on release 1.0's). The abstract keeps M7 as
-drawn, so your router sees the reserved tracks open. Because 101.952 um is 531
-times 0.192 um, the reserved tracks continue at the same pitch across the
-boundary between copies.
+blocked and that none of the 34,560 M7 shapes of release 1.1's routed block is
+on one (32,754 on release 1.0's). The abstract keeps M7 as drawn, so your router
+sees the reserved tracks open. Because 101.952 um is 531 times 0.192 um, the
+reserved tracks continue at the same pitch across the boundary between copies.
 
 Hand-off files
 ==============
