@@ -394,8 +394,9 @@ Power and IR drop
 
 The figures below are from the same sign-off run of the release run (report in
 ``build/signoff/baalbek_scd_eco``). Power is taken on the bench's sustained
-workload at TT, 0.7 V, with ``clk`` at 709 ps. Each register file counts at 1.2 mW (64x64) or
-1.6 mW (128x64), and glitch power is left out, so the figures are estimates.
+workload at TT, 0.7 V, with ``clk`` at 709 ps. Each register file counts at 1.2
+mW (64x64) or 1.6 mW (128x64), and glitch power is left out, so the figures are
+estimates.
 
 .. list-table::
    :header-rows: 1
