@@ -39,7 +39,7 @@ The ECO
 one before:
 
 #. The patched copy goes through the project's synthesis script unchanged
-   (61,377 cells against 61,212).
+   (61,358 cells by sign-off's count, against 61,212).
 #. ``eco/netlist_diff.py`` matches every net of the patched netlist to a net of
    release 1.0's routed netlist by random simulation of 2,048 patterns, and proves
    each match it uses, and each register pin of the changed units (``u_config``
