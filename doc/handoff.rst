@@ -227,9 +227,8 @@ Sign-off plants one fault for each of the project's own checks in a copy of
 the project and its build, and requires that the check passes without it and
 fails with it (``[[fault]]`` in ``signoff/baalbek_scd.toml``, release runs
 only). ``signoff/baalbek_scd_eco.toml`` plants the same six faults in release
-1.1's build, the floorplan fault in the ECO's routed DEF. The configuration of
-release 1.1's release run, at commit 33ec332, held five of them, without the
-floorplan fault. Each fault is a script in ``tests/faults`` that edits one built
+1.1's build, the floorplan fault in the ECO's routed DEF, and all six were caught
+in release 1.1's release run (``runs/release_1.1.txt``). Each fault is a script in ``tests/faults`` that edits one built
 file, and each check runs directly on the built files, so the copy is not laid
 out again.
 
@@ -271,7 +270,8 @@ Results
 The figures below are release 1.1's. They come from ``make eco-check-liberty``,
 ``make eco-check-lef-pins`` and ``make eco-check-slvt``, which ``make -k
 eco-checks`` runs within ``make signoff`` of the release run, on a clean checkout
-of commit 33ec332 with an empty build folder. The routed block is the ECO database
+of commit 51d292e with an empty build folder (``runs/release_1.1.txt``). An
+earlier run of the same kind on commit 33ec332 gave the same figures. The routed block is the ECO database
 that the same run built (``build/eco/layout/10_final.odb``).
 
 Largest difference of model from timing, in ps, per arc class and corner

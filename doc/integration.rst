@@ -15,8 +15,9 @@ ECO on release 1.0's routed block. Unless a figure says otherwise, it was read
 from the outputs of release 1.1's release run, ``make signoff`` on a clean
 checkout of commit 33ec332 with an empty build folder, which rebuilds release
 1.0's routed block (``build/layout``) and the ECO database on it
-(``build/eco/layout``). These notes with release 1.0's figures are those of
-commit 4b4afbc.
+(``build/eco/layout``). The final release run on commit 51d292e
+(``runs/release_1.1.txt``) gave the same figures. These notes with release 1.0's
+figures are those of commit 4b4afbc.
 
 Outline and abutment
 ====================
