@@ -5,10 +5,12 @@ LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 
-# Synthesis: tools/synth.tcl NETLIST STAGES_DIR REPORT_DIR, or a copy of it as SYNTH_TOOL's script
+# Synthesis: tools/synth.tcl NETLIST STAGES_DIR REPORT_DIR, or a copy of it as SYNTH_TOOL's script.
+# SYNTH_ROOT is the tree whose rtl/ and script are read: the checkout, or a patched copy of it.
 SYNTH_TOOL = $(GATESYN)
-SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
-SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
+SYNTH_ROOT ?= .
+SYNTH_CMD = $(SYNTH_TOOL) $(SYNTH_ROOT)/tools/synth.tcl
+SYNTH_SCRIPTS = $(SYNTH_ROOT)/tools/synth.tcl tools/tools.mk
 
 # Place and route: one Tcl script a stage, in OpenROAD's commands
 PNR_CMD = $(LAYPNR) -exit
