@@ -26,8 +26,12 @@ KLAYOUT ?= klayout
 PYTHON ?= python3
 export FLOW_BUILD_DIR := $(abspath $(BUILD))
 
-RTL := $(sort $(wildcard rtl/*.sv))
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+# Speed grade, from constraints/grades.tcl: base is the 1.41 GHz part
+GRADE ?= base
+export SCD_GRADE := $(GRADE)
+
+RTL = $(sort $(wildcard $(SYNTH_ROOT)/rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
 
 # Register file views: the kit's typical view without its placeholder power tables, so
 # that power and IR drop take each macro at the specification's figure, and slow and fast
@@ -295,10 +299,11 @@ signoff: layout handoff eco-handoff $(MACRO_VIEWS)
 picture: $(REPORTS)/$(DESIGN).route.png
 	convert $< -resize 300x runs/$(DESIGN)_route.png
 
-# The worst paths of the last whole sign-off run, for runs/
+# The worst paths of each configuration's last whole sign-off run, for runs/. WORST_RUN names
+# the run in the excerpt's title where it was not the recorded run.
 worst-paths:
 	$(PYTHON) scripts/path_excerpts.py $(BUILD)/signoff/$(DESIGN) \
-	  --command 'signoff run $(SIGNOFF_CONFIG) -j 8 --record' -o runs/worst_paths.txt
+	  --command '$(or $(WORST_RUN),signoff run $(SIGNOFF_CONFIG) -j 8 --record)' -o runs/worst_paths.txt
 
 # Continuous integration
 ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-loader-idle-broken \
@@ -313,3 +318,6 @@ clean:
 # Release 1.1 ECO
 include eco/eco.mk
 include eco/checks.mk
+
+# 1.55 GHz speed grade
+include grade/g1550.mk

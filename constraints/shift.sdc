@@ -1,5 +1,7 @@
 # Scan shift mode constraints
 
+source [file join [file dirname [info script]] grades.tcl]
+
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]

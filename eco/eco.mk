@@ -6,7 +6,7 @@ ECO_SYNTH := $(ECO)/synth
 ECO_LAYOUT := $(ECO)/layout
 ECO_REPORTS := $(ECO)/reports
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(RTL) $(sort $(wildcard tb/*)) tools/synth.tcl $(sort $(wildcard constraints/*.sdc))
+ECO_COPIED := $(RTL) $(sort $(wildcard tb/*)) tools/synth.tcl $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN).v
 
 .PHONY: eco-src eco-synth eco-diff
@@ -29,7 +29,7 @@ eco-src: $(ECO_SRC)/.patched
 # The patched copy through the project's synthesis script, unchanged. Only the copy's RTL,
 # constraints and script count, so that a testbench patch leaves the netlist alone.
 $(STAMPS)/eco_rtl.sha: $(ECO_SRC)/.patched FORCE
-	$(call stamp,$(ECO_SRC)/rtl/*.sv $(ECO_SRC)/constraints/*.sdc $(ECO_SRC)/tools/synth.tcl)
+	$(call stamp,$(ECO_SRC)/rtl/*.sv $(ECO_SRC)/constraints/*.sdc $(ECO_SRC)/constraints/*.tcl $(ECO_SRC)/tools/synth.tcl)
 
 $(ECO_NETLIST): $(STAMPS)/eco_rtl.sha
 	@mkdir -p $(ECO_SYNTH)
@@ -129,3 +129,8 @@ eco-chain-timing: eco-views
 # The layout picture of runs/, from the ECO's routed block
 eco-picture: eco-layout
 	$(ECO_MAKE) picture
+
+# The worst paths of release 1.1's last whole sign-off run, for runs/
+eco-worst-paths:
+	$(PYTHON) scripts/path_excerpts.py $(BUILD)/signoff/$(DESIGN)_eco \
+	  --command '$(or $(WORST_RUN),signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --record)' -o runs/worst_paths_1.1.txt

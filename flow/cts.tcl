@@ -6,6 +6,7 @@ read_db $layout_dir/6_place.odb
 source $root/flow/modes.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+allow_slvt 0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # Estimate clock wires as M5, where the trunks run. The platform's clock value is about
@@ -121,7 +122,9 @@ report_clock_skew > $report_dir/cts_skew_before_repair.txt
 
 # Repair slew, load and setup with the delay cells barred
 repair_design
+allow_slvt 1
 repair_timing -setup -setup_margin $cts_setup_margin
+allow_slvt 0
 detailed_placement
 
 # Repair hold at every corner of both modes, with the delay cells freed for it alone. The
@@ -153,5 +156,7 @@ foreach file {cts_wns cts_hold_wns cts_tns cts_skew cts_area} {
 }
 set clock_arrival_file $report_dir/cts_clock_arrivals.tsv
 source $root/flow/clock_arrivals.tcl
+
+report_slvt_share 7_cts
 
 write_db $layout_dir/7_cts.odb

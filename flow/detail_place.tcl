@@ -5,6 +5,7 @@ read_db $layout_dir/5_stitch.odb
 read_sdc $root/constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+allow_slvt 0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Legalise the stitched design before timing it
@@ -20,7 +21,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
+allow_slvt 1
 repair_timing -setup -setup_margin $setup_margin
+allow_slvt 0
 detailed_placement
 check_placement
 
@@ -36,6 +39,8 @@ report_cell_usage > $report_dir/place_cells.txt
 foreach file {place_wns place_tns place_area} {
   puts [string trim [read [set channel [open $report_dir/$file.txt]]]][close $channel]
 }
+
+report_slvt_share 6_place
 
 write_db $layout_dir/6_place.odb
 write_def $layout_dir/$design.place.def

@@ -8,6 +8,7 @@ source $root/flow/modes.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
+allow_slvt 0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # Route on the global routes' guides, up to M7

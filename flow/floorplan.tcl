@@ -8,6 +8,7 @@ link_design $design
 read_sdc $root/constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+allow_slvt 0
 
 # Set the outline and rows
 set core_right [expr {$die_width - $core_margin_x}]

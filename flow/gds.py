@@ -18,8 +18,11 @@ technology = pya.Technology()
 technology.load(os.path.join(platform, 'KLayout', 'asap7.lyt'))
 options = technology.load_layout_options
 lefdef = options.lefdef_config
+# Take the SLVT cells' views too where the DEF places SLVT cells (the 1.55 GHz grade)
+with open(def_file) as channel:
+    flavours = ['L', 'SL'] if re.search(r'_ASAP7_75t_SL\b', channel.read()) else ['L']
 lefdef.lef_files = [os.path.join(platform, 'lef', name) for name in
-                    ['asap7_tech_1x_201209.lef', 'asap7sc7p5t_28_L_1x_220121a.lef'] +
+                    ['asap7_tech_1x_201209.lef'] + [f'asap7sc7p5t_28_{tag}_1x_220121a.lef' for tag in flavours] +
                     [f'{macro}.lef' for macro in macros]]
 lefdef.read_lef_with_def = False
 
@@ -33,9 +36,10 @@ top = layout.top_cell()
 # Fill the cells from the kit's layouts, keeping them as instances
 cells = pya.LoadLayoutOptions()
 cells.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
-kit_gds = os.path.join(platform, 'gds', 'asap7sc7p5t_28_L_220121a.gds')
-print(f'gds: reading {kit_gds}')
-layout.read(kit_gds, cells)
+for tag in flavours:
+    kit_gds = os.path.join(platform, 'gds', f'asap7sc7p5t_28_{tag}_220121a.gds')
+    print(f'gds: reading {kit_gds}')
+    layout.read(kit_gds, cells)
 
 # Every cell under the top must now have a layout, but the register files, which the kit
 # has none of

@@ -5,6 +5,7 @@ read_db $layout_dir/3_scan.odb
 read_sdc $root/constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+allow_slvt 0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Leave scan_en unbuffered until the chains are stitched

@@ -8,6 +8,7 @@ source $root/flow/modes.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
+allow_slvt 0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
@@ -19,7 +20,9 @@ report_worst_slack -min > $report_dir/grt_hold_before_repair.txt
 
 # Repair setup on the routed wires, then hold with the delay cells freed for it alone
 repair_design
+allow_slvt 1
 repair_timing -setup -setup_margin $grt_setup_margin
+allow_slvt 0
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
@@ -46,5 +49,7 @@ report_design_area > $report_dir/grt_area.txt
 foreach file {grt_wns_before_repair grt_hold_before_repair grt_wns grt_hold_wns grt_tns grt_area} {
   puts "$file: [string trim [read [set channel [open $report_dir/$file.txt]]]][close $channel]"
 }
+
+report_slvt_share 8_grt
 
 write_db $layout_dir/8_grt.odb

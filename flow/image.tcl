@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] settings.tcl]
 set def_file $::env(IMAGE_DEF)
 set png_file $::env(IMAGE_PNG)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach flavour $vt_flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_lef_tags $flavour]_1x_220121a.lef
+}
 read_lef $platform_dir/lef/$input_macro.lef
 read_lef $platform_dir/lef/$lane_macro.lef
 read_def $def_file

@@ -15,7 +15,9 @@ set_thread_count $thread_count
 
 # Read the technology, cells and register files
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach flavour $vt_flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_lef_tags $flavour]_1x_220121a.lef
+}
 read_lef $platform_dir/lef/$input_macro.lef
 read_lef $platform_dir/lef/$lane_macro.lef
 
@@ -37,9 +39,12 @@ set corner_libraries [dict create]
 foreach corner $timing_corners {
   set tag [string toupper $corner]
   set files {}
-  foreach group [list INVBUF_LVT_${tag}_nldm_220122.lib.gz SIMPLE_LVT_${tag}_nldm_211120.lib.gz \
-                      AO_LVT_${tag}_nldm_211120.lib.gz OA_LVT_${tag}_nldm_211120.lib.gz SEQ_LVT_${tag}_nldm_220123.lib] {
-    lappend files $platform_dir/lib/NLDM/asap7sc7p5t_$group
+  foreach flavour $vt_flavours {
+    foreach group [list INVBUF_${flavour}_${tag}_nldm_220122.lib.gz SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz \
+                        AO_${flavour}_${tag}_nldm_211120.lib.gz OA_${flavour}_${tag}_nldm_211120.lib.gz \
+                        SEQ_${flavour}_${tag}_nldm_220123.lib] {
+      lappend files $platform_dir/lib/NLDM/asap7sc7p5t_$group
+    }
   }
   set suffix [dict get {ss _ss tt {} ff _ff} $corner]
   foreach macro [list $input_macro $lane_macro] {
@@ -57,4 +62,39 @@ foreach corner $timing_corners {
     }
   }
   dict set corner_libraries $corner $files
+}
+
+# Free the combinational SLVT cells for setup repair, or bar every SLVT cell again
+proc allow_slvt {allow} {
+  if {"SLVT" ni $::vt_flavours} {
+    return
+  }
+  if {$allow} {
+    unset_dont_use $::slvt_cells
+    set_dont_use [concat $::dont_use_cells $::slvt_sequential]
+  } else {
+    set_dont_use $::slvt_cells
+  }
+}
+
+# Count the SLVT cells among the standard cells after a stage, for the speed grade's limit
+proc report_slvt_share {stage} {
+  set counts {LVT 0 SLVT 0 other 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    switch -glob [$master getName] {
+      *_ASAP7_75t_SL { dict incr counts SLVT }
+      *_ASAP7_75t_L { dict incr counts LVT }
+      default { dict incr counts other }
+    }
+  }
+  set total [expr {[dict get $counts LVT] + [dict get $counts SLVT] + [dict get $counts other]}]
+  set share [expr {$total ? 100.0 * [dict get $counts SLVT] / $total : 0.0}]
+  set line [format "%s: %d SLVT of %d standard cells, %.2f%% (limit %s%%)" $stage [dict get $counts SLVT] \
+    $total $share $::slvt_limit]
+  puts "slvt share $line"
+  set channel [open $::report_dir/slvt_$stage.txt w]
+  puts $channel $line
+  close $channel
 }

@@ -9,6 +9,19 @@ set row_height 0.270
 set thread_count 8
 set dont_use_cells {*HB* DFFHQx4_* DFFHQN* DFFL* DFFASR* SDFL* DHL* DLL* ICG*}
 
+# Speed grade: the decoder clock period and the cells' threshold-voltage flavours
+source [file join [file dirname [info script]] .. constraints grades.tcl]
+set vt_flavours [dict get $scd_grades $scd_grade flavours]
+set slvt_limit [dict get $scd_grades $scd_grade slvt_limit]
+set vt_lef_tags {LVT L SLVT SL RVT R}
+
+# SLVT cells stay barred but in setup repair, which takes them where a path needs them.
+# Flip-flops, clock gates and delay cells stay LVT, so that scan, clock and hold rules see
+# one cell of each kind.
+set slvt_cells {*_ASAP7_75t_SL}
+set slvt_sequential {*DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+  *HB*_ASAP7_75t_SL}
+
 # Floorplan: outline, columns and strips, written by scripts/outline.py --update from the netlist
 set target_utilisation 0.62
 set die_width 101.952
@@ -97,7 +110,7 @@ set clock_max_skew 25
 set macro_clock_pins {rclk wclk}
 
 # Timing repair after the tree
-set hold_cells {*HB*}
+set hold_cells {*HB*_ASAP7_75t_L}
 set hold_margin 5
 set cts_setup_margin 0
 
@@ -106,4 +119,8 @@ set routing_adjustment 0.10
 set grt_setup_margin 0
 set route_setup_margin 0
 set route_end_iteration 64
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells {}
+foreach flavour $vt_flavours {
+  set tag [dict get $vt_lef_tags $flavour]
+  lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

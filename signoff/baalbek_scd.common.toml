@@ -1,13 +1,4 @@
-# BAALBEK-SCD sign-off settings shared by release 1.0 and release 1.1
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# BAALBEK-SCD sign-off settings shared by release 1.0, release 1.1 and the 1.55 GHz grade
 
 # memories
 [[macro]]

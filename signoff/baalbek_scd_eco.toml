@@ -1,6 +1,6 @@
 # BAALBEK-SCD sign-off configuration, release 1.1 (FRAMECNT as an ECO on release 1.0)
 
-include = ["signoff/baalbek_scd.limits.toml", "signoff/baalbek_scd.common.toml"]
+include = ["signoff/baalbek_scd.limits.toml", "signoff/baalbek_scd.modes.toml", "signoff/baalbek_scd.common.toml"]
 design = "eco/design.json"
 patience = 3
 

@@ -1,0 +1,23 @@
+# Speed grades
+
+# Decoder clock period in ps, threshold-voltage flavours of the layout's cells, and
+# the largest SLVT share in percent, for each grade. GRADE in make, or SCD_GRADE in
+# the environment, picks one; the 1.41 GHz part is the grade base.
+set scd_grades {
+  base  {period 709 flavours {LVT} slvt_limit 25}
+  g1550 {period 645 flavours {LVT SLVT} slvt_limit 25}
+}
+set scd_grade base
+if {[info exists ::env(SCD_GRADE)] && $::env(SCD_GRADE) ne ""} {
+  set scd_grade $::env(SCD_GRADE)
+}
+if {![dict exists $scd_grades $scd_grade]} {
+  error "grades: no speed grade named $scd_grade"
+}
+set clk_period [dict get $scd_grades $scd_grade period]
+
+# Decoder-clock port budgets keep the requirements' share of the 709 ps period, in
+# whole ps, since the chip's own logic runs at the grade's clock too
+proc clk_budget {budget_at_709} {
+  return [expr {floor($::clk_period * $budget_at_709 / 709.0)}]
+}
