@@ -808,3 +808,241 @@ limit of 2% of the supply on each rail is its own. The analysis feeds the grid
 at the block's M9 supply pins, where the chip's grid joins it. The integration
 notes give the power, the current per pin, the power density and the drop from
 the sign-off run, so that the chip can budget its own share.
+
+1.55 GHz speed grade
+====================
+
+The speed grade g1550 is release 1.1's block, function and ``FRAMECNT``
+included, closed with a 645 ps decoder clock at SS, 0.63 V, 100 C for stripes
+that need more throughput per copy. It drops into the same stripe as release
+1.1: ports, outline, pin shapes, pin order and supply pins are the same, so a
+chip picks a grade without changing its floorplan. Every other target stands.
+The decoder-clock port budgets keep their share of the period, since the chip's
+own logic runs at the faster clock too, and APB keeps its budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - 1.41 GHz
+     - g1550
+   * - ``clk`` period at SS
+     - 709 ps
+     - 645 ps
+   * - ``llr_*`` in, ``llr_ready`` out
+     - 320 ps
+     - 291 ps
+   * - ``res_in_*`` in
+     - 350 ps
+     - 318 ps
+   * - ``res_out_*`` out
+     - 360 ps
+     - 327 ps
+   * - ``stat_*`` and clock-domain scan ports
+     - 354.5 ps
+     - 322.5 ps
+   * - bound on crossings and reset ports
+     - 709 ps
+     - 645 ps
+
+``constraints/grades.tcl`` holds each grade's period, cell flavours and SLVT
+limit, and the constraints take the budgets from the period (the 1.41 GHz
+figures scaled and rounded down to whole ps), so the grades cannot drift apart.
+``make GRADE=g1550`` or the ``g1550-*`` targets build the grade in
+``build/g1550`` by the same stage scripts, from the patched copy of ``rtl/`` that
+release 1.1 synthesizes.
+
+Paths of release 1.1 at 645 ps
+------------------------------
+
+Release 1.1's routed ECO database and its flow-extracted SPEF were timed at the
+grade's period with ``make path-classes PATHS_GRADE=g1550`` and, for
+calibration, at the released period with ``make path-classes PATHS_GRADE=base``.
+The rule times setup at SS and hold at FF in separate sessions, on the
+functional mode with propagated clocks, the 5% derates of the constraints and
+10% on the register files. It writes the worst path of every endpoint of ``clk``
+and ``apb_clk`` (25,163 at SS and 25,157 at FF) and sorts them into classes by
+start and end names. No slack bound was applied. The database was release 1.1's
+ECO as its release run built it from commit ``51d292e``, and the figures below
+are from that run (``build/paths/g1550`` and ``build/paths/base``).
+
+At 709 ps the same run gives +3.2 ps of setup and +8.4 ps of hold, where sign-off
+gave +26.3 ps and +8.8 ps. The worst setup path is the same in both (the APB read
+mux from ``u_config.access_address[2]`` to ``u_config.response_data[14]``), and
+the clock arrivals, reconvergence credit and setup time agree within 3 ps. Its
+data delay is 644.8 ps here and 622.0 ps in sign-off, because sign-off runs its
+own extraction and its loads are lower (3.70 fF against 4.04 fF on the
+``NOR5xp2`` output, for example). You should therefore read the figures below as
+about 20 ps pessimistic on the longest paths. Hold does not depend on the period.
+
+.. list-table:: Setup at SS, 645 ps, and hold at FF
+   :header-rows: 1
+   :widths: 24 10 9 11 11 14 9
+
+   * - Class
+     - Endpoints
+     - Failing
+     - Worst slack (ps)
+     - TNS (ps)
+     - Cell / wire / register file (%)
+     - Hold (ps)
+   * - Partial-sum loop
+     - 8,105
+     - 0
+     - +2.4
+     - 0
+     - 97 / 3 / 0
+     - +10.9
+   * - Lane memory read to the f/g row
+     - 3,056
+     - 100
+     - -22.6
+     - -644.8
+     - 100 / 0 / 0
+     - +12.0
+   * - 32-node stage
+     - 2,047
+     - 280
+     - -28.3
+     - -2,122.6
+     - 100 / 0 / 0
+     - +11.7
+   * - Constituent decoders
+     - 876
+     - 93
+     - -25.0
+     - -703.5
+     - 100 / 0 / 0
+     - +11.3
+   * - Result chain and ports
+     - 2,800
+     - 1
+     - -1.6
+     - -1.6
+     - 92 / 8 / 0
+     - +9.7
+   * - LLR input and loader
+     - 2,346
+     - 1
+     - -1.3
+     - -1.3
+     - 99 / 1 / 0
+     - +9.0
+   * - Configuration and APB response
+     - 3,024
+     - 75
+     - -60.8
+     - -1,845.7
+     - 98 / 2 / 0
+     - +8.4
+   * - Register file input pins
+     - 2,228
+     - 25
+     - -8.2
+     - -129.2
+     - 94 / 6 / 0
+     - +11.1
+   * - Other
+     - 681
+     - 0
+     - +25.6
+     - 0
+     - 98 / 2 / 0
+     - +9.0
+
+In total 575 endpoints fail setup at 645 ps, with a TNS of -5,448.7 ps, and every
+endpoint meets hold at FF. The shares are those of the worst path of each class.
+
+Partial-sum loop
+   The loop from the decision registers through the xor network and the g operand
+   select meets 645 ps with +2.4 ps. Its worst path starts at the controller's
+   ``fetch_word`` register and crosses 65 um to a ``beta`` register, so the
+   selection address, not the xor network, is the longest part, and it is almost
+   all cell delay.
+
+Lane memory read to the f/g row
+   The macro's read is not the limit. Every endpoint whose worst path starts at a
+   register file has at least +194 ps, although the derated access time is 347 ps. The 100 failing
+   endpoints are ``result`` registers fed from ``operands`` through the min-sum
+   f/g unit, a local path of about 4 um whose delay is entirely in cells.
+
+32-node stage
+   This is the largest failing class. Its 280 endpoints are ``u_node32.leaf``
+   registers, reached from the f/g row's ``result`` registers (201) and from
+   ``low_half`` (79), so the f32 or g32 step in one cycle is too long. The wire
+   share is under 1%.
+
+Constituent decoders
+   All 93 failing endpoints are the parity decoder's ``group_min`` registers,
+   fed from ``u_node32.leaf``. The first stage of the minimum search is the
+   limit, and it is a short local path made of cells.
+
+Result chain and ports
+   Only ``res_in_valid`` to ``u_result.res_out_tag[0]`` fails, by 1.6 ps. The path
+   runs 85 um across the block and has the largest wire share of any class (8%),
+   inside the chain's input budget of 318 ps. The class also holds the lanes'
+   result assembly registers, which all pass.
+
+LLR input and loader
+   Only ``llr_valid`` to ``llr_ready`` fails, by 1.3 ps, a path through 26 um of
+   logic within the 291 ps port budget. The fan-out of the input bus to the four
+   lanes has positive slack.
+
+Configuration and APB response
+   This class holds the worst path of the block. Of its 75 failing endpoints, 30
+   are the APB read data (``response_data``), whose mux grew with release 1.1's
+   ``FRAMECNT`` and whose worst stage is a ``NOR5xp2`` of 123 ps. Another 29 are
+   the frozen-set table read (``cfg_frozen``) addressed by the lanes' ``cfg_node``
+   registers, and 16 are ``frame_count`` itself.
+
+Register file input pins
+   The 25 failing pins are write masks of lane memories, driven by the controller's
+   ``state`` and ``write_high`` registers over up to 50 um. Wire is 6% of the
+   worst path, and its largest stage is a ``BUFx6f`` of 87 ps that drives the
+   mask toward the macro.
+
+Other
+   This class holds the lane controllers' own registers (``u_ctrl``), the reset
+   synchronisers, the lanes' clock gates and the ``scan_out`` ports. None fails.
+   The worst path is ``left_done`` to ``level`` inside a controller.
+
+Means chosen
+------------
+
+The register files and the wires between units limit none of the classes, so
+the grade keeps release 1.1's floorplan whole: outline, bands, macro places and
+pins. The misses are local cell delay in four lanes and in the configuration
+unit, which a netlist shaped for 645 ps and faster cells can close. The RTL is
+not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Class
+     - Means
+   * - Configuration and APB response
+     - Synthesis to 645 ps. The APB read mux and ``FRAMECNT`` enter a new layout
+       whole, instead of as ECO logic placed between fixed cells.
+   * - f/g row, 32-node stage, constituent decoders
+     - Synthesis to 645 ps, then SLVT cells and sizing by setup repair on the
+       paths that still miss.
+   * - Register file input pins
+     - Buffering and sizing of the write-mask nets by repair. The macros stay
+       where they are, since their read path has over 190 ps in hand.
+   * - Result chain and LLR ports
+     - SLVT and sizing on the few cells between the port and its register. The
+       port registers stay in the bands beside their edges.
+   * - Partial-sum loop
+     - None beyond repair. It meets 645 ps with 2.4 ps on the flow's pessimistic
+       extraction.
+
+SLVT cells go only where setup repair needs them. Synthesis maps to LVT alone,
+every stage keeps the SLVT cells barred but during its setup repair, and
+flip-flops, clock gates, clock buffers and hold cells stay LVT. The flow counts
+the SLVT share over all standard cells after placement, the tree, global routing
+and the final repair (``build/g1550/reports/slvt_*.txt``) against the 25% limit.
+Faster cells shorten hold paths too, so hold is repaired and judged at FF after
+each stage, as in the 1.41 GHz part. No clock latency is set by hand at launch
+or capture. The clock tree is built as before, with its skew bound of 25 ps.

@@ -21,3 +21,6 @@ g1550-views: g1550-layout
 
 g1550-handoff: g1550-layout
 	$(G1550_MAKE) handoff
+
+include grade/checks.mk
+include grade/paths.mk
