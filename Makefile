@@ -241,7 +241,8 @@ HANDOFF_BUILT := $(VIEWS)/$(DESIGN).v $(SPEF) $(GDS)
 handoff: $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) $(HANDOFF_BUILT) scripts/head_view.py
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	for name in $(HANDOFF_VIEWS); do $(PYTHON) scripts/head_view.py $(VIEWS)/$$name $(HANDOFF)/$$name || exit 1; done
+	for name in $(HANDOFF_VIEWS); do $(PYTHON) scripts/head_view.py $(VIEWS)/$$name $(HANDOFF)/$$name \
+	  $(if $(filter-out base,$(GRADE)),--grade $(GRADE)) || exit 1; done
 	cp $(HANDOFF_BUILT) $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) $(notdir $(HANDOFF_BUILT)) > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS
@@ -287,13 +288,22 @@ signoff-function: $(MACRO_VIEWS)
 signoff-early: $(LAYOUT)/6_place.odb $(MACRO_VIEWS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-# Whole sign-off on release 1.0's routed block and on the ECO's, each followed by the
-# project's own checks on its build
-signoff: layout handoff eco-handoff $(MACRO_VIEWS)
+# Whole sign-off on release 1.0's routed block, on the ECO's and on the speed grade's, each
+# followed by the project's own checks on its build
+signoff: layout handoff eco-handoff g1550-handoff $(MACRO_VIEWS)
+	$(MAKE) check-released
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty verif
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8
 	$(MAKE) -k eco-checks eco-chain-timing chain-timing
+	$(SIGNOFF) run $(G1550_SIGNOFF_CONFIG) -j 8
+	$(MAKE) -k g1550-checks g1550-chain-timing
+
+# Release 1.0's and release 1.1's netlists and DEFs, rebuilt, against the release runs' own
+.PHONY: check-released
+check-released: $(NETLIST) $(ROUTED_DEF) $(VIEWS)/$(DESIGN).v
+	$(MAKE) --no-print-directory eco-views
+	cd $(BUILD) && sha256sum -c $(abspath runs/released.sha256)
 
 # The layout picture of runs/, scaled down from the routed block's
 picture: $(REPORTS)/$(DESIGN).route.png
@@ -321,3 +331,4 @@ include eco/checks.mk
 
 # 1.55 GHz speed grade
 include grade/g1550.mk
+include tests/netlist/unloaded.mk

@@ -31,15 +31,19 @@ SOURCES = (
 MODES = {'func': 'functional', 'shift': 'scan shift'}
 
 
-def header(name):
+def header(name, grade=None):
+    made = f'make {grade}-handoff' if grade else 'make handoff'
+    committed = f'make {grade}-handoff-commit copies the file into handoff/{grade}/' if grade else \
+        'make handoff-commit copies the file into handoff/'
     for pattern, lines in SOURCES:
         match = re.match(pattern, name)
         if match:
             tag = match.group(1) if match.groups() else None
             fields = {'corner': CORNERS.get(tag, ''), 'mode': MODES.get(tag, '')}
-            return ['Generated file, do not edit. Made by make handoff from the routed block.'] + \
+            speed = [f'Speed grade {grade}, closed at the period that constraints/grades.tcl gives it.'] if grade else []
+            return [f'Generated file, do not edit. Made by {made} from the routed block.'] + speed + \
                 [line.format(**fields) for line in lines] + \
-                ['scripts/head_view.py adds this header, and make handoff-commit copies the file into handoff/.']
+                [f'scripts/head_view.py adds this header, and {committed}.']
     raise ValueError(f'{name} is no hand-off view that the header knows')
 
 
@@ -65,10 +69,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('source')
     parser.add_argument('target')
+    parser.add_argument('--grade', help='speed grade of the view, for the header; none for the 1.41 GHz part')
     args = parser.parse_args()
     name = os.path.basename(args.source)
     try:
-        lines = header(name)
+        lines = header(name, args.grade)
         liberty = name.endswith('.lib')
         text = strip_leading_comments(open(args.source).read(), liberty)
         if not text.strip():
