@@ -3,11 +3,14 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
-# Liberty of the cells that synthesis maps to, and of the register files
+# Liberty of the cells that synthesis and repair map to, in each threshold-voltage flavour of
+# EQUIV_FLAVOURS, and of the register files
+EQUIV_FLAVOURS ?= LVT
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_LIBS = $(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,INVBUF_LVT_SS_nldm_220122.lib.gz \
-  SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
-  SEQ_LVT_SS_nldm_220123.lib) $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib
+EQUIV_LIBS = $(foreach flavour,$(EQUIV_FLAVOURS),$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_, \
+  INVBUF_$(flavour)_SS_nldm_220122.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz AO_$(flavour)_SS_nldm_211120.lib.gz \
+  OA_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib)) \
+  $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib
 
 # Reference from the RTL without the scan outputs, which only the stitched netlist drives.
 # The runner adds the RTL files and runs it in the check's folder.
