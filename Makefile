@@ -158,7 +158,7 @@ ci-flow: $(REPORTS)/flow_checks.txt
 # Floorplan and scan targets of the placed block
 check-floorplan: $(LAYOUT)/6_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --start $(LAYOUT)/3_scan.def \
-	  --chains $(LAYOUT)/scan_chains.tsv
+	  --chains $(LAYOUT)/scan_chains.tsv $(if $(OUTLINE_START),--outline-start $(OUTLINE_START))
 
 # Hand-off views of the routed block
 VIEWS := $(BUILD)/views

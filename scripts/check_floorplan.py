@@ -7,7 +7,8 @@ import os
 import re
 import sys
 
-from flow_settings import ROW, number, platform_dir, read_settings, rects_area, settings_layout, tcl_pairs
+from flow_settings import (ROW, cell_flavours, kit_lefs, number, platform_dir, read_settings, rects_area,
+                           settings_layout, tcl_pairs)
 from layout_views import Def, Lef, cell_box
 
 GRID = 0.001
@@ -77,17 +78,29 @@ def check_outline(report, settings, layout):
     return width, height
 
 
-def check_utilisation(report, settings, lef, start, width, height):
-    margin = number(settings, 'core_margin_x')
-    core = (width - 2 * margin) * (height - 2 * number(settings, 'core_margin_y'))
+def start_area(lef, start):
     used = 0.0
     for master, place in start.components.values():
         if master not in lef.sizes:
             raise ValueError(f'no LEF size for {master}')
         if not is_physical(master):
             used += lef.sizes[master][0] * lef.sizes[master][1]
+    return used
+
+
+def check_utilisation(report, settings, lef, start, width, height, own_start=None):
+    margin = number(settings, 'core_margin_x')
+    core = (width - 2 * margin) * (height - 2 * number(settings, 'core_margin_y'))
+    used = start_area(lef, start)
     target = number(settings, 'target_utilisation')
     util = used / core
+
+    # A layout in an outline fixed by an earlier netlist (a speed grade) is judged on that
+    # netlist's start, and its own start is told beside it
+    if own_start is not None:
+        own = start_area(lef, own_start)
+        print(f"check_floorplan: note  the layout's own start fills {100 * own / core:.2f}% "
+              f'({own:.1f} / {core:.1f} um2) of the outline fixed at RTL freeze')
 
     # Whole rows and the 1.728 um width steps move the core in steps of about 0.1 points
     # near the target, so the utilisation is held to a quarter of a point either side.
@@ -507,22 +520,35 @@ def main():
     parser.add_argument('--settings', default='flow/settings.tcl')
     parser.add_argument('--added-flops', help='cell listing of an ECO, whose new scan flops the chains '
                         'carry beyond their start balance')
+    parser.add_argument('--outline-start', help='DEF of the start whose netlist fixed the outline at RTL freeze, '
+                        'for a layout that keeps that outline with a netlist of its own')
     args = parser.parse_args()
     report = Report()
     try:
         settings = read_settings(args.settings)
-        lef_dir = os.path.join(platform_dir(), 'lef')
-        lef = Lef([os.path.join(lef_dir, name) for name in (
-            'asap7_tech_1x_201209.lef', 'asap7sc7p5t_28_L_1x_220121a.lef',
-            settings['input_macro'] + '.lef', settings['lane_macro'] + '.lef')])
         print(f'check_floorplan: reading {args.placed}')
         layout = Def(args.placed)
         print(f'check_floorplan: {len(layout.components)} components, {len(layout.pins)} pins, '
               f'{len(layout.nets)} nets')
         print(f'check_floorplan: reading {args.start}')
         start = Def(args.start)
+        outline_start = None
+        if args.outline_start:
+            print(f'check_floorplan: reading {args.outline_start}')
+            outline_start = Def(args.outline_start)
+
+        # Read the cell views of every threshold-voltage flavour that either DEF places
+        masters = [master for master, _ in list(layout.components.values()) + list(start.components.values())]
+        if outline_start:
+            masters += [master for master, _ in outline_start.components.values()]
+        lef = Lef([os.path.join(platform_dir(), 'lef', 'asap7_tech_1x_201209.lef')] +
+                  kit_lefs(settings, cell_flavours(masters)))
+
         width, height = check_outline(report, settings, layout)
-        check_utilisation(report, settings, lef, start, width, height)
+        if outline_start:
+            check_utilisation(report, settings, lef, outline_start, width, height, own_start=start)
+        else:
+            check_utilisation(report, settings, lef, start, width, height)
         geometry = check_bands(report, settings, lef, layout, start, height)
         check_macros(report, settings, lef, layout, geometry)
         check_pins(report, settings, layout, width, height)

@@ -6,7 +6,7 @@ import os
 import sys
 
 from check_floorplan import Report, check_inside_die, check_m7
-from flow_settings import platform_dir, read_settings
+from flow_settings import cell_flavours, kit_lefs, platform_dir, read_settings
 from layout_views import Def, Lef
 
 
@@ -18,12 +18,11 @@ def main():
     report = Report('check_m7')
     try:
         settings = read_settings(args.settings)
-        lef_dir = os.path.join(platform_dir(), 'lef')
-        lef = Lef([os.path.join(lef_dir, name) for name in (
-            'asap7_tech_1x_201209.lef', 'asap7sc7p5t_28_L_1x_220121a.lef',
-            settings['input_macro'] + '.lef', settings['lane_macro'] + '.lef')])
         print(f'check_m7: reading {args.routed}')
         layout = Def(args.routed)
+        masters = [master for master, _ in layout.components.values()]
+        lef = Lef([os.path.join(platform_dir(), 'lef', 'asap7_tech_1x_201209.lef')] +
+                  kit_lefs(settings, cell_flavours(masters)))
         signal = sum(1 for item in layout.routing if not item['special'])
         print(f'check_m7: {len(layout.nets)} nets, {signal} signal wires and vias')
         if not signal:

@@ -66,11 +66,25 @@ def lef_sizes(paths):
     return sizes
 
 
-def kit_lefs(settings):
+# Threshold-voltage flavours of the kit's cells, by the end of the cell name
+VT_TAGS = ('L', 'SL', 'R')
+
+
+def cell_flavours(masters):
+    """The flavour tags that these cell names use, LVT first."""
+    used = set()
+    for master in masters:
+        match = re.search(r'_ASAP7_75t_([A-Z]+)$', master)
+        if match and match.group(1) in VT_TAGS:
+            used.add(match.group(1))
+    return [tag for tag in VT_TAGS if tag in used]
+
+
+def kit_lefs(settings, flavours=('L',)):
+    """The cell LEF of each flavour tag, then the register files' LEFs."""
     lef_dir = os.path.join(platform_dir(), 'lef')
-    return [os.path.join(lef_dir, 'asap7sc7p5t_28_L_1x_220121a.lef'),
-            os.path.join(lef_dir, settings['input_macro'] + '.lef'),
-            os.path.join(lef_dir, settings['lane_macro'] + '.lef')]
+    return [os.path.join(lef_dir, f'asap7sc7p5t_28_{tag}_1x_220121a.lef') for tag in flavours] + \
+        [os.path.join(lef_dir, settings['input_macro'] + '.lef'), os.path.join(lef_dir, settings['lane_macro'] + '.lef')]
 
 
 SITE = 0.054

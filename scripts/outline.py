@@ -7,7 +7,7 @@ import math
 import re
 import sys
 
-from flow_settings import (ROW, SITE, band_rects, kit_lefs, lef_sizes, number, read_settings,
+from flow_settings import (ROW, SITE, band_rects, cell_flavours, kit_lefs, lef_sizes, number, read_settings,
                            rects_area, tcl_pairs)
 
 WIDTH_STEP = 1.728
@@ -30,7 +30,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    sizes = lef_sizes(kit_lefs(settings))
+    sizes = lef_sizes(kit_lefs(settings, cell_flavours(cell for cell, _ in netlist_cells(args.netlist))))
     target = number(settings, 'target_utilisation')
     margin_x = number(settings, 'core_margin_x')
     margin_y = number(settings, 'core_margin_y')

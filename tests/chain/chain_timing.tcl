@@ -14,16 +14,18 @@ set tag "$method $corner"
 set start [clock milliseconds]
 file mkdir $reports
 
-# Read the block's timing model, or the kit's cells, the register files and the routed netlist.
-# The cell groups are those that flow/load.tcl reads.
+# Read the block's timing model, or the kit's cells of each flavour that the netlist uses, the
+# register files and the routed netlist. The cell groups are those that flow/load.tcl reads.
 if {$method eq "model"} {
   read_liberty $::env(CHAIN_MODEL)
 } else {
   set kit_tag [string toupper $corner]
-  foreach group [list INVBUF_LVT_${kit_tag}_nldm_220122.lib.gz SIMPLE_LVT_${kit_tag}_nldm_211120.lib.gz \
-                      AO_LVT_${kit_tag}_nldm_211120.lib.gz OA_LVT_${kit_tag}_nldm_211120.lib.gz \
-                      SEQ_LVT_${kit_tag}_nldm_220123.lib] {
-    read_liberty $::env(CHAIN_KIT)/asap7sc7p5t_$group
+  foreach flavour $::env(CHAIN_FLAVOURS) {
+    foreach group [list INVBUF_${flavour}_${kit_tag}_nldm_220122.lib.gz \
+                        SIMPLE_${flavour}_${kit_tag}_nldm_211120.lib.gz AO_${flavour}_${kit_tag}_nldm_211120.lib.gz \
+                        OA_${flavour}_${kit_tag}_nldm_211120.lib.gz SEQ_${flavour}_${kit_tag}_nldm_220123.lib] {
+      read_liberty $::env(CHAIN_KIT)/asap7sc7p5t_$group
+    }
   }
   foreach macro [list $input_macro $lane_macro] {
     read_liberty $::env(CHAIN_MACRO_VIEWS)/${macro}_$corner.lib

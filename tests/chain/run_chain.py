@@ -28,6 +28,18 @@ def need(path, hint):
     return path
 
 
+def netlist_flavours(path):
+    """Threshold-voltage flavours of the netlist's cells, LVT first, by the end of the cell name."""
+    instance = re.compile(r"^\s*\w+_ASAP7_75t_(L|SL)\s")
+    tags = set()
+    with open(path) as handle:
+        for line in handle:
+            match = instance.match(line)
+            if match:
+                tags.add(match.group(1))
+    return [flavour for tag, flavour in (("L", "LVT"), ("SL", "SLVT")) if tag in tags]
+
+
 def read_clock(sdc):
     """Period and uncertainties of clk from the block's functional constraints."""
     with open(sdc) as handle:
@@ -65,6 +77,7 @@ def session(args, method, corner, top, clock, out):
         environment["CHAIN_NETLIST"] = args.netlist
         environment["CHAIN_SPEF_DIR"] = os.path.join(out, "spef")
         environment["CHAIN_KIT"] = args.kit
+        environment["CHAIN_FLAVOURS"] = " ".join(args.flavours)
         environment["CHAIN_MACRO_VIEWS"] = args.macro_views
         for macro in ("fakeregfile_128x64", "fakeregfile_64x64"):
             need(os.path.join(args.macro_views, f"{macro}_{corner}.lib"), "make macro-views")
@@ -195,6 +208,9 @@ if "netlist" in args.methods:
         need(path, hint)
     if not os.path.isdir(args.kit):
         fail(f"{args.kit} is not a folder (set FLOW_HOME)")
+    args.flavours = netlist_flavours(args.netlist)
+    if not args.flavours:
+        fail(f"{args.netlist} holds no LVT or SLVT cell")
 
 # Write the top from the netlist's ports
 top = os.path.join(out, "chain_pair.v")

@@ -18,7 +18,7 @@ CHAINS = 17
 APB_CHAIN = 16
 BENCH = "tests/scan/scan_shift_tb.sv"
 MACRO_MODELS = ["rtl/models/fakeregfile_64x64.v", "rtl/models/fakeregfile_128x64.v"]
-SCAN_FLOP = re.compile(r"^\s*SDFH\w+_ASAP7_75t_L\s+(\\\S+|\w+)\s*\(")
+SCAN_FLOP = re.compile(r"^\s*SDFH\w+_ASAP7_75t_S?L\s+(\\\S+|\w+)\s*\(")
 
 
 def fail(message):
@@ -124,7 +124,7 @@ def main():
         netlist = break_chain(netlist, chains, args.break_chain, os.path.join(args.out, "broken.v"))
 
     models = os.path.join(args.out, "asap7sc7p5t_L.v")
-    cells = kit_models.write_models(models)
+    cells = kit_models.write_models(models, kit_models.netlist_suffixes([netlist]))
     missing = kit_models.netlist_cells(netlist) - cells
     if missing:
         fail("no model for " + ", ".join(sorted(missing)))

@@ -252,7 +252,7 @@ def judge_netlist(registers, values, netlist_flops):
 
 
 def netlist_flop_names(netlist):
-    flop = re.compile(r"^\s*(?:S?DFF|SDF)\w+_ASAP7_75t_L\s+\\?(\S+)\s")
+    flop = re.compile(r"^\s*(?:S?DFF|SDF)\w+_ASAP7_75t_S?L\s+\\?(\S+)\s")
     names = []
     with open(netlist) as handle:
         for line in handle:
@@ -336,11 +336,11 @@ def main():
     if reset_count == 0:
         fail("no register with a reset was found")
 
+    if args.netlist and not os.path.exists(args.netlist):
+        fail(f"no netlist {args.netlist}")
     cells = os.path.join(out, "asap7sc7p5t_L.v")
-    kit_models.write_models(cells)
+    kit_models.write_models(cells, kit_models.netlist_suffixes([args.netlist] if args.netlist else []))
     if args.netlist:
-        if not os.path.exists(args.netlist):
-            fail(f"no netlist {args.netlist}")
         sources = [cells] + models + [args.netlist, BENCH]
         netlist_flops = netlist_flop_names(args.netlist)
         print(f"xcheck: {len(netlist_flops)} flops in {args.netlist}")
