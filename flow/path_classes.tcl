@@ -46,9 +46,9 @@ proc position_of {pin} {
 }
 set dbu [[ord::get_db_block] getDefUnits]
 
-# Split each path's data delay into cell, wire and register-file time. The launching
-# arc (clock to output) counts as a cell or as the register file's access time. A path
-# delay bound here ignores clock latency, so its launch counts from zero.
+# Split each path's data delay into cell, wire and register-file time, and list its SLVT
+# cells. The launching arc (clock to output) counts as a cell or as the register file's
+# access time. A path delay bound here ignores clock latency, so its launch counts from zero.
 set worst [dict create]
 foreach end $ends {
   set points [get_property $end points]
@@ -62,6 +62,7 @@ foreach end $ends {
   set largest_delay 0.0
   set largest_cell -
   set stages 0
+  set slvt_instances {}
   if {[get_property $start_pin is_port]} {
     set start_cell port
     set launch -
@@ -83,6 +84,9 @@ foreach end $ends {
     set largest_delay $delay
     set largest_cell $start_cell
     incr stages
+    if {[string match $::slvt_cells $start_cell]} {
+      lappend slvt_instances [get_full_name [get_property $start_pin instance]]
+    }
   }
   set previous $start_arrival
   foreach point [lrange $points 1 end] {
@@ -101,6 +105,9 @@ foreach end $ends {
       set cell [expr {$cell + $delay}]
     }
     incr stages
+    if {[string match $::slvt_cells $master]} {
+      lappend slvt_instances [get_full_name [get_property $pin instance]]
+    }
     if {$delay > $largest_delay} {
       set largest_delay $delay
       set largest_cell $master
@@ -121,14 +128,15 @@ foreach end $ends {
     [format %.2f [get_property $end required]] \
     [expr {$launch eq "-" ? "-" : [format %.2f $launch]}] [format %.2f $capture] \
     [format %.2f $start_arrival] [format %.2f $cell] [format %.2f $wire] [format %.2f $regfile] \
-    $stages $largest_cell [format %.2f $largest_delay] [format %.1f $distance]] \t]]
+    $stages $largest_cell [format %.2f $largest_delay] [format %.1f $distance] [llength $slvt_instances] \
+    [expr {[llength $slvt_instances] ? [join $slvt_instances ,] : "-"}]] \t]]
 }
 
 # Write one row an endpoint
 set table [open $::env(PATHS_OUT) w]
 puts $table "# grade $scd_grade, clk period $clk_period ps, corner $corner, check $check, scene $scene"
 puts $table [join {startpoint endpoint start_cell end_cell group clock slack arrival required launch capture
-  start_arrival cell wire regfile stages largest_cell largest_delay distance} \t]
+  start_arrival cell wire regfile stages largest_cell largest_delay distance slvt_cells slvt_instances} \t]
 foreach {endpoint row} $worst {
   puts $table [lindex $row 1]
 }
