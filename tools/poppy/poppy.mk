@@ -10,3 +10,7 @@ XCHECK_SIM_CMD = $(POPPY) sim -nospecify --top xcheck_tb -f
 # Twelve abutted copies of the RTL from a random two-state start. The runner puts each
 # run's seed in place of {seed}.
 STRIPE_SIM_CMD = $(POPPY) sim --top stripe_tb --two-state-module baalbek_scd --two-state=random:{seed} -f
+
+# One run of the top-level testbench on the RTL or a netlist. The runner adds the file list,
+# the run's plusargs and +period_ns.
+BENCH_SIM_CMD = $(POPPY) sim -nospecify --threads 4 --top baalbek_scd_tb -f
