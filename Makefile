@@ -297,7 +297,7 @@ signoff: layout handoff eco-handoff g1550-handoff $(MACRO_VIEWS)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8
 	$(MAKE) -k eco-checks eco-chain-timing chain-timing
 	$(SIGNOFF) run $(G1550_SIGNOFF_CONFIG) -j 8
-	$(MAKE) -k g1550-checks g1550-chain-timing
+	$(MAKE) -k g1550-checks g1550-chain-timing g1550-framecnt g1550-framecnt-645 g1550-check-unloaded
 
 # Release 1.0's and release 1.1's netlists and DEFs, rebuilt, against the release runs' own
 .PHONY: check-released

@@ -24,6 +24,11 @@ g1550-views: g1550-layout
 g1550-handoff: g1550-layout
 	$(G1550_MAKE) handoff
 
+# Cells whose outputs drive nothing, in the grade's routed netlist
+.PHONY: g1550-check-unloaded
+g1550-check-unloaded: g1550-views
+	$(G1550_MAKE) check-unloaded
+
 # Hand-off views of the grade into handoff/g1550
 g1550-handoff-commit: g1550-handoff
 	mkdir -p handoff/g1550
@@ -49,3 +54,4 @@ g1550-picture: g1550-layout
 g1550-worst-paths:
 	$(PYTHON) scripts/path_excerpts.py $(BUILD)/signoff/$(DESIGN)_g1550 \
 	  --command '$(or $(WORST_RUN),signoff run $(G1550_SIGNOFF_CONFIG) -j 8 --record)' -o runs/worst_paths_g1550.txt
+include tests/bench/bench.mk
