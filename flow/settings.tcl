@@ -13,6 +13,7 @@ set dont_use_cells {*HB* DFFHQx4_* DFFHQN* DFFL* DFFASR* SDFL* DHL* DLL* ICG*}
 source [file join [file dirname [info script]] .. constraints grades.tcl]
 set vt_flavours [dict get $scd_grades $scd_grade flavours]
 set slvt_limit [dict get $scd_grades $scd_grade slvt_limit]
+set grade_setup_margin [dict get $scd_grades $scd_grade setup_margin]
 set vt_lef_tags {LVT L SLVT SL RVT R}
 
 # SLVT cells stay barred but in setup repair, which takes them where a path needs them.
@@ -99,7 +100,7 @@ set scan_en_fanout 24
 
 # Placement
 set place_density 0.72
-set setup_margin 0
+set setup_margin $grade_setup_margin
 
 # Clock tree: trunks on M5 and M6, large buffers, the skew bound below the 60 ps target
 set clock_routing_layers M5-M6
@@ -112,12 +113,12 @@ set macro_clock_pins {rclk wclk}
 # Timing repair after the tree
 set hold_cells {*HB*_ASAP7_75t_L}
 set hold_margin 5
-set cts_setup_margin 0
+set cts_setup_margin $grade_setup_margin
 
 # Routing: capacity kept back on every layer for the detailed router, and fill
 set routing_adjustment 0.10
-set grt_setup_margin 0
-set route_setup_margin 0
+set grt_setup_margin $grade_setup_margin
+set route_setup_margin $grade_setup_margin
 set route_end_iteration 64
 set filler_cells {}
 foreach flavour $vt_flavours {
