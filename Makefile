@@ -320,7 +320,9 @@ ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-
   proof-child-address proof-child-address-broken proof-framecnt proof-framecnt-broken \
   stripe-bench stripe-bench-broken layout ci-flow check-floorplan check-m7 clock-report check-slvt \
   check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken xcheck xcheck-broken equiv \
-  eco-signoff-function eco-layout eco-check-floorplan eco-equiv eco-equiv-broken
+  check-unloaded check-unloaded-broken eco-signoff-function eco-layout eco-check-floorplan eco-equiv \
+  eco-equiv-broken eco-check-unloaded g1550-signoff-function g1550-signoff-early g1550-framecnt-rtl \
+  g1550-framecnt-645
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS) $(BUILD)/eco
