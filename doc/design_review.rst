@@ -7,8 +7,9 @@ working concrete cases through it and recomputing its budgets. Rows R1 to R12
 come from the first review, S1 to S4 from a second review of the fixed plan,
 N1 to N5 from checking the plan's numbers while the specification was written,
 L1 and L2 from faults found in the layout and in sign-off that changed the
-plan or the flow, L3 to L9 from reading the first signed-off layout, and L10 to
-L12 from reading release 1.0.
+plan or the flow, L3 to L9 from reading the first signed-off layout, L10 to
+L12 from reading release 1.0, and L13 to L15 from reading release 1.1 and
+planning the 1.55 GHz speed grade.
 Every fix is part of the specification, that is the plan, the interface
 document and the integration notes. The last column names what covers each
 case. Sign-off figures are from the whole run named in runs/README.rst.
@@ -336,3 +337,41 @@ case. Sign-off figures are from the whole run named in runs/README.rst.
        neighbours from it, and the difference between the two methods.
      - ``make chain-timing``; ``make chain-timing-broken`` (an offset beyond
        the window fails)
+   * - L13
+     - The worst-path excerpt of runs/ came from release 1.0's configuration,
+       and release 1.1's worst paths were given only as a sentence of its ECO
+       record, so the paths that bound release 1.1 (the APB read multiplexer at
+       +26.3 ps) had no generated record.
+     - low
+     - Each configuration keeps one generated excerpt of its worst paths, which
+       names the sign-off run that it was read from: release 1.0, release 1.1
+       from its release run, and the speed grade.
+     - ``make worst-paths``, ``make eco-worst-paths``,
+       ``make g1550-worst-paths``; runs/worst_paths.txt,
+       runs/worst_paths_1.1.txt, runs/worst_paths_g1550.txt
+   * - L14
+     - Release 1.1's ECO left 70 release 1.0 cells in ``u_config`` and
+       ``u_apb`` driving nets with no load, and no check looked for such cells.
+     - low
+     - A check of each routed netlist lists every cell output with no load. The
+       cells that may have one are named with their reason (the spare carry of
+       a full adder used as a three-input XOR), and release 1.1's 70 cells are
+       listed as left by its ECO, with their power from its release run
+       (0.083 uW). Any other fails. The speed grade, a new layout, has none.
+     - ``make check-unloaded``, ``make eco-check-unloaded``,
+       ``make g1550-check-unloaded``; ``make check-unloaded-broken`` (one buffer
+       left without a load fails); runs/unloaded_cells.rst
+   * - L15
+     - At the speed grade's 645 ps the testbench's FRAMECNT sweep finds no start.
+       It needs four ``apb_clk`` periods in a row that each span
+       floor(5000 / period) ``clk`` edges, and at 5000 / 645 = 7.75 the spans run
+       8, 8, 8 and 7. Sign-off's bench, coverage, mutant and gate-level runs of
+       the grade then fail on that run alone.
+     - medium
+     - None in the testbench, which is locked. The run stays open in the pending
+       list of the grade's sign-off, and the same run is made on the grade's RTL
+       and netlists at 709 ps, where the sweep finds its starts. Coverage and
+       mutants of the same RTL and testbench are measured by release 1.1's
+       configuration.
+     - ``make g1550-framecnt``; ``make g1550-framecnt-645`` (the sweep alone
+       fails at 645 ps); signoff/pending

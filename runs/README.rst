@@ -65,6 +65,24 @@ Runs
      - 0
      - 9,202 cells + 4,588 macros
 
+   * - Speed grade g1550, run 1: repair to 0 ps (``684e063``)
+     - GDS, sign-off
+     - +4.7 (sign-off)
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,136 cells + 4,588 macros
+   * - Speed grade g1550, run 2: repair to +10 ps (``6fa9aeb``, sign-off on
+       ``51e30a3``)
+     - GDS, sign-off (OPEN)
+     - +9.3 (sign-off)
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 9,233 cells + 4,588 macros
+
 The release 1.1 row comes from ``signoff run signoff/baalbek_scd_eco.toml -j 8
 --record`` (``runs/signoff.csv``, rows ``baalbek_scd_eco``) and is described in
 ``runs/eco_1.1.rst``, with what failed on the way. The 1.0 row before it
@@ -77,4 +95,8 @@ runs that decided something are in ``runs/*.rst``: ``signoff_first.rst`` (the
 first whole sign-off), ``closure_62.rst`` (the outline at 62%, the strap ends and
 the register-file corners), ``worst_paths.rst`` (the worst paths of the recorded run), ``eco_1.1.rst`` (release
 1.1's ECO)
-and ``stripe_bench.rst`` (twelve abutted copies).
+``stripe_bench.rst`` (twelve abutted copies), ``unloaded_cells.rst`` (cells
+whose outputs drive nothing) and ``g1550.rst`` (the 1.55 GHz speed grade, whose
+rows come from its runs and, for run 2, from ``signoff run
+signoff/baalbek_scd_g1550.toml -j 8 --record``, rows ``baalbek_scd_g1550`` of
+``runs/signoff.csv``).

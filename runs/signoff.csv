@@ -35,3 +35,21 @@ baalbek_scd_eco,setup_slack_ns,0.026343
 baalbek_scd_eco,synth_cells,61358
 baalbek_scd_eco,timed_endpoints,50326
 baalbek_scd_eco,wire_length_um,453378
+baalbek_scd_g1550,bench_cycles_per_frame,143
+baalbek_scd_g1550,bench_frame_latency_cycles,620
+baalbek_scd_g1550,bench_lane_interval_max,584
+baalbek_scd_g1550,bench_steady_from_ns,4305
+baalbek_scd_g1550,bench_steady_to_ns,6963
+baalbek_scd_g1550,cell_area_um2,9232.83
+baalbek_scd_g1550,core_area_um2,20590
+baalbek_scd_g1550,die_area_um2,20865.5
+baalbek_scd_g1550,excepted_endpoints,340
+baalbek_scd_g1550,exceptions,8
+baalbek_scd_g1550,hold_slack_ns,0.007751
+baalbek_scd_g1550,max_delays_ns,0.645
+baalbek_scd_g1550,period_ns,0.645
+baalbek_scd_g1550,power_mw,53.0719
+baalbek_scd_g1550,setup_slack_ns,0.0093
+baalbek_scd_g1550,synth_cells,62909
+baalbek_scd_g1550,timed_endpoints,50326
+baalbek_scd_g1550,wire_length_um,437687
