@@ -15,13 +15,54 @@ same rules from the ECO database (``build/eco/layout/10_final.odb``) into
 ``handoff/``. For release 1.1 every build path below therefore lies under
 ``build/eco``. Release 1.0's views stay in the history at commit 13f90f4.
 
+Release 1.2 adds the speed grade g1550, which is release 1.1's function
+(``FRAMECNT`` included) laid out anew at a 645 ps decoder clock. Its views are in
+``handoff/g1550/``. ``make g1550-handoff`` writes them by the same rules from the
+grade's routed database (``build/g1550/layout/10_final.odb``) into
+``build/g1550/handoff``, and ``make g1550-handoff-commit`` copies them into
+``handoff/g1550/``. For g1550 every build path below lies under ``build/g1550``.
+Take the views of the grade that you place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 22 44
+
+   * - Grade
+     - ``clk`` at SS
+     - Views
+     - Sign-off configuration
+   * - 1.41 GHz (release 1.1)
+     - 709 ps
+     - ``handoff/``
+     - ``signoff/baalbek_scd_eco.toml``, SIGNOFF PASS in the release run
+   * - g1550 (release 1.2)
+     - 645 ps
+     - ``handoff/g1550/``
+     - ``signoff/baalbek_scd_g1550.toml``, SIGNOFF OPEN in the recorded run,
+       not signed off
+
+The two sets have the same file names, ports, outline, pin shapes, pin order and
+supply pins, and both name the cell ``baalbek_scd``, so a chip reads one set
+only. g1550 is not signed off. Its recorded sign-off run (``signoff run
+signoff/baalbek_scd_g1550.toml -j 8 --record`` on commit 51e30a3) gives SIGNOFF
+OPEN, because the locked testbench's ``framecnt`` run cannot run its sweep at 645
+ps, and that run's bench, coverage, mutant and gate-level rows stay open in
+``signoff/pending`` with the reason. In its place ``make g1550-framecnt`` runs
+the same test on the grade's RTL, synthesized netlist and routed netlist at 709
+ps, and passed on all three in the grade's project checks, where ``make
+g1550-framecnt-645`` showed the sweep failing alone at 645 ps. A comparison of
+the two committed abstracts finds all 608 pins, supply pins included, the same
+text for text.
+
 Files
 =====
 
-The views that you build the chip with are committed in ``handoff/``. The
+The views that you build the chip with are committed in ``handoff/`` for the
+1.41 GHz part and in ``handoff/g1550/`` for g1550, under the same names. The
 netlist, the parasitics and the GDS are not, because the repository holds no
-netlist, SPEF or GDS. They stay build outputs of ``make handoff``, and you check
-the copies that you receive against the printed sums.
+netlist, SPEF or GDS. They stay build outputs of ``make handoff`` (``make
+g1550-handoff`` for the grade), and you check the copies that you receive
+against the printed sums.
 
 .. list-table::
    :header-rows: 1
@@ -33,23 +74,23 @@ the copies that you receive against the printed sums.
    * - ``baalbek_scd.lef``
      - abstract: outline, pins as routed, obstructions, supply pins on M8
        and M9
-     - ``handoff/``
+     - ``handoff/``, ``handoff/g1550/``
    * - ``baalbek_scd_ss.lib``
      - timing model of the functional mode at SS, 0.63 V, 100 C
-     - ``handoff/``
+     - ``handoff/``, ``handoff/g1550/``
    * - ``baalbek_scd_tt.lib``
      - timing model of the functional mode at TT, 0.7 V, 25 C
-     - ``handoff/``
+     - ``handoff/``, ``handoff/g1550/``
    * - ``baalbek_scd_ff.lib``
      - timing model of the functional mode at FF, 0.77 V, 0 C
-     - ``handoff/``
+     - ``handoff/``, ``handoff/g1550/``
    * - ``baalbek_scd.pins.tsv``
      - pin order: port, edge, layer and offset in um
-     - ``handoff/``
+     - ``handoff/``, ``handoff/g1550/``
    * - ``baalbek_scd.func.sdc``, ``baalbek_scd.shift.sdc``
      - constraints of each mode as resolved on the routed block, port
        budgets included
-     - ``handoff/``
+     - ``handoff/``, ``handoff/g1550/``
    * - ``baalbek_scd.v``
      - routed netlist without fill, decap and tap cells
      - no
@@ -61,16 +102,29 @@ the copies that you receive against the printed sums.
      - no
 
 Each committed view begins with a comment that says it is generated, which
-scripts write it and that ``make handoff`` makes it. These lines replace the
-writing tool's own first comment lines, which carry its version. The views hold
-no date, path or host name, so two runs on the same routed block give the same
-bytes. After a new layout, run ``make handoff-commit`` (``make
-eco-handoff-commit`` after a new ECO database), which builds the hand-off and
-copies the seven views into ``handoff/``, and commit them. Sign-off compares each
-committed view with the one in ``build/eco/handoff`` (the ``[[rebuilt]]``
-entries of ``signoff/baalbek_scd_eco.toml``), so ``make eco-handoff`` must run
-before it. Release 1.0's configuration no longer compares views, since
-``handoff/`` holds release 1.1's.
+scripts write it and that ``make handoff`` makes it. The views of g1550 name
+``make g1550-handoff`` instead and add a line that names the speed grade. These
+lines replace the writing tool's own first comment lines, which carry its
+version. The views hold no date, path or host name, so two runs on the same
+routed block give the same bytes. After a new layout, run ``make handoff-commit``
+(``make eco-handoff-commit`` after a new ECO database, ``make
+g1550-handoff-commit`` after a new layout of the grade), which builds the
+hand-off and copies the seven views into ``handoff/`` (``handoff/g1550/``), and
+commit them. Sign-off compares each committed view with the one in
+``build/eco/handoff`` (the ``[[rebuilt]]`` entries of
+``signoff/baalbek_scd_eco.toml``), so ``make eco-handoff`` must run before it.
+Release 1.0's configuration no longer compares views, since ``handoff/`` holds
+release 1.1's.
+
+Sign-off builds nothing itself. The ``[[rebuilt]]`` entries of the grade's
+configuration, ``signoff/baalbek_scd_g1550.toml``, compare each of the seven
+views in ``handoff/g1550/`` with the one that ``make g1550-handoff`` wrote into
+``build/g1550/handoff``, so that target must run before it. Sign-off requires
+the abstract, the pin order and the constraints to be equal byte for byte, and
+the timing models to agree within 1% on every figure. In the grade's recorded run on commit
+51e30a3 the check passed 7 of 7 (the models with 0 entries differing), and
+``cmp`` of each committed view against its rebuilt copy finds all seven equal
+byte for byte.
 
 Abstract
 ========
@@ -102,7 +156,8 @@ functional constraints without their ``set_driving_cell`` lines
 (``build/views/baalbek_scd.func.view.sdc``) and with the parasitics of
 ``baalbek_scd.spef``. The kit's extraction rules hold one process corner, so
 one extraction serves all three corners. The session reads the same cell and
-register-file views as the layout flow at that corner (``flow/load.tcl``).
+register-file views as the layout flow at that corner (``flow/load.tcl``), for
+g1550 the SLVT cells included.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +236,11 @@ hung on existing clock leaves apart from timing, and asked 587.19 ps of ``clk``
 at TT where timing needs 494.98 ps, and 438.80 against 378.87 ps at FF, in the
 release run. The session therefore writes each clock's least period, with its
 uncertainty, to ``baalbek_scd_<corner>.period.tsv`` (``flow/timing_view.tcl``),
-and ``scripts/liberty_pulse_width.py`` puts it into the model.
+and ``scripts/liberty_pulse_width.py`` puts it into the model. g1550 has no ECO
+flip-flops, and there the model writer's least period of ``clk`` equals the
+timed one at every corner (622.49 ps at SS, 444.88 ps at TT, 354.55 ps at FF, as
+``scripts/liberty_pulse_width.py`` printed them in ``make g1550-handoff-commit``
+for the views that commit 51e30a3 holds).
 
 Checks
 ======
@@ -219,18 +278,23 @@ periods of the models come from the same timing, so for those arcs the check
 confirms the edit of the model rather than the model writer.
 
 For release 1.1, ``make eco-check-liberty``, ``make eco-check-lef-pins`` and
-``make eco-check-slvt`` run the same checks on ``build/eco``. ``make
-check-views-broken`` spoils release 1.0's views only, and no ECO target runs it
-on ``build/eco``.
+``make eco-check-slvt`` run the same checks on ``build/eco``, and for g1550
+``make g1550-check-liberty``, ``make g1550-check-lef-pins`` and ``make
+g1550-check-slvt`` run them on ``build/g1550``. ``make check-views-broken``
+spoils release 1.0's views only, and no ECO or grade target runs it on
+``build/eco`` or ``build/g1550``.
 
 Sign-off plants one fault for each of the project's own checks in a copy of
 the project and its build, and requires that the check passes without it and
 fails with it (``[[fault]]`` in ``signoff/baalbek_scd.toml``, release runs
 only). ``signoff/baalbek_scd_eco.toml`` plants the same six faults in release
 1.1's build, the floorplan fault in the ECO's routed DEF, and all six were caught
-in release 1.1's release run (``runs/release_1.1.txt``). Each fault is a script in ``tests/faults`` that edits one built
-file, and each check runs directly on the built files, so the copy is not laid
-out again.
+in release 1.1's release run (``runs/release_1.1.txt``).
+``signoff/baalbek_scd_g1550.toml`` plants them in the grade's build, but only in
+a release run. The grade's recorded run was not one, so it reports the faults as
+not applicable, and none has been planted on g1550 yet. Each fault is a script
+in ``tests/faults`` that edits one built file, and each check runs directly on
+the built files, so the copy is not laid out again.
 
 .. list-table::
    :header-rows: 1
@@ -267,85 +331,169 @@ out again.
 Results
 =======
 
-The figures below are release 1.1's. They come from ``make eco-check-liberty``,
-``make eco-check-lef-pins`` and ``make eco-check-slvt``, which ``make -k
-eco-checks`` runs within ``make signoff`` of the release run, on a clean checkout
-of commit 51d292e with an empty build folder (``runs/release_1.1.txt``). An
-earlier run of the same kind on commit 33ec332 gave the same figures. The routed block is the ECO database
-that the same run built (``build/eco/layout/10_final.odb``).
+Release 1.1's figures come from ``make eco-check-liberty``, ``make
+eco-check-lef-pins`` and ``make eco-check-slvt``, which ``make -k eco-checks``
+runs within ``make signoff`` of the release run, on a clean checkout of commit
+51d292e with an empty build folder (``runs/release_1.1.txt``). An earlier run of
+the same kind on commit 33ec332 gave the same figures. The routed block is the
+ECO database that the same run built (``build/eco/layout/10_final.odb``).
+
+g1550's figures come from ``make g1550-check-liberty``, ``make
+g1550-check-lef-pins`` and ``make g1550-check-slvt``, run by ``make -k
+g1550-checks g1550-chain-timing g1550-framecnt g1550-framecnt-645
+g1550-check-unloaded g1550-checks-broken`` on the grade's layout whose views
+commit 51e30a3 holds (``build/g1550/layout/10_final.odb``), the layout that the
+grade's recorded sign-off run judged. g1550's rows before the edit are printed
+by ``scripts/liberty_pulse_width.py`` in ``make g1550-handoff-commit`` of that
+layout.
 
 Largest difference of model from timing, in ps, per arc class and corner
 (model minus timing, at the arc named in the ``check-liberty`` log):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 12 18 18 18
 
    * - Arc class
+     - Grade
      - SS
      - TT
      - FF
    * - setup (801 values)
+     - 1.41 GHz
      - +0.33
      - +0.22
      - +0.18
+   * -
+     - g1550
+     - +1.12
+     - +0.78
+     - +0.63
    * - hold (798)
+     - 1.41 GHz
      - -0.01
      - -0.01
      - +0.01
+   * -
+     - g1550
+     - -0.01
+     - +0.01
+     - +0.01
    * - clock to output, late (398)
+     - 1.41 GHz
      - +0.73
      - +0.33
      - +0.44
+   * -
+     - g1550
+     - +0.65
+     - +0.54
+     - +0.44
    * - clock to output, early (398)
+     - 1.41 GHz
      - -0.28
      - -0.26
      - -0.20
+   * -
+     - g1550
+     - -0.45
+     - -0.36
+     - -0.18
    * - clock tree path, late and early (8)
+     - 1.41 GHz
      - 0.00
      - +0.01
      - 0.00
+   * -
+     - g1550
+     - 0.00
+     - 0.00
+     - 0.00
    * - least period (2)
+     - 1.41 GHz
+     - 0.00
+     - 0.00
+     - 0.00
+   * -
+     - g1550
      - 0.00
      - 0.00
      - 0.00
    * - pulse width, high and low (4)
+     - 1.41 GHz
+     - 0.00
+     - 0.00
+     - 0.00
+   * -
+     - g1550
      - 0.00
      - 0.00
      - 0.00
    * - ``clk`` pulse width before the edit, high and low
+     - 1.41 GHz
      - +19.71, +20.85
      - +15.29, +17.09
      - +12.76, +14.28
+   * -
+     - g1550
+     - +21.31, +22.07
+     - +16.37, +17.53
+     - +13.77, +9.66
    * - ``clk`` least period before the edit
+     - 1.41 GHz
      - +3.23
      - +92.21
      - +59.93
+   * -
+     - g1550
+     - 0.00
+     - 0.00
+     - 0.00
 
-Each model holds 2,409 arc values, and ``check-liberty`` finds no miss at any
-corner. The closest to its limit is the late clock to output of
-``res_out_data[12]`` at SS, 0.69 ps against an allowed 11.35 ps (3% of
-378.40 ps). Without the edit, the ``clk`` pulse widths would miss at every
-corner, and the ``clk`` least period at TT and FF. The rows before the edit
-compare the model writer's own model (``baalbek_scd_<corner>.model.lib``) with
-the same timing.
+Each model of either grade holds 2,409 arc values, and ``check-liberty`` finds
+no miss at any corner. On release 1.1 the closest to its limit is the late clock
+to output of ``res_out_data[12]`` at SS, 0.69 ps against an allowed 11.35 ps (3%
+of 378.40 ps). On g1550 it is the setup of ``apb_paddr[11]`` against
+``apb_clk`` at SS, 1.12 ps against an allowed 10 ps (model 315.18 ps, timing
+314.06 ps). Without the edit, release 1.1's ``clk`` pulse widths would miss at
+every corner, and its ``clk`` least period at TT and FF. On g1550 the high pulse
+width would miss at every corner and the low one at SS and TT, while the least
+period needs no edit. The rows before the edit compare the model writer's own
+model (``baalbek_scd_<corner>.model.lib``) with the same timing, at zero input
+slew.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 56
+   :widths: 24 14 62
 
    * - Item
+     - Grade
      - Result
    * - abstract
+     - 1.41 GHz
      - 101.952 x 204.66 um, 608 pins (606 signal, 2 supply), 7,431 M7
        shapes as drawn, none on a reserved track
+   * -
+     - g1550
+     - 101.952 x 204.66 um, 608 pins (606 signal, 2 supply), 6,777 M7
+       shapes as drawn, none on a reserved track
    * - chain pins
+     - 1.41 GHz
+     - 144 of 144 west pins at their east partner's offset and layer (M4 and
+       M6)
+   * -
+     - g1550
      - 144 of 144 west pins at their east partner's offset and layer (M4 and
        M6)
    * - SLVT share
+     - 1.41 GHz
      - 0 of 71,543 logic cells (0%)
+   * -
+     - g1550
+     - 7,531 of 73,100 logic cells (10.30%)
 
 The M7 shapes are counted by ``scripts/abstract_lef.py`` in ``make
-eco-handoff`` of the same run. The views take about 40 s, the Liberty check's
-timing about 10 s. The models cover the functional mode only. The shift mode has
-its constraints in the hand-off but no model.
+eco-handoff`` of the same run, and for g1550 in ``make g1550-handoff-commit``.
+The views take about 40 s, the Liberty check's timing about 10 s. The models
+cover the functional mode only. The shift mode has its constraints in the
+hand-off but no model.

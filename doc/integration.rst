@@ -19,6 +19,19 @@ checkout of commit 33ec332 with an empty build folder, which rebuilds release
 (``runs/release_1.1.txt``) gave the same figures. These notes with release 1.0's
 figures are those of commit 4b4afbc.
 
+Release 1.2 adds the speed grade g1550, release 1.1's function laid out anew at a
+645 ps decoder clock, with the same ports, outline, pin shapes, pin order and
+supply pins. Where the two grades differ, the tables give both. g1550's figures
+come from its recorded sign-off run, ``signoff run signoff/baalbek_scd_g1550.toml
+-j 8 --record`` on commit 51e30a3 (report in
+``build/signoff/baalbek_scd_g1550``), and from its project checks, ``make -k
+g1550-checks g1550-chain-timing g1550-framecnt g1550-framecnt-645
+g1550-check-unloaded g1550-checks-broken`` on the same layout
+(``build/g1550``). g1550 is not signed off. Its run gives SIGNOFF OPEN, because
+the locked testbench's ``framecnt`` run cannot run its sweep at 645 ps and stays
+open in ``signoff/pending``. ``make g1550-framecnt`` runs that test on the
+grade's RTL and netlists at 709 ps in its place.
+
 Outline and abutment
 ====================
 
@@ -39,6 +52,10 @@ Outline and abutment
    * - south and north margins
      - one empty row (0.270 um)
 
+Both grades have this outline. The grade's sign-off holds its outline, ports,
+pins and pin order to those of release 1.1's routed DEF (``[frozen]`` in
+``signoff/baalbek_scd_g1550.toml``).
+
 You place the copies in R0 at a pitch of exactly 101.952 um, with no gap. The
 width is a multiple of 1.728 um, the least common multiple of the 0.054 um site
 and three 0.064 um M7 pitches, so the rows, the reserved M7 tracks and the M9
@@ -54,7 +71,10 @@ west and east edges). The table is read from the pin-order file that the release
 run wrote from the ECO database (``build/eco/views/baalbek_scd.pins.tsv``). It
 lists the same 606 pins with the same edges, layers and offsets line for line as
 the committed ``handoff/baalbek_scd.pins.tsv`` and as release 1.0's, because the
-ECO keeps every pin (sign-off's ``frozen`` check).
+ECO keeps every pin (sign-off's ``frozen`` check). Below its header,
+``handoff/g1550/baalbek_scd.pins.tsv`` has the same lines, and ``make
+g1550-check-lef-pins`` reports the same 144 of 144 chain pins and PASS on the
+grade's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -124,66 +144,129 @@ Result chain
 ============
 
 The chain has exactly one register per copy from ``res_in_*`` to
-``res_out_*``. Each copy is timed with 350 ps of input delay on ``res_in_*``
-and 360 ps of output delay on ``res_out_*`` in the 709 ps period, counted from
-the mean ``clk`` arrival at the block's registers, with 25 ps of setup and 8 ps
-of hold uncertainty. That leaves 334 ps inside the block from the west pins to
-the chain register and 324 ps from the chain register to the east pins. The
-slacks below are the worst over all 144 pins in the sign-off timing checks of
-the ECO's routed block (``signoff run signoff/baalbek_scd_eco.toml -j 8`` in
-the release run, reports in ``build/signoff/baalbek_scd_eco/timing/func``),
-functional mode, with 5% derates. That run passes with a worst setup slack of
-26.3 ps at SS and a worst hold slack of 8.8 ps at FF over the whole block.
+``res_out_*``. Each copy is timed with the port budgets of its grade on
+``res_in_*`` and ``res_out_*``, counted from the mean ``clk`` arrival at the
+block's registers, with 25 ps of setup and 8 ps of hold uncertainty. What is
+left inside the block is the period less the budget and the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 14 24
+   :widths: 28 18 18 18 18
+
+   * - Grade
+     - ``clk`` period (ps)
+     - ``res_in_*`` input delay (ps)
+     - ``res_out_*`` output delay (ps)
+     - Inside the block, in / out (ps)
+   * - 1.41 GHz
+     - 709
+     - 350
+     - 360
+     - 334 / 324
+   * - g1550
+     - 645
+     - 318
+     - 327
+     - 302 / 293
+
+The other decoder-clock ports of g1550 keep the same share of the period
+(``llr_*`` in and ``llr_ready`` out 291 ps, ``stat_*`` and the clock-domain scan
+ports 322.5 ps), and the APB budgets are those of the 1.41 GHz part, half the
+``apb_clk`` period. ``constraints/grades.tcl`` holds each grade's period, and the
+constraints derive the budgets from it.
+
+The slacks below are the worst over all 144 pins in the sign-off timing checks,
+functional mode, with 5% derates. For the 1.41 GHz part they are those of the
+ECO's routed block (``signoff run signoff/baalbek_scd_eco.toml -j 8`` in the
+release run, reports in ``build/signoff/baalbek_scd_eco/timing/func``), which
+passes with a worst setup slack of 26.3 ps at SS and a worst hold slack of 8.8
+ps at FF over the whole block. For g1550 they are those of the grade's recorded
+run (``build/signoff/baalbek_scd_g1550/timing/func``), whose worst setup slack
+over the whole block is the chain input's 9.3 ps at SS, and whose worst hold
+slack is 7.8 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 12 12 26
 
    * - Path
+     - Grade
      - SS (ps)
      - TT (ps)
      - FF (ps)
      - Worst pin
    * - ``res_in_*`` to chain register, setup
+     - 1.41 GHz
      - 35.7
      - 118.5
      - 160.3
      - ``res_in_valid``
+   * -
+     - g1550
+     - 9.3
+     - 92.0
+     - 133.1
+     - ``res_in_valid``
    * - ``res_in_*`` to chain register, hold
+     - 1.41 GHz
      - 41.9
      - 30.1
      - 20.9
      - ``res_in_data[4]``
+   * -
+     - g1550
+     - 67.2
+     - 43.2
+     - 30.4
+     - ``res_in_data[45]`` (SS), ``res_in_data[98]`` (TT, FF)
    * - chain register to ``res_out_*``, setup
+     - 1.41 GHz
      - 146.8
      - 205.2
      - 238.2
      - ``res_out_data[77]``
+   * -
+     - g1550
+     - 120.5
+     - 173.3
+     - 204.0
+     - ``res_out_data[87]``
    * - chain register to ``res_out_*``, hold
+     - 1.41 GHz
      - 89.5
      - 61.2
      - 45.6
      - ``res_out_data[38]``
+   * -
+     - g1550
+     - 90.2
+     - 64.2
+     - 49.8
+     - ``res_out_data[10]``
 
-At SS the input side uses 298 ps of its 334 ps, most of it in the buffer tree
-of ``res_in_valid``, which selects between the west beat and an own beat for all
-144 bits. The output side uses 177 ps of its 324 ps.
+At SS the 1.41 GHz part's input side uses 298 ps of its 334 ps, most of it in the
+buffer tree of ``res_in_valid``, which selects between the west beat and an own
+beat for all 144 bits. The output side uses 177 ps of its 324 ps. On g1550 the
+input side uses 293 ps of its 302 ps, again with ``res_in_valid`` the worst pin,
+and the output side 172 ps of its 293 ps.
 
 Between two abutted copies the chain is one flat path from the chain register of
 copy k to the chain register of copy k + 1. ``make chain-timing`` times that
 path flat on a top of two copies whose ``clk`` pins see the clock at the same
-time, and ``make eco-chain-timing`` does the same with release 1.1's views,
-netlist and parasitics. It is timed once with the block's timing models at SS
-and FF, as your timing will use them (release 1.1's match the committed views
-line for line below their header). It is timed again with the routed netlist of
-each copy and the block's extracted parasitics, with each chain net joined at
-its abutted pin. Both take the block's period and uncertainties and the 5%
-derates of the sign-off timing, in the functional mode. The table gives the
-worst slack over all 144 chain bits from ``make eco-chain-timing``
-(``build/eco/chain/summary.tsv``) and, for release 1.0, from ``make
-chain-timing`` (``build/chain/summary.tsv``), both run by ``make signoff`` in
-the release run. The method is described in the chain timing notes (Chain timing
-between abutted copies).
+time, and ``make eco-chain-timing`` and ``make g1550-chain-timing`` do the same
+with the views, netlist and parasitics of release 1.1 and of g1550. It is timed
+once with the block's timing models at SS and FF, as your timing will use them
+(those of release 1.1 and g1550 match the committed views line for line below
+their header). It is timed again with the routed netlist of each copy and the
+block's extracted parasitics, with each chain net joined at its abutted pin. Both
+take the grade's period and uncertainties and the 5% derates of the sign-off
+timing, in the functional mode. The table gives the worst slack over all 144
+chain bits from ``make eco-chain-timing`` (``build/eco/chain/summary.tsv``) and,
+for release 1.0, from ``make chain-timing`` (``build/chain/summary.tsv``), both
+run by ``make signoff`` in the release run, and for g1550 from ``make
+g1550-chain-timing`` (``build/g1550/chain/summary.tsv``) in the grade's project
+checks. The method is described in the chain timing notes (Chain timing between
+abutted copies).
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +277,16 @@ between abutted copies).
      - SS, netlist (ps)
      - FF, models (ps)
      - FF, netlist (ps)
+   * - setup, g1550
+     - 202.27
+     - 206.19
+     - 379.40
+     - 382.75
+   * - hold, g1550
+     - 175.04
+     - 178.41
+     - 86.77
+     - 89.71
    * - setup, release 1.1
      - 238.88
      - 242.85
@@ -224,27 +317,61 @@ these and ``res_in_data[29]``, ``res_in_data[32]`` and ``res_in_data[79]`` at FF
 by at most 2.1 ps (``res_in_data[63]`` at SS), and none of these bits holds the
 worst path. Release 1.0 gives the same worst differences, 2.8 to 7.1 ps less
 setup slack bit by bit, and more hold slack only on ``res_in_data[63]`` and
-``res_in_data[76]``, by at most 1.6 ps.
+``res_in_data[76]``, by at most 1.6 ps. On g1550 the models give less slack than
+the netlist on every bit, 3.72 to 4.22 ps of setup and 3.12 to 3.47 ps of hold at
+SS, and 3.11 to 3.53 ps of setup and 2.74 to 3.08 ps of hold at FF.
 
 If ``clk`` reaches copy k + 1 later than copy k, the difference adds to the
 setup slack of the path and comes off its hold slack. If it arrives earlier,
 the reverse applies. With the worst slack of both corners and both methods,
-``clk`` at copy k + 1 may therefore arrive up to 238.88 ps before and up to
-73.24 ps after ``clk`` at copy k on release 1.1 (``make eco-chain-timing``
-prints the window [-238.88, +73.24] ps), and up to 241.07 ps before and 73.06 ps
-after on release 1.0. Hold binds, at FF with the models. Your clock tree must
-keep each copy's ``clk`` within this window of its west neighbour's. The window
-assumes both copies at one corner and ``clk`` at zero slew at both pins.
+``clk`` at copy k + 1 may therefore arrive within these windows of ``clk`` at
+copy k:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Grade
+     - Earliest (ps)
+     - Latest (ps)
+     - Printed by
+   * - g1550
+     - -202.27 (setup, SS, models)
+     - +86.77 (hold, FF, models)
+     - ``make g1550-chain-timing``
+   * - 1.41 GHz, release 1.1
+     - -238.88 (setup, SS, models)
+     - +73.24 (hold, FF, models)
+     - ``make eco-chain-timing``
+   * - release 1.0
+     - -241.07
+     - +73.06
+     - ``make chain-timing``
+
+Hold binds in every grade, at FF with the models. Your clock tree must keep each
+copy's ``clk`` within its grade's window of its west neighbour's. The window
+assumes both copies of one grade at one corner and ``clk`` at zero slew at both
+pins.
+
+The two grades share their pin map, pin shapes and supply pins, but not their
+timing, and every run above times two copies of the same grade. No run times the
+chain from a copy of one grade into a copy of the other, so neither window holds
+for such a pair, and copies of different grades are not meant to be mixed in one
+stripe.
 
 The edges of the window were tried only on release 1.0's views, for the notes of
 commit 4b4afbc. ``make chain-timing-offset CHAIN_OFFSET=73`` applies the offset
 as source latency at the ``clk`` pin of copy k + 1 and passed with 0.06 ps of
 hold slack, while 74 ps failed on hold at FF. On the setup side, -241 ps passed
 and -242 ps failed at SS. ``make chain-timing-broken`` applies 80 ps and failed
-as it must, with -6.9 ps of hold slack at FF. The release run does not run these
-targets, and no run of them on release 1.1's views is recorded. They take the
-views, netlist, parasitics and register-file views of a release as arguments, as
-``make eco-chain-timing`` passes them.
+as it must, with -6.9 ps of hold slack at FF. On g1550, ``make
+g1550-chain-timing-broken`` in the grade's project checks applies 100 ps and
+failed as it must, with -13.23 ps of hold slack at FF with the models
+(``res_in_data[110]`` of copy k + 1). The release run does not run these
+targets, and no run of ``make chain-timing-offset`` on the views of release 1.1
+or g1550 is recorded. They take the views, netlist, parasitics and register-file
+views of a release as arguments, as ``make eco-chain-timing`` and ``make
+g1550-chain-timing`` pass them.
 
 The chain carries the beats of every copy, so you must give each copy its own
 instance number in ``CTRL`` bits [11:8] over APB before you set its enable. The
@@ -254,64 +381,98 @@ Clock
 =====
 
 The ``clk`` tree starts at the ``clk`` pin and reaches every flip-flop and every
-register-file clock pin. Balance the chip's tree to the insertion delay below.
-The SS and FF figures are from ``python3 scripts/clock_report.py
-build/eco/reports/route_clock_arrivals.tsv`` (``make eco-clock-report``, run by
-``make signoff`` in the release run), which the flow writes on the ECO's routed
-database with its extracted parasitics. Each is a late arrival with the 5%
-derate, from the ``clk`` port driven by the constraints' ``BUFx8`` cell, over
-all 11,129 sinks (38 of them register-file clock pins). The flow writes these
-arrivals at SS and FF only. Release 1.0's TT row came from an STA session of the
-router outside the flow, which was not repeated for release 1.1, so the table
+register-file clock pin. Balance the chip's tree to the insertion delay of the
+grade that you place. The SS and FF figures are from ``python3
+scripts/clock_report.py`` on the routed arrivals that the flow writes on each
+grade's routed database with its extracted parasitics. For release 1.1 that is
+``build/eco/reports/route_clock_arrivals.tsv`` (``make eco-clock-report``, run by
+``make signoff`` in the release run), and for g1550
+``build/g1550/reports/route_clock_arrivals.tsv`` (``make g1550-clock-report`` in
+the grade's project checks). Each is a late arrival with the 5% derate, from the
+``clk`` port driven by the constraints' ``BUFx8`` cell, over all 11,129 sinks (38
+of them register-file clock pins) in both grades. The flow writes these arrivals
+at SS and FF only. Release 1.0's TT row came from an STA session of the router
+outside the flow, which was not repeated for release 1.1 or g1550, so the table
 gives no arrival at TT.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 18 14 19 19
+   :widths: 9 11 15 14 11 20 20
 
    * - Corner
+     - Grade
      - Insertion delay (ps)
      - Earliest sink (ps)
      - Skew (ps)
      - Chain registers (ps)
      - Model, early to late (ps)
    * - SS
+     - 1.41 GHz
      - 282.6
      - 247.9
      - 34.7
      - 249.2 to 255.1
      - 207.5 to 254.7
+   * -
+     - g1550
+     - 286.5
+     - 252.9
+     - 33.7
+     - 260.1 to 264.3
+     - 214.5 to 258.5
    * - TT
+     - 1.41 GHz
      - not timed
      - not timed
      - not timed
      - not timed
      - 159.3 to 195.3
+   * -
+     - g1550
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 165.3 to 199.2
    * - FF
+     - 1.41 GHz
      - 175.6
      - 150.5
      - 25.1
      - 154.1 to 159.1
      - 130.6 to 161.7
+   * -
+     - g1550
+     - 179.8
+     - 158.4
+     - 21.4
+     - 168.1 to 172.9
+     - 136.5 to 165.4
 
 The limits are 380 ps of insertion delay and 60 ps of skew at SS and FF. The
-latest sinks are register-file clock pins at SS and FF. The last column is the
-``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` (rising, at zero
-input slew) in the committed timing models. The models carry no derate and no
-port driver, which the chip's timing adds. The 36 flip-flops that the ECO added
-hang on existing clock leaves, and ``clk`` reaches them at 254.2 to 262.0 ps at
-SS and 156.6 to 162.9 ps at FF, inside the range of the other sinks.
+latest sinks are register-file clock pins at SS and FF in both grades. The last
+column is the ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``
+(rising, at zero input slew) in the committed timing models of ``handoff/`` and
+``handoff/g1550/``. The models carry no derate and no port driver, which the
+chip's timing adds. On release 1.1 the 36 flip-flops that the ECO added hang on
+existing clock leaves, and ``clk`` reaches them at 254.2 to 262.0 ps at SS and
+156.6 to 162.9 ps at FF, inside the range of the other sinks. g1550 was laid out
+anew, so its tree was built for all of its sinks. The chain-register ranges were
+read from the same arrival files.
 
 Sign-off's own clock figures (``clock_arrival_clk_func_*_ns`` in the report of
-``signoff run signoff/baalbek_scd_eco.toml`` in the release run) are 237.0 ps at
-SS, 179.8 ps at TT and 147.6 ps at FF. Each is the mean ``clk`` arrival at the
-flip-flops in sign-off's own timing, from which it counts the port budgets, so
-it is not an insertion delay and does not compare with the columns above. It is
-the only TT arrival that the release run gives.
+the grade's sign-off run) are 237.0 ps at SS, 179.8 ps at TT and 147.6 ps at FF
+for release 1.1 (``signoff run signoff/baalbek_scd_eco.toml`` in the release
+run), and 240.6 ps at SS, 184.0 ps at TT and 151.9 ps at FF for g1550 (its recorded
+run). Each is the mean ``clk``
+arrival at the flip-flops in sign-off's own timing, from which it counts the port
+budgets, so it is not an insertion delay and does not compare with the columns
+above. It is the only TT arrival that these runs give.
 
 The ``apb_clk`` tree starts at its own north pin and serves only the control
-strip, with late arrivals of 63.6 to 66.9 ps at SS and 39.0 to 41.9 ps at FF
-(the same arrival file).
+strip, with late arrivals of 63.6 to 66.9 ps at SS and 39.0 to 41.9 ps at FF on
+release 1.1, and 62.2 to 63.3 ps at SS and 38.3 to 40.0 ps at FF on g1550 (the
+same arrival files).
 
 Stripe reset
 ============
@@ -324,7 +485,8 @@ falls, while its synchroniser asserts the reset, and the 12 edges after that
 move a beat with valid at 0 through all twelve chain registers.
 
 At the functional clocks the single-block minimum of 4 ``apb_clk`` plus 4
-``clk`` periods (22.84 ns, 32 ``clk`` edges) already covers this. In the shift
+``clk`` periods (22.84 ns, 32 ``clk`` edges, on the 1.41 GHz part and 22.58 ns,
+35 ``clk`` edges, on g1550) already covers this. In the shift
 mode both clocks run at 100 MHz and that minimum is only 80 ns, 8 ``clk``
 edges, so there you must hold every ``rst_n`` low for at least 150 ns.
 
@@ -340,7 +502,8 @@ resolving on the third edge, and passes. ``make stripe-bench-broken`` holds
 ``rst_n`` low for 14 edges and lets a stale beat of copy 0 out of the east end
 one edge after ``rst_n`` rises. Both runs, on commit 2e06ad6, are recorded in
 the run record Stripe bench. The stripe bench simulates release 1.0's RTL. No
-run of it on release 1.1's patched copy is recorded.
+run of it on release 1.1's patched copy, which g1550 shares, or with ``clk`` at
+645 ps is recorded.
 
 Supply pins and grid
 ====================
@@ -348,7 +511,9 @@ Supply pins and grid
 The ``VDD`` and ``VSS`` pins are on M8 and M9 only. These shapes were read from
 release 1.0's routed DEF. The ECO keeps every M8 and M9 wire (sign-off's
 ``frozen`` check), and the supply pins of release 1.1's abstract in the release
-run are line for line those of release 1.0's.
+run are line for line those of release 1.0's. The ``VDD`` and ``VSS`` pins of
+g1550's committed abstract (``handoff/g1550/baalbek_scd.lef``) are text for text
+those of ``handoff/baalbek_scd.lef``, so the table holds for both grades.
 
 .. list-table::
    :header-rows: 1
@@ -393,45 +558,56 @@ only. The M9 straps end 0.261 um inside the south and north edges.
 Power and IR drop
 =================
 
-The figures below are from the same sign-off run of the release run (report in
-``build/signoff/baalbek_scd_eco``). Power is taken on the bench's sustained
-workload at TT, 0.7 V, with ``clk`` at 709 ps. Each register file counts at 1.2
-mW (64x64) or 1.6 mW (128x64), and glitch power is left out, so the figures are
-estimates.
+Release 1.1's figures are from the same sign-off run of the release run (report
+in ``build/signoff/baalbek_scd_eco``), and g1550's from the grade's recorded run
+(report in ``build/signoff/baalbek_scd_g1550``). Power is taken on the bench's
+sustained workload at TT, 0.7 V, with ``clk`` at the grade's period (709 ps and
+645 ps). Each register file counts at 1.2 mW (64x64) or 1.6 mW (128x64), and
+glitch power is left out, so the figures are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 36 32 32
 
    * - Figure
-     - Value
+     - 1.41 GHz, release 1.1
+     - g1550
    * - total power at TT
      - 50.96 mW, 26.83 mW of it in the register files
+     - 53.07 mW, 26.84 mW of it in the register files
    * - supply current at 0.7 V
      - 72.8 mA on each of ``VDD`` and ``VSS``
+     - 75.8 mA on each of ``VDD`` and ``VSS``
    * - current per M9 pin, mean over 8 straps
      - 9.10 mA
+     - 9.48 mA
    * - current per M9 pin, largest
      - 11.77 mA (``VDD``, x = 73.872 um), 13.19 mA (``VSS``, x = 80.244 um)
+     - 12.16 mA (``VDD``, x = 73.872 um), 13.52 mA (``VSS``, x = 80.244 um)
    * - power density over the 20,865.5 um2 die
      - 2.44 W/mm2
+     - 2.54 W/mm2
    * - static drop on ``VDD``, fed at its M9 pins
      - 0.64% (4.49 mV), worst at x = 68.634, y = 62.640 um
+     - 0.74% (5.19 mV), worst at x = 12.474, y = 62.640 um
    * - static drop on ``VSS``, fed at its M9 pins
      - 0.97% (6.82 mV), worst at x = 50.166, y = 34.290 um
+     - 0.92% (6.42 mV), worst at x = 31.050, y = 34.290 um
 
 The current per pin is the current through the V8 vias under each M9 strap in
 the drop analysis's current report (``ir/VDD.current.csv`` and
-``ir/VSS.current.csv`` of that run), which adds up to the 72.8 mA of the total
-power. The outermost strap of each net carries the least, 4.76 mA on ``VDD``
-and 4.82 mA on ``VSS``. Release 1.0 drew 51.46 mW and 73.5 mA in the same run,
-and its drop was 0.66% on ``VDD`` and 0.98% on ``VSS``.
+``ir/VSS.current.csv`` of each grade's run), which adds up to the supply current
+of the total power (72.8 mA and 75.8 mA). The outermost strap of each net
+carries the least, 4.76 mA on ``VDD`` and 4.82 mA on ``VSS`` on release 1.1, and
+5.17 mA and 5.21 mA on g1550. Release 1.0 drew 51.46 mW and 73.5 mA in the same
+run as release 1.1, and its drop was 0.66% on ``VDD`` and 0.98% on ``VSS``.
 
 The block is the only level of this design's hierarchy, so sign-off holds it to
 the whole static drop limit of 2% (14 mV) on each rail, measured from its M9 pins
-as ideal supplies. The block's own drop is 0.64% on ``VDD`` and 0.97% on
-``VSS``. The drop of the chip's grid down to the M9 pins adds to these figures,
-so the chip must keep its own drop within what is left of its limit per rail.
+as ideal supplies. The block's own drop is 0.64% on ``VDD`` and 0.97% on ``VSS``
+on the 1.41 GHz part, and 0.74% and 0.92% on g1550. The drop of the chip's grid
+down to the M9 pins adds to these figures, so the chip must keep its own drop
+within what is left of its limit per rail for the grade that it places.
 
 Layers over the block
 =====================
@@ -447,7 +623,8 @@ carries a routing blockage on each reserved track over the whole height, and
 ``python3 scripts/check_m7.py build/eco/layout/baalbek_scd.def`` (``make
 eco-check-m7`` in the release run) reports that 531 of 531 reserved tracks are
 blocked and that none of the 34,560 M7 shapes of release 1.1's routed block is
-on one (32,754 on release 1.0's). The abstract keeps M7 as drawn, so your router
+on one (32,754 on release 1.0's). On g1550, ``make g1550-check-m7`` in the
+grade's project checks reports the same for its 33,213 M7 shapes. The abstract keeps M7 as drawn, so your router
 sees the reserved tracks open. Because 101.952 um is 531 times 0.192 um, the
 reserved tracks continue at the same pitch across the boundary between copies.
 
@@ -461,7 +638,11 @@ writes to ``build/handoff/SHA256SUMS``. Check the copies that you receive
 against those sums. After a new layout, ``make handoff-commit`` copies the
 rebuilt views into ``handoff/``. For release 1.1, ``make eco-handoff`` builds
 them from the ECO database into ``build/eco/handoff`` in the same way, and
-``make eco-handoff-commit`` copies them into ``handoff/``.
+``make eco-handoff-commit`` copies them into ``handoff/``. For g1550, ``make
+g1550-handoff`` builds them from the grade's routed database into
+``build/g1550/handoff``, and ``make g1550-handoff-commit`` copies them into
+``handoff/g1550/``. Take the views of one grade only, since both sets name the
+cell ``baalbek_scd``.
 
 .. list-table::
    :header-rows: 1
@@ -473,29 +654,32 @@ them from the ECO database into ``build/eco/handoff`` in the same way, and
    * - ``baalbek_scd.lef``
      - abstract: outline, pins, obstructions, M7 as drawn, supply pins on M8
        and M9
-     - ``handoff/``
+     - ``handoff/``, ``handoff/g1550/``
    * - ``baalbek_scd_ss.lib``, ``baalbek_scd_tt.lib``, ``baalbek_scd_ff.lib``
      - timing models of the functional mode at SS, TT and FF
-     - ``handoff/``
+     - ``handoff/``, ``handoff/g1550/``
    * - ``baalbek_scd.pins.tsv``
      - pin order: port, edge, layer and offset
-     - ``handoff/``
+     - ``handoff/``, ``handoff/g1550/``
    * - ``baalbek_scd.func.sdc``, ``baalbek_scd.shift.sdc``
      - constraints of each mode, port budgets included
-     - ``handoff/``
+     - ``handoff/``, ``handoff/g1550/``
    * - ``baalbek_scd.v``
      - routed netlist
-     - ``make handoff``
+     - ``make handoff``, ``make g1550-handoff``
    * - ``baalbek_scd.spef``
      - extracted parasitics
-     - ``make handoff``
+     - ``make handoff``, ``make g1550-handoff``
    * - ``baalbek_scd.gds``
      - layout, with the register files as empty cells
-     - ``make handoff``
+     - ``make handoff``, ``make g1550-handoff``
 
-The committed views are release 1.1's, last changed at commit 1c5ac7e. In the
+The views in ``handoff/`` are release 1.1's, last changed at commit 1c5ac7e. In the
 release run they were byte for byte those that ``make eco-handoff`` built from
 the ECO database (the ``[[rebuilt]]`` check of ``signoff/baalbek_scd_eco.toml``,
-7 of 7). Release 1.0's views stay in the history at commit 13f90f4. The timing
+7 of 7). g1550's views in ``handoff/g1550/`` were committed at commit 51e30a3, and
+in the grade's recorded run they equal those that ``make g1550-handoff`` built
+(the ``[[rebuilt]]`` check of ``signoff/baalbek_scd_g1550.toml``, 7 of 7).
+Release 1.0's views stay in the history at commit 13f90f4. The timing
 models cover the functional mode only, and the hand-off document gives the rules
 that they follow when you time the top with them.
