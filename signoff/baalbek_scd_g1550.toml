@@ -76,9 +76,9 @@ release = true
 [[fault]]
 name = "floorplan_chain_pin_unpaired"
 build = "python3 tests/faults/unpair_chain_pin.py build/g1550/layout/baalbek_scd.place.def"
-command = "python3 scripts/check_floorplan.py build/g1550/layout/baalbek_scd.place.def --start build/g1550/layout/3_scan.def --chains build/g1550/layout/scan_chains.tsv"
+command = "python3 scripts/check_floorplan.py build/g1550/layout/baalbek_scd.place.def --start build/g1550/layout/3_scan.def --chains build/g1550/layout/scan_chains.tsv --outline-start build/layout/3_scan.def"
 says = "1 not, such as res_in_data[7]"
-needs = ["build/g1550/layout/baalbek_scd.place.def", "build/g1550/layout/3_scan.def"]
+needs = ["build/g1550/layout/baalbek_scd.place.def", "build/g1550/layout/3_scan.def", "build/g1550/layout/scan_chains.tsv", "build/layout/3_scan.def"]
 release = true
 
 [[fault]]
