@@ -293,9 +293,9 @@ signoff-early: $(LAYOUT)/6_place.odb $(MACRO_VIEWS)
 signoff: layout handoff eco-handoff g1550-handoff $(MACRO_VIEWS)
 	$(MAKE) check-released
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
-	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty verif
+	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty check-unloaded verif
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8
-	$(MAKE) -k eco-checks eco-chain-timing chain-timing
+	$(MAKE) -k eco-checks eco-check-unloaded eco-chain-timing chain-timing
 	$(SIGNOFF) run $(G1550_SIGNOFF_CONFIG) -j 8
 	$(MAKE) -k g1550-checks g1550-chain-timing g1550-framecnt g1550-framecnt-645 g1550-check-unloaded
 
