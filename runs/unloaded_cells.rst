@@ -88,6 +88,10 @@ Results
      - 1
      - MISS, as required
 
+The speed grade g1550, a new layout, was checked by ``make g1550-check-unloaded``
+on its routed netlist of commit ``6fa9aeb``: 24 unloaded outputs, all of them
+allowed spare carries, no dead cell and none left by an ECO (PASS).
+
 Release 1.0 has no dead cell. Its 20 findings are spare carries (``CON``) of full
 adders, five in each lane. Synthesis used the adder's sum as a three-input XOR,
 three times in the result unit's polar transform (into ``res_data`` bits 112, 114
