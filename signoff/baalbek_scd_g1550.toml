@@ -70,7 +70,7 @@ name = "lef_chain_pin_layer"
 build = "python3 tests/faults/lef_chain_layer.py build/g1550/views/baalbek_scd.lef"
 command = "python3 scripts/check_lef_pins.py build/g1550/views/baalbek_scd.lef --netlist build/g1550/views/baalbek_scd.v"
 says = "143 of 144 west chain pins"
-needs = ["build/g1550/views/baalbek_scd.v"]
+needs = ["build/g1550/views/baalbek_scd.v", "build/g1550/views/baalbek_scd.lef"]
 release = true
 
 [[fault]]
