@@ -1046,3 +1046,8 @@ and the final repair (``build/g1550/reports/slvt_*.txt``) against the 25% limit.
 Faster cells shorten hold paths too, so hold is repaired and judged at FF after
 each stage, as in the 1.41 GHz part. No clock latency is set by hand at launch
 or capture. The clock tree is built as before, with its skew bound of 25 ps.
+
+Every setup repair of the grade aims 10 ps beyond the clock (the grade's
+``setup_margin``), because the first layout, repaired to 0 ps, met sign-off with
+only 4.7 ps on the result chain's input paths. ``runs/g1550.rst`` compares the
+outcome with the table above class by class.

@@ -274,6 +274,12 @@ What failed on the way
   runs it on the grade's RTL, synthesized and routed netlists at 709 ps, where it
   passes.
 
+- The first release run (on ``78f4d8e``) found that the LEF fault's check failed
+  even without the fault: the grade's abstract is 1.65 MB, and sign-off's copies
+  of the project leave out built files over 1 MB unless the fault names them.
+  The fault now names the abstract, and the release run was made again on
+  ``1820b12``.
+
 Not checked
 -----------
 
