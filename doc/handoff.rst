@@ -290,9 +290,8 @@ fails with it (``[[fault]]`` in ``signoff/baalbek_scd.toml``, release runs
 only). ``signoff/baalbek_scd_eco.toml`` plants the same six faults in release
 1.1's build, the floorplan fault in the ECO's routed DEF, and all six were caught
 in release 1.1's release run (``runs/release_1.1.txt``).
-``signoff/baalbek_scd_g1550.toml`` plants them in the grade's build, but only in
-a release run. The grade's recorded run was not one, so it reports the faults as
-not applicable, and none has been planted on g1550 yet. Each fault is a script
+``signoff/baalbek_scd_g1550.toml`` plants them in the grade's build, and all six
+were caught in release 1.2's release run (``runs/release_1.2.txt``). Each fault is a script
 in ``tests/faults`` that edits one built file, and each check runs directly on
 the built files, so the copy is not laid out again.
 
