@@ -99,4 +99,6 @@ the register-file corners), ``worst_paths.rst`` (the worst paths of the recorded
 whose outputs drive nothing) and ``g1550.rst`` (the 1.55 GHz speed grade, whose
 rows come from its runs and, for run 2, from ``signoff run
 signoff/baalbek_scd_g1550.toml -j 8 --record``, rows ``baalbek_scd_g1550`` of
-``runs/signoff.csv``).
+``runs/signoff.csv``). Release 1.2's release run on a clean checkout of ``1820b12`` rebuilt
+all three builds and gave the same figures for each configuration as
+``runs/signoff.csv`` (``runs/release_1.2.txt``).
