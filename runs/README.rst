@@ -94,7 +94,7 @@ the GDS but for its time stamps). Records of the
 runs that decided something are in ``runs/*.rst``: ``signoff_first.rst`` (the
 first whole sign-off), ``closure_62.rst`` (the outline at 62%, the strap ends and
 the register-file corners), ``worst_paths.rst`` (the worst paths of the recorded run), ``eco_1.1.rst`` (release
-1.1's ECO)
+1.1's ECO),
 ``stripe_bench.rst`` (twelve abutted copies), ``unloaded_cells.rst`` (cells
 whose outputs drive nothing) and ``g1550.rst`` (the 1.55 GHz speed grade, whose
 rows come from its runs and, for run 2, from ``signoff run
