@@ -424,6 +424,26 @@ chain register, after which ``res_out_*`` show the beat for one cycle and
   through the chain are not counted either: each copy counts its own frames.
 * The count wraps from 0xFFFF_FFFF to 0 and is not held.
 
+The edge that takes an access is not visible at the ports. You can rely on it
+lying no earlier than the first ``clk`` edge that follows the rise of ``apb_psel`` and no
+later than the last ``clk`` edge before ``apb_pready`` is sampled at 1, so a read
+returns at least the frames inserted three edges before the first of these and
+at most those inserted three edges before the last. On a bus that was idle for
+the previous eight ``apb_clk`` cycles, the edge that takes the access is the
+third ``clk`` edge after the first ``clk`` edge that follows the setup edge (the
+``apb_clk`` edge at which ``apb_psel`` is first sampled at 1), at every ratio of
+the two clocks. An access that closely follows another can start its crossing
+one or two ``apb_clk`` cycles later.
+
+You cannot rely on a fixed number of ``clk`` edges between two ``apb_clk``
+edges. Unless the ``apb_clk`` period is a whole number of ``clk`` periods, that
+number changes from one ``apb_clk`` period to the next with the phase of the two
+clocks (at 645 ps an ``apb_clk`` period spans 7 or 8 ``clk`` edges, and four of
+them 31 or 32). A frame event that one access sees therefore places a later
+access only to within one ``clk`` edge, and a read or write that lands within
+one edge of a frame's limit in the rules above can take either outcome. A
+``FRAMECNT`` read on a quiet block is exact.
+
 Tables and the enable
 ---------------------
 

@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -88,12 +88,127 @@
+@@ -88,12 +88,134 @@
  functional clocks, apb_rst_n: 20 ns), except in the one test that holds
  ``rst_n`` low to make accesses during it.
  
@@ -40,9 +40,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +one access is started so that an event of the frame lands a chosen number of
 +``clk`` edges (the offset) after the first ``clk`` edge that follows the
 +access's setup edge. The clocks are generated in whole picoseconds, so the bench
-+computes that edge exactly. It uses only ``apb_clk`` edges whose next four each
-+follow the last by seven ``clk`` edges, so that the offset is the same whichever
-+of them starts the crossing. There are three kinds of trial:
++computes that edge exactly. It starts accesses only on ``apb_clk`` edges after
++which the next four ``apb_clk`` edges come the same numbers of ``clk`` edges later
++in every trial, so that the offset is the same whichever of them starts the
++crossing. Where the ``apb_clk`` period is not a whole number of ``clk`` periods,
++those numbers change with the time from the ``apb_clk`` edge to the next ``clk``
++edge (at 645 ps one ``apb_clk`` period spans 7 or 8 ``clk`` edges). The
++remainders of one to four ``apb_clk`` periods over the ``clk`` period split that
++time into windows with numbers of their own, and the sweep takes its starts from
++the widest window: 7, 14, 21 and 28 edges at 709 ps, and 7, 15, 23 and 31 edges
++at 645 ps. There are three kinds of trial:
 +
 +.. list-table::
 +   :header-rows: 1
@@ -130,7 +137,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -104,7 +219,8 @@
+@@ -104,7 +226,8 @@
       - Review items
     * - ``+test=workload``
       - The 60 frames of ``sustained`` back to back with the enable set, no stall
@@ -140,7 +147,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         Prints ``FIGURE cycles_per_frame`` over the second half of the frames and
         fails above 192. Its activity is the one for power (``FIGURE
         steady_from_ns`` and ``steady_to_ns`` bound the steady state).
-@@ -125,14 +241,16 @@
+@@ -125,14 +248,16 @@
       - R1, R2
     * - ``+test=stalls +seed=3``
       - Random gaps in ``llr_valid`` with west traffic in 85% of the cycles, then
@@ -159,7 +166,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         writes refused while enabled and while frames are in the lanes, frames
         waiting in the input buffer across a table change (they must decode with
         the new tables), and a new instance number while beats leave.
-@@ -164,6 +282,15 @@
+@@ -164,6 +289,15 @@
         ``+verilator+rand+reset+2 +verilator+seed+8``
       - The same with ``apb_rst_n`` and then ``rst_n``, each alone.
       - R2, R4, R7
@@ -175,7 +182,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Running it
  ==========
-@@ -180,6 +307,12 @@
+@@ -180,6 +314,12 @@
  ``+period_ns=0.709``, from the project root, because the vectors are read from
  tests/cases.
  
@@ -188,7 +195,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``--edit FILE::OLD::NEW`` builds the bench on a copy of the design with one
  text replaced. ``make mutant-checks`` uses it to run the bench on a copy with
  each former sign-off survivor (see Known misses), and fails unless every copy
-@@ -200,11 +333,41 @@
+@@ -200,11 +340,41 @@
    have their own simulations (tests/README.rst).
  * ``LANES`` below 4: the bench assumes four lanes for the lane interval.
  * A clear of ``ERRCNT`` on the very edge of a new frame error.
@@ -557,7 +564,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
      for (int w = 0; w < CONFIG_WORDS; w += 3)
        reg_read(config_word_address(w), value);
    endtask
-@@ -1792,6 +1945,387 @@
+@@ -1792,6 +1945,419 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -582,19 +589,51 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
 +  int framecnt_frame_delay [LANES];
 +  int framecnt_busy_lag = 1;
 +
-+  // Where the next apb_clk edges each follow the last by the same number of
-+  // clk edges, the clk edge that takes an access lies the same number of edges
-+  // after the setup edge's, whichever apb_clk edge starts the crossing.
-+  localparam int SWEEP_EVEN_EDGES = 4;
++  // Where the next apb_clk edges fall the same numbers of clk edges after
++  // every start of the sweep, the clk edge that takes an access lies the same
++  // number of edges after the setup edge's, whichever of them starts the
++  // crossing. Unless the apb_clk period is a whole number of clk periods, those
++  // numbers change with the phase of the start (at 645 ps an apb_clk period
++  // spans 7 or 8 clk edges), so the sweep takes its starts from one phase window.
++  localparam int SWEEP_SPAN_EDGES = 4;
 +
-+  function automatic bit apb_edges_even(int number);
-+    int step;
-+    step = APB_PERIOD_PS / clk_period_ps;
-+    for (int m = 0; m <= SWEEP_EVEN_EDGES; m++)
++  // Return the clk edges from the first clk edge after a start to the first
++  // after the apb_clk edge m periods later. The apb_clk edge m periods on
++  // gains one clk edge on floor(m * 5000 / T) where its remainder, m * 5000
++  // modulo T, exceeds the time from the start to its next clk edge. The
++  // remainders for m = 1 to 4 split the clk period into windows of that time,
++  // and the starts of the sweep are those in the widest window.
++  function automatic int sweep_span(int m);
++    int remainder;
++    int lower;
++    int upper;
++    int low;
++    int high;
++    low = 0;
++    high = 0;
++    for (int i = 0; i <= SWEEP_SPAN_EDGES; i++) begin
++      lower = (i * APB_PERIOD_PS) % clk_period_ps;
++      upper = clk_period_ps;
++      for (int k = 1; k <= SWEEP_SPAN_EDGES; k++) begin
++        remainder = (k * APB_PERIOD_PS) % clk_period_ps;
++        if (remainder > lower && remainder < upper)
++          upper = remainder;
++      end
++      if (upper - lower > high - low) begin
++        low = lower;
++        high = upper;
++      end
++    end
++    remainder = (m * APB_PERIOD_PS) % clk_period_ps;
++    return (m * APB_PERIOD_PS) / clk_period_ps + (remainder >= high ? 1 : 0);
++  endfunction
++
++  function automatic bit apb_edges_alike(int number);
++    for (int m = 0; m <= SWEEP_SPAN_EDGES; m++)
 +      if (clk_edge_after_apb(number + m) < 0)
 +        return 1'b0;
-+    for (int m = 0; m < SWEEP_EVEN_EDGES; m++)
-+      if (clk_edge_after_apb(number + m + 1) - clk_edge_after_apb(number + m) != step)
++    for (int m = 1; m <= SWEEP_SPAN_EDGES; m++)
++      if (clk_edge_after_apb(number + m) - clk_edge_after_apb(number) != sweep_span(m))
 +        return 1'b0;
 +    return 1'b1;
 +  endfunction
@@ -647,13 +686,13 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
 +    first_cycle = apb_cycle + 8;
 +    lane = accepted_frames % LANES;
 +    lag = kind == SWEEP_STATUS ? framecnt_busy_lag : 0;
-+    for (int j = 0; j < 64 && wait_edges < 0; j++) begin
++    for (int j = 0; j < 128 && wait_edges < 0; j++) begin
 +      event_edge = clk_edge + j + framecnt_frame_delay[lane] + lag;
 +      for (int n = first_cycle; n < first_cycle + framecnt_frame_delay[lane]; n++) begin
 +        number = clk_edge_after_apb(n);
 +        if (number > event_edge - target)
 +          break;
-+        if (number == event_edge - target && apb_edges_even(n)) begin
++        if (number == event_edge - target && apb_edges_alike(n)) begin
 +          wait_edges = j;
 +          setup_cycle = n;
 +          break;
@@ -945,7 +984,7 @@ diff -ruN a/tb/baalbek_scd_tb.sv b/tb/baalbek_scd_tb.sv
    // Main
  
    initial begin
-@@ -1845,9 +2379,11 @@
+@@ -1845,9 +2411,11 @@
        "resets": test_resets();
        "reset_handshake": test_reset_handshake();
        "random_start": test_random_start();
