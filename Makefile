@@ -297,12 +297,14 @@ signoff: layout handoff eco-handoff g1550-handoff $(MACRO_VIEWS)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8
 	$(MAKE) -k eco-checks eco-check-unloaded eco-chain-timing chain-timing
 	$(SIGNOFF) run $(G1550_SIGNOFF_CONFIG) -j 8
-	$(MAKE) -k g1550-checks g1550-chain-timing g1550-framecnt g1550-framecnt-645 g1550-check-unloaded
+	$(MAKE) -k g1550-checks g1550-chain-timing framecnt-periods framecnt-periods-broken g1550-check-unloaded
 
-# Release 1.0's and release 1.1's netlists and DEFs, rebuilt, against the release runs' own
+# Release 1.0's, release 1.1's and the speed grade's netlists and DEFs, rebuilt, against
+# the release runs' own
 .PHONY: check-released
 check-released: $(NETLIST) $(ROUTED_DEF) $(VIEWS)/$(DESIGN).v
 	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory g1550-views
 	cd $(BUILD) && sha256sum -c $(abspath runs/released.sha256)
 
 # The layout picture of runs/, scaled down from the routed block's
@@ -321,8 +323,8 @@ ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-
   stripe-bench stripe-bench-broken layout ci-flow check-floorplan check-m7 clock-report check-slvt \
   check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken xcheck xcheck-broken equiv \
   check-unloaded check-unloaded-broken eco-signoff-function eco-layout eco-check-floorplan eco-equiv \
-  eco-equiv-broken eco-check-unloaded g1550-signoff-function g1550-signoff-early g1550-framecnt-rtl \
-  g1550-framecnt-645
+  eco-equiv-broken eco-check-unloaded g1550-signoff-function g1550-signoff-early framecnt-periods \
+  framecnt-periods-broken
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS) $(BUILD)/eco

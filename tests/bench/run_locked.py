@@ -54,6 +54,33 @@ def read_design(path, rtl_dir):
     return files, bench_files, data.get("macros") or []
 
 
+def edit_copy(files, edit, folder):
+    # Copy the RTL files and replace one text in one of them, which must hold it exactly once.
+    parts = edit.split("::")
+    if len(parts) != 3:
+        fail(f"--edit takes FILE::OLD::NEW, not {edit}")
+    name, old, new = parts
+    os.makedirs(folder)
+    copies = []
+    edited = False
+    for source in files:
+        target = os.path.abspath(os.path.join(folder, os.path.basename(source)))
+        with open(os.path.join(ROOT, source)) as handle:
+            text = handle.read()
+        if os.path.basename(source) == name:
+            if text.count(old) != 1:
+                fail(f"{source} holds '{old}' {text.count(old)} times, not once")
+            text = text.replace(old, new)
+            edited = True
+        with open(target, "w") as handle:
+            handle.write(text)
+        copies.append(os.path.relpath(target, ROOT))
+    if not edited:
+        fail(f"no RTL file is named {name}")
+    print(f"bench: {name} edited in the copy in {folder}: '{old}' is now '{new}'", flush=True)
+    return copies
+
+
 def simulate(command, log, timeout):
     with open(log + ".cmd", "w") as handle:
         handle.write(f"cd {ROOT} && {shlex.join(command)}\n")
@@ -109,6 +136,7 @@ def main():
     parser.add_argument("--period", required=True, help="decoder clock period in ns, passed as +period_ns")
     parser.add_argument("--sim", required=True, help="simulator command, to which the file list and plusargs are added")
     parser.add_argument("--out", required=True, help="build folder")
+    parser.add_argument("--edit", help="FILE::OLD::NEW: run on a copy of the RTL with one text of FILE replaced once")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
@@ -116,6 +144,10 @@ def main():
         shutil.rmtree(args.out)
     os.makedirs(args.out)
     files, bench_files, macros = read_design(args.design, args.rtl)
+    if args.edit:
+        if args.netlist:
+            fail("--edit changes the RTL and cannot go with --netlist")
+        files = edit_copy(files, args.edit, os.path.join(args.out, "rtl"))
     models = [need(os.path.join(args.models, f"{name}.v"), "register file model") for name in macros]
 
     # Write the kit's cell models under every flavour that the netlist uses.
@@ -131,7 +163,7 @@ def main():
     else:
         kit_models.write_models(cells)
         design = files
-        subject = "the RTL in " + (args.rtl or os.path.dirname(files[0]))
+        subject = "the RTL in " + os.path.dirname(files[0])
     file_list = os.path.join(args.out, "bench.f")
     with open(file_list, "w") as handle:
         for name in [cells] + models + design + bench_files:
