@@ -9,7 +9,7 @@ N1 to N5 from checking the plan's numbers while the specification was written,
 L1 and L2 from faults found in the layout and in sign-off that changed the
 plan or the flow, L3 to L9 from reading the first signed-off layout, L10 to
 L12 from reading release 1.0, and L13 to L15 from reading release 1.1 and
-planning the 1.55 GHz speed grade.
+planning the 1.55 GHz speed grade (L15 fixed in release 1.2.1).
 Every fix is part of the specification, that is the plan, the interface
 document and the integration notes. The last column names what covers each
 case. Sign-off figures are from the whole run named in runs/README.rst.
@@ -362,16 +362,20 @@ case. Sign-off figures are from the whole run named in runs/README.rst.
        ``make g1550-check-unloaded``; ``make check-unloaded-broken`` (one buffer
        left without a load fails); runs/unloaded_cells.rst
    * - L15
-     - At the speed grade's 645 ps the testbench's FRAMECNT sweep finds no start.
-       It needs four ``apb_clk`` periods in a row that each span
-       floor(5000 / period) ``clk`` edges, and at 5000 / 645 = 7.75 the spans run
-       8, 8, 8 and 7. Sign-off's bench, coverage, mutant and gate-level runs of
-       the grade then fail on that run alone.
+     - At the speed grade's 645 ps, run ``test=framecnt,seed=9`` of the
+       testbench stops with "framecnt: no start gives offset -4" before it judges
+       a count. Its sweep took only ``apb_clk`` edges whose next four periods
+       each span floor(5000 / period) ``clk`` edges, and at 5000 / 645 = 7.75 the
+       spans run 8, 8, 8 and 7. Sign-off's bench, coverage, mutant and
+       gate-level runs of the grade then fail on that run alone.
      - medium
-     - None in the testbench, which is locked. The run stays open in the pending
-       list of the grade's sign-off, and the same run is made on the grade's RTL
-       and netlists at 709 ps, where the sweep finds its starts. Coverage and
-       mutants of the same RTL and testbench are measured by release 1.1's
-       configuration.
-     - ``make g1550-framecnt``; ``make g1550-framecnt-645`` (the sweep alone
-       fails at 645 ps); signoff/pending
+     - The sweep takes its starts from the widest phase window in which the
+       next four ``apb_clk`` edges come the same numbers of ``clk`` edges later
+       in every trial (7, 15, 23 and 31 at 645 ps). At 709 ps that window is the
+       one the earlier rule chose, so release 1.1's trials and outcomes are
+       unchanged. The interface document says what the bus side can rely on
+       when the ``clk`` edges of an ``apb_clk`` period vary.
+     - ``make framecnt-periods`` (625, 645, 667, 690 and 709 ps);
+       ``make framecnt-periods-broken`` (a count one edge late and a clear one
+       edge early fail in the sweep at 645 and 709 ps); the grade's sign-off
+       (bench, coverage, mutants, gatesim); runs/framecnt_sweep.rst
