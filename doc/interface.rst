@@ -425,15 +425,16 @@ chain register, after which ``res_out_*`` show the beat for one cycle and
 * The count wraps from 0xFFFF_FFFF to 0 and is not held.
 
 The edge that takes an access is not visible at the ports. You can rely on it
-lying no earlier than the first ``clk`` edge that follows the rise of ``apb_psel`` and no
-later than the last ``clk`` edge before ``apb_pready`` is sampled at 1, so a read
-returns at least the frames inserted three edges before the first of these and
-at most those inserted three edges before the last. On a bus that was idle for
-the previous eight ``apb_clk`` cycles, the edge that takes the access is the
-third ``clk`` edge after the first ``clk`` edge that follows the setup edge (the
-``apb_clk`` edge at which ``apb_psel`` is first sampled at 1), at every ratio of
-the two clocks. An access that closely follows another can start its crossing
-one or two ``apb_clk`` cycles later.
+lying no earlier than the first ``clk`` edge that follows the rise of
+``apb_psel`` and no later than the last ``clk`` edge before ``apb_pready`` is
+sampled at 1, so a read returns at least the frames inserted three or more edges
+before the first of these, and at most those inserted three or more edges before
+the last (since the last clear in both cases). Where ``apb_psel`` was 0 for at
+least two ``apb_clk`` cycles before the setup phase, the edge that takes the
+access is the third ``clk`` edge after the first ``clk`` edge that follows the
+setup edge (the ``apb_clk`` edge at which ``apb_psel`` is first sampled at 1),
+whatever the phase of the two clocks. An access that follows the previous one
+more closely can start its crossing one ``apb_clk`` cycle later.
 
 You cannot rely on a fixed number of ``clk`` edges between two ``apb_clk``
 edges. Unless the ``apb_clk`` period is a whole number of ``clk`` periods, that
