@@ -35,24 +35,21 @@ Take the views of the grade that you place:
      - 709 ps
      - ``handoff/``
      - ``signoff/baalbek_scd_eco.toml``, SIGNOFF PASS in the release run
-   * - g1550 (release 1.2)
+   * - g1550 (release 1.2, signed off in 1.2.1)
      - 645 ps
      - ``handoff/g1550/``
-     - ``signoff/baalbek_scd_g1550.toml``, SIGNOFF OPEN in the recorded run,
-       not signed off
+     - ``signoff/baalbek_scd_g1550.toml``, SIGNOFF PASS in the release run
 
 The two sets have the same file names, ports, outline, pin shapes, pin order and
 supply pins, and both name the cell ``baalbek_scd``, so a chip reads one set
-only. g1550 is not signed off. Its recorded sign-off run (``signoff run
-signoff/baalbek_scd_g1550.toml -j 8 --record`` on commit 51e30a3) gives SIGNOFF
-OPEN, because the locked testbench's ``framecnt`` run cannot run its sweep at 645
-ps, and that run's bench, coverage, mutant and gate-level rows stay open in
-``signoff/pending`` with the reason. In its place ``make g1550-framecnt`` runs
-the same test on the grade's RTL, synthesized netlist and routed netlist at 709
-ps, and passed on all three in the grade's project checks, where ``make
-g1550-framecnt-645`` showed the sweep failing alone at 645 ps. A comparison of
-the two committed abstracts finds all 608 pins, supply pins included, the same
-text for text.
+only. Both grades are signed off. Release 1.2.1 mended the testbench's
+``framecnt`` sweep, which could not run at 645 ps, and changed nothing in the
+grade's design. In release 1.2.1's release run on a clean checkout of commit
+b02ae02 (``runs/release_1.2.1.txt``), ``make check-released`` found the grade's
+netlists and DEF equal to release 1.2's, and its configuration gave SIGNOFF PASS
+with the committed views rebuilt, also with ``--release``. A comparison of the
+two committed abstracts finds all 608 pins, supply pins included, the same text
+for text.
 
 Files
 =====
@@ -339,11 +336,11 @@ ECO database that the same run built (``build/eco/layout/10_final.odb``).
 
 g1550's figures come from ``make g1550-check-liberty``, ``make
 g1550-check-lef-pins`` and ``make g1550-check-slvt``, run by ``make -k
-g1550-checks g1550-chain-timing g1550-framecnt g1550-framecnt-645
-g1550-check-unloaded g1550-checks-broken`` on the grade's layout whose views
-commit 51e30a3 holds (``build/g1550/layout/10_final.odb``), the layout that the
-grade's recorded sign-off run judged. g1550's rows before the edit are printed
-by ``scripts/liberty_pulse_width.py`` in ``make g1550-handoff-commit`` of that
+g1550-checks g1550-chain-timing g1550-check-unloaded g1550-checks-broken`` on
+the grade's layout whose views commit 51e30a3 holds
+(``build/g1550/layout/10_final.odb``), the layout that the grade's recorded
+sign-off run judged. g1550's rows before the edit are printed by
+``scripts/liberty_pulse_width.py`` in ``make g1550-handoff-commit`` of that
 layout.
 
 Largest difference of model from timing, in ps, per arc class and corner

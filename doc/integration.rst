@@ -19,18 +19,18 @@ checkout of commit 33ec332 with an empty build folder, which rebuilds release
 (``runs/release_1.1.txt``) gave the same figures. These notes with release 1.0's
 figures are those of commit 4b4afbc.
 
-Release 1.2 adds the speed grade g1550, release 1.1's function laid out anew at a
-645 ps decoder clock, with the same ports, outline, pin shapes, pin order and
+Release 1.2 adds the speed grade g1550, release 1.1's function laid out anew at
+a 645 ps decoder clock, with the same ports, outline, pin shapes, pin order and
 supply pins. Where the two grades differ, the tables give both. g1550's figures
-come from its recorded sign-off run, ``signoff run signoff/baalbek_scd_g1550.toml
--j 8 --record`` on commit 51e30a3 (report in
+come from its recorded sign-off run, ``signoff run
+signoff/baalbek_scd_g1550.toml -j 8 --record`` on commit 51e30a3 (report in
 ``build/signoff/baalbek_scd_g1550``), and from its project checks, ``make -k
-g1550-checks g1550-chain-timing g1550-framecnt g1550-framecnt-645
-g1550-check-unloaded g1550-checks-broken`` on the same layout
-(``build/g1550``). g1550 is not signed off. Its run gives SIGNOFF OPEN, because
-the locked testbench's ``framecnt`` run cannot run its sweep at 645 ps and stays
-open in ``signoff/pending``. ``make g1550-framecnt`` runs that test on the
-grade's RTL and netlists at 709 ps in its place.
+g1550-checks g1550-chain-timing g1550-check-unloaded g1550-checks-broken`` on
+the same layout (``build/g1550``). Both grades are signed off. g1550's
+configuration gave SIGNOFF PASS in release 1.2.1's release run on a clean
+checkout of commit b02ae02 (``runs/release_1.2.1.txt``), with the same design
+and figures as release 1.2, once the testbench's ``framecnt`` sweep ran at 645
+ps.
 
 Outline and abutment
 ====================

@@ -82,6 +82,15 @@ Runs
      - 0
      - 0
      - 9,233 cells + 4,588 macros
+   * - Speed grade g1550, run 2's layout with the mended frame-count sweep
+       (sign-off on ``ab34a81``, release run on ``b02ae02``)
+     - GDS, SIGNOFF PASS
+     - +9.3 (sign-off)
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 9,233 cells + 4,588 macros
 
 The release 1.1 row comes from ``signoff run signoff/baalbek_scd_eco.toml -j 8
 --record`` (``runs/signoff.csv``, rows ``baalbek_scd_eco``) and is described in
@@ -102,3 +111,9 @@ signoff/baalbek_scd_g1550.toml -j 8 --record``, rows ``baalbek_scd_g1550`` of
 ``runs/signoff.csv``). Release 1.2's release run on a clean checkout of ``1820b12`` rebuilt
 all three builds and gave the same figures for each configuration as
 ``runs/signoff.csv`` (``runs/release_1.2.txt``).
+
+Release 1.2.1 changed the testbench's frame-count sweep and no layout
+(``framecnt_sweep.rst``). Its recorded run of the grade, ``signoff run
+signoff/baalbek_scd_g1550.toml -j 8 --record`` on commit ``ab34a81``, gave
+SIGNOFF PASS and left ``runs/signoff.csv`` unchanged. Its release run on a clean
+checkout of ``b02ae02`` is excerpted in ``runs/release_1.2.1.txt``.

@@ -272,7 +272,8 @@ What failed on the way
   7). The testbench is locked, so the run stands in ``signoff/pending`` with the
   coverage, mutant and gate-level runs that it stops, and ``make g1550-framecnt``
   runs it on the grade's RTL, synthesized and routed netlists at 709 ps, where it
-  passes.
+  passes. Release 1.2.1 mended the sweep and removed those stand-ins
+  (``runs/framecnt_sweep.rst``).
 
 - The first release run (on ``78f4d8e``) found that the LEF fault's check failed
   even without the fault: the grade's abstract is 1.65 MB, and sign-off's copies
@@ -283,7 +284,8 @@ What failed on the way
 Not checked
 -----------
 
-The grade's coverage and mutants were not measured, because the failing run
-stops both. The same RTL and testbench reach 98.2% of lines and catch 26 of 30
-mutants in release 1.1's configuration. Copies of the two grades abutted in one
+In release 1.2 the grade's coverage and mutants were not measured, because the
+failing run stopped both. Release 1.2.1's sign-off of the grade measured them:
+98.2% of lines, 98.0% of branches, 26 of 30 mutants and 19 of 20 in control
+logic, the same as release 1.1's configuration on the same RTL. Copies of the two grades abutted in one
 stripe were not timed.
