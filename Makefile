@@ -336,3 +336,6 @@ include eco/checks.mk
 # 1.55 GHz speed grade
 include grade/g1550.mk
 include tests/netlist/unloaded.mk
+
+# Low-power revision
+include lp/lp.mk

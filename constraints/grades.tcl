@@ -3,9 +3,11 @@
 # Decoder clock period in ps, threshold-voltage flavours of the layout's cells, the
 # largest SLVT share in percent and the setup slack that repair aims for in ps, for
 # each grade. GRADE in make, or SCD_GRADE in
-# the environment, picks one; the 1.41 GHz part is the grade base.
+# the environment, picks one; the 1.41 GHz part is the grade base, and lp is its
+# low-power revision at the same clock.
 set scd_grades {
   base  {period 709 flavours {LVT} slvt_limit 25 setup_margin 0}
+  lp    {period 709 flavours {LVT} slvt_limit 25 setup_margin 0}
   g1550 {period 645 flavours {LVT SLVT} slvt_limit 25 setup_margin 10}
 }
 set scd_grade base
