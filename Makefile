@@ -339,3 +339,6 @@ include tests/netlist/unloaded.mk
 
 # Low-power revision
 include lp/lp.mk
+
+# Rules of the parts laid out anew in release 1.1's outline
+include grade/parts.mk

@@ -6,14 +6,20 @@
 LP := $(BUILD)/lp
 LP_SRC := $(LP)/src
 LP_PATCHES := $(sort $(wildcard lp/*.patch))
-LP_MAKE = $(MAKE) --no-print-directory GRADE=lp BUILD=$(LP) SYNTH_ROOT=$(LP_SRC)
 LP_SIGNOFF_CONFIG := signoff/$(DESIGN)_lp.toml
+PARTS += lp
+lp_SRC = $(LP_SRC)
+lp_SIGNOFF_CONFIG = $(LP_SIGNOFF_CONFIG)
+lp_FUNCTION_CHECKS = lock,design,bench
 
-.PHONY: lp-src lp-synth lp-place lp-layout
+# The revision's netlist against release 1.1's RTL, which has none of the new gates
+lp_EQUIV_BROKEN_RTL = $(ECO_SRC)/rtl
+
+.PHONY: lp-src
 
 # Copy release 1.1's patched tree and apply every patch of lp/ in name order
 $(STAMPS)/lp_src.sha: FORCE
-	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) $(LP_PATCHES) eco/eco.mk lp/lp.mk)
+	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) $(LP_PATCHES) eco/eco.mk)
 
 $(LP_SRC)/.patched: $(STAMPS)/lp_src.sha $(ECO_SRC)/.patched
 	rm -rf $(LP_SRC)
@@ -24,12 +30,3 @@ $(LP_SRC)/.patched: $(STAMPS)/lp_src.sha $(ECO_SRC)/.patched
 	touch $@
 
 lp-src: $(LP_SRC)/.patched
-
-lp-synth: lp-src
-	$(LP_MAKE) synth
-
-lp-place: lp-src
-	$(LP_MAKE) place
-
-lp-layout: lp-src
-	$(LP_MAKE) layout ci-flow

@@ -29,6 +29,7 @@ SOURCES = (
                                  'flow/views.tcl writes them from flow/modes.tcl.']),
 )
 MODES = {'func': 'functional', 'shift': 'scan shift'}
+PARTS = {'lp': 'Low-power revision of the 1.41 GHz part, closed at the period that constraints/grades.tcl gives it.'}
 
 
 def header(name, grade=None):
@@ -40,7 +41,8 @@ def header(name, grade=None):
         if match:
             tag = match.group(1) if match.groups() else None
             fields = {'corner': CORNERS.get(tag, ''), 'mode': MODES.get(tag, '')}
-            speed = [f'Speed grade {grade}, closed at the period that constraints/grades.tcl gives it.'] if grade else []
+            speed = [PARTS.get(grade, f'Speed grade {grade}, closed at the period that constraints/grades.tcl gives it.')] \
+                if grade else []
             return [f'Generated file, do not edit. Made by {made} from the routed block.'] + speed + \
                 [line.format(**fields) for line in lines] + \
                 [f'scripts/head_view.py adds this header, and {committed}.']
