@@ -14,3 +14,8 @@ STRIPE_SIM_CMD = $(POPPY) sim --top stripe_tb --two-state-module baalbek_scd --t
 # One run of the top-level testbench on the RTL or a netlist. The runner adds the file list,
 # the run's plusargs and +period_ns.
 BENCH_SIM_CMD = $(POPPY) sim -nospecify --threads 4 --top baalbek_scd_tb -f
+
+# The same from a random two-state start of the design, drawn from the run's seed in place
+# of {seed}
+RANDOM_BENCH_SIM_CMD = $(POPPY) sim -nospecify --threads 4 --top baalbek_scd_tb --two-state-module baalbek_scd \
+  --two-state=random:{seed} -f
