@@ -30,3 +30,6 @@ $(LP_SRC)/.patched: $(STAMPS)/lp_src.sha $(ECO_SRC)/.patched
 	touch $@
 
 lp-src: $(LP_SRC)/.patched
+include tests/gates/gates.mk
+include tests/chain/mixed.mk
+include tests/lockstep/lockstep.mk

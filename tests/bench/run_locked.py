@@ -34,8 +34,8 @@ def need(path, what):
     return path
 
 
-def read_design(path, rtl_dir):
-    # Take the RTL files from rtl_dir where one is given.
+def read_design(path, rtl_dir, sources):
+    # Take the RTL files from rtl_dir, or from the list in sources, where one is given.
     with open(os.path.join(ROOT, need(path, "design description"))) as handle:
         data = json.load(handle)
     bench = data.get("bench") or fail(f"{path} lists no bench")
@@ -46,6 +46,11 @@ def read_design(path, rtl_dir):
     files = data["files"]
     if rtl_dir:
         files = [os.path.join(rtl_dir, os.path.basename(name)) for name in files]
+    if sources:
+        with open(os.path.join(ROOT, need(sources, "source list"))) as handle:
+            files = [line.strip() for line in handle if line.strip()]
+        if not files:
+            fail(f"{sources} lists no file")
     for name in files:
         need(name, "design file")
     bench_files = [need(name, "bench file") for name in bench["files"]]
@@ -130,6 +135,7 @@ def main():
     parser = argparse.ArgumentParser(description="one run of the locked testbench on the RTL or a netlist")
     parser.add_argument("--design", default="design.json", help="design description that lists the RTL and the bench")
     parser.add_argument("--rtl", help="folder that holds the RTL files in place of those listed")
+    parser.add_argument("--sources", help="file that lists the RTL files, one a line, in place of those listed")
     parser.add_argument("--netlist", help="a netlist to simulate instead of the RTL")
     parser.add_argument("--models", default="rtl/models", help="folder of the register file models")
     parser.add_argument("--plusargs", required=True, help="the run's plusargs, such as '+test=framecnt +seed=9'")
@@ -137,13 +143,17 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator command, to which the file list and plusargs are added")
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--edit", help="FILE::OLD::NEW: run on a copy of the RTL with one text of FILE replaced once")
+    parser.add_argument("--trailer", help="regular expression of lines that may follow BENCH PASS, such as a summary "
+                        "that the design prints in a final block")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
     if os.path.isdir(args.out):
         shutil.rmtree(args.out)
     os.makedirs(args.out)
-    files, bench_files, macros = read_design(args.design, args.rtl)
+    if args.rtl and args.sources:
+        fail("--rtl and --sources both name the RTL, give one")
+    files, bench_files, macros = read_design(args.design, args.rtl, args.sources)
     if args.edit:
         if args.netlist:
             fail("--edit changes the RTL and cannot go with --netlist")
@@ -190,7 +200,8 @@ def main():
     for message in sorted(set(failures)):
         print(f"bench: {failures.count(message)} x {message}")
     verdicts = [line for line in lines if line in VERDICTS]
-    last = next((line for line in reversed(lines) if line.strip()), "")
+    trailer = re.compile(args.trailer) if args.trailer else None
+    last = next((line for line in reversed(lines) if line.strip() and not (trailer and trailer.match(line))), "")
     if verdicts == ["BENCH FAIL"]:
         fail(f"{run}: the bench failed with {len(failures)} failure(s) after {seconds:.0f} s, see {log}")
     if code != 0 or verdicts != ["BENCH PASS"] or failures:

@@ -8,8 +8,17 @@ CHAIN_SPEF ?= build/layout/baalbek_scd.spef
 CHAIN_MACRO_VIEWS ?= build/macro_views
 CHAIN_OUT ?= $(CHAIN)
 CHAIN_STA_CMD ?= $(PNR_CMD)
+
+# Copy 1, east of copy 0, from the same build unless given its own
+CHAIN_EAST_VIEWS ?= $(CHAIN_VIEWS)
+CHAIN_EAST_NETLIST ?= $(if $(filter $(CHAIN_VIEWS),$(CHAIN_EAST_VIEWS)),$(CHAIN_NETLIST),$(CHAIN_EAST_VIEWS)/baalbek_scd.v)
+CHAIN_EAST_SPEF ?= $(CHAIN_SPEF)
+CHAIN_EAST_MACRO_VIEWS ?= $(CHAIN_MACRO_VIEWS)
+
 CHAIN_RUN = $(PYTHON) tests/chain/run_chain.py --views $(CHAIN_VIEWS) --netlist $(CHAIN_NETLIST) \
-  --spef $(CHAIN_SPEF) --macro-views $(CHAIN_MACRO_VIEWS) --tool "$(CHAIN_STA_CMD)" --threads 4
+  --spef $(CHAIN_SPEF) --macro-views $(CHAIN_MACRO_VIEWS) --east-views $(CHAIN_EAST_VIEWS) \
+  --east-netlist $(CHAIN_EAST_NETLIST) --east-spef $(CHAIN_EAST_SPEF) --east-macro-views $(CHAIN_EAST_MACRO_VIEWS) \
+  --tool "$(CHAIN_STA_CMD)" --threads 4
 
 # Offset of copy 1's clk after copy 0's, in ps, and one beyond the hold side of the window
 CHAIN_OFFSET ?= 0

@@ -16,8 +16,12 @@ file mkdir $reports
 
 # Read the block's timing model, or the kit's cells of each flavour that the netlist uses, the
 # register files and the routed netlist. The cell groups are those that flow/load.tcl reads.
+# Copy 1 of another build comes renamed, with its register files renamed where they differ.
 if {$method eq "model"} {
   read_liberty $::env(CHAIN_MODEL)
+  if {[info exists ::env(CHAIN_EAST_MODEL)]} {
+    read_liberty $::env(CHAIN_EAST_MODEL)
+  }
 } else {
   set kit_tag [string toupper $corner]
   foreach flavour $::env(CHAIN_FLAVOURS) {
@@ -31,10 +35,17 @@ if {$method eq "model"} {
     read_liberty $::env(CHAIN_MACRO_VIEWS)/${macro}_$corner.lib
   }
   read_verilog $::env(CHAIN_NETLIST)
+  if {[info exists ::env(CHAIN_EAST_NETLIST)]} {
+    foreach library $::env(CHAIN_EAST_LIBRARIES) {
+      read_liberty $library
+    }
+    read_verilog $::env(CHAIN_EAST_NETLIST)
+  }
 }
 read_verilog $::env(CHAIN_TOP)
 link_design chain_pair
 puts "chain: $tag linked in [expr {([clock milliseconds] - $start) / 1000.0}] s"
+puts "chain: $tag copy 0 is [get_property [get_cells copy0] ref_name], copy 1 is [get_property [get_cells copy1] ref_name]"
 
 # Annotate each copy with the block's own extracted wires, less the chain nets of its abutted
 # edge, and the top with the chain nets joined at the abutted pins (tests/chain/join_spef.py).

@@ -35,11 +35,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--module", default="baalbek_scd")
+    parser.add_argument("--east-netlist", help="netlist of copy 1, when it comes from another build")
+    parser.add_argument("--east-module", help="module of copy 1, by default that of copy 0")
     parser.add_argument("--top", default="chain_pair")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
     ports = read_ports(args.netlist, args.module)
+    modules = {0: args.module, 1: args.east_module or args.module}
+
+    # Copy 1 of another build must have the same ports in the same order
+    if args.east_netlist:
+        east_ports = read_ports(args.east_netlist, modules[1])
+        if east_ports != ports:
+            differ = sorted(set(east_ports) ^ set(ports))
+            sys.exit(f"chain_top: the ports of {modules[1]} in {args.east_netlist} differ from those of "
+                     f"{args.module} in {args.netlist}" + (f", first {differ[0]}" if differ else " in order"))
+
     names = {name: (direction, width) for direction, width, name in ports}
     missing = [name for name in CHAIN + tuple(partner(name) for name in CHAIN) + ("clk",) if name not in names]
     if missing:
@@ -72,11 +84,12 @@ def main():
                 top_ports.append(net)
                 declarations.append(f"  {direction} {bus}{net};")
 
-    lines = [f"// Two copies of {args.module} with the result chain abutted, written by tests/chain/chain_top.py",
+    pair = args.module if modules[0] == modules[1] else f"{modules[0]} and {modules[1]}"
+    lines = [f"// Two copies of {pair} with the result chain abutted, written by tests/chain/chain_top.py",
              f"module {args.top} ({', '.join(top_ports)});"]
     lines += declarations + wires
     for copy in (0, 1):
-        lines.append(f"  {args.module} copy{copy} (")
+        lines.append(f"  {modules[copy]} copy{copy} (")
         lines.append(",\n".join("    " + text for text in connections[copy]))
         lines.append("  );")
     lines.append("endmodule")

@@ -102,40 +102,64 @@ def half(block, key, names, copy, junction, top, numbers):
     return connections, caps, resistors
 
 
+def split(path, out, copies, prefixes, designs):
+    """Write each copy's nets, less the chain nets of the edge that the top joins, and return the
+    header, the name map and the chain nets of both edges."""
+    edges = {prefix: {} for prefix in prefixes}
+    with open(path) as handle:
+        header, names, first = read_header(handle)
+        targets = {copy: open(os.path.join(out, f"{copy}.spef"), "w") for copy in copies}
+        for copy, target in targets.items():
+            design = designs.get(copy)
+            target.writelines(re.sub(r'^\*DESIGN ".*"', f'*DESIGN "{design}"', line) if design else line
+                              for line in header)
+            target.write("*NAME_MAP\n")
+            target.writelines(f"{key} {name}\n" for key, name in names.items())
+            target.write("\n")
+        for block, key in split_nets(handle, first):
+            port = port_of(block) if key else None
+            edge = next((prefix for prefix in prefixes if port and port.startswith(prefix)), None)
+            if edge:
+                edges[edge][port[len(edge):]] = (block, key)
+            for copy, target in targets.items():
+                if copies[copy] != edge:
+                    target.writelines(block)
+        for target in targets.values():
+            target.close()
+    return header, names, edges
+
+
+def units(header):
+    keys = ("*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT", "*DIVIDER", "*DELIMITER", "*BUS_DELIMITER")
+    return [line.split() for line in header if line.split()[:1] and line.split()[0] in keys]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("spef")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--east-spef", help="parasitics of copy 1, when it comes from another build")
+    parser.add_argument("--east-design", help="design name of copy 1's parasitics")
     parser.add_argument("--west", default="res_in_", help="prefix of the chain inputs")
     parser.add_argument("--east", default="res_out_", help="prefix of the chain outputs")
     parser.add_argument("--net", default="chain_", help="prefix of the top nets that join them")
     args = parser.parse_args()
 
+    # Keep every net in each copy but the chain nets of its abutted edge, which the top joins
     os.makedirs(args.out, exist_ok=True)
-    with open(args.spef) as handle:
-        header, names, first = read_header(handle)
-        # Keep every net in each copy but the chain nets of its abutted edge, which the top joins
-        copies = {copy: open(os.path.join(args.out, f"{copy}.spef"), "w") for copy in ("copy0", "copy1")}
-        for target in copies.values():
-            target.writelines(header)
-            target.write("*NAME_MAP\n")
-            target.writelines(f"{key} {name}\n" for key, name in names.items())
-            target.write("\n")
-        east = {}
-        west = {}
-        for block, key in split_nets(handle, first):
-            port = port_of(block) if key else None
-            if port and port.startswith(args.east):
-                east[port[len(args.east):]] = (block, key)
-                copies["copy1"].writelines(block)
-            elif port and port.startswith(args.west):
-                west[port[len(args.west):]] = (block, key)
-                copies["copy0"].writelines(block)
-            else:
-                for target in copies.values():
-                    target.writelines(block)
-        for target in copies.values():
-            target.close()
+    prefixes = (args.east, args.west)
+    designs = {"copy1": args.east_design} if args.east_design else {}
+    if args.east_spef:
+        header, names, edges = split(args.spef, args.out, {"copy0": args.east}, prefixes, {})
+        east_header, east_names, east_edges = split(args.east_spef, args.out, {"copy1": args.west}, prefixes, designs)
+        if units(header) != units(east_header):
+            fail(f"the units and delimiters of {args.east_spef} differ from those of {args.spef}")
+        west = east_edges[args.west]
+    else:
+        header, names, edges = split(args.spef, args.out, {"copy0": args.east, "copy1": args.west}, prefixes, designs)
+        east_names = names
+        west = edges[args.west]
+    east = edges[args.east]
 
     if not east or sorted(east) != sorted(west):
         fail(f"{len(east)} east and {len(west)} west chain nets do not pair up")
@@ -150,7 +174,7 @@ def main():
             numbers = {}
             junction = f"{top}:0"
             out_pins, out_caps, out_resistors = half(*east[suffix], names, "copy0", junction, top, numbers)
-            in_pins, in_caps, in_resistors = half(*west[suffix], names, "copy1", junction, top, numbers)
+            in_pins, in_caps, in_resistors = half(*west[suffix], east_names, "copy1", junction, top, numbers)
             caps = dict(out_caps)
             for name, value in in_caps.items():
                 caps[name] = caps.get(name, 0.0) + value

@@ -2,6 +2,7 @@
 # Chain timing between two abutted copies
 
 import argparse
+import filecmp
 import os
 import re
 import resource
@@ -12,6 +13,8 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 DESIGN = "baalbek_scd"
+MACROS = ("fakeregfile_128x64", "fakeregfile_64x64")
+EAST = "_east"
 SESSION = os.path.join(ROOT, "tests", "chain", "chain_timing.tcl")
 TOP = os.path.join(ROOT, "tests", "chain", "chain_top.py")
 JOIN = os.path.join(ROOT, "tests", "chain", "join_spef.py")
@@ -58,7 +61,36 @@ def read_clock(sdc):
     return found
 
 
-def session(args, method, corner, top, clock, out):
+def rename_netlist(source, target, cells):
+    """Copy a netlist with its modules, and the instances of those and of cells, renamed."""
+    with open(source) as handle:
+        text = handle.read()
+    modules = re.findall(r"^module\s+(\w+)", text, re.MULTILINE)
+    if DESIGN not in modules:
+        fail(f"{source} defines no module {DESIGN}")
+    names = "|".join(sorted(set(modules) | set(cells)))
+    text, defined = re.subn(rf"^(module\s+)({names})\b", rf"\g<1>\g<2>{EAST}", text, flags=re.MULTILINE)
+    text, placed = re.subn(rf"^(\s+)({names})(\s+\S+\s*\()", rf"\g<1>\g<2>{EAST}\g<3>", text, flags=re.MULTILINE)
+    with open(target, "w") as handle:
+        handle.write(text)
+    return defined, placed
+
+
+def rename_liberty(source, target, cell):
+    """Copy a Liberty file with its library and one cell renamed."""
+    with open(need(source, "make views")) as handle:
+        text = handle.read()
+    text, libraries = re.subn(r'^(\s*library\s*\(\s*"?)(\w+)', rf"\g<1>\g<2>{EAST}", text, count=1,
+                              flags=re.MULTILINE)
+    text, cells = re.subn(rf'^(\s*cell\s*\(\s*"?){cell}\b', rf"\g<1>{cell}{EAST}", text, flags=re.MULTILINE)
+    if libraries != 1 or cells != 1:
+        fail(f"{source}: expected one library and one cell {cell}, found {libraries} and {cells}")
+    with open(target, "w") as handle:
+        handle.write(text)
+    return target
+
+
+def session(args, method, corner, top, clock, out, east):
     # Pass only this run's settings, whatever the caller's environment holds
     environment = {key: value for key, value in os.environ.items() if not key.startswith("CHAIN_")}
     environment.update({
@@ -73,14 +105,19 @@ def session(args, method, corner, top, clock, out):
     })
     if method == "model":
         environment["CHAIN_MODEL"] = need(os.path.join(args.views, f"{DESIGN}_{corner}.lib"), "make views")
+        if east:
+            environment["CHAIN_EAST_MODEL"] = east["models"][corner]
     else:
         environment["CHAIN_NETLIST"] = args.netlist
         environment["CHAIN_SPEF_DIR"] = os.path.join(out, "spef")
         environment["CHAIN_KIT"] = args.kit
         environment["CHAIN_FLAVOURS"] = " ".join(args.flavours)
         environment["CHAIN_MACRO_VIEWS"] = args.macro_views
-        for macro in ("fakeregfile_128x64", "fakeregfile_64x64"):
+        for macro in MACROS:
             need(os.path.join(args.macro_views, f"{macro}_{corner}.lib"), "make macro-views")
+        if east:
+            environment["CHAIN_EAST_NETLIST"] = east["netlist"]
+            environment["CHAIN_EAST_LIBRARIES"] = " ".join(east["macros"].get(corner, []))
     if args.offset is not None:
         environment["CHAIN_OFFSET"] = f"{args.offset:g}"
 
@@ -152,7 +189,10 @@ def parse(name, lines, table, log, seconds, bits):
         match = re.fullmatch(r"(\d+) chain pins between the copies", rest)
         if match:
             result["pins"] = int(match.group(1))
-    for key in ("setup", "hold", "pins"):
+        match = re.fullmatch(r"copy 0 is (\S+), copy 1 is (\S+)", rest)
+        if match:
+            result["cells"] = match.groups()
+    for key in ("setup", "hold", "pins", "cells"):
         if key not in result:
             fail(f"{name}: no {key} line in {log}")
     if name.startswith("netlist"):
@@ -182,6 +222,10 @@ parser.add_argument("--views", default="build/views", help="folder of the timing
 parser.add_argument("--netlist", default="build/views/baalbek_scd.v", help="routed netlist")
 parser.add_argument("--spef", default="build/layout/baalbek_scd.spef", help="extracted parasitics")
 parser.add_argument("--macro-views", default="build/macro_views", help="register file views")
+parser.add_argument("--east-views", help="views of copy 1, by default those of copy 0")
+parser.add_argument("--east-netlist", help="routed netlist of copy 1")
+parser.add_argument("--east-spef", help="extracted parasitics of copy 1")
+parser.add_argument("--east-macro-views", help="register file views of copy 1")
 parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lib/NLDM"),
                     help="folder of the kit's cell libraries")
 parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
@@ -199,37 +243,104 @@ if not args.tool.strip():
     fail("no timer command given")
 os.makedirs(args.out, exist_ok=True)
 out = os.path.abspath(args.out)
+
+# Copy 1 takes copy 0's files unless it is given its own
+files = ("views", "netlist", "spef", "macro_views")
+for name in files:
+    if getattr(args, "east_" + name) is None:
+        setattr(args, "east_" + name, getattr(args, name))
+mixed = any(os.path.realpath(getattr(args, "east_" + name)) != os.path.realpath(getattr(args, name))
+            for name in files)
+
 sdc = need(os.path.join(args.views, f"{DESIGN}.func.sdc"), "make views")
 clock = read_clock(sdc)
 print(f"chain-timing: clk {clock['period']:g} ps, uncertainty {clock['setup']:g} ps setup and "
       f"{clock['hold']:g} ps hold, from {sdc}", flush=True)
+
+# Both copies run on one clk, so copy 1's constraints must give the same period and uncertainties
+if mixed:
+    east_sdc = need(os.path.join(args.east_views, f"{DESIGN}.func.sdc"), "make views")
+    east_clock = read_clock(east_sdc)
+    if east_clock != clock:
+        fail(f"{east_sdc} gives clk " + ", ".join(f"{key} {east_clock[key]:g}" for key in clock) +
+             f" ps where {sdc} gives " + ", ".join(f"{key} {clock[key]:g}" for key in clock))
 if "netlist" in args.methods:
-    for path, hint in ((args.netlist, "make views"), (args.spef, "the routed block's extraction")):
+    for path, hint in ((args.netlist, "make views"), (args.spef, "the routed block's extraction"),
+                       (args.east_netlist, "make views"), (args.east_spef, "the routed block's extraction")):
         need(path, hint)
     if not os.path.isdir(args.kit):
         fail(f"{args.kit} is not a folder (set FLOW_HOME)")
     args.flavours = netlist_flavours(args.netlist)
     if not args.flavours:
         fail(f"{args.netlist} holds no LVT or SLVT cell")
+    if mixed:
+        east_flavours = netlist_flavours(args.east_netlist)
+        if not east_flavours:
+            fail(f"{args.east_netlist} holds no LVT or SLVT cell")
+        args.flavours = [flavour for flavour in ("LVT", "SLVT") if flavour in args.flavours + east_flavours]
+
+# Rename copy 1's block, and its register files where their views differ, in copies of its own, so
+# that each copy links to its own build. Both builds name the block and the register files alike.
+east = None
+if mixed:
+    east_dir = os.path.join(out, "east")
+    os.makedirs(east_dir, exist_ok=True)
+    east = {"netlist": os.path.join(east_dir, f"{DESIGN}{EAST}.v"), "models": {}, "macros": {}}
+    print(f"chain-timing: copy 0 is {args.netlist}, copy 1 is {args.east_netlist} as {DESIGN}{EAST}", flush=True)
+    renamed_macros = []
+    if "netlist" in args.methods:
+        for corner in args.corners:
+            for macro in MACROS:
+                west_view = need(os.path.join(args.macro_views, f"{macro}_{corner}.lib"), "make macro-views")
+                east_view = need(os.path.join(args.east_macro_views, f"{macro}_{corner}.lib"), "make macro-views")
+                if not filecmp.cmp(west_view, east_view, shallow=False) and macro not in renamed_macros:
+                    renamed_macros.append(macro)
+        for corner in args.corners:
+            east["macros"][corner] = [
+                rename_liberty(os.path.join(args.east_macro_views, f"{macro}_{corner}.lib"),
+                               os.path.join(east_dir, f"{macro}{EAST}_{corner}.lib"), macro)
+                for macro in renamed_macros]
+        print(f"chain-timing: register file views of copy 1 "
+              f"{'renamed: ' + ' '.join(renamed_macros) if renamed_macros else 'the same as copy 0'}", flush=True)
+    defined, placed = rename_netlist(need(args.east_netlist, "make views"), east["netlist"], renamed_macros)
+    print(f"chain-timing: renamed {defined} module and {placed} instances in {east['netlist']}", flush=True)
+    if "model" in args.methods:
+        for corner in args.corners:
+            east["models"][corner] = rename_liberty(os.path.join(args.east_views, f"{DESIGN}_{corner}.lib"),
+                                                    os.path.join(east_dir, f"{DESIGN}{EAST}_{corner}.lib"), DESIGN)
 
 # Write the top from the netlist's ports
 top = os.path.join(out, "chain_pair.v")
-if subprocess.run([sys.executable, TOP, need(args.netlist, "make views"), "-o", top]).returncode != 0:
+command = [sys.executable, TOP, need(args.netlist, "make views"), "-o", top]
+if east:
+    command += ["--east-netlist", east["netlist"], "--east-module", DESIGN + EAST]
+if subprocess.run(command).returncode != 0:
     fail("the top was not written")
 
 # Split the block's parasitics between the copies, and join the chain nets at the abutted pins
 if "netlist" in args.methods:
-    joined = subprocess.run([sys.executable, JOIN, args.spef, "--out", os.path.join(out, "spef")])
-    if joined.returncode != 0:
+    command = [sys.executable, JOIN, args.spef, "--out", os.path.join(out, "spef")]
+    if east:
+        command += ["--east-spef", args.east_spef, "--east-design", DESIGN + EAST]
+    if subprocess.run(command).returncode != 0:
         fail("the parasitics were not joined")
 
 results = {}
+linked = (DESIGN, DESIGN + EAST if east else DESIGN)
 for method in args.methods:
     for corner in args.corners:
-        results[(method, corner)] = session(args, method, corner, top, clock, out)
-for copy in ("copy0", "copy1"):
-    if os.path.exists(os.path.join(out, "spef", f"{copy}.spef")):
-        os.remove(os.path.join(out, "spef", f"{copy}.spef"))
+        results[(method, corner)] = session(args, method, corner, top, clock, out, east)
+        if results[(method, corner)]["cells"] != linked:
+            fail(f"{method} {corner}: the copies link to {' and '.join(results[(method, corner)]['cells'])}, "
+                 f"expected {' and '.join(linked)}")
+
+# Remove the large run-time copies
+bulky = [os.path.join(out, "spef", f"{copy}.spef") for copy in ("copy0", "copy1")]
+if east:
+    bulky.append(east["netlist"])
+for path in bulky:
+    if os.path.exists(path):
+        os.remove(path)
 peak = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss / 1024
 
 # Report each run and the difference of the model from the netlist
