@@ -27,10 +27,10 @@ define gate_must_fail
 endef
 
 # Faults that hold a gate open or widen its enable
-GATE_LEAF_OPEN = --edit "scd_lane_node32.sv::(leaf_load)::(1'b1)"
+GATE_LEAF_OPEN = --edit "scd_lane_node32.sv::(leaf_enable)::(1'b1)"
 GATE_OPERAND_WIDE = --edit "scd_lane_ctrl.sv::assign operand_load = fetch_valid;::assign operand_load = fetch_valid | compute_valid;"
-GATE_STAGE_OPEN = --edit "scd_lane_decoder.sv::(first_stage),::(1'b1),"
-GATE_FROZEN_OPEN = --edit "scd_lane_result.sv::(first_stage)::(1'b1)"
+GATE_STAGE_OPEN = --edit "scd_lane_decoder.sv::(stage_enable),::(1'b1),"
+GATE_FROZEN_OPEN = --edit "scd_lane_result.sv::(stage_enable)::(1'b1)"
 GATE_ENTRY_OPEN = --edit "scd_result.sv::(push & (write_pointer[1:0] == 2'(entry)))::((push & (write_pointer[1:0] == 2'(entry))) | (entry == 2))"
 
 # A gate wrapper without the latch, whose gated clock rises when an enable rises in the

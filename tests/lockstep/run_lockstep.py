@@ -44,14 +44,14 @@ TWIN_EDITS = [
      "    int leaf_loads = 0;\n"
      "\n"
      "    always @(posedge clk) begin\n"
-     "        if (leaf_load === 1'b1)\n"
+     "        if (leaf_enable === 1'b1)\n"
      "            leaf_loads <= leaf_loads + 1;\n"
      "    end\n"
      "\n"
      "    // leaf clock gate\n"),
     ("scd_lane_node32.sv",
-     "        .enable      (leaf_load),",
-     "        .enable      (leaf_load & (leaf_loads + 1 != SKIPPED_LOAD)),"),
+     "        .enable      (leaf_enable),",
+     "        .enable      (leaf_enable & (leaf_loads + 1 != SKIPPED_LOAD)),"),
 ]
 
 
