@@ -342,3 +342,4 @@ include lp/lp.mk
 
 # Rules of the parts laid out anew in release 1.1's outline
 include grade/parts.mk
+include scripts/power.mk
