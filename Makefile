@@ -288,9 +288,9 @@ signoff-function: $(MACRO_VIEWS)
 signoff-early: $(LAYOUT)/6_place.odb $(MACRO_VIEWS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-# Whole sign-off on release 1.0's routed block, on the ECO's and on the speed grade's, each
-# followed by the project's own checks on its build
-signoff: layout handoff eco-handoff g1550-handoff $(MACRO_VIEWS)
+# Whole sign-off on release 1.0's routed block, on the ECO's, on the speed grade's and on the
+# low-power revision's, each followed by the project's own checks on its build
+signoff: layout handoff eco-handoff g1550-handoff lp-handoff $(MACRO_VIEWS)
 	$(MAKE) check-released
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty check-unloaded verif
@@ -298,6 +298,11 @@ signoff: layout handoff eco-handoff g1550-handoff $(MACRO_VIEWS)
 	$(MAKE) -k eco-checks eco-check-unloaded eco-chain-timing chain-timing
 	$(SIGNOFF) run $(G1550_SIGNOFF_CONFIG) -j 8
 	$(MAKE) -k g1550-checks g1550-chain-timing framecnt-periods framecnt-periods-broken g1550-check-unloaded
+	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j 8
+	$(MAKE) -k lp-checks lp-checks-broken lp-chain-timing lp-chain-mixed lp-chain-mixed-broken lp-check-unloaded \
+	  lp-lockstep lp-lockstep-broken lp-gate-checks lp-gate-checks-broken
+	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_eco
+	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_lp
 
 # Release 1.0's, release 1.1's and the speed grade's netlists and DEFs, rebuilt, against
 # the release runs' own
@@ -324,7 +329,8 @@ ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-
   check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken xcheck xcheck-broken equiv \
   check-unloaded check-unloaded-broken eco-signoff-function eco-layout eco-check-floorplan eco-equiv \
   eco-equiv-broken eco-check-unloaded g1550-signoff-function g1550-signoff-early framecnt-periods \
-  framecnt-periods-broken
+  framecnt-periods-broken lp-signoff-function lp-signoff-early lp-lockstep lp-lockstep-broken lp-gate-checks \
+  lp-gate-checks-broken
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS) $(BUILD)/eco

@@ -9,7 +9,9 @@ N1 to N5 from checking the plan's numbers while the specification was written,
 L1 and L2 from faults found in the layout and in sign-off that changed the
 plan or the flow, L3 to L9 from reading the first signed-off layout, L10 to
 L12 from reading release 1.0, and L13 to L15 from reading release 1.1 and
-planning the 1.55 GHz speed grade (L15 fixed in release 1.2.1).
+planning the 1.55 GHz speed grade (L15 fixed in release 1.2.1). Rows P1 to P8
+come from a review of the low-power revision's plan (plan, section Low-power
+revision) against the requirements, before its RTL was taken into a layout.
 Every fix is part of the specification, that is the plan, the interface
 document and the integration notes. The last column names what covers each
 case. Sign-off figures are from the whole run named in runs/README.rst.
@@ -379,3 +381,80 @@ case. Sign-off figures are from the whole run named in runs/README.rst.
        ``make framecnt-periods-broken`` (a count one edge late and a clear one
        edge early fail in the sweep at 645 and 709 ps); the grade's sign-off
        (bench, coverage, mutants, gatesim); runs/framecnt_sweep.rst
+   * - P1
+     - The new gates stood below the lane gate, so a gated branch had two gates
+       from the clock port and the tree was balanced to it. The chain and port
+       registers then clock later than in release 1.1, and where a release 1.1
+       copy stands west of a revision copy the chain's hold side loses that
+       difference (the revision's ``res_out`` clock-to-output at FF 212.9 ps
+       against 182.5 ps in the first layout).
+     - high
+     - Each lane gate takes the free clock and the lane gate's enable ANDed
+       with its load condition, so every gated branch has one gate. The
+       revision still clocks its chain registers later than release 1.1
+       (insertion delay at SS 318.7 ps against 282.6 ps on the flow's
+       extraction), because more branches are gated. The integration notes
+       give each pair's window of ``clk`` offsets, and the README lists the
+       narrower mixed window.
+     - ``make lp-chain-timing``, ``make lp-chain-mixed`` (both orders, SS and
+       FF, Liberty models and netlists), ``make lp-chain-mixed-broken`` (east
+       clock 60 ps late fails on hold); ``make lp-clock-report``; sign-off
+       clocks; runs/lp.rst
+   * - P2
+     - The plan did not show that the gates can take 3.46 mW off. With 40% of
+       the flip-flops' power in their data, the estimate came to about
+       48.4 mW.
+     - medium
+     - The plan gives release 1.1's breakdown by class and register group from
+       sign-off's power table, each group's load rate and the expected saving
+       of each gate (about 5 mW in all).
+     - ``make power-breakdown`` on release 1.1's and the revision's sign-off
+       runs; sign-off power (43.9 mW); runs/lp.rst
+   * - P3
+     - The plan said that every gate's enable is ORed with its domain's reset,
+       and the new gates have no reset term.
+     - low
+     - Only gates whose registers have a reset take the reset term. The new
+       groups have no reset and are read only behind state that a reset
+       clears.
+     - ``make lp-lockstep`` (reset runs, random starts);
+       ``make lp-gate-checks`` (frames cut by a reset are told apart)
+   * - P4
+     - The plan said that every new enable comes from a register or an OR of
+       two. A FIFO entry's enable is a push decoded with the write pointer, a
+       path of about 60 um from the lanes.
+     - low
+     - The plan names each enable's source and that every gate's enable is
+       timed.
+     - sign-off slack (clock gating checks at SS and FF)
+   * - P5
+     - The plan called the load bus stable for lanes that do not load. The
+       loader drives it for 36 of every 143 cycles on the workload, so three
+       lanes see it toggle.
+     - low
+     - The plan gives the loader register's power and load rate (0.48 mW at
+       17%) and leaves the isolation, because the gates meet the goal with
+       margin.
+     - ``make power-breakdown`` (``u_llr_in.load_data``)
+   * - P6
+     - The power paragraph mixed the block's leakage with the register files'
+       and gave the register files as 26.83 and 26.84 mW.
+     - low
+     - The breakdown table gives one register file figure with its parts, and
+       the standard cells' leakage apart.
+     - ``make power-breakdown``
+   * - P7
+     - ``u_result`` named both the block's result unit and each lane's result
+       assembly.
+     - low
+     - The gate table gives each group with its lane-level or block-level
+       instance and gate name.
+     - ``make lp-gate-checks`` (binds by these names)
+   * - P8
+     - Dropping the enable muxes lowers the revision's starting utilisation in
+       the fixed outline, and the plan did not say which one is judged.
+     - low
+     - The floorplan check judges the starting utilisation on release 1.0's
+       netlist, which fixed the outline, and prints the revision's own beside
+       it.
+     - ``make lp-check-floorplan``

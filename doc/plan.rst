@@ -364,9 +364,11 @@ Clock gating
 
 ``scd_clock_gate`` wraps the kit's ``ICGx1`` with its test enable on
 ``scan_en``. Gates stop idle lanes, the table registers between writes and the
-partial-sum levels between updates. Every gate's enable is its functional enable
-ORed with its domain's reset, so that a synchronous reset reaches every gated
-register even when the gate was closed at power-up. A lane's gate opens with the
+partial-sum levels between updates. The enable of every gate whose registers
+have a reset is its functional enable ORed with its domain's reset, so that a
+synchronous reset reaches every gated register even when the gate was closed at
+power-up. The low-power revision adds gates to registers without a reset
+(section Low-power revision). A lane's gate opens with the
 loader's claim pulse, one cycle before the first write into the lane memory.
 
 Modes and scan
@@ -1051,3 +1053,276 @@ Every setup repair of the grade aims 10 ps beyond the clock (the grade's
 ``setup_margin``), because the first layout, repaired to 0 ps, met sign-off with
 only 4.7 ps on the result chain's input paths. ``runs/g1550.rst`` compares the
 outcome with the table above class by class.
+
+Low-power revision
+==================
+
+The low-power revision is release 1.1's block, function and ``FRAMECNT``
+included, at the same 709 ps decoder clock, with less power on the testbench's
+sustained workload. It drops into release 1.1's place in the stripe: ports,
+outline, pin shapes, pin order and supply pins are release 1.1's, so a chip
+takes it without changing its floorplan. Every target of the 1.41 GHz part
+stands, and sign-off's power on the workload must be at most 47.5 mW.
+
+``lp/rtl.patch`` applies to the patched copy of ``rtl/`` that release 1.1
+synthesizes, and ``make GRADE=lp`` or the ``lp-*`` targets build the revision in
+``build/lp`` by the same stage scripts, in a new layout. The grade ``lp`` in
+``constraints/grades.tcl`` has the base grade's period, cell flavours and
+margins, and the testbench is release 1.1's.
+
+Where the power goes
+--------------------
+
+``make power-breakdown POWER_RUN=FOLDER`` reads the power table of a sign-off
+run and splits it by class, by unit and by register group. A flip-flop's clock
+pin share is the clock pin's internal energy from the kit's tables times the
+pin's transitions in the workload's activity. The rest of the flip-flop's power
+is its data share. The clock tree is every buffer and inverter that the clock
+nets pass through from the clock ports. A register group's load rate is the
+share of ``clk`` cycles in which any of its flip-flops changes, counted on the
+same netlist and workload by a probe, for one copy of the group (one lane, slice
+or FIFO entry). A load that writes the value already held is not counted, so the
+rate is a lower bound on the cycles in which the group needs its clock.
+
+Release 1.1's sign-off power on the workload is 50.96 mW (power check of
+``signoff/baalbek_scd_eco.toml`` on its routed block):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Class
+     - Cells
+     - mW
+   * - Register files (24.00 mW of the specification, 2.45 mW of view
+       leakage, 0.38 mW of pin switching)
+     - 19
+     - 26.83
+   * - Flip-flop clock pins
+     - 11,183
+     - 7.89
+   * - Flip-flop data
+     - 11,183
+     - 3.11
+   * - Clock tree
+     - 670
+     - 6.43
+   * - Clock gates
+     - 89
+     - 0.08
+   * - Data logic
+     - 42,922
+     - 3.45
+   * - Data buffers and inverters
+     - 16,679
+     - 3.10
+   * - Leakage of all standard cells
+     -
+     - 0.06
+
+The register files stay, so the 47.5 mW must come from the standard cells'
+24.13 mW, a saving of 3.46 mW or 14%. Flip-flop clock pins and the clock tree
+hold 14.3 mW of it, and the register groups with the most clock pin power take
+new data in a minority of cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 13 13 10
+
+   * - Register group
+     - Flops
+     - mW
+     - Clock pins mW
+     - Load rate
+   * - ``g_lane[*].u_lane.g_slice[*].u_slice.operands`` and ``beta``
+     - 1,088
+     - 2.37
+     - 1.39
+     - 44%
+   * - ``g_lane[*].u_lane.g_slice[*].u_slice.result``
+     - 512
+     - 1.28
+     - 0.66
+     - 44%
+   * - ``g_lane[*].u_lane.u_node32.leaf``
+     - 512
+     - 1.21
+     - 0.66
+     - 52%
+   * - ``u_result.entry_data``, ``entry_frame``, ``entry_beat``
+     - 556
+     - 0.92
+     - 0.91
+     - 4%
+   * - ``g_lane[*].u_lane.u_result.res_data``
+     - 512
+     - 0.71
+     - 0.67
+     - 9%
+   * - ``g_lane[*].u_lane.u_node32.low_half``
+     - 512
+     - 0.70
+     - 0.66
+     - 4%
+   * - ``g_lane[*].u_lane.u_decoder`` stage registers (``group_sum``,
+       ``group_min``, ``hard``, ``group_index``, ``parity``, ``spc_leaf``)
+     - 376
+     - 0.75
+     - 0.48
+     - 52%
+   * - ``u_llr_in.load_data``
+     - 256
+     - 0.48
+     - 0.42
+     - 17%
+   * - ``u_result.res_out_data``
+     - 128
+     - 0.23
+     - 0.21
+     - 9%
+   * - ``g_lane[*].u_lane.u_result.frozen_held``
+     - 64
+     - 0.09
+     - 0.08
+     - 4%
+
+The leaf and the decoder's stage registers load in every cycle of a decode in
+release 1.1, so their measured rate counts data that is never read. The
+schedule reads them in 64 cycles of the 572 that a lane takes for a frame on
+the workload (143 cycles a frame for the block), that is 11%.
+
+Clock gates
+-----------
+
+The revision puts each such group behind a gate of its own, with the group's
+load condition as the enable. An enable mux on the same register is dropped,
+since the gate does its work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 9 33 22
+
+   * - Register group (per lane unless named)
+     - Flops (all)
+     - Load condition
+     - Loads
+   * - ``g_slice[m].u_slice.operands`` and ``beta``, gate
+       ``u_operand_gate`` in each slice
+     - 1,088
+     - ``fetch_valid``, the fetch stage of the row pipeline
+     - one a row read, 320 a frame
+   * - ``g_slice[m].u_slice.result``, gate ``u_result_gate`` in each slice
+     - 512
+     - ``result_load`` (``compute_valid``), as before
+     - 320 a frame
+   * - ``u_node32.low_half``, gate ``u_low_gate``
+     - 512
+     - ``node32_low_load``, as before
+     - 32 a frame
+   * - ``u_node32.leaf``, gate ``u_leaf_gate``
+     - 512
+     - ``node32_full`` or ``left_done``, the cycles of an f32 and a g32
+     - 64 a frame
+   * - ``u_decoder`` stage registers, gate ``u_stage_gate``
+     - 376
+     - ``first_stage``
+     - 64 a frame
+   * - ``u_result.frozen_held``, gate ``u_frozen_gate``
+     - 64
+     - ``first_stage``, as before
+     - 64 a frame
+   * - ``u_result.res_data``, gate ``u_data_gate``
+     - 512
+     - ``decision_valid``, as before
+     - 64 a frame
+   * - ``u_result.entry_*[e]`` of the block's result FIFO, gate
+       ``g_entry[e].u_gate``
+     - 556
+     - a push into entry e
+     - 8 beats a frame over four entries
+
+Each lane gate takes the free clock, and its enable is the load condition ANDed
+with the lane gate's own enable (``lane_enable``), so that a stall or an idle
+lane stops it as it stops the lane clock. With its gate beside the lane gate
+instead of below it, a gated branch has one gate between the clock port and its
+flip-flops, as the lane clock's branch has. The first layout had the gates below
+the lane gate (``runs/lp.rst``).
+
+Every load condition is a register of the lane controller, an OR of two, or
+for the FIFO a push (a lane's valid and the registered grant) decoded with the
+write pointer. ``lane_enable`` comes from registers of the lane and the
+registered grant of the result unit, through the stall term. The gate latches
+its enable while its clock is low, so the enable must settle before the gate's
+clock rises, which comes earlier than its flip-flops' clock by the branch below
+it. Sign-off times every gate's enable as a setup and hold check. The longest
+enables start at the result unit's grant register (``res_ready``): a FIFO
+entry's push and, through the stall term, a lane gate's ``lane_enable``. In the
+recorded run they keep 88.9 ps and 90.5 ps of setup slack at SS, and every
+enable keeps at least 91.1 ps of hold slack at FF.
+
+The decoder reads the leaf only in the cycle after an f32 or g32, and its second
+stage reads the stage registers only in the cycle after the first, so loading
+them in those cycles alone leaves every decision as before. The operands and
+partial-sum bits are used only in the compute cycle that follows the fetch, and
+the row results only by the 32-node stage and the write port after a compute.
+The decision register stays on the lane clock, because the partial sums take
+it through the fold in the cycle of ``decision_valid``. A FIFO entry is written
+only by a push and read only while counted.
+
+None of the newly gated registers has a reset, and none needs one. Each is read
+only behind a valid bit or a state that a reset clears, as in release 1.1, so
+the new gates take no reset term. A reset in mid-frame clears the controller,
+which drops every load condition from the next edge. In ``shift`` the test enable
+opens every gate with ``scan_en``, so every scan flip-flop shifts. In capture
+(``scan_en`` 0) a gated register captures only when its enable is 1, as the
+mux-enabled register of release 1.1 did. ``FRAMECNT``, the table registers and
+their gates are unchanged, and no new group takes table data in a cycle of its
+own.
+
+The clock tree is built by the same rules. Gated branches with their gates on
+them are balanced against the ungated flip-flops and the register files' pins
+to the same skew bound.
+
+Mixed stripes
+-------------
+
+The revision's flip-flops are clocked later than release 1.1's, because its
+tree has more gated branches to balance. The result chain between abutted
+copies then has a narrower window of ``clk`` offsets where a release 1.1 copy
+stands west of a revision copy. The integration notes give each pair's window
+(section Result chain), from flat timing of two abutted copies with
+``make lp-chain-timing`` and ``make lp-chain-mixed``.
+
+Other means
+-----------
+
+Operand isolation of the 256-bit load bus: the loader changes the bus only while
+it copies a frame, 36 cycles of every 143 on the workload, and its registers are
+``u_llr_in.load_data`` (0.48 mW at a 17% load rate). The lanes that do not load
+see the bus toggle into the write-data mux of their memory port. Gating the
+loader's register saves at most its clock pins' 0.42 mW times 83%, and isolating
+the lanes' inputs saves part of the bus's switching. Both are left, because the
+gates above meet the goal with margin. The chain register ``u_result.res_out_*``
+stays ungated, because it drives the output ports in every cycle.
+
+Recovery of oversized buffers on paths with slack: the layout's repair sizes
+cells for timing and leaves the rest at the size synthesis chose, and data
+buffers and inverters take 3.10 mW. A tenth of that is small beside the gates,
+and downsizing on a routed block costs slack, so no recovery step is added.
+
+Threshold-voltage swaps are not used. The standard cells' leakage is 0.06 mW at
+the typical corner of the power analysis, so no swap can save a measurable
+share.
+
+Expected saving
+---------------
+
+From release 1.1's breakdown, the gates remove the clock pin power of each
+group in the cycles that it does not load: 1.39 x 0.44 (operands), 0.66 x 0.44
+(results), 0.66 x 0.89 (leaf), 0.66 x 0.94 (low half), 0.48 x 0.89 (stage),
+0.67 x 0.89 (beat data), 0.08 x 0.89 (frozen flags) and 0.91 x 0.99 (FIFO
+entries), about 4.1 mW. The leaf buffers of the gated branches stop with them.
+They serve 37% of the flip-flops, and with half of the tree's 6.43 mW at the
+leaves, about 0.9 mW more. The 56 new gates cost about 0.1 mW. The expected
+figure is therefore about 46 mW. ``runs/lp.rst`` compares the outcome class by
+class.

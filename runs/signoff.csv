@@ -53,3 +53,21 @@ baalbek_scd_g1550,setup_slack_ns,0.0093
 baalbek_scd_g1550,synth_cells,62909
 baalbek_scd_g1550,timed_endpoints,50326
 baalbek_scd_g1550,wire_length_um,437687
+baalbek_scd_lp,bench_cycles_per_frame,143
+baalbek_scd_lp,bench_frame_latency_cycles,620
+baalbek_scd_lp,bench_lane_interval_max,584
+baalbek_scd_lp,bench_steady_from_ns,4611
+baalbek_scd_lp,bench_steady_to_ns,7532
+baalbek_scd_lp,cell_area_um2,9103.15
+baalbek_scd_lp,core_area_um2,20590
+baalbek_scd_lp,die_area_um2,20865.5
+baalbek_scd_lp,excepted_endpoints,340
+baalbek_scd_lp,exceptions,8
+baalbek_scd_lp,hold_slack_ns,0.009134
+baalbek_scd_lp,max_delays_ns,0.709
+baalbek_scd_lp,period_ns,0.709
+baalbek_scd_lp,power_mw,43.9066
+baalbek_scd_lp,setup_slack_ns,0.023636
+baalbek_scd_lp,synth_cells,58140
+baalbek_scd_lp,timed_endpoints,50438
+baalbek_scd_lp,wire_length_um,451789
