@@ -45,7 +45,7 @@ def design(rtl_dir="rtl"):
 
 
 def rtl_registers(files, models, out):
-    """Every register bit of the RTL, with its reset and whether a clock gate drives it."""
+    """Every register bit of the RTL, with its reset and the clock gates ahead of it."""
     script = os.path.join(out, "registers.ys")
     netlist = os.path.join(out, "registers.json")
     top, _, _ = design()
@@ -69,12 +69,14 @@ def rtl_registers(files, models, out):
         for index, bit in enumerate(net["bits"]):
             if isinstance(bit, int):
                 names.setdefault(bit, []).append((name, net.get("offset", 0) + index))
-    gated = set()
+    gate_of_clock = {}
+    gate_clock = {}
     drivers = {}
     domain_resets = set()
-    for cell in module["cells"].values():
+    for name, cell in module["cells"].items():
         if cell["type"] == GATE_CELL:
-            gated.update(bit for bit in cell["connections"]["GCLK"] if isinstance(bit, int))
+            gate_of_clock.update((bit, name) for bit in cell["connections"]["GCLK"] if isinstance(bit, int))
+            gate_clock[name] = cell["connections"]["CLK"][0]
         for pin, bits in cell["connections"].items():
             if cell.get("port_directions", {}).get(pin) == "output":
                 for bit in bits:
@@ -95,6 +97,14 @@ def rtl_registers(files, models, out):
         inputs = cell["connections"].get("A", []) + cell["connections"].get("B", [])
         return any(from_domain_reset(x, depth + 1) for x in inputs if isinstance(x, int))
 
+    # Follow a clock back through the gates ahead of it
+    def gates_ahead(bit):
+        found = []
+        while bit in gate_of_clock and gate_of_clock[bit] not in found:
+            found.append(gate_of_clock[bit])
+            bit = gate_clock[found[-1]]
+        return found
+
     registers = []
     for cell in module["cells"].values():
         kind = cell["type"]
@@ -109,7 +119,8 @@ def rtl_registers(files, models, out):
             registers.append({
                 "aliases": aliases,
                 "reset": reset,
-                "gated": clock in gated,
+                "gated": clock in gate_of_clock,
+                "gates": gates_ahead(clock),
             })
     return registers
 
@@ -168,16 +179,24 @@ def read_vcd(path):
     return snapshots
 
 
-def judge_gates(values):
-    # In a low phase of the clock in reset, every clock gate must be enabled, so that the
-    # synchronous reset reaches the registers behind it whatever state the gate woke in.
+def judge_gates(values, reset_gates, rtl_gates):
+    # In a low phase of the clock in reset, every clock gate ahead of a register with a reset
+    # must be enabled, so that the synchronous reset reaches the register whatever state the
+    # gate woke in. Gates that hold only registers without a reset may stay closed.
     gates = {name[:-len(".GCLK")] for name in values if name.endswith(".GCLK")}
     closed = []
+    free = 0
     for gate in sorted(gates):
+        if ".dut." not in gate or gate.split(".dut.", 1)[1] not in rtl_gates:
+            fail(f"the clock gate {gate} of the dump is not a gate of the RTL")
         enable = values.get(gate + ".ENA", ("?",))[0]
-        if enable != "1":
+        if enable == "1":
+            continue
+        if gate.split(".dut.", 1)[1] in reset_gates:
             closed.append(f"{gate} (enable {enable})")
-    return len(gates), closed
+        else:
+            free += 1
+    return len(gates), closed, free
 
 
 def bit_value(values, name, index):
@@ -332,6 +351,8 @@ def main():
     registers = rtl_registers(files, models, out)
     reset_count = sum(1 for register in registers if register["reset"])
     gated_count = sum(1 for register in registers if register["reset"] and register["gated"])
+    reset_gates = {gate for register in registers if register["reset"] for gate in register["gates"]}
+    rtl_gates = {gate for register in registers for gate in register["gates"]}
     print(f"xcheck: {len(registers)} register bits, {reset_count} with a reset, {gated_count} of them behind a clock gate")
     if reset_count == 0:
         fail("no register with a reset was found")
@@ -360,8 +381,9 @@ def main():
         snapshots = read_vcd(vcd)
         if len(snapshots) != 2:
             fail(f"{vcd} holds {len(snapshots)} pictures, expected one in reset and one after it")
-        gate_count, closed = judge_gates(snapshots[0])
-        print(f"xcheck: {gate_count} clock gates in reset, {len(closed)} not enabled")
+        gate_count, closed, free = judge_gates(snapshots[0], reset_gates, rtl_gates)
+        print(f"xcheck: {gate_count} clock gates in reset, {len(closed)} ahead of a register with a reset not "
+              f"enabled, {free} closed that hold no register with a reset")
         if gate_count == 0:
             failures += 1
             print("xcheck: no clock gate found in the dump")
