@@ -21,13 +21,19 @@ Release 1.2 adds the speed grade g1550, which is release 1.1's function
 grade's routed database (``build/g1550/layout/10_final.odb``) into
 ``build/g1550/handoff``, and ``make g1550-handoff-commit`` copies them into
 ``handoff/g1550/``. For g1550 every build path below lies under ``build/g1550``.
-Take the views of the grade that you place:
+
+Release 1.3 adds the low-power revision of the 1.41 GHz part, release 1.1's
+function with clock gates added, laid out anew at 709 ps. Its views are in
+``handoff/lp/``, written by ``make lp-handoff`` from
+``build/lp/layout/10_final.odb`` into ``build/lp/handoff`` and copied by ``make
+lp-handoff-commit``. For the revision every build path below lies under
+``build/lp``. Take the views of the part that you place:
 
 .. list-table::
    :header-rows: 1
    :widths: 18 16 22 44
 
-   * - Grade
+   * - Part
      - ``clk`` at SS
      - Views
      - Sign-off configuration
@@ -39,10 +45,16 @@ Take the views of the grade that you place:
      - 645 ps
      - ``handoff/g1550/``
      - ``signoff/baalbek_scd_g1550.toml``, SIGNOFF PASS in the release run
+   * - low-power revision (release 1.3)
+     - 709 ps
+     - ``handoff/lp/``
+     - ``signoff/baalbek_scd_lp.toml``, SIGNOFF PASS in the recorded run
 
-The two sets have the same file names, ports, outline, pin shapes, pin order and
-supply pins, and both name the cell ``baalbek_scd``, so a chip reads one set
-only. Both grades are signed off. Release 1.2.1 mended the testbench's
+The three sets have the same file names, ports, outline, pin shapes, pin order
+and supply pins, and all name the cell ``baalbek_scd``, so a chip reads one set
+only for each copy that it places. The parts differ in power and in their clock
+insertion delay (the integration notes, sections Clock and Power and IR drop).
+Both grades are signed off. Release 1.2.1 mended the testbench's
 ``framecnt`` sweep, which could not run at 645 ps, and changed nothing in the
 grade's design. In release 1.2.1's release run on a clean checkout of commit
 b02ae02 (``runs/release_1.2.1.txt``), ``make check-released`` found the grade's
@@ -55,10 +67,11 @@ Files
 =====
 
 The views that you build the chip with are committed in ``handoff/`` for the
-1.41 GHz part and in ``handoff/g1550/`` for g1550, under the same names. The
+1.41 GHz part, in ``handoff/g1550/`` for g1550 and in ``handoff/lp/`` for the
+low-power revision, under the same names. The
 netlist, the parasitics and the GDS are not, because the repository holds no
 netlist, SPEF or GDS. They stay build outputs of ``make handoff`` (``make
-g1550-handoff`` for the grade), and you check the copies that you receive
+g1550-handoff`` for the grade, ``make lp-handoff`` for the revision), and you check the copies that you receive
 against the printed sums.
 
 .. list-table::
@@ -71,23 +84,23 @@ against the printed sums.
    * - ``baalbek_scd.lef``
      - abstract: outline, pins as routed, obstructions, supply pins on M8
        and M9
-     - ``handoff/``, ``handoff/g1550/``
+     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``
    * - ``baalbek_scd_ss.lib``
      - timing model of the functional mode at SS, 0.63 V, 100 C
-     - ``handoff/``, ``handoff/g1550/``
+     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``
    * - ``baalbek_scd_tt.lib``
      - timing model of the functional mode at TT, 0.7 V, 25 C
-     - ``handoff/``, ``handoff/g1550/``
+     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``
    * - ``baalbek_scd_ff.lib``
      - timing model of the functional mode at FF, 0.77 V, 0 C
-     - ``handoff/``, ``handoff/g1550/``
+     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``
    * - ``baalbek_scd.pins.tsv``
      - pin order: port, edge, layer and offset in um
-     - ``handoff/``, ``handoff/g1550/``
+     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``
    * - ``baalbek_scd.func.sdc``, ``baalbek_scd.shift.sdc``
      - constraints of each mode as resolved on the routed block, port
        budgets included
-     - ``handoff/``, ``handoff/g1550/``
+     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``
    * - ``baalbek_scd.v``
      - routed netlist without fill, decap and tap cells
      - no
@@ -100,7 +113,8 @@ against the printed sums.
 
 Each committed view begins with a comment that says it is generated, which
 scripts write it and that ``make handoff`` makes it. The views of g1550 name
-``make g1550-handoff`` instead and add a line that names the speed grade. These
+``make g1550-handoff`` instead and add a line that names the speed grade, and
+those of the revision name ``make lp-handoff`` and the revision. These
 lines replace the writing tool's own first comment lines, which carry its
 version. The views hold no date, path or host name, so two runs on the same
 routed block give the same bytes. After a new layout, run ``make handoff-commit``
@@ -121,7 +135,11 @@ the abstract, the pin order and the constraints to be equal byte for byte, and
 the timing models to agree within 1% on every figure. In the grade's recorded run on commit
 51e30a3 the check passed 7 of 7 (the models with 0 entries differing), and
 ``cmp`` of each committed view against its rebuilt copy finds all seven equal
-byte for byte.
+byte for byte. The revision's configuration, ``signoff/baalbek_scd_lp.toml``,
+does the same with ``handoff/lp/`` and ``make lp-handoff``. Its recorded run
+passed 7 of 7, ``cmp`` finds all seven equal to the rebuilt copies, and all 608
+pins of its abstract, supply pins included, are the same text as in release
+1.1's.
 
 Abstract
 ========

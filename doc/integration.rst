@@ -32,6 +32,16 @@ checkout of commit b02ae02 (``runs/release_1.2.1.txt``), with the same design
 and figures as release 1.2, once the testbench's ``framecnt`` sweep ran at 645
 ps.
 
+Release 1.3 adds the low-power revision of the 1.41 GHz part, release 1.1's
+function with clock gates added, laid out anew at 709 ps with release 1.1's
+ports, outline, pin shapes, pin order and supply pins. It draws less power and
+clocks its flip-flops later than release 1.1. The tables give its figures as
+``lp``. They come from its recorded sign-off run, ``signoff run
+signoff/baalbek_scd_lp.toml -j 8 --record`` (report in
+``build/signoff/baalbek_scd_lp``), and from its project checks, ``make -k
+lp-checks lp-checks-broken lp-chain-timing lp-chain-mixed lp-chain-mixed-broken
+lp-check-unloaded`` on the same layout (``build/lp``).
+
 Outline and abutment
 ====================
 
@@ -420,6 +430,13 @@ gives no arrival at TT.
      - 33.7
      - 260.1 to 264.3
      - 214.5 to 258.5
+   * -
+     - lp
+     - 318.7
+     - 272.3
+     - 46.4
+     - 277.2 to 281.1
+     - 230.5 to 288.9
    * - TT
      - 1.41 GHz
      - not timed
@@ -434,6 +451,13 @@ gives no arrival at TT.
      - not timed
      - not timed
      - 165.3 to 199.2
+   * -
+     - lp
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 179.3 to 223.9
    * - FF
      - 1.41 GHz
      - 175.6
@@ -448,23 +472,37 @@ gives no arrival at TT.
      - 21.4
      - 168.1 to 172.9
      - 136.5 to 165.4
+   * -
+     - lp
+     - 203.0
+     - 171.0
+     - 31.9
+     - 178.9 to 182.1
+     - 149.7 to 188.0
 
 The limits are 380 ps of insertion delay and 60 ps of skew at SS and FF. The
 latest sinks are register-file clock pins at SS and FF in both grades. The last
 column is the ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``
 (rising, at zero input slew) in the committed timing models of ``handoff/`` and
-``handoff/g1550/``. The models carry no derate and no port driver, which the
+``handoff/g1550/`` and ``handoff/lp/``. The models carry no derate and no port driver, which the
 chip's timing adds. On release 1.1 the 36 flip-flops that the ECO added hang on
 existing clock leaves, and ``clk`` reaches them at 254.2 to 262.0 ps at SS and
 156.6 to 162.9 ps at FF, inside the range of the other sinks. g1550 was laid out
-anew, so its tree was built for all of its sinks. The chain-register ranges were
-read from the same arrival files.
+anew, so its tree was built for all of its sinks, and so was the revision's. The
+revision clocks its chain registers about 27 ps later than release 1.1 at SS and
+24 ps later at FF, because its tree balances 56 more gated branches. Where you
+place both parts in one stripe, balance each copy to its own part's insertion
+delay, and keep each copy within the window of its pair (section Result chain).
+The chain-register ranges were read from the same arrival files. For the
+revision the files are ``build/lp/reports/route_clock_arrivals.tsv`` (``make
+lp-clock-report``).
 
 Sign-off's own clock figures (``clock_arrival_clk_func_*_ns`` in the report of
 the grade's sign-off run) are 237.0 ps at SS, 179.8 ps at TT and 147.6 ps at FF
 for release 1.1 (``signoff run signoff/baalbek_scd_eco.toml`` in the release
-run), and 240.6 ps at SS, 184.0 ps at TT and 151.9 ps at FF for g1550 (its recorded
-run). Each is the mean ``clk``
+run), 240.6 ps at SS, 184.0 ps at TT and 151.9 ps at FF for g1550 (its recorded
+run), and 258.4 ps at SS, 198.5 ps at TT and 164.6 ps at FF for the revision (its
+recorded run). Each is the mean ``clk``
 arrival at the flip-flops in sign-off's own timing, from which it counts the port
 budgets, so it is not an insertion delay and does not compare with the columns
 above. It is the only TT arrival that these runs give.
@@ -472,7 +510,8 @@ above. It is the only TT arrival that these runs give.
 The ``apb_clk`` tree starts at its own north pin and serves only the control
 strip, with late arrivals of 63.6 to 66.9 ps at SS and 39.0 to 41.9 ps at FF on
 release 1.1, and 62.2 to 63.3 ps at SS and 38.3 to 40.0 ps at FF on g1550 (the
-same arrival files).
+same arrival files), and 82.5 to 84.0 ps at SS and 51.4 to 52.6 ps at FF on
+the revision.
 
 Stripe reset
 ============
@@ -559,55 +598,69 @@ Power and IR drop
 =================
 
 Release 1.1's figures are from the same sign-off run of the release run (report
-in ``build/signoff/baalbek_scd_eco``), and g1550's from the grade's recorded run
-(report in ``build/signoff/baalbek_scd_g1550``). Power is taken on the bench's
-sustained workload at TT, 0.7 V, with ``clk`` at the grade's period (709 ps and
-645 ps). Each register file counts at 1.2 mW (64x64) or 1.6 mW (128x64), and
-glitch power is left out, so the figures are estimates.
+in ``build/signoff/baalbek_scd_eco``), g1550's from the grade's recorded run
+(report in ``build/signoff/baalbek_scd_g1550``) and the revision's from its
+recorded run (report in ``build/signoff/baalbek_scd_lp``). Power is taken on the
+bench's sustained workload at TT, 0.7 V, with ``clk`` at the part's period
+(709 ps, 645 ps and 709 ps). Each register file counts at 1.2 mW (64x64) or
+1.6 mW (128x64), and glitch power is left out, so the figures are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 32 32
+   :widths: 25 25 25 25
 
    * - Figure
      - 1.41 GHz, release 1.1
      - g1550
+     - lp
    * - total power at TT
      - 50.96 mW, 26.83 mW of it in the register files
      - 53.07 mW, 26.84 mW of it in the register files
+     - 43.91 mW, 26.85 mW of it in the register files
    * - supply current at 0.7 V
      - 72.8 mA on each of ``VDD`` and ``VSS``
      - 75.8 mA on each of ``VDD`` and ``VSS``
+     - 62.7 mA on each of ``VDD`` and ``VSS``
    * - current per M9 pin, mean over 8 straps
      - 9.10 mA
      - 9.48 mA
+     - 7.84 mA
    * - current per M9 pin, largest
      - 11.77 mA (``VDD``, x = 73.872 um), 13.19 mA (``VSS``, x = 80.244 um)
      - 12.16 mA (``VDD``, x = 73.872 um), 13.52 mA (``VSS``, x = 80.244 um)
+     - 10.65 mA (``VDD``, x = 73.872 um), 11.56 mA (``VSS``, x = 80.244 um)
    * - power density over the 20,865.5 um2 die
      - 2.44 W/mm2
      - 2.54 W/mm2
+     - 2.10 W/mm2
    * - static drop on ``VDD``, fed at its M9 pins
      - 0.64% (4.49 mV), worst at x = 68.634, y = 62.640 um
      - 0.74% (5.19 mV), worst at x = 12.474, y = 62.640 um
+     - 0.71% (5.00 mV), worst at x = 12.474, y = 62.640 um
    * - static drop on ``VSS``, fed at its M9 pins
      - 0.97% (6.82 mV), worst at x = 50.166, y = 34.290 um
      - 0.92% (6.42 mV), worst at x = 31.050, y = 34.290 um
+     - 0.90% (6.33 mV), worst at x = 30.834, y = 34.290 um
 
 The current per pin is the current through the V8 vias under each M9 strap in
 the drop analysis's current report (``ir/VDD.current.csv`` and
-``ir/VSS.current.csv`` of each grade's run), which adds up to the supply current
-of the total power (72.8 mA and 75.8 mA). The outermost strap of each net
-carries the least, 4.76 mA on ``VDD`` and 4.82 mA on ``VSS`` on release 1.1, and
-5.17 mA and 5.21 mA on g1550. Release 1.0 drew 51.46 mW and 73.5 mA in the same
-run as release 1.1, and its drop was 0.66% on ``VDD`` and 0.98% on ``VSS``.
+``ir/VSS.current.csv`` of each part's run), which adds up to the supply current
+of the total power (72.8 mA, 75.8 mA and 62.7 mA). The outermost strap of each
+net carries the least, 4.76 mA on ``VDD`` and 4.82 mA on ``VSS`` on release 1.1,
+5.17 mA and 5.21 mA on g1550, and 3.41 mA and 4.36 mA on the revision. Release
+1.0 drew 51.46 mW and 73.5 mA in the same run as release 1.1, and its drop was
+0.66% on ``VDD`` and 0.98% on ``VSS``. The revision's drop stays close to
+release 1.1's although its power is 14% lower. Its worst points lie at
+register-file clock buffers (``clkbuf_macro_0`` and ``clkbuf_macro_16``) near
+the register files, whose power is unchanged.
 
 The block is the only level of this design's hierarchy, so sign-off holds it to
 the whole static drop limit of 2% (14 mV) on each rail, measured from its M9 pins
 as ideal supplies. The block's own drop is 0.64% on ``VDD`` and 0.97% on ``VSS``
-on the 1.41 GHz part, and 0.74% and 0.92% on g1550. The drop of the chip's grid
-down to the M9 pins adds to these figures, so the chip must keep its own drop
-within what is left of its limit per rail for the grade that it places.
+on the 1.41 GHz part, 0.74% and 0.92% on g1550, and 0.71% and 0.90% on the
+revision. The drop of the chip's grid down to the M9 pins adds to these figures,
+so the chip must keep its own drop within what is left of its limit per rail for
+the part that it places.
 
 Layers over the block
 =====================

@@ -12,8 +12,10 @@ lp_SRC = $(LP_SRC)
 lp_SIGNOFF_CONFIG = $(LP_SIGNOFF_CONFIG)
 lp_FUNCTION_CHECKS = lock,design,bench
 
-# The revision's netlist against release 1.1's RTL, which has none of the new gates
-lp_EQUIV_BROKEN_RTL = $(ECO_SRC)/rtl
+# The revision's netlist against release 1.0's RTL, which has no FRAMECNT. Against release
+# 1.1's RTL the checker finds no relation between the gated registers and gives no answer,
+# so the lock-step runs compare the two RTLs instead.
+lp_EQUIV_BROKEN_RTL = rtl
 
 .PHONY: lp-src
 
