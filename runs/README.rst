@@ -92,6 +92,25 @@ Runs
      - 0
      - 9,233 cells + 4,588 macros
 
+   * - Low-power revision, run 1: gates below the lane gate (patch of
+       ``ec3abaa``)
+     - GDS, sign-off
+     - +11.2 (sign-off)
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 9,072 cells + 4,588 macros
+   * - Low-power revision, run 2: gates beside the lane gate (patch of
+       ``b639287``, recorded sign-off on ``78df535``)
+     - GDS, SIGNOFF PASS
+     - +23.6 (sign-off)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 9,103 cells + 4,588 macros
+
 The release 1.1 row comes from ``signoff run signoff/baalbek_scd_eco.toml -j 8
 --record`` (``runs/signoff.csv``, rows ``baalbek_scd_eco``) and is described in
 ``runs/eco_1.1.rst``, with what failed on the way. The 1.0 row before it
@@ -117,3 +136,10 @@ Release 1.2.1 changed the testbench's frame-count sweep and no layout
 signoff/baalbek_scd_g1550.toml -j 8 --record`` on commit ``ab34a81``, gave
 SIGNOFF PASS and left ``runs/signoff.csv`` unchanged. Its release run on a clean
 checkout of ``b02ae02`` is excerpted in ``runs/release_1.2.1.txt``.
+
+Release 1.3 adds the low-power revision (``lp.rst``: its two layouts, the power
+breakdown before and after, the checks of its function and its chain windows
+with release 1.1). Run 2's row comes from ``signoff run
+signoff/baalbek_scd_lp.toml -j 8 --record`` (rows ``baalbek_scd_lp`` of
+``runs/signoff.csv``, 43.9 mW on the workload), run 1's from an unrecorded whole
+sign-off run on its build, which passed every check but the record.
