@@ -274,7 +274,8 @@ Sign-off's worst setup slack is +23.6 ps at SS and the worst hold slack +9.1 ps
 at FF, against +26.3 ps and +8.8 ps in release 1.1 (``runs/worst_paths_lp.txt``,
 from ``make lp-worst-paths``). The worst setup path is now a row step, a slice's
 operand register through its f/g unit into its result register, 1.9 ps ahead of
-the chain's ``res_in_valid`` paths that bound release 1.1. The new gates' enables keep
+the chain's ``res_in_valid`` paths. In release 1.1 the APB read multiplexer of
+``u_config`` bound setup (``runs/worst_paths_1.1.txt``). The new gates' enables keep
 at least 88.9 ps of setup slack at SS (a FIFO entry's push from the grant
 register) and 91.1 ps of hold slack at FF. The revision clocks its chain
 registers about 27 ps later than release 1.1 at SS, so the chain's window of
