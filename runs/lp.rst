@@ -328,6 +328,13 @@ Not done
 - The clock tree's insertion delay was not brought back to release 1.1's. The
   mixed windows above are what a stripe must keep instead.
 - The share of the revision's clock tree below the new gates was not counted.
+- No floorplan step places the new gates beside their groups. Global placement
+  left them a median 28 um (Manhattan) from the centre of the flip-flops that
+  they gate, against 20 um for release 1.1's gates, and one frozen-flag gate
+  128 um away (``g_lane[0].u_lane.u_result.u_frozen_gate``, read from run 2's
+  placed DEF). The latest sinks of the tree are register-file clock pins, not
+  gated flip-flops, so such a step was not expected to lower the insertion delay,
+  and it was not tried.
 
 .. image:: baalbek_scd_lp_route.png
    :width: 200
