@@ -48,7 +48,7 @@ lp-handoff-commit``. For the revision every build path below lies under
    * - low-power revision (release 1.3)
      - 709 ps
      - ``handoff/lp/``
-     - ``signoff/baalbek_scd_lp.toml``, SIGNOFF PASS in the recorded run
+     - ``signoff/baalbek_scd_lp.toml``, SIGNOFF PASS in the release run
 
 The three sets have the same file names, ports, outline, pin shapes, pin order
 and supply pins, and all name the cell ``baalbek_scd``, so a chip reads one set

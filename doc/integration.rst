@@ -40,7 +40,9 @@ clocks its flip-flops later than release 1.1. The tables give its figures as
 signoff/baalbek_scd_lp.toml -j 8 --record`` (report in
 ``build/signoff/baalbek_scd_lp``), and from its project checks, ``make -k
 lp-checks lp-checks-broken lp-chain-timing lp-chain-mixed lp-chain-mixed-broken
-lp-check-unloaded`` on the same layout (``build/lp``).
+lp-check-unloaded`` on the same layout (``build/lp``). Release 1.3's release run
+on a clean checkout of commit 4d1f505 (``runs/release_1.3.txt``) rebuilt the same
+layout and gave the same figures, with SIGNOFF PASS also with ``--release``.
 
 Outline and abutment
 ====================

@@ -142,4 +142,6 @@ breakdown before and after, the checks of its function and its chain windows
 with release 1.1). Run 2's row comes from ``signoff run
 signoff/baalbek_scd_lp.toml -j 8 --record`` (rows ``baalbek_scd_lp`` of
 ``runs/signoff.csv``, 43.9 mW on the workload), run 1's from an unrecorded whole
-sign-off run on its build, which passed every check but the record.
+sign-off run on its build, which passed every check but the record. Release 1.3's release run on a clean checkout of ``4d1f505`` rebuilt all
+four builds, gave the same figures for each configuration as ``runs/signoff.csv``
+and SIGNOFF PASS with ``--release`` on the revision (``release_1.3.txt``).
