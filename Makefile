@@ -92,7 +92,15 @@ endef
 $(eval $(call pnr_stage,1_floorplan,floorplan,$(NETLIST)))
 $(eval $(call pnr_stage,2_pdn,pdn,$(LAYOUT)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_scan,scan_swap,$(LAYOUT)/2_pdn.odb))
-$(eval $(call pnr_stage,4_global,global_place,$(LAYOUT)/3_scan.odb))
+# A grade with spares (constraints/grades.tcl) places them between the scan swap and
+# global placement
+GRADE_SPARES := $(shell sed -n 's/^ *$(GRADE) .*spares 1.*/1/p' constraints/grades.tcl)
+ifeq ($(GRADE_SPARES),1)
+$(eval $(call pnr_stage,3_spares,spares,$(LAYOUT)/3_scan.odb,flow/spares.txt))
+$(eval $(call pnr_stage,4_global,global_place,$(LAYOUT)/3_spares.odb,flow/gate_place.tcl))
+else
+$(eval $(call pnr_stage,4_global,global_place,$(LAYOUT)/3_scan.odb,flow/gate_place.tcl))
+endif
 $(eval $(call pnr_stage,5_stitch,stitch,$(LAYOUT)/4_global.odb))
 $(eval $(call pnr_stage,6_place,detail_place,$(LAYOUT)/5_stitch.odb))
 
@@ -288,28 +296,46 @@ signoff-function: $(MACRO_VIEWS)
 signoff-early: $(LAYOUT)/6_place.odb $(MACRO_VIEWS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-# Whole sign-off on release 1.0's routed block, on the ECO's, on the speed grade's and on the
-# low-power revision's, each followed by the project's own checks on its build
-signoff: layout handoff eco-handoff g1550-handoff lp-handoff $(MACRO_VIEWS)
+# Whole sign-off of every configuration, SIGNOFF_PARALLEL runs side by side, then the project's
+# own checks on each build. The runs read only built files, so they start once every layout
+# and hand-off stands; the checks share make's stages and run one after another.
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_JOBS ?= 7
+SIGNOFF_RUNS := $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(G1550_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG) \
+  $(LP_SPARE_SIGNOFF_CONFIG)
+
+.PHONY: signoff-runs $(addprefix signoff-run/,$(SIGNOFF_RUNS))
+
+signoff-runs: $(addprefix signoff-run/,$(SIGNOFF_RUNS))
+
+$(addprefix signoff-run/,$(SIGNOFF_RUNS)): signoff-run/%:
+	@mkdir -p $(LOGS)
+	@echo "signoff: $* started"
+	@$(SIGNOFF) run $* -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_$(basename $(notdir $*)).log 2>&1; \
+	  status=$$?; tail -3 $(LOGS)/signoff_$(basename $(notdir $*)).log; exit $$status
+
+signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff $(MACRO_VIEWS)
 	$(MAKE) check-released
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-runs
 	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty check-unloaded verif
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8
 	$(MAKE) -k eco-checks eco-check-unloaded eco-chain-timing chain-timing
-	$(SIGNOFF) run $(G1550_SIGNOFF_CONFIG) -j 8
 	$(MAKE) -k g1550-checks g1550-chain-timing framecnt-periods framecnt-periods-broken g1550-check-unloaded
-	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j 8
-	$(MAKE) -k lp-checks lp-checks-broken lp-chain-timing lp-chain-mixed lp-chain-mixed-broken lp-check-unloaded \
-	  lp-lockstep lp-lockstep-broken lp-gate-checks lp-gate-checks-broken
+	$(MAKE) -k lp-signoff-function lp-signoff-early lp-checks lp-checks-broken lp-chain-timing lp-chain-mixed \
+	  lp-chain-mixed-broken lp-check-unloaded lp-lockstep lp-lockstep-broken lp-gate-checks lp-gate-checks-broken
+	$(MAKE) -k lp_spare-checks lp_spare-checks-broken lp_spare-chain-timing lp_spare-chain-mixed \
+	  lp_spare-chain-mixed-broken lp_spare-check-unloaded lp_spare-check-spares lp_spare-check-spares-broken \
+	  lp_spare-gate-distance
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_eco
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_lp
+	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_lp_spare
 
-# Release 1.0's, release 1.1's and the speed grade's netlists and DEFs, rebuilt, against
-# the release runs' own
+# Release 1.0's, release 1.1's, the speed grade's and release 1.3's netlists and DEFs,
+# rebuilt, against the release runs' own
 .PHONY: check-released
 check-released: $(NETLIST) $(ROUTED_DEF) $(VIEWS)/$(DESIGN).v
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory g1550-views
+	$(MAKE) --no-print-directory lp-views
 	cd $(BUILD) && sha256sum -c $(abspath runs/released.sha256)
 
 # The layout picture of runs/, scaled down from the routed block's
@@ -329,8 +355,8 @@ ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-
   check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken xcheck xcheck-broken equiv \
   check-unloaded check-unloaded-broken eco-signoff-function eco-layout eco-check-floorplan eco-equiv \
   eco-equiv-broken eco-check-unloaded g1550-signoff-function g1550-signoff-early framecnt-periods \
-  framecnt-periods-broken lp-signoff-function lp-signoff-early lp-lockstep lp-lockstep-broken lp-gate-checks \
-  lp-gate-checks-broken
+  framecnt-periods-broken lp_spare-signoff-function lp_spare-signoff-early lp-lockstep lp-lockstep-broken \
+  lp-gate-checks lp-gate-checks-broken lp_spare-check-spares-placed
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS) $(BUILD)/eco
@@ -345,6 +371,9 @@ include tests/netlist/unloaded.mk
 
 # Low-power revision
 include lp/lp.mk
+
+# Release 1.4: the low-power revision with spare cells
+include lp_spare/lp_spare.mk
 
 # Rules of the parts laid out anew in release 1.1's outline
 include grade/parts.mk

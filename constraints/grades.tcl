@@ -2,13 +2,16 @@
 
 # Decoder clock period in ps, threshold-voltage flavours of the layout's cells, the
 # largest SLVT share in percent and the setup slack that repair aims for in ps, for
-# each grade. GRADE in make, or SCD_GRADE in
-# the environment, picks one; the 1.41 GHz part is the grade base, and lp is its
-# low-power revision at the same clock.
+# each grade. A part laid out with spare cells (flow/spares.txt) has spares 1, one whose clock
+# gates are placed beside their registers gate_place 1, and one whose gates the tree builder
+# may size and copy gate_sizing 1. GRADE in
+# make, or SCD_GRADE in the environment, picks one; the 1.41 GHz part is the grade base, lp
+# is its low-power revision at the same clock, and lp_spare that revision with spares.
 set scd_grades {
-  base  {period 709 flavours {LVT} slvt_limit 25 setup_margin 0}
-  lp    {period 709 flavours {LVT} slvt_limit 25 setup_margin 0}
-  g1550 {period 645 flavours {LVT SLVT} slvt_limit 25 setup_margin 10}
+  base     {period 709 flavours {LVT} slvt_limit 25 setup_margin 0}
+  lp       {period 709 flavours {LVT} slvt_limit 25 setup_margin 0}
+  lp_spare {period 709 flavours {LVT} slvt_limit 25 setup_margin 15 spares 1 gate_place 1 gate_sizing 1}
+  g1550    {period 645 flavours {LVT SLVT} slvt_limit 25 setup_margin 10}
 }
 set scd_grade base
 if {[info exists ::env(SCD_GRADE)] && $::env(SCD_GRADE) ne ""} {

@@ -29,7 +29,17 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins held out of the tree"
 
 # Build the trees from the clk and apb_clk pins
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+# Let the tree builder size and copy the clock gates of a grade that asks for it. Without
+# that, each ICGx1 drives a buffer of its branch, and the whole tree waits for the slowest.
+set cts_options {}
+if {$grade_gate_sizing} {
+  unset_dont_use $clock_gate_sizes
+  lappend cts_options -clone_clock_gates
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$cts_options
+if {$grade_gate_sizing} {
+  set_dont_use $clock_gate_sizes
+}
 report_cts -out_file $report_dir/cts_tree.txt
 
 # Collect the nets at the bottom of a branch: those below a net, through the tree's

@@ -1,7 +1,8 @@
 # Global placement
 
 source [file join [file dirname [info script]] load.tcl]
-read_db $layout_dir/3_scan.odb
+# A part with spares starts from the stage that placed them
+read_db $layout_dir/[expr {$grade_spares ? "3_spares" : "3_scan"}].odb
 read_sdc $root/constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -24,6 +25,11 @@ foreach region [$block getRegions] {
     odb::dbGroup_destroy $group
   }
   odb::dbRegion_destroy $region
+}
+
+# Put each clock gate beside the registers that it clocks
+if {$grade_gate_place} {
+  source $root/flow/gate_place.tcl
 }
 
 write_db $layout_dir/4_global.odb

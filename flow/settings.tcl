@@ -14,6 +14,13 @@ source [file join [file dirname [info script]] .. constraints grades.tcl]
 set vt_flavours [dict get $scd_grades $scd_grade flavours]
 set slvt_limit [dict get $scd_grades $scd_grade slvt_limit]
 set grade_setup_margin [dict get $scd_grades $scd_grade setup_margin]
+proc grade_flag {name} {
+  set grade [dict get $::scd_grades $::scd_grade]
+  return [expr {[dict exists $grade $name] ? [dict get $grade $name] : 0}]
+}
+set grade_spares [grade_flag spares]
+set grade_gate_place [grade_flag gate_place]
+set grade_gate_sizing [grade_flag gate_sizing]
 set vt_lef_tags {LVT L SLVT SL RVT R}
 
 # SLVT cells stay barred but in setup repair, which takes them where a path needs them.
@@ -109,6 +116,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 25
 set macro_clock_pins {rclk wclk}
+set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
 # Timing repair after the tree
 set hold_cells {*HB*_ASAP7_75t_L}
