@@ -299,8 +299,8 @@ signoff-early: $(LAYOUT)/6_place.odb $(MACRO_VIEWS)
 # Whole sign-off of every configuration, SIGNOFF_PARALLEL runs side by side, then the project's
 # own checks on each build. The runs read only built files, so they start once every layout
 # and hand-off stands; the checks share make's stages and run one after another.
-SIGNOFF_PARALLEL ?= 2
-SIGNOFF_JOBS ?= 7
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_JOBS ?= 5
 SIGNOFF_RUNS := $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(G1550_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG) \
   $(LP_SPARE_SIGNOFF_CONFIG)
 

@@ -29,7 +29,9 @@ SOURCES = (
                                  'flow/views.tcl writes them from flow/modes.tcl.']),
 )
 MODES = {'func': 'functional', 'shift': 'scan shift'}
-PARTS = {'lp': 'Low-power revision of the 1.41 GHz part, closed at the period that constraints/grades.tcl gives it.'}
+PARTS = {'lp': 'Low-power revision of the 1.41 GHz part, closed at the period that constraints/grades.tcl gives it.',
+         'lp_spare': 'Low-power revision of the 1.41 GHz part with spare cells, closed at the period that '
+                     'constraints/grades.tcl gives it.'}
 
 
 def header(name, grade=None):

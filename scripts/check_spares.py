@@ -1,0 +1,379 @@
+#!/usr/bin/env python3
+"""Spare cells of the placed or routed block against their pattern."""
+
+import argparse
+import os
+import sys
+
+from check_floorplan import Report, is_physical, overlap, trace_back
+from flow_settings import ROW, cell_flavours, kit_lefs, number, platform_dir, read_settings
+from layout_views import Def, Lef, cell_box
+
+# Largest Manhattan distance from a core site to the nearest spare group, in um
+MAX_DISTANCE = 24.0
+FLOP_PINS = ('CLK', 'SE', 'SI')
+
+
+class Pattern:
+    """Kinds, tie cell, reach and groups of the spare pattern file."""
+
+    def __init__(self, path):
+        self.kinds = {}
+        self.tie = None
+        self.reach = None
+        self.groups = []
+        with open(path) as handle:
+            for line_number, line in enumerate(handle, start=1):
+                words = line.split()
+                if not words or words[0].startswith('#'):
+                    continue
+                if words[0] == 'kind' and len(words) == 5 and words[3].isdigit():
+                    self.kinds.setdefault(words[1], []).append((words[2], int(words[3]), words[4]))
+                elif words[0] == 'tie' and len(words) == 3:
+                    self.tie = (words[1], words[2])
+                elif words[0] == 'reach' and len(words) == 2:
+                    self.reach = float(words[1])
+                elif words[0] == 'group' and len(words) >= 5:
+                    self.groups.append((words[1], words[2], words[3], words[4:]))
+                else:
+                    raise ValueError(f'{path}:{line_number}: cannot read "{line.strip()}"')
+        if self.tie is None or self.reach is None or not self.groups:
+            raise ValueError(f'{path} gives no tie cell, reach or group')
+        for name, _, _, kinds in self.groups:
+            missing = [kind for kind in kinds if kind not in self.kinds]
+            if missing:
+                raise ValueError(f'{path}: group {name} names no kind {missing[0]}')
+
+    def cells(self, group):
+        """The group's instance names and masters, tie cell first."""
+        name, _, _, kinds = group
+        cells = {f'spare_{name}_{self.tie[1]}': self.tie[0]}
+        for kind in kinds:
+            for master, count, tag in self.kinds[kind]:
+                for index in range(count):
+                    cells[f'spare_{name}_{tag}{index}'] = master
+        return cells
+
+
+def read_rows(path):
+    """The standard-cell rows of a DEF as (x0, y, x1) in um."""
+    units = None
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == 'UNITS':
+                units = float(words[3])
+            elif words[0] == 'ROW':
+                x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+                rows.append((x, y, x + count * step))
+            elif words[0] in ('COMPONENTS', 'NETS'):
+                break
+    if units is None or not rows:
+        raise ValueError(f'{path} has no UNITS or no ROW')
+    return [(x0 / units, y / units, x1 / units) for x0, y, x1 in rows]
+
+
+def coordinate(layout, value, axis):
+    """A number of um, or the middle of a port's pin along the axis."""
+    try:
+        return float(value)
+    except ValueError:
+        pass
+    boxes = layout.pins.get(value)
+    if not boxes:
+        raise ValueError(f'the pattern names port {value}, which the DEF has no pin for')
+    _, (x0, y0, x1, y1) = boxes[0]
+    return (x0 + x1) / 2 if axis == 'x' else (y0 + y1) / 2
+
+
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def connect_pins(layout, lef):
+    """Net of every instance pin and driver of every net, for tracing."""
+    layout.pin_nets = {}
+    drivers = {}
+    for net, connections in layout.nets.items():
+        for comp, pin in connections:
+            if comp == 'PIN':
+                continue
+            layout.pin_nets[(comp, pin)] = net
+            master = layout.components.get(comp, (None,))[0]
+            if master and lef.directions.get(master, {}).get(pin) == 'OUTPUT':
+                drivers[net] = (comp, pin)
+    return drivers
+
+
+def check_groups(report, pattern, layout):
+    """Kinds and counts of every group, and no spare beyond the pattern."""
+    expected = {}
+    for group in pattern.groups:
+        cells = pattern.cells(group)
+        expected.update(cells)
+        present = [name for name in cells if name in layout.components]
+        wrong = [name for name in present if layout.components[name][0] != cells[name]]
+        kinds = ' '.join(group[3])
+        report.check(len(present) == len(cells) and not wrong,
+                     f'group {group[0]}: {len(present)} of its {len(cells)} cells ({kinds} and tie)' +
+                     (f', {len(wrong)} of another master, such as {wrong[0]} '
+                      f'({layout.components[wrong[0]][0]})' if wrong else ''))
+    stray = sorted(name for name in layout.components if name.startswith('spare_') and name not in expected)
+    report.check(not stray, 'no spare instance outside the pattern' +
+                 (f'; {len(stray)} beyond it, such as {stray[0]}' if stray else ''))
+    return {name: master for name, master in expected.items()
+            if name in layout.components and layout.components[name][0] == master}
+
+
+def macro_keepouts(layout, lef, macros, halo):
+    """Every macro's outline grown by its keep-out."""
+    keepouts = []
+    for master, place in layout.components.values():
+        if place and master in macros:
+            box = cell_box(place, lef.sizes[master])
+            keepouts.append((box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
+    return keepouts
+
+
+def check_places(report, pattern, layout, lef, present, keepouts, halo):
+    """Reach, fixed status and keep-outs of every placed spare; the groups' placed centres."""
+    centres = {}
+    unfixed = []
+    inside = []
+    for group in pattern.groups:
+        name = group[0]
+        place = (coordinate(layout, group[1], 'x'), coordinate(layout, group[2], 'y'))
+        cells = [cell for cell in pattern.cells(group) if cell in present]
+        if not cells:
+            continue
+        boxes = {}
+        for cell in cells:
+            master, placement = layout.components[cell]
+            if placement is None:
+                unfixed.append(f'{cell} unplaced')
+                continue
+            if placement[3] != 'FIXED':
+                unfixed.append(f'{cell} {placement[3]}')
+            boxes[cell] = cell_box(placement, lef.sizes[master])
+            if any(overlap(boxes[cell], keepout) > 1e-6 for keepout in keepouts):
+                inside.append(cell)
+        if not boxes:
+            continue
+        far = max(boxes, key=lambda cell: manhattan(centre(boxes[cell]), place))
+        distance = manhattan(centre(boxes[far]), place)
+        report.check(distance <= pattern.reach + 1e-6,
+                     f'group {name} within {pattern.reach} um of ({place[0]:.2f}, {place[1]:.2f}), '
+                     f'farthest {far} at {distance:.2f} um')
+        outline = (min(b[0] for b in boxes.values()), min(b[1] for b in boxes.values()),
+                   max(b[2] for b in boxes.values()), max(b[3] for b in boxes.values()))
+        centres[name] = (centre(outline), place)
+    placed = sum(len([cell for cell in pattern.cells(group) if cell in present]) for group in pattern.groups)
+    report.check(not unfixed, f'every spare cell FIXED ({placed} cells)' +
+                 (f'; {len(unfixed)} not, such as {unfixed[0]}' if unfixed else ''))
+    report.check(keepouts and not inside,
+                 f'no spare on a macro or its {halo} um keep-out ({len(keepouts)} macros)' +
+                 (f'; {len(inside)} on one, such as {inside[0]}' if inside else ''))
+    return centres
+
+
+def check_spacing(report, centres, rows, keepouts, limit, step):
+    """Nearest neighbour of every group, and the farthest core site from any group."""
+    if len(centres) < 2:
+        report.check(False, f'{len(centres)} groups placed, so the spacing cannot be measured')
+        return
+    print('check_spares: group   placed centre      shift  nearest  distance')
+    for name, (here, place) in centres.items():
+        neighbour = min((other for other in centres if other != name),
+                        key=lambda other: manhattan(here, centres[other][0]))
+        print(f'check_spares: {name:6s} ({here[0]:6.2f}, {here[1]:6.2f}) {manhattan(here, place):6.2f}  '
+              f'{neighbour:7s} {manhattan(here, centres[neighbour][0]):7.2f}')
+
+    # Sample every row at its middle, every step um along it, away from the macros
+    placed = [here for here, _ in centres.values()]
+    names = list(centres)
+    worst = (-1.0, None, None)
+    samples = 0
+    for x0, y, x1 in rows:
+        middle = y + ROW / 2
+        across = [abs(middle - here[1]) for here in placed]
+        x = x0 + step / 2
+        while x < x1:
+            if not any(k[0] <= x <= k[2] and k[1] <= middle <= k[3] for k in keepouts):
+                samples += 1
+                distance, index = min((a + abs(x - p[0]), i) for i, (a, p) in enumerate(zip(across, placed)))
+                if distance > worst[0]:
+                    worst = (distance, (x, middle), names[index])
+            x += step
+    if worst[1] is None:
+        report.check(False, 'no core site to measure the spacing on')
+        return
+    (x, y), group = worst[1], worst[2]
+    report.check(worst[0] <= limit,
+                 f'every core site within {limit} um of a group: farthest {worst[0]:.2f} um, at '
+                 f'({x:.2f}, {y:.2f}) with {group} nearest ({samples} sites sampled every {step} um)')
+
+
+def check_ties(report, pattern, layout, lef, present):
+    """Every spare input on its own group's tie net, driven by its own tie cell."""
+    for group in pattern.groups:
+        name = group[0]
+        cells = [cell for cell in pattern.cells(group) if cell in present]
+        tie_cell = f'spare_{name}_{pattern.tie[1]}'
+        tie_net = f'spare_{name}_tie'
+        connections = layout.nets.get(tie_net)
+        if connections is None:
+            report.check(False, f'group {name}: no tie net {tie_net}')
+            continue
+        drivers = [(comp, pin) for comp, pin in connections if comp != 'PIN' and
+                   lef.directions.get(layout.components.get(comp, ('',))[0], {}).get(pin) == 'OUTPUT']
+        loose = []
+        for cell in cells:
+            if cell == tie_cell:
+                continue
+            master = layout.components[cell][0]
+            flop = master.startswith('SDF')
+            for pin, direction in lef.directions[master].items():
+                if direction != 'INPUT' or (flop and pin in FLOP_PINS):
+                    continue
+                net = layout.pin_nets.get((cell, pin))
+                if net != tie_net:
+                    loose.append(f'{cell}/{pin} on {net or "no net"}')
+        foreign = [f'{comp}/{pin}' for comp, pin in connections if comp == 'PIN' or comp not in cells]
+        tie_row = layout.components[tie_cell][1][1] if tie_cell in present and layout.components[tie_cell][1] else None
+        rows = {layout.components[cell][1][1] for cell in cells if cell != tie_cell and layout.components[cell][1]}
+        report.check(drivers == [(tie_cell, 'L')] and not loose and not foreign and tie_row in rows,
+                     f'group {name}: {len(connections) - 1} inputs tied to {tie_net}, driven by {tie_cell} '
+                     f'in the group\'s row' +
+                     (f'; driven by {", ".join(c + "/" + p for c, p in drivers) or "nothing"}'
+                      if drivers != [(tie_cell, 'L')] else '') +
+                     (f'; {len(loose)} inputs not tied, such as {loose[0]}' if loose else '') +
+                     (f'; {len(foreign)} pins of other cells, such as {foreign[0]}' if foreign else '') +
+                     ('' if tie_row in rows else '; the tie cell stands apart'))
+
+
+def check_outputs(report, layout, lef, present, tie_master, allow_used):
+    """Gate outputs unconnected, or named where a change has taken them into use."""
+    used = []
+    for cell, master in sorted(present.items()):
+        if master == tie_master or master.startswith('SDF'):
+            continue
+        for pin, direction in lef.directions[master].items():
+            if direction != 'OUTPUT':
+                continue
+            net = layout.pin_nets.get((cell, pin))
+            if net and len(layout.nets[net]) > 1:
+                used.append(f'{cell}/{pin} drives {net}')
+    for line in used if allow_used else []:
+        print(f'check_spares: note  {line}')
+    gates = sum(1 for master in present.values() if master != tie_master and not master.startswith('SDF'))
+    report.check(allow_used or not used,
+                 f'{gates} spare gates, {len(used)} with a connected output' +
+                 (f', such as {used[0]}' if used and not allow_used else '') +
+                 (' (allowed)' if allow_used and used else ''))
+
+
+def check_flops(report, layout, drivers, present, chain_file, clock, scan_enable):
+    """Every spare flop in one chain, on the free decoder clock and on scan_en."""
+    listed = {}
+    with open(chain_file) as handle:
+        header = handle.readline().split()
+        if header != ['chain', 'position', 'clock', 'instance']:
+            raise ValueError(f'{chain_file} has no chain header')
+        for line_number, line in enumerate(handle, start=2):
+            fields = line.rstrip('\n').split('\t')
+            if len(fields) != 4:
+                raise ValueError(f'{chain_file}:{line_number}: cannot read "{line.strip()}"')
+            listed.setdefault(fields[3], []).append((fields[0], fields[2]))
+    flops = sorted(cell for cell, master in present.items() if master.startswith('SDF'))
+    for flop in flops:
+        chains = listed.get(flop, [])
+        clock_source, clock_inversions = trace_back(layout, drivers, layout.pin_nets.get((flop, 'CLK')))
+        enable_source, enable_inversions = trace_back(layout, drivers, layout.pin_nets.get((flop, 'SE')))
+        in_driver = drivers.get(layout.pin_nets.get((flop, 'SI')))
+        out_net = layout.pin_nets.get((flop, 'QN'))
+        clock_ok = clock_source == ('PIN', clock) and clock_inversions % 2 == 0
+        enable_ok = enable_source == ('PIN', scan_enable) and enable_inversions % 2 == 0
+        stitched = in_driver is not None and out_net is not None and len(layout.nets[out_net]) > 1
+        report.check(len(chains) == 1 and chains[0][1] == clock and clock_ok and enable_ok and stitched,
+                     f'{flop} in ' + (f'chain {chains[0][0]}' if len(chains) == 1 else f'{len(chains)} chains') +
+                     f', CLK from {clock_source[1] if clock_source else "nothing"}' +
+                     ('' if clock_ok else f' (not the free {clock})') +
+                     f', SE from {enable_source[1] if enable_source else "nothing"}' +
+                     ('' if enable_ok else f' (not {scan_enable})') +
+                     ('' if stitched else ', SI or QN not stitched'))
+    return flops
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('layout', help='placed or routed DEF')
+    parser.add_argument('--pattern', default='flow/spares.txt')
+    parser.add_argument('--chains', required=True, help='chain order written by the stitching')
+    parser.add_argument('--settings', default='flow/settings.tcl')
+    parser.add_argument('--max-distance', type=float, default=MAX_DISTANCE,
+                        help='largest distance in um from a core site to the nearest group')
+    parser.add_argument('--grid', type=float, default=0.108, help='sampling step along a row in um')
+    parser.add_argument('--clock', default='clk')
+    parser.add_argument('--scan-enable', default='scan_en')
+    parser.add_argument('--allow-used', action='store_true',
+                        help='name spare outputs that drive a net instead of failing on them')
+    args = parser.parse_args()
+    report = Report('check_spares')
+    try:
+        settings = read_settings(args.settings)
+        halo = number(settings, 'macro_halo')
+        pattern = Pattern(args.pattern)
+        print(f'check_spares: {args.pattern} gives {len(pattern.groups)} groups of kinds '
+              f'{" ".join(sorted(pattern.kinds))}, reach {pattern.reach} um')
+        print(f'check_spares: reading {args.layout}')
+        layout = Def(args.layout)
+        rows = read_rows(args.layout)
+        print(f'check_spares: {len(layout.components)} components, {len(layout.nets)} nets, {len(rows)} rows')
+        masters = [master for master, _ in layout.components.values()]
+        lef = Lef([os.path.join(platform_dir(), 'lef', 'asap7_tech_1x_201209.lef')] +
+                  kit_lefs(settings, cell_flavours(masters)))
+        unknown = sorted({master for master in masters if master not in lef.sizes})
+        if unknown:
+            raise ValueError(f'no LEF view of {unknown[0]}')
+        drivers = connect_pins(layout, lef)
+
+        # Kinds, places and spacing
+        present = check_groups(report, pattern, layout)
+        macros = (settings['input_macro'], settings['lane_macro'])
+        keepouts = macro_keepouts(layout, lef, macros, halo)
+        centres = check_places(report, pattern, layout, lef, present, keepouts, halo)
+        check_spacing(report, centres, rows, keepouts, args.max_distance, args.grid)
+
+        # Ties, outputs and flops
+        check_ties(report, pattern, layout, lef, present)
+        check_outputs(report, layout, lef, present, pattern.tie[0], args.allow_used)
+        flops = check_flops(report, layout, drivers, present, args.chains, args.clock, args.scan_enable)
+
+        # Count the spares against the standard cells
+        standard = sum(lef.sizes[master][0] * lef.sizes[master][1] for master in masters
+                       if not is_physical(master) and master not in macros)
+        spare = sum(lef.sizes[master][0] * lef.sizes[master][1] for master in present.values())
+        ties = sum(1 for master in present.values() if master == pattern.tie[0])
+        print(f'check_spares: {len(present)} spare cells ({len(present) - len(flops) - ties} gates, '
+              f'{len(flops)} flops, {ties} ties) in {len(centres)} groups, {spare:.2f} um2, '
+              f'{100 * spare / standard:.3f}% of {standard:.1f} um2 of standard cells')
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f'check_spares: cannot read the inputs: {type(error).__name__}: {error}')
+        print('check_spares: FAIL')
+        return 1
+    if report.misses:
+        print(f'check_spares: FAIL, {report.misses} misses')
+        return 1
+    print('check_spares: PASS')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
