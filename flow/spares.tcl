@@ -11,7 +11,7 @@ set db [ord::get_db]
 set dbu [$block getDefUnits]
 set site_dbu [expr {round($site_width * $dbu)}]
 
-# Read the pattern
+# Read the pattern. Its spacing and covered areas are for the pattern's check.
 set kinds [dict create]
 set groups {}
 set tie_master ""
@@ -33,6 +33,7 @@ while {[gets $channel line] >= 0} {
       if {[llength $fields] != 3} { error "spares: flow/spares.txt:$number: cannot read \"$line\"" }
       lassign $fields - tie_master tie_tag
     }
+    spacing - cover { }
     reach {
       if {[llength $fields] != 2} { error "spares: flow/spares.txt:$number: cannot read \"$line\"" }
       set reach [lindex $fields 1]
@@ -67,18 +68,22 @@ foreach row [$block getRows] {
 }
 proc taken_spans {ylo yhi} {
   set spans {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
-    set box [$inst getBBox]
-    if {[$box yMax] <= $ylo || [$box yMin] >= $yhi} continue
-    lappend spans [list [$box xMin] [$box xMax]]
-  }
-  foreach blockage [$::block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box yMax] <= $ylo || [$box yMin] >= $yhi} continue
-    lappend spans [list [$box xMin] [$box xMax]]
+  foreach entry $::taken {
+    lassign $entry x0 y0 x1 y1
+    if {$y1 <= $ylo || $y0 >= $yhi} continue
+    lappend spans [list $x0 $x1]
   }
   return $spans
+}
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  set box [$inst getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 proc span_free {x0 x1 spans} {
   foreach span $spans {
@@ -120,27 +125,34 @@ foreach group $groups {
     incr width [$master getWidth]
   }
 
-  # The nearest row, then the next ones out, whose free span holds the whole group nearest X
+  # The free span nearest the place over every row segment, a row being cut by the macros
   set order [lsort -real -index 0 [lmap row $rows {list [expr {abs([lindex $row 0] - $y)}] {*}$row}]]
   set found ""
   foreach candidate $order {
     lassign $candidate distance ry rx0 rx1 orient row
+    if {$found ne "" && $distance >= [lindex $found 3]} break
     set height [[$row getSite] getHeight]
     set spans [taken_spans $ry [expr {$ry + $height}]]
     set start [expr {$x - $width / 2}]
     set start [expr {$rx0 + (($start - $rx0) / $site_dbu) * $site_dbu}]
     for {set step 0} {$step < 400} {incr step} {
+      set hit ""
       foreach sign {1 -1} {
         set x0 [expr {$start + $sign * $step * $site_dbu}]
         if {$x0 < $rx0 || $x0 + $width > $rx1} continue
         if {[span_free $x0 [expr {$x0 + $width}] $spans]} {
-          set found [list $x0 $ry $orient]
+          set hit $x0
           break
         }
       }
-      if {$found ne ""} break
+      if {$hit ne ""} {
+        set cost [expr {abs($hit + $width / 2 - $x) + $distance}]
+        if {$found eq "" || $cost < [lindex $found 3]} {
+          set found [list $hit $ry $orient $cost]
+        }
+        break
+      }
     }
-    if {$found ne ""} break
   }
   if {$found eq ""} { error "spares: no free row span for group $name" }
   lassign $found x0 ry orient
@@ -160,6 +172,8 @@ foreach group $groups {
     $inst setLocation $x0 $ry
     $inst setPlacementStatus FIRM
     lappend spare_insts $inst
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     incr x0 [$master getWidth]
     incr placed
     puts $report "$name\t$instance\t$master_name\t[format %.3f [expr {[lindex [$inst getLocation] 0] / double($dbu)}]]\t[format %.3f [expr {$ry / double($dbu)}]]"

@@ -19,20 +19,20 @@ lp_spare-check-spares: $(LP_SPARE_PLACED) $(LP_SPARE_ROUTED) $(LP_SPARE_CHAINS) 
 	$(SPARE_CHECK) $(LP_SPARE_ROUTED) --chains $(LP_SPARE_CHAINS) || status=1; \
 	exit $$status
 
-# Check a copy without group l1r4, a copy with one cell released and moved, and release
+# Check a copy without group l1m0_4, a copy with one cell released and moved, and release
 # 1.3's block, which has no spares
 lp_spare-check-spares-broken: $(LP_SPARE_PLACED) $(LP_SPARE_CHAINS) $(LP_PLACED) $(SPARE_INPUTS) \
   tests/faults/drop_spare_group.py tests/faults/move_spare_cell.py
 	@mkdir -p $(LP_SPARE_VERIF)
-	$(PYTHON) tests/faults/drop_spare_group.py $(LP_SPARE_PLACED) $(LP_SPARE_VERIF)/spares_dropped.def --group l1r4
-	$(call run_broken,$(LP_SPARE_VERIF)/check_spares_dropped.log,MISS group l1r4: 0 of its 12 cells,\
+	$(PYTHON) tests/faults/drop_spare_group.py $(LP_SPARE_PLACED) $(LP_SPARE_VERIF)/spares_dropped.def --group l1m0_4
+	$(call run_broken,$(LP_SPARE_VERIF)/check_spares_dropped.log,MISS group l1m0_4: 0 of its 12 cells,\
 	  $(SPARE_CHECK) $(LP_SPARE_VERIF)/spares_dropped.def --chains $(LP_SPARE_CHAINS))
 	$(PYTHON) tests/faults/move_spare_cell.py $(LP_SPARE_PLACED) $(LP_SPARE_VERIF)/spares_moved.def \
-	  --cell spare_l2r3_nand2_0 --move 10
-	$(call run_broken,$(LP_SPARE_VERIF)/check_spares_moved.log,MISS group l2r3 within 6.0 um,\
+	  --cell spare_l2m0_3_nand2_0 --move 10
+	$(call run_broken,$(LP_SPARE_VERIF)/check_spares_moved.log,MISS group l2m0_3 within 6.0 um,\
 	  $(SPARE_CHECK) $(LP_SPARE_VERIF)/spares_moved.def --chains $(LP_SPARE_CHAINS))
 	@grep -m 1 "MISS every spare cell FIXED" $(LP_SPARE_VERIF)/check_spares_moved.log
-	$(call run_broken,$(LP_SPARE_VERIF)/check_spares_lp.log,MISS group l0r0: 0 of its 12 cells,\
+	$(call run_broken,$(LP_SPARE_VERIF)/check_spares_lp.log,MISS group l0f0_0: 0 of its 12 cells,\
 	  $(SPARE_CHECK) $(LP_PLACED) --chains $(LP)/layout/scan_chains.tsv)
 	@echo "$@: the check failed on every broken copy"
 

@@ -9,8 +9,6 @@ from check_floorplan import Report, is_physical, overlap, trace_back
 from flow_settings import ROW, cell_flavours, kit_lefs, number, platform_dir, read_settings
 from layout_views import Def, Lef, cell_box
 
-# Largest Manhattan distance from a core site to the nearest spare group, in um
-MAX_DISTANCE = 24.0
 FLOP_PINS = ('CLK', 'SE', 'SI')
 
 
@@ -22,6 +20,8 @@ class Pattern:
         self.tie = None
         self.reach = None
         self.groups = []
+        self.spacing = None
+        self.cover = []
         with open(path) as handle:
             for line_number, line in enumerate(handle, start=1):
                 words = line.split()
@@ -33,12 +33,16 @@ class Pattern:
                     self.tie = (words[1], words[2])
                 elif words[0] == 'reach' and len(words) == 2:
                     self.reach = float(words[1])
+                elif words[0] == 'spacing' and len(words) == 2:
+                    self.spacing = float(words[1])
+                elif words[0] == 'cover' and len(words) == 5:
+                    self.cover.append(tuple(float(word) for word in words[1:]))
                 elif words[0] == 'group' and len(words) >= 5:
                     self.groups.append((words[1], words[2], words[3], words[4:]))
                 else:
                     raise ValueError(f'{path}:{line_number}: cannot read "{line.strip()}"')
-        if self.tie is None or self.reach is None or not self.groups:
-            raise ValueError(f'{path} gives no tie cell, reach or group')
+        if self.tie is None or self.reach is None or self.spacing is None or not self.cover or not self.groups:
+            raise ValueError(f'{path} gives no tie cell, reach, spacing, covered area or group')
         for name, _, _, kinds in self.groups:
             missing = [kind for kind in kinds if kind not in self.kinds]
             if missing:
@@ -183,8 +187,8 @@ def check_places(report, pattern, layout, lef, present, keepouts, halo):
     return centres
 
 
-def check_spacing(report, centres, rows, keepouts, limit, step):
-    """Nearest neighbour of every group, and the farthest core site from any group."""
+def check_spacing(report, centres, rows, keepouts, limit, step, cover):
+    """Nearest neighbour of every group, and the farthest covered site from any group."""
     if len(centres) < 2:
         report.check(False, f'{len(centres)} groups placed, so the spacing cannot be measured')
         return
@@ -195,7 +199,8 @@ def check_spacing(report, centres, rows, keepouts, limit, step):
         print(f'check_spares: {name:6s} ({here[0]:6.2f}, {here[1]:6.2f}) {manhattan(here, place):6.2f}  '
               f'{neighbour:7s} {manhattan(here, centres[neighbour][0]):7.2f}')
 
-    # Sample every row at its middle, every step um along it, away from the macros
+    # Sample every row at its middle, every step um along it, inside the covered areas and
+    # away from the macros
     placed = [here for here, _ in centres.values()]
     names = list(centres)
     worst = (-1.0, None, None)
@@ -205,7 +210,8 @@ def check_spacing(report, centres, rows, keepouts, limit, step):
         across = [abs(middle - here[1]) for here in placed]
         x = x0 + step / 2
         while x < x1:
-            if not any(k[0] <= x <= k[2] and k[1] <= middle <= k[3] for k in keepouts):
+            if any(c[0] <= x <= c[2] and c[1] <= middle <= c[3] for c in cover) and \
+                    not any(k[0] <= x <= k[2] and k[1] <= middle <= k[3] for k in keepouts):
                 samples += 1
                 distance, index = min((a + abs(x - p[0]), i) for i, (a, p) in enumerate(zip(across, placed)))
                 if distance > worst[0]:
@@ -216,7 +222,7 @@ def check_spacing(report, centres, rows, keepouts, limit, step):
         return
     (x, y), group = worst[1], worst[2]
     report.check(worst[0] <= limit,
-                 f'every core site within {limit} um of a group: farthest {worst[0]:.2f} um, at '
+                 f'every covered site within {limit} um of a group: farthest {worst[0]:.2f} um, at '
                  f'({x:.2f}, {y:.2f}) with {group} nearest ({samples} sites sampled every {step} um)')
 
 
@@ -317,8 +323,8 @@ def main():
     parser.add_argument('--pattern', default='flow/spares.txt')
     parser.add_argument('--chains', required=True, help='chain order written by the stitching')
     parser.add_argument('--settings', default='flow/settings.tcl')
-    parser.add_argument('--max-distance', type=float, default=MAX_DISTANCE,
-                        help='largest distance in um from a core site to the nearest group')
+    parser.add_argument('--max-distance', type=float,
+                        help='largest distance in um from a covered site to the nearest group; the pattern\'s spacing')
     parser.add_argument('--grid', type=float, default=0.108, help='sampling step along a row in um')
     parser.add_argument('--clock', default='clk')
     parser.add_argument('--scan-enable', default='scan_en')
@@ -349,7 +355,8 @@ def main():
         macros = (settings['input_macro'], settings['lane_macro'])
         keepouts = macro_keepouts(layout, lef, macros, halo)
         centres = check_places(report, pattern, layout, lef, present, keepouts, halo)
-        check_spacing(report, centres, rows, keepouts, args.max_distance, args.grid)
+        limit = args.max_distance if args.max_distance is not None else pattern.spacing
+        check_spacing(report, centres, rows, keepouts, limit, args.grid, pattern.cover)
 
         # Ties, outputs and flops
         check_ties(report, pattern, layout, lef, present)

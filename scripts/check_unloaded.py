@@ -268,6 +268,7 @@ def main():
     parser.add_argument('netlist', help='routed Verilog netlist')
     parser.add_argument('--allowed', required=True, help='cells that may drive nothing, with a reason each')
     parser.add_argument('--eco', help='start cells that an ECO left unloaded, each entry matching exactly once')
+    parser.add_argument('--spares', help='spare cells of the layout, each entry matching exactly once')
     parser.add_argument('--lib', action='append', default=[], help='Liberty in place of the kit set')
     parser.add_argument('--cone', help='write the dead cells and the cells that drive only them here')
     args = parser.parse_args()
@@ -281,6 +282,7 @@ def main():
 
         allowed = read_listing(args.allowed, 'allowed')
         eco = read_listing(args.eco, 'eco') if args.eco else []
+        eco += read_listing(args.spares, 'spare') if args.spares else []
 
         print(f'check_unloaded: reading {args.netlist}')
         netlist = read_netlist(args.netlist)
@@ -354,7 +356,7 @@ def main():
 
     # Sort each finding by the listings, the ECO's first
     failed = 0
-    counts = {'allowed': 0, 'eco': 0}
+    counts = {'allowed': 0, 'eco': 0, 'spare': 0}
     for master, instance, pin, kind, what in findings:
         entry = next((entry for entry in eco + allowed if matches(entry, master, instance, pin, kind)), None)
         if entry is None:
@@ -368,7 +370,7 @@ def main():
             reason = f'{entry["reason"]} ({entry["where"]})'
         print(f'unloaded: {verdict:7} {kind:5} {instance} {master} {pin}: {what}; {reason}')
 
-    # Every ECO entry must name exactly one finding, so that the listing stays exact
+    # Every ECO or spare entry must name exactly one finding, so that the listing stays exact
     stale = [entry for entry in eco if entry['used'] != 1]
     for entry in stale:
         print(f'check_unloaded: ERROR {entry["where"]} {entry["instance"]} {entry["pin"]} '
@@ -407,9 +409,9 @@ def main():
 
     instances = len({finding[1] for finding in findings})
     summary = (f'{len(findings)} unloaded outputs on {instances} instances: {counts["allowed"]} allowed, '
-               f'{counts["eco"]} left by the ECO, {failed} not listed')
+               f'{counts["eco"]} left by the ECO, {counts["spare"]} spares, {failed} not listed')
     if failed or stale:
-        print(f'check_unloaded: MISS, {summary}' + (f', {len(stale)} ECO entries not matched once' if stale else ''))
+        print(f'check_unloaded: MISS, {summary}' + (f', {len(stale)} ECO or spare entries not matched once' if stale else ''))
         return 1
     print(f'check_unloaded: PASS, {summary}')
     return 0
