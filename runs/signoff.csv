@@ -71,3 +71,21 @@ baalbek_scd_lp,setup_slack_ns,0.023636
 baalbek_scd_lp,synth_cells,58140
 baalbek_scd_lp,timed_endpoints,50438
 baalbek_scd_lp,wire_length_um,451789
+baalbek_scd_lp_spare,bench_cycles_per_frame,143
+baalbek_scd_lp_spare,bench_frame_latency_cycles,620
+baalbek_scd_lp_spare,bench_lane_interval_max,584
+baalbek_scd_lp_spare,bench_steady_from_ns,4611
+baalbek_scd_lp_spare,bench_steady_to_ns,7532
+baalbek_scd_lp_spare,cell_area_um2,9046.64
+baalbek_scd_lp_spare,core_area_um2,20590
+baalbek_scd_lp_spare,die_area_um2,20865.5
+baalbek_scd_lp_spare,excepted_endpoints,340
+baalbek_scd_lp_spare,exceptions,8
+baalbek_scd_lp_spare,hold_slack_ns,0.00521
+baalbek_scd_lp_spare,max_delays_ns,0.709
+baalbek_scd_lp_spare,period_ns,0.709
+baalbek_scd_lp_spare,power_mw,43.3365
+baalbek_scd_lp_spare,setup_slack_ns,0.029152
+baalbek_scd_lp_spare,synth_cells,58140
+baalbek_scd_lp_spare,timed_endpoints,50466
+baalbek_scd_lp_spare,wire_length_um,448797
