@@ -18,6 +18,7 @@ lp_spare-src: lp-src
 
 include lp_spare/chain.mk
 include lp_spare/checks.mk
+include lp_spare/plan.mk
 
 # The pattern on the placed block alone, for CI
 .PHONY: lp_spare-check-spares-placed
