@@ -24,3 +24,4 @@ include lp_spare/plan.mk
 .PHONY: lp_spare-check-spares-placed
 lp_spare-check-spares-placed: lp_spare-place
 	$(SPARE_CHECK) $(LP_SPARE_PLACED) --chains $(LP_SPARE_CHAINS)
+include lp_spare/trial/trial.mk
