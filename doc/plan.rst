@@ -1326,3 +1326,695 @@ They serve 37% of the flip-flops, and with half of the tree's 6.43 mW at the
 leaves, about 0.9 mW more. The 56 new gates cost about 0.1 mW. The expected
 figure is therefore about 46 mW. ``runs/lp.rst`` compares the outcome class by
 class.
+
+Spare cells
+===========
+
+Release 1.4 is the low-power revision laid out anew with spare cells in its
+base layers (grade ``lp_spare``, ``make GRADE=lp_spare``, build folder
+``build/lp_spare``). Its RTL is the revision's as released, and every target of
+the revision stands. A chip that takes it can have one later fix made in metal
+only, by reconnecting spares, while its base-layer masks stay. The fix is one
+of the five changes below, and which one is not known yet. Sign-off's
+``[frozen]`` table with ``base_layers`` judges it, so the fix may add no cell.
+
+``scripts/spare_pattern.py`` writes the pattern into ``flow/spares.txt``
+(section Pattern below), and ``flow/spares.tcl`` places it in the stage
+``3_spares``, after the scan swap and before global placement. Every spare is
+placed fixed, clear of the macros' keep-outs and the taps, and repair and sizing
+leave the spares and their tie nets alone.
+
+Changes served
+--------------
+
+Each change joins an existing path of the block. The slack of that path sets
+how far the spares may stand from it, and the logic of the change sets the kinds
+and counts in a group. The slacks are the flow's extracted timing at SS in the
+functional mode on release 1.3's routed revision (``build/lp``, ``make
+spare-plan``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Change
+     - Logic of the change
+     - Spares (cells)
+     - Path joined, slack
+   * - 1, read-only bit of ``STATUS``
+     - ``status_select`` ANDed with the signal, ORed into the read mux of bit 4
+     - AND2x2 and OR2x2 (2), or AO22x1 (1)
+     - read branch of bit 4, 268.0 ps
+   * - 2, writable bit of ``CTRL``
+     - register with D = ``~rst & (write ? data : Q)`` and its read-back into
+       bit 1
+     - SDFHx1, two NOR2xp33 and AOI21xp5 for D, INVx1, AND2x2 and OR2x2 for the
+       read-back (7)
+     - read branch of bit 1, 110.0 ps, and the ``CTRL`` write enable, 170.4 ps
+   * - 3, term of a lane controller condition
+     - one more term in a condition, in each lane
+     - AND2x2 or OR2x2 on the condition, with NAND2xp5, NOR2xp33 or INVx1 for the
+       term (2 or 3 a lane, 8 to 12 in all)
+     - ``u_ctrl`` registers, 90.1 ps (``g_lane[3]``)
+   * - 4, term of the framing's drop condition
+     - one more term in ``frame_drop`` of ``u_llr_in``
+     - AND2x2 or OR2x2, with NAND2xp5, NOR2xp33 or INVx1 for the term (1 or 2)
+     - ``frame_error``, 78.3 ps
+   * - 5, term of the insert condition
+     - one more term on ``res_in_valid`` where it enters ``u_result``
+     - AND2x4 (or NAND2x2) in place of the port's first cell, INVx3 for the term
+       (1 or 2)
+     - ``res_in_valid`` to ``u_result.res_out_*``, 19.2 ps (sign-off +25.5 ps)
+
+A new bit of ``STATUS`` or ``CTRL`` is read through the bit's read mux. Its term
+joins the mux on the branch that already carries the bit's ``ERRCNT`` and
+``FRAMECNT`` reads, after the gate where the select joins them, and not on the
+branch of the table read, which is the block's critical read path (57.2 ps). The
+spare flip-flop of change 2 reads back through ``INVx1`` because ``SDFHx1`` has
+only ``QN``.
+
+Groups
+------
+
+A logic group holds one cell of each kind below, two of NAND2xp5 and NOR2xp33,
+and its tie cell, 12 cells in a row 3.294 um wide. A group of the control strip
+adds one SDFHx1 (13 cells, 4.644 um). The chain group ``ch0`` holds the fast
+gates of change 5 (6 cells, 2.484 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Kind
+     - Count
+     - Use
+   * - TIELOx1
+     - 1
+     - holds every input of its own group low
+   * - NAND2xp5, NOR2xp33
+     - 2, 2
+     - the term's own gates and its polarity, off the joined net. Change 2 needs
+       two NOR2xp33.
+   * - AND2x2, OR2x2
+     - 1, 1
+     - the gate on the joined net, which keeps its polarity and costs least
+       beyond a 10 um detour
+   * - AOI21xp5, OAI21xp5
+     - 1, 1
+     - change 2's write mux, and three-input terms
+   * - AO22x1
+     - 1
+     - a term ORed into a mux branch in one cell (change 1)
+   * - INVx1
+     - 1
+     - polarity, and change 2's read-back
+   * - BUFx4f
+     - 1
+     - repeats a term brought from another unit, such as change 5's term from a
+       register of ``u_result``
+   * - SDFHx1 (control strip)
+     - 1
+     - change 2's register
+   * - NAND2x2, NOR2x2, AND2x4, OR2x4, INVx3 (``ch0``)
+     - 1 each
+     - change 5 at the west pins
+
+Reach of a spare
+----------------
+
+A spare goes on the joined net alone. The net's driver then drives a wire to the
+group and the spare drives a wire back, so the added wire (the detour) is about
+twice the distance from the net to the spare. ``scripts/spare_reach.tcl`` (``make
+spare-reach``) times every kind at SS in a placed bench on the platform's wire
+estimate, with the constraints' 5% late derate. The driver is a NOR2xp33, the
+block's most common logic cell, and the load is two NOR2xp33 inputs. The added
+delay is taken through the spare's slowest input.
+
+.. list-table:: Added delay (ps) against the detour
+   :header-rows: 1
+   :widths: 24 10 10 10 10 10 10
+
+   * - Spare
+     - 0 um
+     - 10 um
+     - 20 um
+     - 30 um
+     - 40 um
+     - 60 um
+   * - NAND2xp5
+     - 9.5
+     - 39.3
+     - 68.3
+     - 97.0
+     - 125.6
+     - 183.1
+   * - NOR2xp33
+     - 13.2
+     - 50.3
+     - 87.4
+     - 122.3
+     - 158.0
+     - 229.9
+   * - AND2x2
+     - 20.7
+     - 41.4
+     - 60.9
+     - 80.1
+     - 98.3
+     - 135.5
+   * - OR2x2
+     - 23.4
+     - 43.3
+     - 62.0
+     - 80.2
+     - 97.9
+     - 141.7
+   * - AOI21xp5
+     - 11.8
+     - 41.8
+     - 73.0
+     - 103.5
+     - 133.5
+     - 196.2
+   * - OAI21xp5
+     - 12.4
+     - 42.3
+     - 72.8
+     - 103.5
+     - 133.6
+     - 196.5
+   * - AO22x1
+     - 27.2
+     - 50.9
+     - 72.4
+     - 93.5
+     - 117.3
+     - 166.2
+   * - INVx1
+     - 5.9
+     - 31.9
+     - 57.8
+     - 83.0
+     - 108.8
+     - 159.6
+   * - BUFx4f
+     - 26.2
+     - 43.4
+     - 60.3
+     - 76.5
+     - 92.9
+     - 126.5
+   * - NAND2x2
+     - 28.7
+     - 47.6
+     - 69.0
+     - 91.3
+     - 113.5
+     - 157.6
+   * - NOR2x2
+     - 37.2
+     - 58.9
+     - 81.2
+     - 103.9
+     - 125.9
+     - 171.6
+   * - AND2x4
+     - 29.5
+     - 47.3
+     - 65.0
+     - 81.9
+     - 99.0
+     - 133.4
+   * - OR2x4
+     - 34.3
+     - 53.3
+     - 71.8
+     - 90.0
+     - 107.4
+     - 144.6
+   * - INVx3
+     - 21.2
+     - 40.5
+     - 60.4
+     - 81.0
+     - 100.5
+     - 141.3
+
+Most of the cost is the weak driver charging the wire to the spare. The detour
+costs about 2.9 ps per um with a NAND2xp5 as the spare and 1.9 ps per um with
+AND2x2 or OR2x2, whose own delay is larger. A change therefore puts AND2x2 or
+OR2x2 on the joined net, and the weak gates on the term's side.
+
+Each change keeps back 10 ps of its slack, because its routes are longer than
+the Manhattan distance and because the flow's extraction and sign-off's differ
+(by 6.3 ps on the chain's input paths of release 1.3). The rest is the budget of
+the spare on the joined net, and the table above gives the longest detour within
+it. The cells of a logic group lie up to 1.6 um from its centre, so the distance
+from the joined net to the centre of the group is half the detour less 1.6 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Change
+     - Slack (ps)
+     - Budget (ps)
+     - Spare
+     - Longest detour (um)
+     - Group centre within (um)
+   * - 1, ``STATUS`` bit
+     - 268.0
+     - 258.0
+     - OR2x2
+     - over 80
+     - over 38
+   * - 2, ``CTRL`` bit, read-back
+     - 110.0
+     - 100.0
+     - OR2x2
+     - 40.9
+     - 18.8
+   * - 3, lane controllers
+     - 90.1
+     - 80.1
+     - AND2x2
+     - 30.0
+     - 13.4
+   * - 4, framing
+     - 78.3
+     - 68.3
+     - AND2x2
+     - 23.9
+     - 10.3
+
+A lane controller is not fenced inside its column. Its registers lie from the
+input strip to the top of the lane (y = 23.2 to 180.6 um in lane 0 of the layout
+at release 1.4), and ``u_config`` and ``u_result`` fill the control strip.
+Every site of the lane logic and of the control strip must therefore lie within
+13.4 um of the centre of a logic group. The framing registers and the gates
+ahead of them stand together at the top of the input strip, below lane 1's
+macros. The rest of the input strip holds the loader, which no change touches,
+so it needs no group.
+
+Pattern
+-------
+
+``scripts/spare_pattern.py`` writes ``flow/spares.txt``. If you change an area
+or the spacing, run it again and commit both files. For each area below the
+script takes the fewest columns and rows of groups that leave no point of the
+area farther than 13.4 um (Manhattan) from a group's place. It divides the area into equal
+cells, one group at the centre of each, so a cell w wide and h high meets the
+rule when w/2 + h/2 is at most 13.4 um. Each area is written as a ``cover``
+line and the rule as ``spacing 13.4``, and the pattern check reads both. The
+lane logic beside the macro stacks of lanes 1 and 2 is wider than that of lanes
+0 and 3, so it takes more rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 22 18 10
+
+   * - Area
+     - x (um)
+     - y (um)
+     - Columns x rows
+     - Groups
+   * - ``l0f``
+     - 0.54 to 22.68
+     - 0.27 to 36.72
+     - 2 x 3
+     - 6
+   * - ``l0m``
+     - 0.54 to 13.176
+     - 36.72 to 149.04
+     - 1 x 8
+     - 8
+   * - ``l0t``
+     - 0.54 to 22.95
+     - 149.04 to 181.17
+     - 2 x 3
+     - 6
+   * - ``l1m``
+     - 32.768 to 50.976
+     - 36.72 to 149.04
+     - 1 x 14
+     - 14
+   * - ``l1t``
+     - 22.95 to 50.976
+     - 149.04 to 181.17
+     - 2 x 3
+     - 6
+   * - ``l2m``
+     - 50.976 to 69.336
+     - 36.72 to 149.04
+     - 1 x 14
+     - 14
+   * - ``l2t``
+     - 50.976 to 79.002
+     - 149.04 to 181.17
+     - 2 x 3
+     - 6
+   * - ``l3f``
+     - 79.272 to 101.412
+     - 0.27 to 36.72
+     - 2 x 3
+     - 6
+   * - ``l3m``
+     - 88.496 to 101.412
+     - 36.72 to 149.04
+     - 1 x 9
+     - 9
+   * - ``l3t``
+     - 79.002 to 101.412
+     - 149.04 to 181.17
+     - 2 x 3
+     - 6
+   * - ``ct`` (control strip, each group with a flip-flop)
+     - 0.54 to 101.412
+     - 181.17 to 204.39
+     - 7 x 2
+     - 14
+   * - ``in1`` (framing)
+     - 46.0
+     - 18.5
+     - single
+     - 1
+   * - ``ch0`` (chain)
+     - beside the ``res_in_valid`` pin
+     - the pin's row
+     - single
+     - 1
+
+The 97 groups hold 1,172 cells: 1,061 gates, 14 flip-flops and 97 tie cells.
+A group is named after its area, column and row (``l0m0_5`` is the sixth group
+up in the one column of ``l0m``). The areas with ``m`` end at the 1.08 um
+keep-out of their macro stack, and lanes 0 and 3 reach down beside the input
+strip (``l0f``, ``l3f``).
+
+``flow/spares.tcl`` puts each group into the free span nearest its place over
+every row segment, the rows being cut by the macros, and a group may stand up to
+6.0 um from its place. ``make lp_spare-check-spares`` measures the rule against
+the placed groups. It samples every covered site every 0.108 um on the placed
+and the routed DEF.
+
+The first layout with spares had 32 groups, one column per lane at a pitch of
+24.3 um, and missed the rule: a logic cell stood up to 31.9 um from a group, and
+change 3 fell 10.5 ps short of its budget. This led to the generated pattern.
+
+Coverage
+--------
+
+From here on, a figure that names no other layout is from the layout of the
+working tree at release 1.4 (``build/lp_spare``), made by ``make spare-plan``
+unless another target is named. On that layout ``make lp_spare-check-spares``
+passes on both DEFs. The farthest covered site lies
+13.31 um from the centre of ``l0m0_5``, at (13.12, 121.09), and no group stands
+more than 0.30 um from its place.
+
+.. list-table:: Distance from a cell's centre to the centre of the nearest logic group (um)
+   :header-rows: 1
+   :widths: 34 14 13 13 13 13
+
+   * - Cells
+     - Count
+     - Median
+     - 90th percentile
+     - 99th percentile
+     - Most
+   * - in the covered areas
+     - 64,168
+     - 5.97
+     - 9.42
+     - 11.80
+     - 13.10
+   * - in the whole block
+     - 68,484
+     - 6.16
+     - 10.18
+     - 20.41
+     - 29.24
+
+The cells farthest from a group are the loader's, in the middle of the input
+strip (29.24 um at (61.51, 0.41)).
+
+Budgets
+-------
+
+``make spare-budget`` holds every layout of the part to the budgets. For each
+register that change 3 or 4 joins, it finds the last logic gate ahead of the
+register, through hold cells and buffers, and the group that adds the least wire
+between them. For changes 1 and 2 it takes the best net of the bit's read branch.
+It fails when a change's spare would take more than the register's slack less
+10 ps. It passes on this layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 14 14 14 18
+
+   * - Change
+     - Group
+     - Slack (ps)
+     - Detour (um)
+     - Added (ps)
+     - Left (ps)
+   * - 1 (bit 4, ``u_config._09869_``)
+     - ``ct5_1``
+     - 236.4
+     - 8.62
+     - 40.6
+     - +185.8
+   * - 2 (bit 1, ``u_config._09785_``, after the branch's long wire)
+     - ``ct2_1``
+     - 90.5
+     - 3.78
+     - 30.9
+     - +49.6
+   * - 3 (worst of 332 registers, ``g_lane[0]`` ``level[2]``)
+     - ``l0m0_1``
+     - 78.3
+     - 13.54
+     - 48.3
+     - +20.0
+   * - 4 (``frame_error``)
+     - ``l1m0_0``
+     - 67.6
+     - 11.73
+     - 44.8
+     - +12.8
+
+This layout keeps less slack than release 1.3 on the joined paths: the lane
+controllers 78.3 ps against 90.1 ps, the framing 67.6 ps against 78.3 ps and the
+read branch of bit 1 90.5 ps against 110.0 ps. The spacing was derived from
+release 1.3's slacks, so the pattern alone does not ensure the budgets, and the
+check runs on every layout. Change 4 takes ``l1m0_0`` rather than ``in1``.
+Its register stands at y = 36.45 um, above the drop gate at (43.35, 29.57), so
+the lowest group of lane 1 lies nearly on the way, while ``in1`` stands 11 um
+below the gate.
+
+Ties
+----
+
+Each group has its own TIELOx1, placed at its west end, and its tie net
+(``spare_GROUP_tie``) joins every spare input of that group and nothing else.
+SE, SI and CLK of a spare flip-flop are not tied. A tie net therefore spans its
+group only. Its pins lie within 2.76 um of each other in a logic group, 3.55 um
+in a group of the control strip and 1.94 um in ``ch0``, and its routed wire is
+2.1 to 4.6 um. A logic group's tie drives 24 inputs, a control-strip group's 25
+and ``ch0``'s 9, and sign-off's electrical check finds no slew, capacitance or
+fanout violation on this layout. A change cuts the inputs that it uses from the tie net, and the
+tie holds the others.
+
+Spare flip-flops
+----------------
+
+Each of the 14 groups of the control strip holds one SDFHx1. Its CLK takes the
+free decoder clock ``clk``, behind no clock gate, so the tree builder balances it
+as any other sink. Its SE takes ``scan_en``, and the stitching stage puts it into
+a ``clk`` chain by location like every other scan flip-flop (chains 12 to 15).
+Its D is tied low.
+
+The kit's scan flip-flops have no asynchronous reset, and the spare needs none.
+At power-up it holds an unknown value until the first functional edge, which
+loads 0 from the tied D. Its ``QN`` drives only the next flip-flop's SI, which is
+selected only while ``scan_en`` is 1, so no output of the block depends on it. A
+change 2 builds the register's synchronous reset from spare gates (the NOR2xp33
+with ``rst`` above), as every register of ``scd_config`` resets synchronously,
+and the block keeps full scan because the register is already in a chain.
+
+Cost
+----
+
+Power is at TT, the corner of sign-off's power check, on the flow's extracted
+wires, with every spare input held by its tie and the spare flip-flops' outputs
+still (``scripts/spare_power.tcl``). Cell counts and areas are of the routed
+block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Spares
+     - Share
+   * - cells
+     - 1,172 (97 groups)
+     - 1.683% of 69,656 standard cells
+   * - standard-cell area
+     - 91.15 um2
+     - 1.008% of 9,046.64 um2 (1.079% of 8,451.9 um2 on the placed block)
+   * - fill of the core (20,590.0 um2)
+     - 0.443 points
+     - the start of 62.15% (section Outline) becomes 62.59%
+   * - leakage at TT
+     - 0.87 uW
+     -
+   * - clock pins of the 14 flip-flops at 1.41 GHz, TT
+     - 23.35 uW
+     -
+   * - power in all
+     - 24.22 uW
+     - 0.055% of release 1.3's 43.91 mW, against 3.59 mW left below 47.5 mW
+
+The outline stays release 1.1's. Sign-off's power check on this layout gives
+43.34 mW on the workload, and its table gives the spares 25.6 uW of it, 24.8 uW
+in the flip-flops.
+
+Spares in the checks
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - Check
+     - What it sees
+     - Result
+   * - equivalence of the routed netlist with the RTL
+     - extra cells. The logic spares have tied inputs and no loads, and the spare
+       flip-flops feed only the next SI, so with ``scan_en`` held at 0 and
+       ``scan_out`` left out nothing of them is observable.
+     - equivalent on this layout and on the first layout with spares
+   * - four-state check
+     - nothing. It runs on the RTL and the synthesized netlist, which have no
+       spares, so the spare flip-flops' unknown power-up value is not simulated.
+       It can reach no control output, because ``QN`` drives only an SI.
+     - passed on both, which do not contain the spares
+   * - scan shift (``make lp_spare-scan-sim``)
+     - the 14 spare flip-flops in their chains, shifted like any other
+     - passed on this layout: 17 chains, 11,191 flip-flops (11,177 and 14
+       spares)
+   * - LVS
+     - every spare and tie net, which are in the routed DEF, the GDS and the
+       routed netlist
+     - sign-off's check passed on this layout and on the first layout with
+       spares
+   * - power table
+     - the leakage of every spare and the clock pins of the flip-flops
+     - all 1,172 spares listed in sign-off's table of this layout, and its
+       power check passed
+   * - unloaded outputs (``scripts/check_unloaded.py``)
+     - the spare gates' outputs, from the listing that
+       ``scripts/spare_outputs.py`` writes from ``flow/spares.txt``. Each entry
+       must match exactly once, and a dead cell that is not a spare must be
+       named in the check's own listing.
+     - passed on this layout, with each of the 1,061 spare outputs matched
+       once
+
+Sign-off's structure, equivalence, RTL, LVS and power checks passed with the
+spares in on both layouts, and its whole run on this layout gave PASS.
+
+Names
+-----
+
+Every spare is named ``spare_GROUP_TAGi``, such as ``spare_l2m0_3_nand2_0``, its
+tie cell ``spare_GROUP_tielo`` and its tie net ``spare_GROUP_tie``. A script
+finds them with ``get_cells spare_*``, or by name in the database, and
+``reports/spares.tsv`` of a build lists each with its group, master and place.
+
+Making a change
+---------------
+
+``make spare-budget`` names the group for changes 1 to 4 on the layout at hand.
+The groups below are this layout's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Change
+     - Group
+     - Cells and connections
+   * - 1
+     - the control-strip group nearest the read branch of the bit (``ct5_1``
+       for bit 4)
+     - AND2x2 of ``status_select`` and the signal, OR2x2 on the branch net after
+       the gate where the ``ERRCNT`` and ``FRAMECNT`` reads join. AO22x1 can do
+       both in one cell.
+   * - 2
+     - one control-strip group, the one that the read branch of the bit passes
+       (``ct2_1`` for bit 1)
+     - SDFHx1 whose D is a NOR2xp33 of ``rst`` and an AOI21xp5, which takes the
+       write enable ANDed with the data and a NOR2xp33 of the write enable and
+       ``QN``. The read-back is INVx1 on ``QN``, AND2x2 with ``ctrl_select`` and
+       OR2x2 on the branch net.
+   * - 3
+     - in each lane, the group nearest the condition's gate
+     - AND2x2 or OR2x2 between that gate and its register, and NAND2xp5,
+       NOR2xp33 or INVx1 to form the term
+   * - 4
+     - ``l1m0_0``
+     - AND2x2 or OR2x2 between the drop gate and the net to ``frame_error``,
+       before its hold cells
+   * - 5
+     - ``ch0``
+     - AND2x4 in place of the port's first cell, from ``res_in_valid`` and the
+       term, driving that cell's output net (NAND2x2 where that cell is an
+       inverter), with INVx3 for the term's polarity
+
+Change 5 timing
+---------------
+
+The chain's input paths are among the worst of the block. ``res_in_valid``
+enters at the west edge (x = 0, y = 186.05 um), and ``ch0`` stands beside it, its
+centre 2.06 um from the pin. ``scripts/spare_block.tcl`` makes each way of
+joining the term, times the paths from ``res_in_valid`` on the placement
+estimate and undoes it. The term's own input is left open, so the figures are
+the added delay on ``res_in_valid`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Spares on ``res_in_valid``
+     - Added (ps)
+     - Fits this layout
+   * - AND2x4 in place of the first cell
+     - 9.5
+     - yes
+   * - AND2x4 ahead of the first cell
+     - 20.5
+     - yes, by 1.0 ps
+   * - NOR2x2 and INVx3 ahead of the first cell
+     - 23.6
+     - no
+   * - NAND2x2 and INVx3 ahead of the first cell
+     - 26.9
+     - no
+   * - OR2x4 in place of the first cell
+     - 27.7
+     - no
+   * - OR2x4 ahead of the first cell
+     - 36.8
+     - no
+
+This layout keeps 31.5 ps on these paths on the flow's extraction, so the budget
+is 21.5 ps. A term ANDed with ``res_in_valid`` should take the place of the
+port's first cell, because the spare then adds no stage and 12.0 ps are left.
+The margin depends on the layout. With release 1.3's 19.2 ps the budget would be
+9.2 ps, which even that case misses by 0.3 ps, so ``make spare-plan`` times the
+trials again on every layout. A term ORed with ``res_in_valid`` does not fit. The term itself must come from a register, which
+leaves it most of the cycle even across the control strip (BUFx4f of a
+control-strip group can repeat it). A term decoded from the chain's own inputs,
+such as ``res_in_tag``, adds its gates to this path and does not fit. The first
+cell on ``res_in_valid`` is a BUFx12f on this layout. In release 1.3 it is an
+INVx8, which NAND2x2 would replace, and that case was not timed because release
+1.3 has no spares.
