@@ -110,6 +110,24 @@ Runs
      - 0
      - 0
      - 9,103 cells + 4,588 macros
+   * - Spares, layout 2: 32 groups, gates sized by the tree builder (working tree
+       after ``8a0272c``)
+     - GDS, sign-off
+     - +28.8 (sign-off)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 9,027 cells + 4,588 macros
+   * - Spares, layout 3: 97 groups (layout of ``832bb39``, recorded sign-off in
+       ``0ccdef3``)
+     - GDS, SIGNOFF PASS
+     - +29.2 (sign-off)
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 9,047 cells + 4,588 macros
 
 The release 1.1 row comes from ``signoff run signoff/baalbek_scd_eco.toml -j 8
 --record`` (``runs/signoff.csv``, rows ``baalbek_scd_eco``) and is described in
@@ -145,3 +163,13 @@ signoff/baalbek_scd_lp.toml -j 8 --record`` (rows ``baalbek_scd_lp`` of
 sign-off run on its build, which passed every check but the record. Release 1.3's release run on a clean checkout of ``4d1f505`` rebuilt all
 four builds, gave the same figures for each configuration as ``runs/signoff.csv``
 and SIGNOFF PASS with ``--release`` on the revision (``release_1.3.txt``).
+
+Release 1.4 adds the part lp_spare, the revision with spare cells
+(``lp_spare.rst``: its layouts, the work on its clock tree and its chain windows
+beside releases 1.1 and 1.3). Layout 3's row comes from ``signoff run
+signoff/baalbek_scd_lp_spare.toml -j 8 --record`` (rows ``baalbek_scd_lp_spare``
+of ``runs/signoff.csv``, 43.3 mW on the workload), layout 2's from an unrecorded
+whole sign-off run on its build, which failed only on its record and on hand-off
+views not yet copied. ``worst_paths_lp_spare.txt`` holds layout 3's worst paths.
+``trial_1.4.rst`` records the trial of a metal-only change on a copy of layout
+3, which is not released.
