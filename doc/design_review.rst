@@ -12,7 +12,10 @@ L12 from reading release 1.0, and L13 to L15 from reading release 1.1 and
 planning the 1.55 GHz speed grade (L15 fixed in release 1.2.1). Rows P1 to P8
 come from a review of the low-power revision's plan (plan, section Low-power
 revision) against the requirements, before its RTL was taken into a layout.
-Every fix is part of the specification, that is the plan, the interface
+Rows S1 to S26 come from a review of the plan's section Spare cells against
+the requirements, made on the plan alone once release 1.4's layout was in
+sign-off, so the rows that need the base layers changed stay open for a later
+base. Every fix is part of the specification, that is the plan, the interface
 document and the integration notes. The last column names what covers each
 case. Sign-off figures are from the whole run named in runs/README.rst.
 
@@ -458,3 +461,201 @@ case. Sign-off figures are from the whole run named in runs/README.rst.
        netlist, which fixed the outline, and prints the revision's own beside
        it.
      - ``make lp-check-floorplan``
+   * - S1
+     - A spare flip-flop at reset, in shift and in capture: D is tied low, CLK
+       is the free clock, SE and SI are in a chain, and its X at power-up
+       clears before the shortest reset ends.
+     - none
+     - None needed.
+     - ``make lp_spare-scan-sim`` (17 chains, 11,191 flip-flops, the 14 spares
+       among them)
+   * - S2
+     - Nothing stops a spare flip-flop from ending a chain and driving
+       ``scan_out``, and the four-state check never sees the spares, since it
+       runs on the RTL and the synthesized netlist.
+     - low
+     - No spare ends a chain in the release layout (0 of 17 chain ends). A
+       four-state run on the routed netlist is not made and stays open (README,
+       What is open).
+     - ``build/lp_spare/layout/scan_chains.tsv``; open
+   * - S3
+     - The plan did not give the chain lengths with the spares, nor where the
+       scan simulation takes its expected data.
+     - low
+     - The chains hold 693 or 694 clk flip-flops with the spares counted,
+       within one as the scan rules ask, and the simulation takes the chain
+       order and each stage's inversion from the stitched netlist's chain
+       table.
+     - ``make lp_spare-check-floorplan``, ``make lp_spare-scan-sim``
+   * - S4
+     - Change 5 as an AND-type term from a nearby register: an AND2x4 of
+       ``ch0`` in place of the port's first cell adds 9.5 ps against 31.5 ps of
+       slack.
+     - none
+     - None needed.
+     - ``make spare-block`` (change 5 trials)
+   * - S5
+     - Change 5 is served only as an AND-type term from a register. An OR-type
+       term (27.7 or 23.6 ps added) or a term decoded from ``res_in_tag`` or
+       ``res_in_data`` does not fit the 21.5 ps budget, so OR2x4, NOR2x2 and
+       NAND2x2 of ``ch0`` have no use on this layout.
+     - high
+     - Open in release 1.4, whose base layers are fixed. A later base needs
+       about 6.2 ps more slack on the chain's input paths, or a hook gate with
+       one input tied as the port's first cell.
+     - open (README, What is open)
+   * - S6
+     - The term's own path of change 5 is not timed. It must reach the AND2x4
+       about 360 to 370 ps after the clock, which a register of ``u_result``
+       meets and one in a lane column may not.
+     - medium
+     - Open: the source of change 5's term must lie in the control strip, and
+       the trial of that change must time the term's path.
+     - open
+   * - S7
+     - Change 5's 9.5 ps comes from the placement estimate with one input open,
+       while its slack comes from extraction, and the replaced buffer's
+       handling is not given.
+     - medium
+     - Open: a trial of change 5 on a copy of the routed database, with
+       extracted parasitics and the replaced buffer's input moved to the
+       group's tie, as ``make trial`` does for change 1.
+     - open
+   * - S8
+     - Change 5 lengthens the chain's input arcs, so the mixed-stripe windows
+       and the Liberty models would go stale.
+     - medium
+     - Any change reissues the timing views and the chain windows, as every
+       part's sign-off and ``make PART-chain-timing`` do.
+     - the change's own sign-off (``[[rebuilt]]``) and chain runs
+   * - S9
+     - An AND at the port's first cell gates every use of ``res_in_valid``, not
+       only the insert decision.
+     - low
+     - Open: the fan-out of that cell decides whether a term joins there or on
+       the result FIFO's side of the insert condition.
+     - open
+   * - S10
+     - Change 2 from one control-strip group: the register's synchronous reset,
+       write enable and read-back from seven spares, and full scan kept, since
+       SE, SI and CLK stay.
+     - none
+     - None needed.
+     - ``make spare-budget`` (read-back +49.6 ps)
+   * - S11
+     - The D side of change 2 (three weak gates and two new loads on the write
+       enable) is not budgeted on the layout.
+     - medium
+     - Open: ``make spare-budget`` times change 2's read-back only.
+     - open
+   * - S12
+     - Change 2's register is a new endpoint of the APB crossing, with a
+       spare's name and only QN.
+     - low
+     - The crossing check matches by clock pair and the equivalence check maps
+       renamed registers (release 1.1's ECO flip-flops were proved so). The
+       change's sign-off must run both.
+     - the change's own sign-off (``crossings``, ``equiv``)
+   * - S13
+     - Change 3 in all four lanes: each lane has 20 or 21 logic groups of its
+       own, and the worst of 332 controller registers keeps +20.0 ps.
+     - none
+     - None needed.
+     - ``make spare-budget``
+   * - S14
+     - For a controller register with a synchronous reset or a hold path, the
+       term must join ahead of the reset or hold logic, which the budget does
+       not time.
+     - medium
+     - Open: the budget times the net next to the register. Equivalence of a
+       change's netlist with its RTL catches a wrong join.
+     - open; the change's ``equiv``
+   * - S15
+     - Only the joined net is budgeted, not the term's own path or the
+       condition's fan-out.
+     - medium
+     - Open.
+     - open
+   * - S16
+     - The 13.4 um spacing comes from release 1.3's 90.1 ps, and release 1.4
+       keeps 78.3 ps, so the pattern alone no longer ensures change 3.
+     - low
+     - ``make spare-budget`` times every joined register on the layout itself
+       and passes. It is not yet in ``make signoff`` or CI.
+     - ``make spare-budget``
+   * - S17
+     - Spares against fill, IR drop, power, M7, LVS, equivalence and unloaded
+       outputs.
+     - none
+     - None needed.
+     - sign-off (``ir``, ``power``, ``lvs``, ``equiv``), ``make lp_spare-
+       check-m7``, ``make lp_spare-check-unloaded``
+   * - S18
+     - The plan did not say how the floorplan check counts the spares against
+       the band limits.
+     - low
+     - The band densities are judged at the start, on the scan-swapped block
+       before the spares, and printed after placement with them (control strip
+       65.3% placed, not judged). The spares are placed fixed outside every
+       band's fence.
+     - ``make lp_spare-check-floorplan``
+   * - S19
+     - No procedure for routing and checking a metal-only change: M7
+       reservation, M5 keep-outs, antennas and hold without new cells, and the
+       project checks to run.
+     - low
+     - The trial's stage routes within the flow's layers and obstructions and
+       fails on a new or moved cell. The checks to run on a change are listed
+       as open.
+     - ``make trial`` (``runs/trial_1.4.rst``); open
+   * - S20
+     - After a change the spare listing of the unloaded-output check and the
+       spares' threshold flavour were not stated.
+     - low
+     - The spares are LVT, as the pattern's masters show. The listing matches
+       each entry exactly once, so a used spare fails it until the change's own
+       listing drops it.
+     - ``make lp_spare-check-unloaded``
+   * - S21
+     - Nothing keeps the nets that a change joins (``status_select``,
+       ``ctrl_select``, the write enable) through synthesis.
+     - medium
+     - Open. In the release layout ``status_select`` has a net of its own
+       (``u_config._09737_``), as the trial found.
+     - ``make trial``; open
+   * - S22
+     - ``make spare-budget`` judges from a bench with a NOR2xp33 driver on
+       estimated wire, so it can pass a change that sign-off would fail.
+     - medium
+     - Open: the worst candidate of each change needs a trial on the routed
+       database with extracted parasitics, as the trial of change 1 made.
+     - ``make trial`` for change 1; open for the others
+   * - S23
+     - Group ``in1`` stands 11 um below the framing's drop gate and no change
+       uses it, and the plan placed the framing below lane 1's macros.
+     - low
+     - The plan now places the framing at x = 43 to 47 um at the top of the
+       input strip. ``in1`` stays in the release's base layers.
+     - open (README, What is open)
+   * - S24
+     - The reach allowed 1.6 um from a group's centre to its cells, while a
+       logic group is 3.294 um wide and a control-strip group 4.644 um.
+     - low
+     - With half a logic group's width the limit would be 13.35 um. The release
+       layout's farthest covered site is 13.31 um from a group.
+     - ``make lp_spare-check-spares``
+   * - S25
+     - Groups hold only tie-low cells, so AO22x1 in change 1 takes the branch
+       net on both B inputs, and no change has a constant 1.
+     - low
+     - Open: a later base may add a tie-high cell to each group.
+     - open
+   * - S26
+     - Release numbers and the 43.91 mW of release 1.3 had no source in the
+       plan, figures named a working tree, and the text on the controller's
+       placement contradicted the section Bands.
+     - low
+     - The section names the layout of commit ``832bb39`` and places a
+       controller anywhere in its lane's band. Release 1.3's figures are those
+       of the README and ``runs/lp.rst``.
+     - ``doc/plan.rst``, section Spare cells

@@ -1607,13 +1607,14 @@ from the joined net to the centre of the group is half the detour less 1.6 um.
      - 23.9
      - 10.3
 
-A lane controller is not fenced inside its column. Its registers lie from the
-input strip to the top of the lane (y = 23.2 to 180.6 um in lane 0 of the layout
-at release 1.4), and ``u_config`` and ``u_result`` fill the control strip.
+A lane controller may be placed anywhere in its lane's band, which for lanes 0
+and 3 reaches down beside the input strip. Its registers lie from there to the
+top of the lane (y = 23.2 to 180.6 um in lane 0 of the layout of commit
+``832bb39``), and ``u_config`` and ``u_result`` fill the control strip.
 Every site of the lane logic and of the control strip must therefore lie within
 13.4 um of the centre of a logic group. The framing registers and the gates
-ahead of them stand together at the top of the input strip, below lane 1's
-macros. The rest of the input strip holds the loader, which no change touches,
+ahead of them stand together at the top of the input strip, at x = 43 to
+47 um. The rest of the input strip holds the loader, which no change touches,
 so it needs no group.
 
 Pattern
@@ -1723,8 +1724,8 @@ change 3 fell 10.5 ps short of its budget. This led to the generated pattern.
 Coverage
 --------
 
-From here on, a figure that names no other layout is from the layout of the
-working tree at release 1.4 (``build/lp_spare``), made by ``make spare-plan``
+From here on, a figure that names no other layout is from the layout of
+commit ``832bb39`` (``build/lp_spare``), made by ``make spare-plan``
 unless another target is named. On that layout ``make lp_spare-check-spares``
 passes on both DEFs. The farthest covered site lies
 13.31 um from the centre of ``l0m0_5``, at (13.12, 121.09), and no group stands
