@@ -27,7 +27,16 @@ function with clock gates added, laid out anew at 709 ps. Its views are in
 ``handoff/lp/``, written by ``make lp-handoff`` from
 ``build/lp/layout/10_final.odb`` into ``build/lp/handoff`` and copied by ``make
 lp-handoff-commit``. For the revision every build path below lies under
-``build/lp``. Take the views of the part that you place:
+``build/lp``.
+
+Release 1.4 adds the part lp_spare, the revision's RTL as released in release
+1.3, laid out anew at 709 ps with 97 groups of spare cells (1,172 cells) for a
+later metal-only change, and with its clock gates sized by the tree builder and
+placed beside their registers. Its views are in ``handoff/lp_spare/``, written
+by ``make lp_spare-handoff`` from ``build/lp_spare/layout/10_final.odb`` into
+``build/lp_spare/handoff`` and copied by ``make lp_spare-handoff-commit``. For
+lp_spare every build path below lies under ``build/lp_spare``. Take the views of
+the part that you place:
 
 .. list-table::
    :header-rows: 1
@@ -49,12 +58,18 @@ lp-handoff-commit``. For the revision every build path below lies under
      - 709 ps
      - ``handoff/lp/``
      - ``signoff/baalbek_scd_lp.toml``, SIGNOFF PASS in the release run
+   * - lp_spare, with spare cells (release 1.4)
+     - 709 ps
+     - ``handoff/lp_spare/``
+     - ``signoff/baalbek_scd_lp_spare.toml``, SIGNOFF PASS in the recorded run
 
-The three sets have the same file names, ports, outline, pin shapes, pin order
+The four sets have the same file names, ports, outline, pin shapes, pin order
 and supply pins, and all name the cell ``baalbek_scd``, so a chip reads one set
 only for each copy that it places. The parts differ in power and in their clock
 insertion delay (the integration notes, sections Clock and Power and IR drop).
-Both grades are signed off. Release 1.2.1 mended the testbench's
+lp_spare also holds its spare cells, which appear in its netlist, parasitics and
+GDS but in none of the committed views (the integration notes, section Spare
+cells). Both grades are signed off. Release 1.2.1 mended the testbench's
 ``framecnt`` sweep, which could not run at 645 ps, and changed nothing in the
 grade's design. In release 1.2.1's release run on a clean checkout of commit
 b02ae02 (``runs/release_1.2.1.txt``), ``make check-released`` found the grade's
@@ -67,12 +82,13 @@ Files
 =====
 
 The views that you build the chip with are committed in ``handoff/`` for the
-1.41 GHz part, in ``handoff/g1550/`` for g1550 and in ``handoff/lp/`` for the
-low-power revision, under the same names. The
-netlist, the parasitics and the GDS are not, because the repository holds no
-netlist, SPEF or GDS. They stay build outputs of ``make handoff`` (``make
-g1550-handoff`` for the grade, ``make lp-handoff`` for the revision), and you check the copies that you receive
-against the printed sums.
+1.41 GHz part, in ``handoff/g1550/`` for g1550, in ``handoff/lp/`` for the
+low-power revision and in ``handoff/lp_spare/`` for lp_spare, under the same
+names. The netlist, the parasitics and the GDS are not, because the repository
+holds no netlist, SPEF or GDS. They stay build outputs of ``make handoff``
+(``make g1550-handoff`` for the grade, ``make lp-handoff`` for the revision,
+``make lp_spare-handoff`` for lp_spare), and you check the copies that you
+receive against the printed sums.
 
 .. list-table::
    :header-rows: 1
@@ -84,23 +100,29 @@ against the printed sums.
    * - ``baalbek_scd.lef``
      - abstract: outline, pins as routed, obstructions, supply pins on M8
        and M9
-     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``
+     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``,
+       ``handoff/lp_spare/``
    * - ``baalbek_scd_ss.lib``
      - timing model of the functional mode at SS, 0.63 V, 100 C
-     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``
+     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``,
+       ``handoff/lp_spare/``
    * - ``baalbek_scd_tt.lib``
      - timing model of the functional mode at TT, 0.7 V, 25 C
-     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``
+     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``,
+       ``handoff/lp_spare/``
    * - ``baalbek_scd_ff.lib``
      - timing model of the functional mode at FF, 0.77 V, 0 C
-     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``
+     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``,
+       ``handoff/lp_spare/``
    * - ``baalbek_scd.pins.tsv``
      - pin order: port, edge, layer and offset in um
-     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``
+     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``,
+       ``handoff/lp_spare/``
    * - ``baalbek_scd.func.sdc``, ``baalbek_scd.shift.sdc``
      - constraints of each mode as resolved on the routed block, port
        budgets included
-     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``
+     - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``,
+       ``handoff/lp_spare/``
    * - ``baalbek_scd.v``
      - routed netlist without fill, decap and tap cells
      - no
@@ -114,7 +136,8 @@ against the printed sums.
 Each committed view begins with a comment that says it is generated, which
 scripts write it and that ``make handoff`` makes it. The views of g1550 name
 ``make g1550-handoff`` instead and add a line that names the speed grade, and
-those of the revision name ``make lp-handoff`` and the revision. These
+those of the revision name ``make lp-handoff`` and the revision. Those of
+lp_spare name ``make lp_spare-handoff`` and the revision with spare cells. These
 lines replace the writing tool's own first comment lines, which carry its
 version. The views hold no date, path or host name, so two runs on the same
 routed block give the same bytes. After a new layout, run ``make handoff-commit``
@@ -139,7 +162,12 @@ byte for byte. The revision's configuration, ``signoff/baalbek_scd_lp.toml``,
 does the same with ``handoff/lp/`` and ``make lp-handoff``. Its recorded run
 passed 7 of 7, ``cmp`` finds all seven equal to the rebuilt copies, and all 608
 pins of its abstract, supply pins included, are the same text as in release
-1.1's.
+1.1's. lp_spare's configuration, ``signoff/baalbek_scd_lp_spare.toml``, compares
+``handoff/lp_spare/`` with the output of ``make lp_spare-handoff`` in the same
+way. Its recorded run on the layout of commit 832bb39 passed 7 of 7 (the models
+with 0 entries differing), ``cmp`` finds all seven equal to the rebuilt copies
+in ``build/lp_spare/handoff``, and all 608 pins of its abstract, supply pins
+included, are the same text as in release 1.1's.
 
 Abstract
 ========
@@ -475,6 +503,16 @@ width would miss at every corner and the low one at SS and TT, while the least
 period needs no edit. The rows before the edit compare the model writer's own
 model (``baalbek_scd_<corner>.model.lib``) with the same timing, at zero input
 slew.
+
+The table has no rows for the revision and lp_spare.
+``scripts/check_liberty.py`` with the arguments of ``make lp-check-liberty`` and
+``make lp_spare-check-liberty``, run on the views and port timing of each part's
+signed-off layout (``build/lp/views`` and ``build/lp_spare/views``), finds no
+miss among the 2,409 arc values at any corner. In both parts the closest to its
+limit is the setup of ``apb_paddr[11]`` against ``apb_clk`` at SS, 1.42 ps on
+the revision against an allowed 10 ps (model 271.83 ps, timing 270.41 ps), and
+0.97 ps on lp_spare against an allowed 11.64 ps (3% of the timing's 388.05 ps,
+model 389.02 ps).
 
 .. list-table::
    :header-rows: 1

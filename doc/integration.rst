@@ -44,6 +44,21 @@ lp-check-unloaded`` on the same layout (``build/lp``). Release 1.3's release run
 on a clean checkout of commit 4d1f505 (``runs/release_1.3.txt``) rebuilt the same
 layout and gave the same figures, with SIGNOFF PASS also with ``--release``.
 
+Release 1.4 adds the part lp_spare, the revision's RTL as released in release
+1.3, laid out anew at 709 ps with release 1.1's ports, outline, pin shapes, pin
+order and supply pins. It carries 97 groups of spare cells (1,172 cells) for a
+later metal-only change, and its clock gates are sized by the tree builder and
+placed beside their registers. It draws about the revision's power and clocks
+its flip-flops earlier than release 1.1. The tables give its figures as
+``lp_spare``. They come from its recorded sign-off run, ``signoff run
+signoff/baalbek_scd_lp_spare.toml -j 8 --record`` on the layout of commit
+832bb39 (report in ``build/signoff/baalbek_scd_lp_spare``, recorded in commit
+0ccdef3), and from its project checks, ``make -k lp_spare-checks
+lp_spare-checks-broken lp_spare-chain-timing lp_spare-chain-mixed
+lp_spare-chain-mixed-broken lp_spare-check-unloaded lp_spare-check-spares
+lp_spare-check-spares-broken`` on the same layout (``build/lp_spare``). No
+release run of release 1.4 is recorded yet.
+
 Outline and abutment
 ====================
 
@@ -365,11 +380,79 @@ copy's ``clk`` within its grade's window of its west neighbour's. The window
 assumes both copies of one grade at one corner and ``clk`` at zero slew at both
 pins.
 
-The two grades share their pin map, pin shapes and supply pins, but not their
-timing, and every run above times two copies of the same grade. No run times the
-chain from a copy of one grade into a copy of the other, so neither window holds
-for such a pair, and copies of different grades are not meant to be mixed in one
-stripe.
+The parts share their pin map, pin shapes and supply pins, but not their
+timing. No run times the chain between a copy of g1550 and a copy of another
+part, so g1550 is not meant to be mixed with the others in one stripe. The three
+parts at 709 ps may be mixed, so a stripe can hold copies of release 1.1, the
+revision (lp) and lp_spare in any order. Each mixed pair is timed in both orders
+with the method above, each copy with its own part's models, netlist and
+parasitics and with ``clk`` at both pins at the same time. Two release 1.1
+copies keep the window above, and every other pair has its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 16 16 32
+
+   * - West copy
+     - East copy
+     - Earliest (ps)
+     - Latest (ps)
+     - Printed by
+   * - lp
+     - lp
+     - -236.39
+     - +69.84
+     - ``make lp-chain-timing``
+   * - release 1.1
+     - lp
+     - -253.29
+     - +48.90
+     - ``make lp-chain-mixed``
+   * - lp
+     - release 1.1
+     - -223.87
+     - +97.47
+     - ``make lp-chain-mixed``
+   * - lp_spare
+     - lp_spare
+     - -249.34
+     - +70.17
+     - ``make lp_spare-chain-timing``
+   * - release 1.1
+     - lp_spare
+     - -224.15
+     - +71.89
+     - ``make lp_spare-chain-mixed``
+   * - lp_spare
+     - release 1.1
+     - -261.66
+     - +62.97
+     - ``make lp_spare-chain-mixed``
+   * - lp
+     - lp_spare
+     - -209.48
+     - +97.02
+     - ``make lp_spare-chain-mixed``
+   * - lp_spare
+     - lp
+     - -272.31
+     - +34.52
+     - ``make lp_spare-chain-mixed``
+
+Setup binds at SS and hold at FF in every pair, with the models except in two
+pairs. With lp west of lp_spare, hold binds with the netlist (+97.02 ps against
++99.14 ps with the models), and with lp_spare west of lp, setup binds with the
+netlist (-272.31 ps against -274.47 ps). The summaries are in
+``build/lp/chain``, ``build/lp/chain_mixed``, ``build/lp_spare/chain`` and
+``build/lp_spare/chain_mixed``. Every run took release 1.1 and lp from their
+released layouts (``runs/released.sha256``) and lp_spare from the layout of its
+recorded sign-off run.
+
+In a mixed stripe, keep each copy's ``clk`` within the window of the pair that
+it forms with its west neighbour. The hold side is narrowest where lp stands
+east of lp_spare (34.52 ps) or of release 1.1 (48.90 ps), because lp clocks its
+chain registers later than either (section Clock). A stripe of release 1.1 and
+lp_spare alone keeps at least 62.97 ps on its hold side in either order.
 
 The edges of the window were tried only on release 1.0's views, for the notes of
 commit 4b4afbc. ``make chain-timing-offset CHAIN_OFFSET=73`` applies the offset
@@ -379,10 +462,15 @@ and -242 ps failed at SS. ``make chain-timing-broken`` applies 80 ps and failed
 as it must, with -6.9 ps of hold slack at FF. On g1550, ``make
 g1550-chain-timing-broken`` in the grade's project checks applies 100 ps and
 failed as it must, with -13.23 ps of hold slack at FF with the models
-(``res_in_data[110]`` of copy k + 1). The release run does not run these
-targets, and no run of ``make chain-timing-offset`` on the views of release 1.1
-or g1550 is recorded. They take the views, netlist, parasitics and register-file
-views of a release as arguments, as ``make eco-chain-timing`` and ``make
+(``res_in_data[110]`` of copy k + 1). In lp_spare's project checks, ``make
+lp_spare-chain-timing-broken`` applies 100 ps between two lp_spare copies and
+fails with -29.83 ps (``res_in_data[125]``), and ``make
+lp_spare-chain-mixed-broken`` applies 100 ps with release 1.1 west of lp_spare
+and fails with -28.11 ps (``res_in_data[116]``), both on hold at FF with the
+models. The release run does not run these targets, and no run of ``make
+chain-timing-offset`` on the views of release 1.1, g1550, lp or lp_spare is
+recorded. They take the views, netlist, parasitics and register-file views of a
+release as arguments, as ``make eco-chain-timing`` and ``make
 g1550-chain-timing`` pass them.
 
 The chain carries the beats of every copy, so you must give each copy its own
@@ -402,10 +490,11 @@ grade's routed database with its extracted parasitics. For release 1.1 that is
 ``build/g1550/reports/route_clock_arrivals.tsv`` (``make g1550-clock-report`` in
 the grade's project checks). Each is a late arrival with the 5% derate, from the
 ``clk`` port driven by the constraints' ``BUFx8`` cell, over all 11,129 sinks (38
-of them register-file clock pins) in both grades. The flow writes these arrivals
-at SS and FF only. Release 1.0's TT row came from an STA session of the router
-outside the flow, which was not repeated for release 1.1 or g1550, so the table
-gives no arrival at TT.
+of them register-file clock pins) in both grades and in the revision. lp_spare
+has 11,143, the 14 more being its spare flip-flops. The flow writes these
+arrivals at SS and FF only. Release 1.0's TT row came from an STA session of the
+router outside the flow, which was not repeated for release 1.1 or g1550, so the
+table gives no arrival at TT.
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +528,13 @@ gives no arrival at TT.
      - 46.4
      - 277.2 to 281.1
      - 230.5 to 288.9
+   * -
+     - lp_spare
+     - 274.7
+     - 229.4
+     - 45.3
+     - 230.8 to 234.9
+     - 191.0 to 247.6
    * - TT
      - 1.41 GHz
      - not timed
@@ -460,6 +556,13 @@ gives no arrival at TT.
      - not timed
      - not timed
      - 179.3 to 223.9
+   * -
+     - lp_spare
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 147.4 to 192.5
    * - FF
      - 1.41 GHz
      - 175.6
@@ -481,30 +584,49 @@ gives no arrival at TT.
      - 31.9
      - 178.9 to 182.1
      - 149.7 to 188.0
+   * -
+     - lp_spare
+     - 176.0
+     - 143.0
+     - 33.0
+     - 144.7 to 148.1
+     - 122.7 to 162.0
 
 The limits are 380 ps of insertion delay and 60 ps of skew at SS and FF. The
-latest sinks are register-file clock pins at SS and FF in both grades. The last
+latest sinks are register-file clock pins at SS and FF in every part. The last
 column is the ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``
-(rising, at zero input slew) in the committed timing models of ``handoff/`` and
-``handoff/g1550/`` and ``handoff/lp/``. The models carry no derate and no port driver, which the
-chip's timing adds. On release 1.1 the 36 flip-flops that the ECO added hang on
-existing clock leaves, and ``clk`` reaches them at 254.2 to 262.0 ps at SS and
-156.6 to 162.9 ps at FF, inside the range of the other sinks. g1550 was laid out
-anew, so its tree was built for all of its sinks, and so was the revision's. The
-revision clocks its chain registers about 27 ps later than release 1.1 at SS and
-24 ps later at FF, because its tree balances 56 more gated branches. Where you
-place both parts in one stripe, balance each copy to its own part's insertion
-delay, and keep each copy within the window of its pair (section Result chain).
+(rising, at zero input slew) in the committed timing models of ``handoff/``,
+``handoff/g1550/``, ``handoff/lp/`` and ``handoff/lp_spare/``. The models carry
+no derate and no port driver, which the chip's timing adds. On release 1.1 the
+36 flip-flops that the ECO added hang on existing clock leaves, and ``clk``
+reaches them at 254.2 to 262.0 ps at SS and 156.6 to 162.9 ps at FF, inside the
+range of the other sinks. g1550 was laid out anew, so its tree was built for all
+of its sinks, and so were the revision's and lp_spare's. The revision clocks its
+chain registers about 27 ps later than release 1.1 at SS and 24 ps later at FF,
+because its tree balances 56 more gated branches. Where you mix the parts in one
+stripe, balance each copy to its own part's insertion delay, and keep each copy
+within the window of its pair (section Result chain).
 The chain-register ranges were read from the same arrival files. For the
 revision the files are ``build/lp/reports/route_clock_arrivals.tsv`` (``make
 lp-clock-report``).
+
+lp_spare's figures are from ``build/lp_spare/reports/route_clock_arrivals.tsv``
+(``make lp_spare-clock-report``). The tree builder sized its clock gates, which
+took a level out of the gated branches, so lp_spare clocks its chain registers
+about 19 ps earlier than release 1.1 at SS and 10 ps earlier at FF, and about
+46 ps and 34 ps earlier than the revision. Its 14 spare flip-flops take the free
+``clk``, and ``clk`` reaches them at 232.6 to 239.6 ps at SS and 146.0 to 152.8
+ps at FF, inside the range of the other sinks. The mixed windows of section
+Result chain already include these differences, because each run times both
+copies with their own clock trees from the same ``clk`` edge at their pins.
 
 Sign-off's own clock figures (``clock_arrival_clk_func_*_ns`` in the report of
 the grade's sign-off run) are 237.0 ps at SS, 179.8 ps at TT and 147.6 ps at FF
 for release 1.1 (``signoff run signoff/baalbek_scd_eco.toml`` in the release
 run), 240.6 ps at SS, 184.0 ps at TT and 151.9 ps at FF for g1550 (its recorded
-run), and 258.4 ps at SS, 198.5 ps at TT and 164.6 ps at FF for the revision (its
-recorded run). Each is the mean ``clk``
+run), 258.4 ps at SS, 198.5 ps at TT and 164.6 ps at FF for the revision (its
+recorded run), and 222.2 ps at SS, 170.2 ps at TT and 141.2 ps at FF for
+lp_spare (its recorded run). Each is the mean ``clk``
 arrival at the flip-flops in sign-off's own timing, from which it counts the port
 budgets, so it is not an insertion delay and does not compare with the columns
 above. It is the only TT arrival that these runs give.
@@ -512,8 +634,8 @@ above. It is the only TT arrival that these runs give.
 The ``apb_clk`` tree starts at its own north pin and serves only the control
 strip, with late arrivals of 63.6 to 66.9 ps at SS and 39.0 to 41.9 ps at FF on
 release 1.1, and 62.2 to 63.3 ps at SS and 38.3 to 40.0 ps at FF on g1550 (the
-same arrival files), and 82.5 to 84.0 ps at SS and 51.4 to 52.6 ps at FF on
-the revision.
+same arrival files), 82.5 to 84.0 ps at SS and 51.4 to 52.6 ps at FF on the
+revision, and 60.7 to 63.2 ps at SS and 37.0 to 39.3 ps at FF on lp_spare.
 
 Stripe reset
 ============
@@ -601,68 +723,88 @@ Power and IR drop
 
 Release 1.1's figures are from the same sign-off run of the release run (report
 in ``build/signoff/baalbek_scd_eco``), g1550's from the grade's recorded run
-(report in ``build/signoff/baalbek_scd_g1550``) and the revision's from its
-recorded run (report in ``build/signoff/baalbek_scd_lp``). Power is taken on the
-bench's sustained workload at TT, 0.7 V, with ``clk`` at the part's period
-(709 ps, 645 ps and 709 ps). Each register file counts at 1.2 mW (64x64) or
-1.6 mW (128x64), and glitch power is left out, so the figures are estimates.
+(report in ``build/signoff/baalbek_scd_g1550``), the revision's from its
+recorded run (report in ``build/signoff/baalbek_scd_lp``) and lp_spare's from
+its recorded run (report in ``build/signoff/baalbek_scd_lp_spare``). Power is
+taken on the bench's sustained workload at TT, 0.7 V, with ``clk`` at the
+part's period (709 ps, 645 ps, 709 ps and 709 ps). Each register file counts at
+1.2 mW (64x64) or 1.6 mW (128x64), and glitch power is left out, so the figures
+are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Figure
      - 1.41 GHz, release 1.1
      - g1550
      - lp
+     - lp_spare
    * - total power at TT
      - 50.96 mW, 26.83 mW of it in the register files
      - 53.07 mW, 26.84 mW of it in the register files
      - 43.91 mW, 26.85 mW of it in the register files
+     - 43.34 mW, 26.83 mW of it in the register files
    * - supply current at 0.7 V
      - 72.8 mA on each of ``VDD`` and ``VSS``
      - 75.8 mA on each of ``VDD`` and ``VSS``
      - 62.7 mA on each of ``VDD`` and ``VSS``
+     - 61.9 mA on each of ``VDD`` and ``VSS``
    * - current per M9 pin, mean over 8 straps
      - 9.10 mA
      - 9.48 mA
      - 7.84 mA
+     - 7.74 mA
    * - current per M9 pin, largest
      - 11.77 mA (``VDD``, x = 73.872 um), 13.19 mA (``VSS``, x = 80.244 um)
      - 12.16 mA (``VDD``, x = 73.872 um), 13.52 mA (``VSS``, x = 80.244 um)
      - 10.65 mA (``VDD``, x = 73.872 um), 11.56 mA (``VSS``, x = 80.244 um)
+     - 10.59 mA (``VDD``, x = 73.872 um), 11.50 mA (``VSS``, x = 80.244 um)
    * - power density over the 20,865.5 um2 die
      - 2.44 W/mm2
      - 2.54 W/mm2
      - 2.10 W/mm2
+     - 2.08 W/mm2
    * - static drop on ``VDD``, fed at its M9 pins
      - 0.64% (4.49 mV), worst at x = 68.634, y = 62.640 um
      - 0.74% (5.19 mV), worst at x = 12.474, y = 62.640 um
      - 0.71% (5.00 mV), worst at x = 12.474, y = 62.640 um
+     - 0.80% (5.57 mV), worst at x = 0.810, y = 193.860 um
    * - static drop on ``VSS``, fed at its M9 pins
      - 0.97% (6.82 mV), worst at x = 50.166, y = 34.290 um
      - 0.92% (6.42 mV), worst at x = 31.050, y = 34.290 um
      - 0.90% (6.33 mV), worst at x = 30.834, y = 34.290 um
+     - 0.79% (5.55 mV), worst at x = 31.050, y = 34.290 um
 
 The current per pin is the current through the V8 vias under each M9 strap in
 the drop analysis's current report (``ir/VDD.current.csv`` and
 ``ir/VSS.current.csv`` of each part's run), which adds up to the supply current
-of the total power (72.8 mA, 75.8 mA and 62.7 mA). The outermost strap of each
-net carries the least, 4.76 mA on ``VDD`` and 4.82 mA on ``VSS`` on release 1.1,
-5.17 mA and 5.21 mA on g1550, and 3.41 mA and 4.36 mA on the revision. Release
-1.0 drew 51.46 mW and 73.5 mA in the same run as release 1.1, and its drop was
-0.66% on ``VDD`` and 0.98% on ``VSS``. The revision's drop stays close to
-release 1.1's although its power is 14% lower. Its worst points lie at
-register-file clock buffers (``clkbuf_macro_0`` and ``clkbuf_macro_16``) near
-the register files, whose power is unchanged.
+of the total power (72.8 mA, 75.8 mA, 62.7 mA and 61.9 mA). The outermost strap
+of each net carries the least, 4.76 mA on ``VDD`` and 4.82 mA on ``VSS`` on
+release 1.1, 5.17 mA and 5.21 mA on g1550, 3.41 mA and 4.36 mA on the revision,
+and 3.36 mA and 4.28 mA on lp_spare. Release 1.0 drew 51.46 mW and 73.5 mA in
+the same run as release 1.1, and its drop was 0.66% on ``VDD`` and 0.98% on
+``VSS``. The revision's drop stays close to release 1.1's although its power is
+14% lower. Its worst points lie at register-file clock buffers
+(``clkbuf_macro_0`` and ``clkbuf_macro_16``) near the register files, whose
+power is unchanged.
+
+lp_spare draws 0.57 mW less than the revision, because its clock tree draws
+4.35 mW against 4.90 mW (``clock_power_mw`` in each report). Its 1,172 spare
+cells take 25.6 uW of the total (``power/instances.tsv`` of its run). Its
+``VSS`` drop is worst at ``clkbuf_macro_16``, as on the revision. Its ``VDD``
+drop is worst at the input buffer of ``res_in_data[63]`` (``input19113``)
+beside the west chain pins, 9.3 um from the centre of the nearest ``VDD``
+strap. The revision drops 4.54 mV there (x = 0.810, y = 193.320 um in its
+``ir/VDD.voltage.csv``).
 
 The block is the only level of this design's hierarchy, so sign-off holds it to
 the whole static drop limit of 2% (14 mV) on each rail, measured from its M9 pins
 as ideal supplies. The block's own drop is 0.64% on ``VDD`` and 0.97% on ``VSS``
-on the 1.41 GHz part, 0.74% and 0.92% on g1550, and 0.71% and 0.90% on the
-revision. The drop of the chip's grid down to the M9 pins adds to these figures,
-so the chip must keep its own drop within what is left of its limit per rail for
-the part that it places.
+on the 1.41 GHz part, 0.74% and 0.92% on g1550, 0.71% and 0.90% on the
+revision, and 0.80% and 0.79% on lp_spare. The drop of the chip's grid down to
+the M9 pins adds to these figures, so the chip must keep its own drop within
+what is left of its limit per rail for the part that it places.
 
 Layers over the block
 =====================
@@ -682,6 +824,31 @@ on one (32,754 on release 1.0's). On g1550, ``make g1550-check-m7`` in the
 grade's project checks reports the same for its 33,213 M7 shapes. The abstract keeps M7 as drawn, so your router
 sees the reserved tracks open. Because 101.952 um is 531 times 0.192 um, the
 reserved tracks continue at the same pitch across the boundary between copies.
+
+Spare cells
+===========
+
+lp_spare carries 97 groups of spare cells, 1,172 cells in all: 1,061 logic
+gates, 14 scan flip-flops and one tie cell per group. Every spare is named
+``spare_GROUP_*`` after its group (``spare_l2m0_3_nand2_0``, for example), so
+``get_cells spare_*`` finds them all. They are fixed cells in the base layers.
+The inputs of each spare gate are tied low by its group's own tie cell, and
+its output drives nothing. The spare flip-flops take ``clk`` and ``scan_en``,
+their D is tied low, and they are stitched into scan chains 12 to 15, which
+gives the part 11,191 scan flip-flops against the revision's 11,177. The
+longest chain stays 694 flip-flops. A later metal-only change will reconnect
+some of the spares, while the base layers stay as they are. The plan describes
+the pattern, the changes that it serves and their timing (BAALBEK-SCD plan,
+section Spare cells).
+
+The spares are in the routed netlist, the parasitics and the GDS of
+``make lp_spare-handoff``, and in none of the committed views. Sign-off's LVS
+and DRC checks passed with them in its recorded run. On the placed and the
+routed block, ``scripts/check_spares.py`` (``make lp_spare-check-spares``) finds
+every spare fixed, every covered site within 13.4 um of a group (farthest
+13.31 um) and no spare gate with a connected output. ``make lp_spare-equiv``
+proves the routed netlist, spares included, equal to the revision's RTL with
+``scan_en`` held at 0.
 
 Hand-off files
 ==============
