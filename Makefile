@@ -299,21 +299,6 @@ signoff-early: $(LAYOUT)/6_place.odb $(MACRO_VIEWS)
 # Whole sign-off of every configuration, SIGNOFF_PARALLEL runs side by side, then the project's
 # own checks on each build. The runs read only built files, so they start once every layout
 # and hand-off stands; the checks share make's stages and run one after another.
-SIGNOFF_PARALLEL ?= 3
-SIGNOFF_JOBS ?= 5
-SIGNOFF_RUNS := $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(G1550_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG) \
-  $(LP_SPARE_SIGNOFF_CONFIG)
-
-.PHONY: signoff-runs $(addprefix signoff-run/,$(SIGNOFF_RUNS))
-
-signoff-runs: $(addprefix signoff-run/,$(SIGNOFF_RUNS))
-
-$(addprefix signoff-run/,$(SIGNOFF_RUNS)): signoff-run/%:
-	@mkdir -p $(LOGS)
-	@echo "signoff: $* started"
-	@$(SIGNOFF) run $* -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_$(basename $(notdir $*)).log 2>&1; \
-	  status=$$?; tail -3 $(LOGS)/signoff_$(basename $(notdir $*)).log; exit $$status
-
 signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff $(MACRO_VIEWS)
 	$(MAKE) check-released
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-runs
@@ -378,3 +363,19 @@ include lp_spare/lp_spare.mk
 # Rules of the parts laid out anew in release 1.1's outline
 include grade/parts.mk
 include scripts/power.mk
+
+# Sign-off runs of every configuration, defined once the parts' make files have named them
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_JOBS ?= 5
+SIGNOFF_RUNS := $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(G1550_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG) \
+  $(LP_SPARE_SIGNOFF_CONFIG)
+
+.PHONY: signoff-runs $(addprefix signoff-run/,$(SIGNOFF_RUNS))
+
+signoff-runs: $(addprefix signoff-run/,$(SIGNOFF_RUNS))
+
+$(addprefix signoff-run/,$(SIGNOFF_RUNS)): signoff-run/%:
+	@mkdir -p $(LOGS)
+	@echo "signoff: $* started"
+	@$(SIGNOFF) run $* -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_$(basename $(notdir $*)).log 2>&1; \
+	  status=$$?; tail -3 $(LOGS)/signoff_$(basename $(notdir $*)).log; exit $$status
