@@ -332,7 +332,10 @@ Not done
   left them a median 28 um (Manhattan) from the centre of the flip-flops that
   they gate, against 20 um for release 1.1's gates, and one frozen-flag gate
   128 um away (``g_lane[0].u_lane.u_result.u_frozen_gate``, read from run 2's
-  placed DEF). The latest sinks of the tree are register-file clock pins, not
+  placed DEF). Release 1.4's ``make lp_spare-gate-distance`` reads the same
+  placed DEF as a median of 21.4 um over all 145 gates and 30.6 um over the 56
+  new ones, with the same gate at 128.5 um. The measure behind the 28 um was not
+  kept (``runs/lp_spare.rst``). The latest sinks of the tree are register-file clock pins, not
   gated flip-flops, so such a step was not expected to lower the insertion delay,
   and it was not tried.
 
