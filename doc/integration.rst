@@ -56,8 +56,9 @@ signoff/baalbek_scd_lp_spare.toml -j 8 --record`` on the layout of commit
 0ccdef3), and from its project checks, ``make -k lp_spare-checks
 lp_spare-checks-broken lp_spare-chain-timing lp_spare-chain-mixed
 lp_spare-chain-mixed-broken lp_spare-check-unloaded lp_spare-check-spares
-lp_spare-check-spares-broken`` on the same layout (``build/lp_spare``). No
-release run of release 1.4 is recorded yet.
+lp_spare-check-spares-broken`` on the same layout (``build/lp_spare``). Release 1.4's release run on a clean checkout of commit ``d06bd62``
+(``runs/release_1.4.txt``) rebuilt the same netlist and DEF and gave SIGNOFF
+PASS with ``--release``.
 
 Outline and abutment
 ====================

@@ -172,4 +172,7 @@ of ``runs/signoff.csv``, 43.3 mW on the workload), layout 2's from an unrecorded
 whole sign-off run on its build, which failed only on its record and on hand-off
 views not yet copied. ``worst_paths_lp_spare.txt`` holds layout 3's worst paths.
 ``trial_1.4.rst`` records the trial of a metal-only change on a copy of layout
-3, which is not released.
+3, which is not released. Release 1.4's release run on a clean checkout of ``d06bd62`` rebuilt all
+five builds, gave SIGNOFF PASS on all five configurations and on
+``--release`` of release 1.4's part, and rebuilt its netlist, DEF and routed
+netlist byte for byte (``release_1.4.txt``).
