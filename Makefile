@@ -314,13 +314,14 @@ signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff $(
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_lp
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_lp_spare
 
-# Release 1.0's, release 1.1's, the speed grade's and release 1.3's netlists and DEFs,
-# rebuilt, against the release runs' own
+# Release 1.0's, release 1.1's, the speed grade's, release 1.3's and release 1.4's netlists
+# and DEFs, rebuilt, against the release runs' own
 .PHONY: check-released
 check-released: $(NETLIST) $(ROUTED_DEF) $(VIEWS)/$(DESIGN).v
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory g1550-views
 	$(MAKE) --no-print-directory lp-views
+	$(MAKE) --no-print-directory lp_spare-views
 	cd $(BUILD) && sha256sum -c $(abspath runs/released.sha256)
 
 # The layout picture of runs/, scaled down from the routed block's
@@ -359,6 +360,9 @@ include lp/lp.mk
 
 # Release 1.4: the low-power revision with spare cells
 include lp_spare/lp_spare.mk
+
+# Release 1.5: the error mask, in metal only on release 1.4's base
+include lp_eco/lp_eco.mk
 
 # Rules of the parts laid out anew in release 1.1's outline
 include grade/parts.mk

@@ -279,6 +279,9 @@ Status outputs
 ==============
 
 All three are registers in the ``clk`` domain and are 0 while it is in reset.
+In release 1.5 and later ``stat_err`` is the AND of two registers of that
+domain, the sticky error and the inverted error mask, through one gate (section
+Error mask). It is timed as the other two, within the same output budget.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +299,9 @@ All three are registers in the ``clk`` domain and are 0 while it is in reset.
        7 of an own frame. Two frames that end on consecutive cycles give two
        consecutive cycles at 1.
    * - ``stat_err``
-     - The sticky frame error, ``STATUS`` bit 2.
+     - The sticky frame error, ``STATUS`` bit 2. In release 1.5 and later, the
+       sticky frame error while ``CTRL`` bit 1 (the error mask) is 0, and 0
+       while the mask is 1 (section Error mask).
 
 APB registers
 =============
@@ -327,8 +332,10 @@ no crossing.
      - ``CTRL``
      - rw
      - 0x0000_0000
-     - [0] enable (dispatch of frames to lanes), [11:8] instance number. Other
-       bits are ignored on a write and read 0.
+     - [0] enable (dispatch of frames to lanes), [11:8] instance number. In
+       release 1.5 and later also [1] error mask (1 holds the ``stat_err``
+       output at 0, section Error mask). Other bits are ignored on a write and
+       read 0.
    * - 0x004
      - ``STATUS``
      - ro
@@ -444,6 +451,47 @@ them 31 or 32). A frame event that one access sees therefore places a later
 access only to within one ``clk`` edge, and a read or write that lands within
 one edge of a frame's limit in the rules above can take either outcome. A
 ``FRAMECNT`` read on a quiet block is exact.
+
+Error mask
+----------
+
+Release 1.5 and later. ``CTRL`` bit 1 is the error mask. It lets software mask
+a ``stat_err`` interrupt at the block while it polls ``ERRCNT`` or ``STATUS``.
+
+* The mask is read-write and reads back in ``CTRL`` bit 1. It is 0 after a
+  reset of the ``clk`` domain, like the other ``CTRL`` bits, and a reset of the
+  APB side alone does not change it.
+* While the mask is 1 the ``stat_err`` output is 0. While it is 0, ``stat_err``
+  shows the sticky frame error. ``STATUS`` bit 2, the sticky error itself and
+  ``ERRCNT`` do not depend on the mask: a frame error sets the sticky error and
+  is counted whatever the mask, and a write of ``ERRCNT`` clears the sticky
+  error whatever the mask.
+* A write of ``CTRL`` sets the mask on the ``clk`` edge that takes the write,
+  the same edge at which the enable and the instance number change, and
+  ``stat_err`` follows the new mask from that edge, with no further edge. That
+  edge is no later than the last ``clk`` edge before ``apb_pready`` is sampled
+  at 1 (section Frame count), so by the completion of the write ``stat_err``
+  already follows the new mask: zero ``clk`` edges after the completion.
+  Clearing the mask while the sticky error is 1 sets ``stat_err`` from that
+  edge.
+* A frame error recorded on the edge that takes a mask write sets the sticky
+  error on that edge. After the edge, ``stat_err`` is 0 if the write set the
+  mask and 1 if it cleared it. The error is counted in ``ERRCNT`` in both cases.
+* With the mask at 0, which is its value after every reset, every port and
+  register behaves as in release 1.4, so a chip that never writes bit 1 sees no
+  change. Software that writes ``CTRL`` must write bit 1 as it wants the mask,
+  since bit 1 was ignored before release 1.5.
+* ``stat_err`` comes from the sticky error and the mask through one gate. When
+  both change on one edge (an error recorded on the edge of a write that sets
+  the mask) the output can pulse before it settles within the output budget of
+  the status outputs. Sample it on ``clk``, or through a synchronizer, as a
+  level.
+* In scan shift the mask's flip-flop is one stage of a ``clk`` chain and takes
+  the shifted data, so ``stat_err`` follows the shifted values of the mask and
+  the sticky error and means nothing, as the other status outputs. A capture
+  edge (``scan_en`` 0) loads the mask as a functional edge would: 0 with
+  ``rst`` at 1, the written bit on a ``CTRL`` write, its own value otherwise.
+  After scan test, a reset of the ``clk`` domain returns the mask to 0.
 
 Tables and the enable
 ---------------------
@@ -611,6 +659,15 @@ Where requests meet
    * - A write of ``ERRCNT`` on the edge at which a new frame error is recorded
      - The clear takes effect first and the new error is counted after it. The
        count reads 1 and the sticky error stays set.
+   * - A write of ``CTRL`` bit 1 on the edge at which a frame error is
+       recorded (release 1.5 and later)
+     - The sticky error is set and the error counted. ``stat_err`` is 0 after
+       the edge if the write set the mask, 1 if it cleared it (section Error
+       mask).
+   * - ``rst_n`` alone with the error mask at 1 (release 1.5 and later)
+     - The mask, the sticky error and ``ERRCNT`` return to 0 with the ``clk``
+       domain's reset, and ``stat_err`` is 0 during it. After the reset
+       ``stat_err`` shows new errors until the mask is written again.
    * - A frame error while the count is 0xFFFF
      - The count stays at 0xFFFF and the sticky error is set.
    * - A write of ``FRAMECNT`` on the insertion edge of a frame
