@@ -299,7 +299,7 @@ signoff-early: $(LAYOUT)/6_place.odb $(MACRO_VIEWS)
 # Whole sign-off of every configuration, SIGNOFF_PARALLEL runs side by side, then the project's
 # own checks on each build. The runs read only built files, so they start once every layout
 # and hand-off stands; the checks share make's stages and run one after another.
-signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff $(MACRO_VIEWS)
+signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff lp_eco-handoff $(MACRO_VIEWS)
 	$(MAKE) check-released
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-runs
 	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty check-unloaded verif
@@ -309,10 +309,13 @@ signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff $(
 	  lp-chain-mixed-broken lp-check-unloaded lp-lockstep lp-lockstep-broken lp-gate-checks lp-gate-checks-broken
 	$(MAKE) -k lp_spare-checks lp_spare-checks-broken lp_spare-chain-timing lp_spare-chain-mixed \
 	  lp_spare-chain-mixed-broken lp_spare-check-unloaded lp_spare-check-spares lp_spare-check-spares-broken \
-	  lp_spare-gate-distance
+	  lp_spare-gate-distance spare-budget
+	$(MAKE) -k lp_eco-checks lp_eco-checks-broken lp_eco-chain-timing lp_eco-chain-mixed lp_eco-chain-mixed-broken \
+	  lp_eco-check-unloaded lp_eco-check-spares lp_eco-check-spares-broken
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_eco
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_lp
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_lp_spare
+	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_lp_eco
 
 # Release 1.0's, release 1.1's, the speed grade's, release 1.3's and release 1.4's netlists
 # and DEFs, rebuilt, against the release runs' own
@@ -372,7 +375,7 @@ include scripts/power.mk
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_JOBS ?= 5
 SIGNOFF_RUNS := $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(G1550_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG) \
-  $(LP_SPARE_SIGNOFF_CONFIG)
+  $(LP_SPARE_SIGNOFF_CONFIG) $(LP_ECO_SIGNOFF_CONFIG)
 
 .PHONY: signoff-runs $(addprefix signoff-run/,$(SIGNOFF_RUNS))
 

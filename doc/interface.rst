@@ -279,9 +279,10 @@ Status outputs
 ==============
 
 All three are registers in the ``clk`` domain and are 0 while it is in reset.
-In release 1.5 and later ``stat_err`` is the AND of two registers of that
-domain, the sticky error and the inverted error mask, through one gate (section
-Error mask). It is timed as the other two, within the same output budget.
+In release 1.5 and later the ``stat_err`` register loads the next value of the
+sticky error ANDed with the inverse of the next value of the error mask, so it
+changes on the same edges as the sticky error and the mask (section Error
+mask).
 
 .. list-table::
    :header-rows: 1
@@ -468,12 +469,12 @@ a ``stat_err`` interrupt at the block while it polls ``ERRCNT`` or ``STATUS``.
   error whatever the mask.
 * A write of ``CTRL`` sets the mask on the ``clk`` edge that takes the write,
   the same edge at which the enable and the instance number change, and
-  ``stat_err`` follows the new mask from that edge, with no further edge. That
-  edge is no later than the last ``clk`` edge before ``apb_pready`` is sampled
-  at 1 (section Frame count), so by the completion of the write ``stat_err``
-  already follows the new mask: zero ``clk`` edges after the completion.
-  Clearing the mask while the sticky error is 1 sets ``stat_err`` from that
-  edge.
+  ``stat_err`` follows the new mask from that edge, with no further edge.
+  The acknowledge then crosses back to the APB side through its two-stage
+  synchronizer, so that edge comes at least one ``apb_clk`` period before the
+  write completes. When the write completes, ``stat_err`` already follows the
+  new mask: zero ``clk`` edges after the completion. Clearing the mask while the
+  sticky error is 1 sets ``stat_err`` from that edge.
 * A frame error recorded on the edge that takes a mask write sets the sticky
   error on that edge. After the edge, ``stat_err`` is 0 if the write set the
   mask and 1 if it cleared it. The error is counted in ``ERRCNT`` in both cases.
@@ -481,11 +482,9 @@ a ``stat_err`` interrupt at the block while it polls ``ERRCNT`` or ``STATUS``.
   register behaves as in release 1.4, so a chip that never writes bit 1 sees no
   change. Software that writes ``CTRL`` must write bit 1 as it wants the mask,
   since bit 1 was ignored before release 1.5.
-* ``stat_err`` comes from the sticky error and the mask through one gate. When
-  both change on one edge (an error recorded on the edge of a write that sets
-  the mask) the output can pulse before it settles within the output budget of
-  the status outputs. Sample it on ``clk``, or through a synchronizer, as a
-  level.
+* ``stat_err`` is a register of its own, so it does not pulse when the sticky
+  error and the mask change on one edge, and it is 0 from the first edge of a
+  ``clk`` reset.
 * In scan shift the mask's flip-flop is one stage of a ``clk`` chain and takes
   the shifted data, so ``stat_err`` follows the shifted values of the mask and
   the sticky error and means nothing, as the other status outputs. A capture

@@ -2019,3 +2019,245 @@ such as ``res_in_tag``, adds its gates to this path and does not fit. The first
 cell on ``res_in_valid`` is a BUFx12f on this layout. In release 1.3 it is an
 INVx8, which NAND2x2 would replace, and that case was not timed because release
 1.3 has no spares.
+
+Error mask in metal only
+========================
+
+Release 1.5 (part ``lp_eco``, build folder ``build/lp_eco``) adds the error mask
+of ``CTRL`` bit 1 (BAALBEK-SCD interface, section Error mask) to release 1.4 in
+metal only. Release 1.4's base-layer masks are fixed, so the change reconnects
+spare cells of release 1.4's routed block and adds, removes, moves or resizes
+no cell. It is change 2 of section Spare cells, with a second spare flip-flop
+for the ``stat_err`` port.
+
+Function
+--------
+
+The RTL change is ``lp_eco/rtl.patch`` over the revision's RTL. In
+``scd_config`` the register ``err_mask`` loads ``access_data[1]`` on a ``CTRL``
+write, beside the enable and the instance number, and clears on ``rst``. It reads
+back in ``CTRL`` bit 1. The sticky register keeps its name (``stat_err``), so
+``STATUS`` bit 2, ``ERRCNT`` and the sticky error are untouched. The ``stat_err``
+port comes from a register of its own, ``error_output_n``, which loads
+``~(stat_err_next & ~err_mask_next)`` from the next values of the two registers
+and is set on ``rst``. The port is its inverse. The register is held inverted
+because the spare flip-flop that holds it has only ``QN``, so the port comes
+straight from ``QN`` as every output port of the block comes from a register
+(section Timing). ``make lp_eco-src`` applies the patches of ``lp_eco/`` to a
+copy of the revision's source tree, and ``rtl/`` and ``lp/rtl.patch`` stay as
+released.
+
+The mask's next value is ``~rst & (write_enable ? access_data[1] : err_mask)``,
+with ``write_enable = access_pending & access_write & ctrl_select``. It takes
+effect on the edge that takes the write, and the output register loads the
+masked sticky error on that same edge, so the port follows the mask with no
+further edge. The mask takes no new clock-domain crossing, because
+``access_data`` is already a register of the ``clk`` domain, loaded under the
+request handshake.
+
+The first form of the change put an AND2 of the sticky error and the mask's
+``QN`` in front of the port buffer (one spare fewer). Review row M1 showed that
+the port could then pulse on the edge of a ``clk`` reset with both at 1 and on
+a mask write that meets a new error, and it broke the rule that output ports
+come from a register. The output register replaced it.
+
+Finding the nets
+----------------
+
+``lp_eco/find_mask_nets.py`` (``make lp_eco-plan``) reads release 1.4's routed
+netlist and finds each signal that the change reads by function, never by a
+generated name. For each signal it simulates every combination of the registers
+that the signal depends on and lists every net within 12 gates of them that
+equals it. Output ports are left out. On release 1.4 the block has no net of
+``ctrl_select`` or of the write enable alone, so the change builds them from
+``access_pending``, ``access_write`` and the inverted select (``u_config._03548_``,
+the only net of ``~ctrl_select``). The sticky error's next value is the data pin
+of its register, found by query, whose synchronous reset is folded into it.
+The finder then checks the two places where the change joins the block:
+
+* the driver of ``response_data[1]``'s data pin must compute
+  ``~(G & (pending | held))``, with the pending flag on one input, the register's
+  own inverted output on another and ``G`` any function of the rest (an
+  OAI22xp5 on release 1.4, side inputs B2 and B1);
+* the cell that drives the ``stat_err`` port must be a buffer whose input is the
+  sticky error (a BUFx2 on release 1.4).
+
+The finder fails when a register, a signal or either of these forms is missing
+(``make lp_eco-plan-broken`` gives it a copy whose port buffer is an inverter).
+
+Spares taken
+------------
+
+``lp_eco/mask_eco.tcl`` (``make lp_eco-route``) takes the free spare flip-flop
+nearest the three pins that move for the mask, and the one nearest the port
+buffer for the output register. It puts each gate on the free spare of its
+function nearest its place. A gate stands beside a flip-flop, beside the pin
+that it drives, or beside the driver of a late signal. Each signal is then taken
+from its candidate net whose driver stands nearest the gate. On release 1.4 the
+stage takes the flip-flops of ``ct2_1`` and ``ct3_1`` and ten gates of
+``ct2_1``, ``ct3_1`` and ``ct4_1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 34 30
+
+   * - Spare
+     - Group
+     - Function
+     - Reads
+   * - ``spare_ct2_1_flop_0`` (SDFHx1)
+     - ``ct2_1``
+     - ``err_mask``, QN = ``~err_mask``
+     - D from the NOR2 below
+   * - ``spare_ct3_1_flop_0`` (SDFHx1)
+     - ``ct3_1``
+     - ``error_output_n``, QN drives the port buffer
+     - D from the NAND2 below
+   * - BUFx4f
+     - ``ct4_1``
+     - copy of ``~ctrl_select``
+     - ``u_config._03548_``
+   * - NAND2xp5
+     - ``ct4_1``
+     - ``~(access_pending & access_write)``
+     - the two flags
+   * - OR2x2
+     - ``ct4_1``
+     - ``~write_enable``
+     - the two above
+   * - INVx1
+     - ``ct2_1``
+     - ``write_enable``
+     - the OR2
+   * - AO22x1
+     - ``ct2_1``
+     - ``~mask next, before the reset``: ``write_enable & ~data | ~write_enable & ~mask``
+     - INVx1, OR2, ``access_data[1]``'s inverted output, the mask's QN
+   * - NOR2xp33
+     - ``ct2_1``
+     - mask D = ``~rst & mask next``
+     - ``rst`` (the nearest net of the reset tree), AO22
+   * - NAND2xp5
+     - ``ct3_1``
+     - output D = ``~(sticky next & ~mask next)``
+     - the sticky register's D, AO22. In reset the sticky error's next value is
+       0, so the output register is set without ``rst``.
+   * - NOR2xp33
+     - ``ct2_1``
+     - ``ctrl_select & mask``
+     - BUFx4f, the mask's QN
+   * - AOI21xp5
+     - ``ct2_1``
+     - ``access_pending & ~(ctrl_select & mask & ~access_write)``, to side input B2
+     - ``~access_write``, NOR2, ``~access_pending``
+   * - AND2x2
+     - ``ct2_1``
+     - ``held & ~access_pending``, to side input B1
+     - the response register's inverted output, ``~access_pending``
+
+Both flip-flops keep CLK on ``clk``, SE on ``scan_en``, SI and QN in chain 14, so
+the block keeps full scan. With the side inputs so joined, the data pin of
+``response_data[1]`` loads the old read value ORed with ``ctrl_select & mask``
+on a read and still holds the register when no access is pending. The read
+branch of bit 1 keeps its wire, so the table read, the block's critical read
+path, is not touched.
+
+The stage routes the 26 touched nets again between ``global_route
+-start_incremental`` and ``-end_incremental`` and then in detail. It writes the
+connections into ``build/lp_eco/reports/eco_connections.tsv``, which the spare
+check reads, and the flip-flops with the registers that they hold into
+``eco_flops.tsv``. It fails on a router violation, a wiring fault, any cell
+added, removed, moved, resized or turned, a flip-flop whose clock, scan enable,
+scan input or chain output changed, a changed path that misses setup at SS or
+hold at FF, and any path of the block that misses either. ``make
+lp_eco-stage-broken`` runs the stage with a spare moved after it is connected
+and with the spares taken farthest from their places, and each must stop it.
+The router's own counts are not planted: the same target adds one wiring fault
+and one router violation to the counts that the router gave, which shows the
+stop and not the router's detection.
+
+Timing budget
+-------------
+
+The figures are the flow's extracted timing before and after the change, from
+the stage's summary. The first try put the write enable's gates beside their
+inputs in three groups. The inverted select then drove a NOR2xp33 about 15 um
+away, and three ``CTRL`` and ``STATUS`` reads of ``response_data[9]`` to
+``[11]`` missed by up to 115.6 ps, although no changed path did. The select now
+has one added load, a BUFx4f beside its driver, and the stage checks every path
+of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Endpoint
+     - Setup SS before
+     - Setup SS after
+     - Hold FF before
+     - Hold FF after
+   * - mask flip-flop D (review row S11)
+     - tied
+     - +144.30
+     - tied
+     - +67.53
+   * - output register D
+     - tied
+     - +119.89
+     - tied
+     - +45.25
+   * - ``response_data[1]`` D (read-back)
+     - +90.50
+     - +87.48
+     - +40.92
+     - +51.21
+   * - ``stat_err`` port
+     - +148.59
+     - +198.04
+     - +48.50
+     - +30.92
+   * - worst path of the block
+     - +22.18
+     - +22.18
+     - +5.02
+     - +5.02
+
+Hold is met without new cells. The shortest paths into the new flip-flops run
+from the mask's own ``QN`` through the AO22 (+45.25 ps at FF into the output
+register). The port now starts at a flip-flop beside its buffer, so its setup
+slack grows. The sticky register's data pin gains the NAND2 as a second load
+and keeps more than 200 ps.
+
+What the base keeps
+-------------------
+
+The change uses 12 of the 1,172 spares. Group ``ct2_1`` keeps its two NAND2xp5,
+OR2x2, OAI21xp5 and BUFx4f, ``ct3_1`` all but its flip-flop and one NAND2xp5,
+and ``ct4_1`` all but its BUFx4f, one NAND2xp5 and its OR2x2. The other 94
+groups and 12 of the 14 spare flip-flops are as release 1.4 placed them, so
+changes 1, 3, 4 and 5 of section Spare cells keep their groups, and a second
+``CTRL`` or ``STATUS`` bit can take the flip-flop and gates of another
+control-strip group. Bit 1 of the read path now has its side inputs taken, so a
+later bit 1 term would have to join another level of that read branch.
+
+Checks of the change
+--------------------
+
+* The change's whole sign-off run (``signoff/baalbek_scd_lp_eco.toml``), with
+  release 1.3's limits, the ``frozen`` check with ``base_layers``, ``pins``,
+  ``pin_order`` and ``outline`` against release 1.4's routed DEF, the
+  crossings, port and timing checks, and the hand-off views rebuilt from the
+  routed block.
+* ``make lp_eco-equiv``: the routed netlist proved equal to the patched RTL, and
+  ``make lp_eco-equiv-broken`` the same netlist against the revision's RTL,
+  which must fail.
+* Sign-off's bench runs the patched bench (``lp_eco/tb.patch`` over release
+  1.1's bench) on the patched RTL and on the routed netlist at 709 ps. The
+  released bench, unpatched, still runs on every released part.
+* ``make lp_eco-scan-sim`` shifts every chain of the routed netlist with both
+  used flip-flops in chain 14, and ``make lp_eco-xcheck`` runs the four-state
+  check on the routed netlist, which holds the new flip-flops, so that
+  ``stat_err`` must be known after reset.
+* The project's floorplan, M7, clock, SLVT, LEF, Liberty and chain checks, the
+  unloaded-output check and the spare check, which read the stage's own
+  connection record (``make lp_eco-checks``, ``make lp_eco-check-spares``).

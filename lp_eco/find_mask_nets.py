@@ -51,8 +51,8 @@ SIGNALS = {
 }
 
 # The gates, as function, output, inputs and where each stands: beside the driver of a signal
-# (near:SIGNAL), beside the flip-flop (flop) or beside the pin that it drives (sink). An input
-# is a signal, another gate's output or mask_n, the spare flip-flop's QN. Pins take the
+# (near:SIGNAL), beside a spare flip-flop (flop:NAME) or beside the pin that it drives (sink).
+# An input is a signal, another gate's output or the QN of a spare flip-flop. Pins take the
 # inputs in the order of their sorted names.
 GATES = [
     # The CTRL select is late and its driver weak, so one buffer beside that driver takes it
@@ -61,16 +61,24 @@ GATES = [
     # D = ~rst & (write_enable ? data : mask)
     ('NAND2', 'write_pending_n', ['pending', 'write'], 'near:not_select'),
     ('OR2', 'write_enable_n', ['select_copy_n', 'write_pending_n'], 'near:not_select'),
-    ('INV', 'write_enable', ['write_enable_n'], 'flop'),
-    ('AO22', 'mask_next_n', ['write_enable', 'data_n', 'write_enable_n', 'mask_n'], 'flop'),
-    ('NOR2', 'mask_next', ['rst', 'mask_next_n'], 'flop'),
+    ('INV', 'write_enable', ['write_enable_n'], 'flop:mask'),
+    ('AO22', 'mask_next_n', ['write_enable', 'data_n', 'write_enable_n', 'mask_n'], 'flop:mask'),
+    ('NOR2', 'mask_next', ['rst', 'mask_next_n'], 'flop:mask'),
     # read-back: the data pin's driver takes pending & ~term and held & ~pending, with
     # term = select & mask & ~write
     ('NOR2', 'mask_selected', ['select_copy_n', 'mask_n'], 'sink'),
     ('AOI21', 'pending_side', ['not_write', 'mask_selected', 'not_pending'], 'sink'),
     ('AND2', 'held_side', ['held', 'not_pending'], 'sink'),
-    # the port shows the sticky error while the mask is 0
-    ('AND2', 'error_out', ['sticky', 'mask_n'], 'sink'),
+    # the error output register loads ~(next sticky error & ~next mask); the reset is in the
+    # sticky error's next value
+    ('NAND2', 'error_next_n', ['sticky_next', 'mask_next_n'], 'flop:error'),
+]
+
+# The spare flip-flops, as name, data, the signal of QN, where each stands (beside the pins
+# that move, or beside the pin that its QN drives) and the RTL register that it holds
+FLOPS = [
+    ('mask', 'mask_next', 'mask_n', 'pins', 'u_config.err_mask'),
+    ('error', 'error_next_n', 'error_out', 'sink', 'u_config.error_output_n'),
 ]
 
 
@@ -248,7 +256,6 @@ def main():
     print(f'find: {driver} computes ~(G & ({pending_pin} | {held_pin})), so its side inputs take the read-back')
 
     # The port's driver must buffer the sticky error, so that the mask goes in at its input
-    register(STICKY_REGISTER)
     port_driver = netlist.driver.get(PORT)
     if port_driver is None or port_driver[0] != 'cell':
         fail(f'port {PORT} has no driving cell')
@@ -262,6 +269,14 @@ def main():
         fail(f'the input of {port_cell} is not the sticky error')
     print(f'find: {port_cell} ({cell_type}) drives {PORT} from {connections[inputs[0]]}')
 
+    # The sticky error's next value is the data of its register, whose reset is folded in
+    sticky_register = register(STICKY_REGISTER)
+    sticky_next = netlist.cells[sticky_register][1].get('D')
+    if sticky_next is None or netlist.driver.get(sticky_next, ('',))[0] != 'cell':
+        fail(f'{sticky_register}/D has no driving cell')
+    roles['sticky_next'] = [sticky_next]
+    print(f'find: sticky_next: {sticky_next}, the data of {sticky_register}')
+
     # Write the plan: the candidate nets of each signal with their drivers, the gates, the pins
     # of existing cells that move onto gate outputs and the flip-flop's data pin
     with open(args.output, 'w') as handle:
@@ -274,10 +289,11 @@ def main():
         handle.write(f'reconnect\t{driver}\t{pending_pin}\tpending_side\n')
         handle.write(f'reconnect\t{driver}\t{held_pin}\theld_side\n')
         handle.write(f'reconnect\t{port_cell}\t{inputs[0]}\terror_out\n')
-        handle.write('flop\tD\tmask_next\n')
+        for flop in FLOPS:
+            handle.write('flop\t' + '\t'.join(flop) + '\n')
         handle.write(f'endpoint\t{read_register}\tD\n')
         handle.write(f'endpoint\t{PORT}\t\n')
-    print(f'find: {len(GATES)} gates, 3 pins to move, the flip-flop and '
+    print(f'find: {len(GATES)} gates, 3 pins to move, {len(FLOPS)} flip-flops and '
           f'{sum(len(nets) for nets in roles.values())} candidate nets in {args.output}')
 
 

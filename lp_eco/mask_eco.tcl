@@ -56,7 +56,7 @@ puts "eco: [dict size $base_cells] cells in $::env(LP_ECO_BASE_DB)"
 set signals [dict create]
 set gates {}
 set reconnects {}
-set flop_pin ""
+set flops {}
 set endpoints {}
 set channel [open $::env(LP_ECO_PLAN)]
 while {[gets $channel line] >= 0} {
@@ -65,14 +65,14 @@ while {[gets $channel line] >= 0} {
     signal { dict lappend signals [lindex $words 1] [lrange $words 2 3] }
     gate { lappend gates [list [lindex $words 1] [lindex $words 2] [split [lindex $words 3] " "] [lindex $words 4]] }
     reconnect { lappend reconnects [list [find_inst [lindex $words 1]] {*}[lrange $words 2 3]] }
-    flop { lassign [lrange $words 1 2] flop_pin flop_source }
+    flop { lappend flops [lrange $words 1 5] }
     endpoint { lappend endpoints [lrange $words 1 2] }
     default { error "eco: unread plan line: $line" }
   }
 }
 close $channel
-if {![llength $reconnects] || ![llength $gates] || $flop_pin eq "" || ![llength $endpoints]} {
-  error "eco: the plan names no gate, pin to move, flip-flop input or endpoint"
+if {![llength $reconnects] || ![llength $gates] || ![llength $flops] || ![llength $endpoints]} {
+  error "eco: the plan names no gate, pin to move, flip-flop or endpoint"
 }
 
 # Collect the free spares: output open, or only on a scan chain for a flip-flop, and every
@@ -105,37 +105,61 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $free] free spare cells"
 
-# Take the free spare flip-flop nearest the pins that move
-set x 0
-set y 0
-foreach entry $reconnects {
-  lassign [centre [lindex $entry 0]] u v
-  incr x $u
-  incr y $v
-}
-set anchor [list [expr {$x / [llength $reconnects]}] [expr {$y / [llength $reconnects]}]]
-set flop_inst ""
-foreach cell $free {
-  lassign $cell function inst group
-  if {$function ne "SDFH"} continue
-  set d [distance $anchor [centre $inst]]
-  if {$fault eq "far_spares"} { set d [expr {-$d}] }
-  if {$flop_inst eq "" || $d < $best} {
-    set best $d
-    set flop_inst $inst
-    set flop_group $group
+# Take for each flip-flop the free spare flip-flop nearest the pins that move, or the pins that
+# its QN drives. Its clock, scan enable, scan input and chain output must not change.
+proc middle {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [centre $inst] u v
+    incr x $u
+    incr y $v
   }
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
-if {$flop_inst eq ""} { error "eco: no free spare flip-flop" }
-set free [lsearch -all -inline -not -exact -index 1 $free $flop_inst]
-puts "eco: flip-flop [$flop_inst getName] of group $flop_group, [um $best] um from the pins that move"
 
-# Keep the flip-flop's scan and clock connections, which must not change
-set flop_chain {}
-foreach pin {CLK SE SI QN} {
-  lappend flop_chain $pin [[[$flop_inst findITerm $pin] getNet] getName]
+set flop_insts [dict create]
+set nets [dict create]
+foreach flop $flops {
+  lassign $flop name source signal place register
+  switch $place {
+    pins { set anchor [middle [lmap entry $reconnects { lindex $entry 0 }]] }
+    sink {
+      set sinks {}
+      foreach entry $reconnects {
+        if {[lindex $entry 2] eq $signal} { lappend sinks [lindex $entry 0] }
+      }
+      if {![llength $sinks]} { error "eco: nothing that moves reads $signal" }
+      set anchor [middle $sinks]
+    }
+    default { error "eco: flip-flop $name has no place ($place)" }
+  }
+  set chosen ""
+  foreach cell $free {
+    lassign $cell function inst group
+    if {$function ne "SDFH"} continue
+    set d [distance $anchor [centre $inst]]
+    if {$fault eq "far_spares"} { set d [expr {-$d}] }
+    if {$chosen eq "" || $d < $best} {
+      set best $d
+      set chosen $cell
+    }
+  }
+  if {$chosen eq ""} { error "eco: no free spare flip-flop for $name" }
+  lassign $chosen function inst group
+  set free [lsearch -all -inline -not -exact -index 1 $free $inst]
+  set chain {}
+  foreach pin {CLK SE SI QN} {
+    lappend chain $pin [[[$inst findITerm $pin] getNet] getName]
+  }
+  dict set flop_insts $name [list $inst $group $source $signal $register $chain]
+  dict set nets $signal [[$inst findITerm QN] getNet]
+  puts "eco: flip-flop $name on [$inst getName] of group $group, [um [expr {abs($best)}]] um from its place ($place)"
 }
-set mask_net [[$flop_inst findITerm QN] getNet]
+
+proc flop_inst {name} {
+  lindex [dict get $::flop_insts $name] 0
+}
 
 # The place that a gate serves: the pin that it drives, the flip-flop, or else the place of
 # the gate that reads it
@@ -143,7 +167,9 @@ proc sink_point {output} {
   foreach entry $::reconnects {
     if {[lindex $entry 2] eq $output} { return [centre [lindex $entry 0]] }
   }
-  if {$::flop_source eq $output} { return [centre $::flop_inst] }
+  dict for {name flop} $::flop_insts {
+    if {[lindex $flop 2] eq $output} { return [centre [lindex $flop 0]] }
+  }
   foreach gate $::gates {
     if {$output in [lindex $gate 2]} { return [sink_point [lindex $gate 1]] }
   }
@@ -170,14 +196,14 @@ set gate_cells {}
 foreach gate $gates {
   lassign $gate function output inputs place
   foreach input $inputs {
-    if {$input ne "mask_n" && ![dict exists $signals $input] && [lsearch -index 1 $gates $input] < 0} {
+    if {![dict exists $nets $input] && ![dict exists $signals $input] && [lsearch -index 1 $gates $input] < 0} {
       error "eco: gate $output reads $input, which is neither a signal nor a gate"
     }
   }
   switch -glob -- $place {
-    flop { set point [centre $flop_inst] }
+    flop:* { set point [centre [flop_inst [string range $place 5 end]]] }
     sink { set point [sink_point $output] }
-    near:* { set point [nearest_driver [string range $place 5 end] [centre $flop_inst]] }
+    near:* { set point [nearest_driver [string range $place 5 end] [centre [flop_inst [lindex $flops 0 0]]]] }
     default { error "eco: gate $output has no place ($place)" }
   }
   set choice -1
@@ -238,8 +264,7 @@ global_route -start_incremental
 
 # Connect the spares: a new net for each gate output, the inputs off the tie net. Each signal
 # comes from its candidate net whose driver stands nearest the gate.
-set nets [dict create mask_n $mask_net]
-set touched [list $mask_net]
+set touched [dict values $nets]
 set record [open $report_dir/eco_connections.tsv w]
 puts $record "cell\tmaster\tgroup\tpin\tnet"
 foreach entry $gate_cells {
@@ -284,18 +309,25 @@ foreach entry $gate_cells {
   $tie setDoNotTouch 1
 }
 
-# Give the flip-flop its data
-set tie [$block findNet spare_${flop_group}_tie]
-$tie setDoNotTouch 0
-$flop_inst setDoNotTouch 0
-set iterm [$flop_inst findITerm $flop_pin]
-$iterm disconnect
-$iterm connect [dict get $nets $flop_source]
-lappend touched $tie
-$flop_inst setDoNotTouch 1
-$tie setDoNotTouch 1
-puts $record "[$flop_inst getName]\t[[$flop_inst getMaster] getName]\t$flop_group\t$flop_pin\t[[dict get $nets $flop_source] getName]"
-puts $record "[$flop_inst getName]\t[[$flop_inst getMaster] getName]\t$flop_group\tQN\t[plain_name [$mask_net getName]]"
+# Give each flip-flop its data
+set flop_list [open $report_dir/eco_flops.tsv w]
+puts $flop_list "cell\tregister"
+dict for {name flop} $flop_insts {
+  lassign $flop inst group source signal register
+  set tie [$block findNet spare_${group}_tie]
+  $tie setDoNotTouch 0
+  $inst setDoNotTouch 0
+  set iterm [$inst findITerm D]
+  $iterm disconnect
+  $iterm connect [dict get $nets $source]
+  lappend touched $tie
+  $inst setDoNotTouch 1
+  $tie setDoNotTouch 1
+  puts $record "[$inst getName]\t[[$inst getMaster] getName]\t$group\tD\t[[dict get $nets $source] getName]"
+  puts $record "[$inst getName]\t[[$inst getMaster] getName]\t$group\tQN\t[plain_name [[dict get $nets $signal] getName]]"
+  puts $flop_list "[$inst getName]\t$register"
+}
+close $flop_list
 
 # Move the pins of existing cells onto the gate outputs
 foreach entry $reconnects {
@@ -332,7 +364,7 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 set tries 0
 while 1 {
   incr tries
-  if {![catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  if {![catch {detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_routing_layer \
                  -top_routing_layer $max_routing_layer -droute_end_iter $route_end_iteration -verbose 1} message]} break
   if {$tries >= 3 || ![string match *DRT-1231* $message]} { error "eco: detailed route failed: $message" }
   set stuck {}
@@ -347,6 +379,7 @@ while 1 {
 set violations [detailed_route_num_drvs]
 set faults [check_wiring]
 if {$fault eq "wiring"} { incr faults }
+if {$fault eq "router"} { incr violations }
 puts "eco: $violations router violations and $faults wiring faults after $tries calls"
 
 # Compare every cell with the base: the same cells, masters, places and orientations
@@ -363,12 +396,15 @@ set count [llength [$block getInsts]]
 if {$count != [dict size $base_cells]} { lappend changed "[dict size $base_cells] cells in the base, $count now" }
 puts "eco: [llength $changed] cells added, removed, moved, resized or turned [lrange $changed 0 4]"
 
-# Check that the flip-flop kept its clock and chain
-set chain_now {}
-foreach pin {CLK SE SI QN} {
-  lappend chain_now $pin [[[$flop_inst findITerm $pin] getNet] getName]
+# Check that the flip-flops kept their clock and chain
+set chain_kept 1
+dict for {name flop} $flop_insts {
+  set chain_now {}
+  foreach pin {CLK SE SI QN} {
+    lappend chain_now $pin [[[[lindex $flop 0] findITerm $pin] getNet] getName]
+  }
+  if {$chain_now ne [lindex $flop 5]} { set chain_kept 0 }
 }
-set chain_kept [expr {$chain_now eq $flop_chain}]
 
 # Write the routed block before any extraction, which drops the router's patches
 write_db $layout_dir/10_final.odb
@@ -387,19 +423,23 @@ foreach entry $endpoints base $base_slacks {
     [lindex $now 1] ps (FF)"
   lappend misses {*}$now
 }
-set flop_slacks [slacks -to [get_pins [db_name [$flop_inst getName]]/$flop_pin] $timing]
-puts $summary "endpoint_setup_ss_hold_ff [$flop_inst getName]/$flop_pin - - $flop_slacks"
-puts "eco: [$flop_inst getName]/$flop_pin setup [lindex $flop_slacks 0] ps (SS), hold [lindex $flop_slacks 1] ps (FF)"
-lappend misses {*}$flop_slacks
+dict for {name flop} $flop_insts {
+  set inst [lindex $flop 0]
+  set flop_slacks [slacks -to [get_pins [db_name [$inst getName]]/D] $timing]
+  puts $summary "endpoint_setup_ss_hold_ff [$inst getName]/D - - $flop_slacks"
+  puts "eco: [$inst getName]/D setup [lindex $flop_slacks 0] ps (SS), hold [lindex $flop_slacks 1] ps (FF)"
+  lappend misses {*}$flop_slacks
+  set net_name [plain_name [[[$inst findITerm QN] getNet] getName]]
+  set net_slacks [slacks -through [get_nets $net_name] $timing]
+  puts $summary "net_setup_ss_hold_ff $net_name $net_slacks"
+  lappend misses {*}$net_slacks
+}
 foreach gate $gates {
   set net_name eco_[lindex $gate 1]
   set net_slacks [slacks -through [get_nets $net_name] $timing]
   puts $summary "net_setup_ss_hold_ff $net_name $net_slacks"
   lappend misses {*}$net_slacks
 }
-set net_slacks [slacks -through [get_nets [plain_name [$mask_net getName]]] $timing]
-puts $summary "net_setup_ss_hold_ff [plain_name [$mask_net getName]] $net_slacks"
-lappend misses {*}$net_slacks
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
 with_output_to_variable setup {report_worst_slack -max -digits 2}
 with_output_to_variable hold {report_worst_slack -min -digits 2}
@@ -408,8 +448,10 @@ regexp {worst slack min (\S+)} $hold -> hold
 lappend misses $setup $hold
 set misses [lsearch -all -inline -not -regexp $misses {^[0-9.]+$}]
 
-puts $summary "flop [$flop_inst getName] $flop_group"
-puts $summary "spares_taken [expr {[llength $gate_cells] + 1}]"
+dict for {name flop} $flop_insts {
+  puts $summary "flop $name [[lindex $flop 0] getName] [lindex $flop 1]"
+}
+puts $summary "spares_taken [expr {[llength $gate_cells] + [dict size $flop_insts]}]"
 puts $summary "nets_routed [llength $touched]"
 puts $summary "route_calls $tries"
 puts $summary "router_violations $violations"

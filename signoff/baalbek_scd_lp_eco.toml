@@ -75,10 +75,10 @@ release = true
 
 [[fault]]
 name = "floorplan_chain_pin_unpaired"
-build = "python3 tests/faults/unpair_chain_pin.py build/lp_eco/layout/baalbek_scd.place.def"
-command = "python3 scripts/check_floorplan.py build/lp_eco/layout/baalbek_scd.place.def --start build/lp_eco/layout/3_scan.def --chains build/lp_eco/layout/scan_chains.tsv --outline-start build/layout/3_scan.def"
+build = "python3 tests/faults/unpair_chain_pin.py build/lp_eco/layout/baalbek_scd.def"
+command = "python3 scripts/check_floorplan.py build/lp_eco/layout/baalbek_scd.def --start build/lp_spare/layout/3_scan.def --chains build/lp_eco/layout/scan_chains.tsv --outline-start build/layout/3_scan.def"
 says = "1 not, such as res_in_data[7]"
-needs = ["build/lp_eco/layout/baalbek_scd.place.def", "build/lp_eco/layout/3_scan.def", "build/lp_eco/layout/scan_chains.tsv", "build/layout/3_scan.def"]
+needs = ["build/lp_eco/layout/baalbek_scd.def", "build/lp_spare/layout/3_scan.def", "build/lp_eco/layout/scan_chains.tsv", "build/layout/3_scan.def"]
 release = true
 
 [[fault]]

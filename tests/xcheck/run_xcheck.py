@@ -235,7 +235,7 @@ def judge_rtl(registers, values):
     return unknown, missing, counts
 
 
-def judge_netlist(registers, values, netlist_flops):
+def judge_netlist(registers, values, netlist_flops, renamed=None):
     # The RTL's reset registers keep their names in the netlist as NAME[BIT]$_TYPE_, and a
     # flop's QN is its register's inverse, which is as unknown as the register.
     reset_bits = {}
@@ -252,6 +252,8 @@ def judge_netlist(registers, values, netlist_flops):
     for flop in netlist_flops:
         match = FLOP_NAME.match(flop)
         key = (match.group(1), int(match.group(2))) if match and match.group(1) else (match.group(3) if match else flop, 0)
+        if renamed and flop in renamed:
+            key = renamed[flop]
         value = values.get(f"{SCOPE}.{flop}.QN", (None,))[0]
         if key in reset_bits:
             label = reset_bits[key]
@@ -279,6 +281,12 @@ def netlist_flop_names(netlist):
             if match and "$_" in match.group(1):
                 names.append(match.group(1))
     return names
+
+
+def netlist_flop_present(netlist, name):
+    flop = re.compile(r"^\s*(?:S?DFF|SDF)\w+_ASAP7_75t_S?L\s+\\?(\S+)\s")
+    with open(netlist) as handle:
+        return any((match := flop.match(line)) and match.group(1) == name for line in handle)
 
 
 def edit_copy(files, edit, out):
@@ -337,7 +345,16 @@ def main():
     parser.add_argument("--edit", help="FILE::OLD::NEW: check a copy of the RTL with one text replaced")
     parser.add_argument("--rtl", default="rtl", help="folder that holds the RTL in place of rtl/, such as a patched copy")
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--renamed", action="append", default=[], metavar="FLOP=REGISTER",
+                        help="a netlist flop that holds an RTL register under another name, such as a used spare")
     args = parser.parse_args()
+    renamed = {}
+    for entry in args.renamed:
+        flop, _, register = entry.partition("=")
+        match = re.match(r"^(.*)\[(\d+)\]$", register)
+        if not flop or not register:
+            fail(f"--renamed {entry} is not FLOP=REGISTER")
+        renamed[flop] = (match.group(1), int(match.group(2))) if match else (register, 0)
 
     out = args.out
     if os.path.isdir(out):
@@ -364,6 +381,11 @@ def main():
     if args.netlist:
         sources = [cells] + models + [args.netlist, BENCH]
         netlist_flops = netlist_flop_names(args.netlist)
+        for flop in renamed:
+            if not netlist_flop_present(args.netlist, flop):
+                fail(f"no flop {flop} in {args.netlist}")
+            netlist_flops.append(flop)
+            print(f"xcheck: {flop} holds {renamed[flop][0]}[{renamed[flop][1]}]")
         print(f"xcheck: {len(netlist_flops)} flops in {args.netlist}")
         subject = args.netlist
     else:
@@ -392,7 +414,7 @@ def main():
         failures += bool(closed)
         values = snapshots[1]
         if args.netlist:
-            unknown, missing, counts = judge_netlist(registers, values, netlist_flops)
+            unknown, missing, counts = judge_netlist(registers, values, netlist_flops, renamed)
         else:
             unknown, missing, counts = judge_rtl(registers, values)
         print(f"xcheck: {counts['reset']} reset register bits checked after reset, {counts['gated']} of them gated, "
