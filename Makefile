@@ -311,7 +311,7 @@ signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff lp
 	  lp_spare-chain-mixed-broken lp_spare-check-unloaded lp_spare-check-spares lp_spare-check-spares-broken \
 	  lp_spare-gate-distance spare-budget
 	$(MAKE) -k lp_eco-checks lp_eco-checks-broken lp_eco-chain-timing lp_eco-chain-mixed lp_eco-chain-mixed-broken \
-	  lp_eco-check-unloaded lp_eco-check-spares lp_eco-check-spares-broken
+	  lp_eco-check-unloaded lp_eco-check-unloaded-broken lp_eco-check-spares lp_eco-check-spares-broken
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_eco
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_lp
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_lp_spare
@@ -345,7 +345,7 @@ ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-
   check-unloaded check-unloaded-broken eco-signoff-function eco-layout eco-check-floorplan eco-equiv \
   eco-equiv-broken eco-check-unloaded g1550-signoff-function g1550-signoff-early framecnt-periods \
   framecnt-periods-broken lp_spare-signoff-function lp_spare-signoff-early lp-lockstep lp-lockstep-broken \
-  lp-gate-checks lp-gate-checks-broken lp_spare-check-spares-placed
+  lp-gate-checks lp-gate-checks-broken lp_spare-check-spares-placed lp_eco-signoff-function
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS) $(BUILD)/eco

@@ -2261,3 +2261,20 @@ Checks of the change
 * The project's floorplan, M7, clock, SLVT, LEF, Liberty and chain checks, the
   unloaded-output check and the spare check, which read the stage's own
   connection record (``make lp_eco-checks``, ``make lp_eco-check-spares``).
+
+The checks know which spares the change takes from the stage's own connection
+record (``build/lp_eco/reports/eco_connections.tsv``), not from a list kept by
+hand. ``make lp_eco-check-spares`` runs the pattern check with ``--used`` on
+that record. Every spare that the record names must be connected exactly as the
+record lists, pin by pin. Every other spare must be as release 1.4 placed it:
+its inputs on its group's tie net, its output on no net, and a flip-flop's QN
+driving only the next stage of its chain. The check fails on a record line that
+the DEF does not show, on a spare connected outside the record, and on a record
+that cannot be read (``make lp_eco-check-spares-broken`` connects
+``spare_ct5_1_nand2_0`` outside the record, and runs the check on the change's
+block without its record). For the unloaded-output check,
+``scripts/spare_outputs.py --used`` leaves the gates that the record takes out
+of the listing of spare outputs, and ``make lp_eco-check-unloaded`` matches
+each of the other 1,051 exactly once on the routed netlist. The three moved
+pins leave no existing cell without a load, so the 27 allowed outputs are
+release 1.4's.

@@ -257,3 +257,5 @@ lp_eco-chain-mixed: $(LP_ECO_CHAIN_INPUTS)
 lp_eco-chain-mixed-broken: $(LP_ECO_CHAIN_INPUTS)
 	$(MAKE) chain-timing-broken $(call mixed_chain_args,$(LP_SPARE),$(LP_ECO)) \
 	  CHAIN_OUT=$(LP_ECO_CHAIN_MIXED)/lp_spare_lp_eco CHAIN_BROKEN_OFFSET=$(LP_SPARE_CHAIN_MIXED_BROKEN_OFFSET)
+
+include lp_eco/checks.mk

@@ -59,6 +59,33 @@ class Pattern:
         return cells
 
 
+RECORD_HEADER = ['cell', 'master', 'group', 'pin', 'net']
+
+
+def read_record(path):
+    """Connections of a metal-only change: (line, cell, master, group, pin, net) for each pin."""
+    entries = []
+    seen = set()
+    with open(path) as handle:
+        for line_number, line in enumerate(handle, start=1):
+            fields = line.rstrip('\n').split('\t')
+            if line_number == 1:
+                if fields != RECORD_HEADER:
+                    raise ValueError(f'{path}:1: expected the header {" ".join(RECORD_HEADER)}')
+                continue
+            if len(fields) != 5 or not all(fields[index] for index in (0, 1, 3, 4)) or \
+                    any(field != ''.join(field.split()) for field in fields):
+                raise ValueError(f'{path}:{line_number}: cannot read "{line.strip()}"')
+            cell, master, group, pin, net = fields
+            if (cell, pin) in seen:
+                raise ValueError(f'{path}:{line_number}: {cell}/{pin} is given twice')
+            seen.add((cell, pin))
+            entries.append((line_number, cell, master, group, pin, net))
+    if not any(group for _, _, _, group, _, _ in entries):
+        raise ValueError(f'{path} names no spare cell')
+    return entries
+
+
 def read_rows(path):
     """The standard-cell rows of a DEF as (x0, y, x1) in um."""
     units = None
@@ -226,8 +253,9 @@ def check_spacing(report, centres, rows, keepouts, limit, step, cover):
                  f'({x:.2f}, {y:.2f}) with {group} nearest ({samples} sites sampled every {step} um)')
 
 
-def check_ties(report, pattern, layout, lef, present):
-    """Every spare input on its own group's tie net, driven by its own tie cell."""
+def check_ties(report, pattern, layout, lef, present, used):
+    """Every spare input on its own group's tie net, driven by its own tie cell, but for
+    the pins that the change's record takes off it."""
     for group in pattern.groups:
         name = group[0]
         cells = [cell for cell in pattern.cells(group) if cell in present]
@@ -240,6 +268,7 @@ def check_ties(report, pattern, layout, lef, present):
         drivers = [(comp, pin) for comp, pin in connections if comp != 'PIN' and
                    lef.directions.get(layout.components.get(comp, ('',))[0], {}).get(pin) == 'OUTPUT']
         loose = []
+        taken = 0
         for cell in cells:
             if cell == tie_cell:
                 continue
@@ -247,6 +276,9 @@ def check_ties(report, pattern, layout, lef, present):
             flop = master.startswith('SDF')
             for pin, direction in lef.directions[master].items():
                 if direction != 'INPUT' or (flop and pin in FLOP_PINS):
+                    continue
+                if pin in used.get(cell, {}):
+                    taken += 1
                     continue
                 net = layout.pin_nets.get((cell, pin))
                 if net != tie_net:
@@ -256,7 +288,7 @@ def check_ties(report, pattern, layout, lef, present):
         rows = {layout.components[cell][1][1] for cell in cells if cell != tie_cell and layout.components[cell][1]}
         report.check(drivers == [(tie_cell, 'L')] and not loose and not foreign and tie_row in rows,
                      f'group {name}: {len(connections) - 1} inputs tied to {tie_net}, driven by {tie_cell} '
-                     f'in the group\'s row' +
+                     f'in the group\'s row' + (f', {taken} taken off by the record' if taken else '') +
                      (f'; driven by {", ".join(c + "/" + p for c, p in drivers) or "nothing"}'
                       if drivers != [(tie_cell, 'L')] else '') +
                      (f'; {len(loose)} inputs not tied, such as {loose[0]}' if loose else '') +
@@ -264,25 +296,82 @@ def check_ties(report, pattern, layout, lef, present):
                      ('' if tie_row in rows else '; the tie cell stands apart'))
 
 
-def check_outputs(report, layout, lef, present, tie_master, allow_used):
-    """Gate outputs unconnected, or named where a change has taken them into use."""
-    used = []
-    for cell, master in sorted(present.items()):
-        if master == tie_master or master.startswith('SDF'):
-            continue
-        for pin, direction in lef.directions[master].items():
-            if direction != 'OUTPUT':
+def check_record(report, pattern, layout, lef, record):
+    """Every pin of the record on the net that it gives, and each spare of it in its own
+    group. Returns the recorded pins of the spares, and every recorded pin."""
+    spares = {}
+    for group in pattern.groups:
+        for cell, master in pattern.cells(group).items():
+            spares[cell] = (group[0], master)
+    used = {}
+    lines = {}
+    for line_number, cell, master, group, pin, net in record:
+        lines.setdefault(cell, []).append((line_number, master, group, pin, net))
+    for cell, entries in lines.items():
+        found = []
+        component = layout.components.get(cell)
+        for line_number, master, group, pin, net in entries:
+            if group and spares.get(cell, (None,))[0] != group:
+                found.append(f'line {line_number} gives group {group}, which has no spare {cell}')
+            elif group and spares[cell][1] != master:
+                found.append(f'line {line_number} gives {master}, the pattern {spares[cell][1]}')
+            elif not group and cell in spares:
+                found.append(f'line {line_number} gives no group for a spare of {spares[cell][0]}')
+            if component is None:
+                found.append(f'line {line_number}: no such cell in the DEF')
                 continue
-            net = layout.pin_nets.get((cell, pin))
-            if net and len(layout.nets[net]) > 1:
-                used.append(f'{cell}/{pin} drives {net}')
-    for line in used if allow_used else []:
-        print(f'check_spares: note  {line}')
-    gates = sum(1 for master in present.values() if master != tie_master and not master.startswith('SDF'))
-    report.check(allow_used or not used,
-                 f'{gates} spare gates, {len(used)} with a connected output' +
-                 (f', such as {used[0]}' if used and not allow_used else '') +
-                 (' (allowed)' if allow_used and used else ''))
+            if component[0] != master:
+                found.append(f'line {line_number}: {component[0]} in the DEF, not {master}')
+            elif pin not in lef.directions[master]:
+                found.append(f'line {line_number}: {master} has no pin {pin}')
+            else:
+                actual = layout.pin_nets.get((cell, pin))
+                if actual != net:
+                    found.append(f'line {line_number}: {pin} on {actual or "no net"} in the DEF, not {net}')
+            if group:
+                used.setdefault(cell, {})[pin] = net
+        kind = f'spare of {entries[0][2]}' if entries[0][2] else 'existing cell'
+        pins = ' '.join(f'{pin}={net}' for _, _, _, pin, net in entries)
+        report.check(not found, f'recorded {cell} ({kind}): {pins}' + (f'; {"; ".join(found)}' if found else ''))
+    return used, {(cell, pin) for _, cell, _, _, pin, _ in record}
+
+
+def check_unrecorded(report, pattern, layout, lef, present, used, recorded):
+    """Every spare that the record does not take as placed: inputs on the group's tie net,
+    gate outputs on no net, and a flop's QN on its chain alone."""
+    gates = flops = connected = 0
+    for group in pattern.groups:
+        tie_net = f'spare_{group[0]}_tie'
+        for cell in pattern.cells(group):
+            master = present.get(cell)
+            if master is None or master == pattern.tie[0]:
+                continue
+            flop = master.startswith('SDF')
+            flops += flop
+            gates += not flop
+            listed = used.get(cell, {})
+            found = []
+            for pin, direction in sorted(lef.directions[master].items()):
+                net = layout.pin_nets.get((cell, pin))
+                if direction == 'INPUT' and pin not in listed and not (flop and pin in FLOP_PINS):
+                    if net != tie_net:
+                        found.append(f'{pin} on {net or "no net"}')
+                elif direction == 'OUTPUT' and flop:
+                    # The chain's next stage is the one load of QN, beside the pins that the
+                    # record puts on it when the flop itself is recorded
+                    loads = [load for load in layout.nets.get(net, []) if load != (cell, pin) and
+                             not (listed and load in recorded)]
+                    if len(loads) != 1:
+                        found.append(f'{pin} drives {len(loads)} pins of {net or "no net"} besides the record, '
+                                     f'where its chain takes one')
+                elif direction == 'OUTPUT' and pin not in listed and net is not None:
+                    found.append(f'{pin} on {net}')
+            if found:
+                connected += not listed
+                what = 'beyond the record' if listed else 'but not in the record'
+                report.check(False, f'{cell} connected {what}: {", ".join(found)}')
+    report.check(not connected, f'{gates} spare gates and {flops} flops: {len(used)} taken as the record gives, '
+                 f'{connected} connected outside it')
 
 
 def check_flops(report, layout, drivers, present, chain_file, clock, scan_enable):
@@ -328,8 +417,8 @@ def main():
     parser.add_argument('--grid', type=float, default=0.108, help='sampling step along a row in um')
     parser.add_argument('--clock', default='clk')
     parser.add_argument('--scan-enable', default='scan_en')
-    parser.add_argument('--allow-used', action='store_true',
-                        help='name spare outputs that drive a net instead of failing on them')
+    parser.add_argument('--used', help='connection record of a metal-only change, whose spares may be connected '
+                        'as it lists')
     args = parser.parse_args()
     report = Report('check_spares')
     try:
@@ -358,9 +447,16 @@ def main():
         limit = args.max_distance if args.max_distance is not None else pattern.spacing
         check_spacing(report, centres, rows, keepouts, limit, args.grid, pattern.cover)
 
-        # Ties, outputs and flops
-        check_ties(report, pattern, layout, lef, present)
-        check_outputs(report, layout, lef, present, pattern.tie[0], args.allow_used)
+        # Spares that a change has taken
+        used, recorded = {}, set()
+        if args.used:
+            record = read_record(args.used)
+            print(f'check_spares: {args.used} gives {len(record)} connections')
+            used, recorded = check_record(report, pattern, layout, lef, record)
+
+        # Ties, connections and flops
+        check_ties(report, pattern, layout, lef, present, used)
+        check_unrecorded(report, pattern, layout, lef, present, used, recorded)
         flops = check_flops(report, layout, drivers, present, args.chains, args.clock, args.scan_enable)
 
         # Count the spares against the standard cells
