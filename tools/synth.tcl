@@ -48,6 +48,15 @@ if {[info exists ::env(LANES)]} {
 link_design baalbek_scd
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
 
+# Stop on a grade that this tree's table lacks, or on constraints without clk. read_sdc
+# takes a line that fails as a warning (SDC-002), and synthesis would go on unclocked.
+if {[catch {source $root/constraints/grades.tcl} message]} {
+  error "synth: stopped before synthesis, $root/constraints/grades.tcl: $message"
+}
+if {[llength [get_clocks -quiet clk]] == 0} {
+  error "synth: stopped before synthesis, $root/constraints/func.sdc creates no clock clk"
+}
+
 # Build
 synthesize -stages $stages_dir
 write_netlist -flat -paths $netlist_file
