@@ -5,6 +5,7 @@ include tests/verif.mk
 include tests/stripe/stripe.mk
 include tests/proofs/proofs.mk
 include tests/chain/chain.mk
+include tests/grade/grade.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -302,7 +303,8 @@ signoff-early: $(LAYOUT)/6_place.odb $(MACRO_VIEWS)
 signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff lp_eco-handoff $(MACRO_VIEWS)
 	$(MAKE) check-released
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-runs
-	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty check-unloaded verif
+	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty check-unloaded verif \
+	  grade-stop-broken
 	$(MAKE) -k eco-checks eco-check-unloaded eco-chain-timing chain-timing
 	$(MAKE) -k g1550-checks g1550-chain-timing framecnt-periods framecnt-periods-broken g1550-check-unloaded
 	$(MAKE) -k lp-signoff-function lp-signoff-early lp-checks lp-checks-broken lp-chain-timing lp-chain-mixed \
@@ -345,7 +347,8 @@ ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-
   check-unloaded check-unloaded-broken eco-signoff-function eco-layout eco-check-floorplan eco-equiv \
   eco-equiv-broken eco-check-unloaded g1550-signoff-function g1550-signoff-early framecnt-periods \
   framecnt-periods-broken lp_spare-signoff-function lp_spare-signoff-early lp-lockstep lp-lockstep-broken \
-  lp-gate-checks lp-gate-checks-broken lp_spare-check-spares-placed lp_eco-signoff-function
+  lp-gate-checks lp-gate-checks-broken lp_spare-check-spares-placed lp_eco-signoff-function \
+  grade-stop-broken
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS) $(BUILD)/eco

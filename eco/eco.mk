@@ -6,7 +6,7 @@ ECO_SYNTH := $(ECO)/synth
 ECO_LAYOUT := $(ECO)/layout
 ECO_REPORTS := $(ECO)/reports
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(RTL) $(sort $(wildcard tb/*)) tools/synth.tcl $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+ECO_COPIED := $(shell find rtl tb constraints -type f | sort) tools/synth.tcl
 ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN).v
 
 .PHONY: eco-src eco-synth eco-diff

@@ -98,3 +98,26 @@ proc report_slvt_share {stage} {
   puts $channel $line
   close $channel
 }
+
+# Stop a stage whose constraints create no clock clk. read_sdc only warns where a line
+# names a missing clock, so the stage would go on unclocked. A mode of read_sdc -mode is
+# checked in that mode, since get_clocks sees the current mode alone, and the mode and
+# scene of commands are put back.
+proc check_clock_created {command code result operation} {
+  set file [lindex $command end]
+  set mode_at [lsearch -exact $command -mode]
+  set mode [sta::cmd_mode_name]
+  set scene [sta::cmd_scene]
+  if {$mode_at >= 0 && [lindex $command $mode_at+1] ne $mode} {
+    set_mode [lindex $command $mode_at+1]
+    set clocks [get_clocks -quiet clk]
+    set_mode $mode
+    sta::set_cmd_scene $scene
+  } else {
+    set clocks [get_clocks -quiet clk]
+  }
+  if {[llength $clocks] == 0} {
+    error "load: stopped, $file creates no clock clk[expr {$code ? " ($result)" : ""}]"
+  }
+}
+trace add execution read_sdc leave check_clock_created

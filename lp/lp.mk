@@ -21,7 +21,7 @@ lp_EQUIV_BROKEN_RTL = rtl
 
 # Copy release 1.1's patched tree and apply every patch of lp/ in name order
 $(STAMPS)/lp_src.sha: FORCE
-	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) $(LP_PATCHES) eco/eco.mk)
+	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) $(LP_PATCHES) eco/eco.mk lp/lp.mk)
 
 $(LP_SRC)/.patched: $(STAMPS)/lp_src.sha $(ECO_SRC)/.patched
 	rm -rf $(LP_SRC)

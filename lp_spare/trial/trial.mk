@@ -23,8 +23,12 @@ $(TRIAL)/%: LOGS = $(TRIAL)/logs
 .PHONY: trial-src trial-synth trial-plan trial-layout trial-gds trial-equiv trial-equiv-broken \
   trial-signoff-frozen trial
 
-# Copy the lp source tree and apply the patch
-$(TRIAL_SRC)/.patched: $(LP_SRC)/.patched $(TRIAL_PATCH)
+# Copy the lp source tree and apply the patch. The copy is made again when the content of
+# the tree or of the patch changes, and not when the lp tree is only copied anew.
+$(STAMPS)/trial_src.sha: $(LP_SRC)/.patched FORCE
+	$(call stamp,$$(find $(LP_SRC) -type f ! -name .patched | sort) $(TRIAL_PATCH) lp_spare/trial/trial.mk)
+
+$(TRIAL_SRC)/.patched: $(STAMPS)/trial_src.sha
 	rm -rf $(TRIAL_SRC)
 	mkdir -p $(TRIAL)
 	cp -r $(LP_SRC) $(TRIAL_SRC)
