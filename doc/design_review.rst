@@ -15,9 +15,12 @@ revision) against the requirements, before its RTL was taken into a layout.
 Rows S1 to S26 come from a review of the plan's section Spare cells against
 the requirements, made on the plan alone once release 1.4's layout was in
 sign-off, so the rows that need the base layers changed stay open for a later
-base. Every fix is part of the specification, that is the plan, the interface
-document and the integration notes. The last column names what covers each
-case. Sign-off figures are from the whole run named in runs/README.rst.
+base. Rows M1 on come from a review of the plan's section Error mask in metal
+only against the requirements, made on the plan alone before the change's
+sign-off. Every fix is part of the specification, that is the plan, the
+interface document and the integration notes. The last column names what
+covers each case. Sign-off figures are from the whole run named in
+runs/README.rst.
 
 .. list-table::
    :header-rows: 1
@@ -659,3 +662,171 @@ case. Sign-off figures are from the whole run named in runs/README.rst.
        controller anywhere in its lane's band. Release 1.3's figures are those
        of the README and ``runs/lp.rst``.
      - ``doc/plan.rst``, section Spare cells
+   * - M1
+     - ``stat_err`` as first planned was the AND of the sticky error and the
+       mask's ``QN``, and it could pulse on two edges where its inputs move in
+       opposite directions while the output stays 0: an error recorded on the
+       edge of a write that sets the mask, and the first reset edge of the
+       ``clk`` domain with the mask and the sticky error both at 1. The second
+       broke "0 while it is in reset", and a synchronizer downstream could catch
+       either pulse as a spurious level interrupt. It also broke the plan's rule
+       that output ports come straight from a register.
+     - medium
+     - Fixed before sign-off: ``stat_err`` comes from an output register of its
+       own (``error_output_n``), the SDFHx1 of ``ct3_1`` with D = ~(sticky next
+       & ~mask next) from a NAND2xp5 of ``ct3_1``, its ``QN`` on the port
+       buffer. The AND2 stays on its tie. The port changes only on ``clk``
+       edges, equals the AND after every edge and is 0 from the first reset
+       edge. The interface's Status outputs and Error mask sections say so.
+     - ``make lp_eco-equiv`` (the port from the output register), sign-off's
+       ``clocks`` check of the change (port registers within their skew) and
+       ``make lp_eco-xcheck`` (``stat_err`` known and 0 in reset)
+   * - M2
+     - The change moves the ``clk`` to ``stat_err`` arc, beyond the 10 ps
+       tolerance of release 1.4's Liberty models, and its new flip-flops are
+       port registers that the 30 ps clocking rule must hold. The plan's first
+       text reissued no models and charged the setup uncertainty to the port
+       path.
+     - medium
+     - The change's models at SS, TT and FF are written from its routed block,
+       compared with its own timing and handed over in ``handoff/lp_eco``. The
+       port now starts at the output register beside its buffer (+198.04 ps at
+       SS against +148.59 ps in release 1.4). Sign-off's clocks check counts
+       every register on a port path of the change.
+     - ``make lp_eco-check-liberty``, sign-off's ``rebuilt`` and ``clocks``
+       checks of the change
+   * - M3
+     - The plan named no case of the patched bench: a bit 1 write in the first
+       access after each reset, each reset at its minimum length in each cycle
+       of a mask-setting write, an error on the edge that takes a set and a
+       clear, an ``ERRCNT`` write while masked, and the read-back of bit 1 beside
+       bits 0 and 8 to 11.
+     - medium
+     - The patch over release 1.1's bench (``lp_eco/tb.patch``) adds the mask
+       to the bench's register model, checks ``stat_err`` on every ``clk`` edge
+       of every test, and adds ``+test=errmask`` with each of these cases. The
+       edge that takes a write is not visible at the ports, so the bench takes
+       the exact edge where the specification fixes it and the window
+       otherwise, and the coinciding error is a sweep of the error against the
+       write. Mutants of the new logic are sign-off's own draw.
+     - the patched bench (sign-off's ``bench`` and ``gatesim`` on the change);
+       ``+test=errmask`` fails on the revision's RTL at the first mask write
+   * - M4
+     - The interface said that ``stat_err`` follows the mask zero ``clk``
+       edges after the write completes, because the edge that takes the write
+       is no later than the last ``clk`` edge before ``apb_pready`` is sampled
+       at 1. That bound lets the edge fall just before the completion, so the
+       reason did not carry the claim.
+     - low
+     - The interface now gives the reason: ``stat_err`` follows the new mask
+       from the edge that takes the write, and the acknowledge then crosses
+       back through its two-stage synchronizer, so that edge comes at least one
+       ``apb_clk`` period before the completion.
+     - the patched bench, ``+test=errmask`` (``stat_err`` changes on the exact
+       edge where that edge is known, and within the window otherwise)
+   * - M5
+     - The change's checks named sign-off's bench and ``frozen`` table but not
+       the rest of its sign-off run, the unloaded-output check, whose listing
+       fails on a used spare until it drops it (row S20), or ``make
+       spare-budget``, so "What the base keeps" rests on counts.
+     - low
+     - The plan's list names the change's whole sign-off run, the spare check
+       and the unloaded-output check, both of which read the stage's connection
+       record. ``make spare-budget`` runs on release 1.4 in ``make signoff``, not
+       on the change's block, so the budgets of changes 1, 3, 4 and 5 after the
+       change rest on the counts of free cells and are open.
+     - ``make lp_eco-check-spares``, ``make lp_eco-check-unloaded``; the spare
+       budget after the change is open
+   * - M6
+     - A ``CTRL`` write of bit 1 in the first cycle after the ``clk`` domain's
+       reset ends. The APB side sees that reset up to the eighth ``apb_clk``
+       edge after ``rst_n`` rises and ends accesses at once, and the ``clk``
+       side ignores a request until it has seen it low, so no write is pending
+       on the first edges. Even there, D = ~rst & (write_enable ? data : mask)
+       loads the written bit with ``rst`` at 0, on the edge that loads the
+       enable and the instance. After ``apb_rst_n`` the write crosses as any
+       other and the mask keeps its value.
+     - none
+     - None needed.
+     - the patched bench, ``+test=errmask`` (a ``CTRL`` write with bit 1 in
+       the first allowed access after ``rst_n`` alone and after both resets)
+   * - M7
+     - A reset during a ``CTRL`` write that sets the mask. With ``rst_n`` the
+       write ends with ``apb_pslverr`` or completes first. If the ``clk`` side
+       took it on the two or three edges before ``rst`` asserts, the mask holds
+       ``stat_err`` at 0 for those cycles and the NOR2 on ``rst`` then clears
+       it with the sticky error, so nothing of the write is left after the
+       reset. With ``apb_rst_n`` alone the mask, the enable and the instance
+       load from one condition on one edge, entirely or not at all. Both resets
+       act as ``rst_n``. The flip-flop is on the free clock, so no gate delays
+       its reset.
+     - none
+     - None needed. The output register is set on the first reset edge (row
+       M1).
+     - ``make lp_eco-equiv`` (the reset term of D); the patched bench,
+       ``+test=errmask`` (each reset and both in every cycle of a
+       mask-setting write, 111 resets)
+   * - M8
+     - A frame error on the edge of a mask write. Setting the mask, the output
+       register loads 0 from both next values and ``stat_err`` is 0 after the
+       edge. Clearing it, the output register loads 1 and ``stat_err`` rises on
+       that edge.
+       The error is counted in both cases. An ``ERRCNT`` write while masked
+       clears the sticky error under a steady ``QN`` of 0, so ``stat_err``
+       stays 0 without a pulse, ``STATUS`` bit 2 reads 0 and clearing the mask
+       later leaves ``stat_err`` at 0.
+     - none
+     - None needed.
+     - ``make lp_eco-equiv``; the patched bench, ``+test=errmask`` (an error
+       from two edges before to two edges after a write that sets or clears the
+       mask, 10 trials, ``ERRCNT`` and ``STATUS`` bit 2 after each)
+   * - M9
+     - The mask and the output register in scan. In shift their ``QN`` still
+       drive the next SI of chain 14 and only gain load, and the new gates reach
+       only D pins that shift does not select. ``stat_err`` follows the shifted
+       output register, as the other status outputs follow theirs. A capture
+       edge loads the functional D from the shifted state, and after scan the
+       first edge with ``rst`` at 1 clears the mask and sets the output
+       register. The power-up X of both reaches only logic that the same edge
+       overwrites, so ``stat_err`` is known after reset.
+     - none
+     - None needed.
+     - ``make lp_eco-scan-sim``, ``make lp_eco-xcheck``, ``make lp_eco-equiv``
+       (capture loads the functional D)
+   * - M10
+     - The crossing. The mask's D reads ``access_pending``, ``access_write``,
+       the inverted select and ``access_data[1]``, all ``clk`` registers loaded
+       under the request handshake, and the mask reaches the bus side only
+       through ``response_data[1]``, which still loads only while an access is
+       pending and so holds while the acknowledge is high. The change adds no
+       endpoint or source of the crossing, so the premise of row S12 does not
+       arise.
+     - none
+     - None needed.
+     - sign-off's ``crossings`` check on the change
+   * - M11
+     - The D side that row S11 left open. The write enable, built in
+       ``ct4_1`` (about 29 um from the mask flip-flop), meets the mask's D with
+       +144.30 ps at SS, and the output register's D keeps +119.89 ps. The
+       shortest paths, from the mask's own ``QN`` through the AO22, keep
+       +45.25 ps at FF without new cells. The first try's load on
+       ``u_config._03548_`` broke three ``CTRL`` and ``STATUS`` reads by up to
+       115.6 ps, and the BUFx4f beside the driver and the check of every path
+       close that.
+     - none
+     - None needed.
+     - the stage's path checks (``make lp_eco-route``), ``make
+       lp_eco-stage-broken``
+   * - M12
+     - The read-back. With B1 = held & ~pending and B2 = pending &
+       ~(~access_write & ctrl_select & mask), the OAI22 loads the old read
+       value ORed with ~access_write & ctrl_select & mask while an access is
+       pending and holds the register otherwise. Every other address and every write
+       load as before, and the register still changes only while an access is
+       pending. Bits 0 and 8 to 11 share only the inverted select, the block's
+       worst path stays at +22.18 ps, and the read-back keeps +87.48 ps at SS
+       and +51.21 ps at FF.
+     - none
+     - None needed.
+     - ``make lp_eco-equiv`` and ``make lp_eco-equiv-broken``; the stage's
+       path checks (``make lp_eco-route``)

@@ -69,7 +69,8 @@
       "+test=reset_handshake +seed=6",
       "+test=random_start +start=together +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=random_start +start=separate +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=framecnt +seed=9"
+      "+test=framecnt +seed=9",
+      "+test=errmask +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/plan.rst",
