@@ -21,3 +21,7 @@ EQUIV_REF_CMD = $(GATESYN) ref --top baalbek_scd $(addprefix --lib ,$(EQUIV_LIBS
 EQUIV_CHECK_CMD = $(EQCHECK) --config
 EQUIV_JOB = tools/eqcheck/job.yaml.in
 EQUIV_BUDGET_S = 1800
+
+# The same job without the synthesis stages as hints, for a netlist that a metal-only change
+# made from another synthesis run, whose stages mislead the search (release 1.5)
+EQUIV_JOB_UNHINTED = tools/eqcheck/job_unhinted.yaml.in
