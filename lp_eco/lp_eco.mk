@@ -130,7 +130,6 @@ lp_eco-routed-netlist: $(LP_ECO_ROUTED_NETLIST)
 LP_ECO_FLOPS := $(LP_ECO_REPORTS)/eco_flops.tsv
 lp_eco_renamed = $$(awk -F'\t' 'NR > 1 { printf " --renamed %s=%s", $$1, $$2 }' $(LP_ECO_FLOPS))
 lp_eco_flop = $$(awk -F'\t' 'NR == 2 { print $$1 }' $(LP_ECO_FLOPS))
-lp_eco_rename = $$(awk -F'\t' 'NR > 1 { printf " --rename %s=%s", $$1, $$2 }' $(LP_ECO_FLOPS))
 
 .PHONY: lp_eco-verif lp_eco-scan-sim lp_eco-scan-sim-broken lp_eco-xcheck lp_eco-xcheck-broken lp_eco-equiv \
   lp_eco-equiv-broken
@@ -163,11 +162,10 @@ lp_eco-xcheck-broken: $(LP_ECO_ROUTED_NETLIST) $(LP_ECO_SRC)/.patched tests/faul
 
 # The routed netlist of the change proved equal to the patched RTL. The stages of the patched
 # synthesis describe another netlist than release 1.4's, and with them as hints the checker
-# gave no answer, so the job takes none. The copy that it reads gives each used spare its
-# register's name, since under its spare name the mask found no partner.
+# gave no answer, so the job takes none.
 LP_ECO_EQUIV_ARGS = --netlist $(LP_ECO_ROUTED_NETLIST) --stages $(LP_ECO_SYNTH)/stages --ref-cmd "$(EQUIV_REF_CMD)" \
   --check-cmd "$(EQUIV_CHECK_CMD)" --job $(EQUIV_JOB_UNHINTED) $(addprefix --lib ,$(EQUIV_LIBS)) \
-  --drop-port scan_out --budget $(EQUIV_BUDGET_S) $(lp_eco_rename)
+  --drop-port scan_out --budget $(EQUIV_BUDGET_S)
 
 lp_eco-equiv: $(LP_ECO_ROUTED_NETLIST) $(LP_ECO_NETLIST)
 	$(PYTHON) tests/equiv/run_equiv.py $(LP_ECO_EQUIV_ARGS) --rtl $(LP_ECO_SRC)/rtl --out $(LP_ECO_VERIF)/equiv

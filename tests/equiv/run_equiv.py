@@ -4,7 +4,6 @@
 import argparse
 import json
 import os
-import re
 import shlex
 import shutil
 import subprocess
@@ -62,8 +61,6 @@ def main():
     parser.add_argument("--budget", type=int, default=1800, help="seconds the check may take")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--rtl", default="rtl", help="folder that holds the RTL in place of rtl/, such as a patched copy")
-    parser.add_argument("--rename", action="append", default=[], metavar="CELL=REGISTER",
-                        help="give a flop of the copy its RTL register's name, such as a used spare")
     parser.add_argument("--swap-cell", nargs=2, metavar=("CELL", "OTHER"),
                         help="check a copy whose first CELL is an OTHER, which must fail")
     args = parser.parse_args()
@@ -92,16 +89,6 @@ def main():
         text = handle.read()
     if args.drop_port:
         text = drop_ports.drop_ports(text, top, args.drop_port)
-    # Name each used spare after its register, so that the checker pairs the two by name
-    for entry in args.rename:
-        cell, _, register = entry.partition("=")
-        if not cell or not register:
-            fail(f"--rename {entry} is not CELL=REGISTER")
-        pattern = re.compile(r"(\n\s*\w+\s+)\\?" + re.escape(cell) + r"(\s*\()")
-        text, count = pattern.subn(lambda match: f"{match.group(1)}\\{register}$_SDFF_PP0_ {match.group(2)}", text)
-        if count != 1:
-            fail(f"{count} cells named {cell} in the netlist")
-        print(f"equiv: {cell} named {register} in the copy")
     if args.swap_cell:
         cell, other = args.swap_cell
         position = text.find(f" {cell} ")
