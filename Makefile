@@ -246,12 +246,13 @@ check-views-broken: views $(PORT_REPORTS) $(ROUTED_DEF)
 HANDOFF_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).pins.tsv \
   $(DESIGN).func.sdc $(DESIGN).shift.sdc
 HANDOFF_BUILT := $(VIEWS)/$(DESIGN).v $(SPEF) $(GDS)
+HANDOFF_PART ?= $(GRADE)
 
 handoff: $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) $(HANDOFF_BUILT) scripts/head_view.py
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for name in $(HANDOFF_VIEWS); do $(PYTHON) scripts/head_view.py $(VIEWS)/$$name $(HANDOFF)/$$name \
-	  $(if $(filter-out base,$(GRADE)),--grade $(GRADE)) || exit 1; done
+	  $(if $(filter-out base,$(HANDOFF_PART)),--grade $(HANDOFF_PART)) || exit 1; done
 	cp $(HANDOFF_BUILT) $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) $(notdir $(HANDOFF_BUILT)) > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS

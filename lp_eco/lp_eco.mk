@@ -93,7 +93,7 @@ lp_eco-route: $(LP_ECO_LAYOUT)/10_final.odb
 # The flow's own reports, GDS, picture and views on the changed database, by the same rules
 # in the change's build folder. The stamps of the database, the netlist and the stitching
 # are given as old, so that none is remade there from the stages of a whole layout.
-LP_ECO_MAKE = $(MAKE) --no-print-directory GRADE=lp_spare BUILD=$(LP_ECO) SYNTH_ROOT=$(LP_ECO_SRC) \
+LP_ECO_MAKE = $(MAKE) --no-print-directory GRADE=lp_spare HANDOFF_PART=lp_eco BUILD=$(LP_ECO) SYNTH_ROOT=$(LP_ECO_SRC) \
   -o $(LP_ECO)/stamps/10_final.sha -o $(LP_ECO)/stamps/synth.sha -o $(LP_ECO_LAYOUT)/5_stitch.odb
 
 .PHONY: lp_eco-layout lp_eco-views lp_eco-handoff lp_eco-handoff-commit lp_eco-picture lp_eco-routed-netlist

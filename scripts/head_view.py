@@ -31,7 +31,9 @@ SOURCES = (
 MODES = {'func': 'functional', 'shift': 'scan shift'}
 PARTS = {'lp': 'Low-power revision of the 1.41 GHz part, closed at the period that constraints/grades.tcl gives it.',
          'lp_spare': 'Low-power revision of the 1.41 GHz part with spare cells, closed at the period that '
-                     'constraints/grades.tcl gives it.'}
+                     'constraints/grades.tcl gives it.',
+         'lp_eco': 'Release 1.4\'s base layers with the error mask of CTRL bit 1 in new metal, at the period '
+                   'that constraints/grades.tcl gives lp_spare.'}
 
 
 def header(name, grade=None):

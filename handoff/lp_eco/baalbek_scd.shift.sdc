@@ -1,8 +1,8 @@
-# Generated file, do not edit. Made by make lp_spare-handoff from the routed block.
-# Low-power revision of the 1.41 GHz part with spare cells, closed at the period that constraints/grades.tcl gives it.
+# Generated file, do not edit. Made by make lp_eco-handoff from the routed block.
+# Release 1.4's base layers with the error mask of CTRL bit 1 in new metal, at the period that constraints/grades.tcl gives lp_spare.
 # Constraints of the scan shift mode as resolved on the routed block.
 # flow/views.tcl writes them from flow/modes.tcl.
-# scripts/head_view.py adds this header, and make lp_spare-handoff-commit copies the file into handoff/lp_spare/.
+# scripts/head_view.py adds this header, and make lp_eco-handoff-commit copies the file into handoff/lp_eco/.
 current_design baalbek_scd
 ###############################################################################
 # Timing Constraints
