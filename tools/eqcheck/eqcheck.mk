@@ -12,10 +12,12 @@ EQUIV_LIBS = $(foreach flavour,$(EQUIV_FLAVOURS),$(addprefix $(EQUIV_LIB_DIR)/as
   OA_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib)) \
   $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib
 
-# Reference from the RTL without the scan outputs, which only the stitched netlist drives.
-# The runner adds the RTL files and runs it in the check's folder.
-EQUIV_REF_CMD = $(GATESYN) ref --top baalbek_scd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-  --findings in/findings.txt -o in/ref.v
+# Reference from the RTL without the scan outputs, which only the stitched netlist drives,
+# and without the outputs that equiv_ref_without names besides. The runner adds the RTL files
+# and runs it in the check's folder.
+EQUIV_REF_CMD = $(call equiv_ref_without,)
+equiv_ref_without = $(GATESYN) ref --top baalbek_scd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+  $(addprefix --remove-port ,$(1)) --findings in/findings.txt -o in/ref.v
 
 # The check itself, on the job written from the template. Only exit 0 is a proof.
 EQUIV_CHECK_CMD = $(EQCHECK) --config
