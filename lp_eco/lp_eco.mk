@@ -163,9 +163,10 @@ lp_eco-xcheck-broken: $(LP_ECO_ROUTED_NETLIST) $(LP_ECO_SRC)/.patched tests/faul
 # The routed netlist of the change proved equal to the patched RTL. The stages of the patched
 # synthesis describe another netlist than release 1.4's, and with them as hints the checker
 # gave no answer, so the job takes none.
-LP_ECO_EQUIV_ARGS = --netlist $(LP_ECO_ROUTED_NETLIST) --stages $(LP_ECO_SYNTH)/stages --ref-cmd "$(EQUIV_REF_CMD)" \
+LP_ECO_EQUIV_COMMON = --netlist $(LP_ECO_ROUTED_NETLIST) --stages $(LP_ECO_SYNTH)/stages \
   --check-cmd "$(EQUIV_CHECK_CMD)" --job $(EQUIV_JOB_UNHINTED) $(addprefix --lib ,$(EQUIV_LIBS)) \
   --drop-port scan_out --budget $(EQUIV_BUDGET_S)
+LP_ECO_EQUIV_ARGS = $(LP_ECO_EQUIV_COMMON) --ref-cmd "$(EQUIV_REF_CMD)"
 
 lp_eco-equiv: $(LP_ECO_ROUTED_NETLIST) $(LP_ECO_NETLIST)
 	$(PYTHON) tests/equiv/run_equiv.py $(LP_ECO_EQUIV_ARGS) --rtl $(LP_ECO_SRC)/rtl --out $(LP_ECO_VERIF)/equiv
@@ -176,7 +177,8 @@ lp_eco-equiv-broken: $(LP_ECO_ROUTED_NETLIST) $(LP_ECO_NETLIST) lp-src
 	$(call run_broken,$(LP_ECO_VERIF)/equiv_broken.log,Found difference for PO: apb_prdata\[1\],$(PYTHON) \
 	  tests/equiv/run_equiv.py $(LP_ECO_EQUIV_ARGS) --rtl $(LP_SRC)/rtl --out $(LP_ECO_VERIF)/equiv_broken)
 	$(call run_broken,$(LP_ECO_VERIF)/equiv_broken_port.log,Found difference for PO: stat_err,$(PYTHON) \
-	  tests/equiv/run_equiv.py $(LP_ECO_EQUIV_ARGS) --drop-port apb_prdata --rtl $(LP_SRC)/rtl \
+	  tests/equiv/run_equiv.py $(LP_ECO_EQUIV_COMMON) \
+	  --ref-cmd "$(call equiv_ref_without,apb_prdata)" --drop-port apb_prdata --rtl $(LP_SRC)/rtl \
 	  --out $(LP_ECO_VERIF)/equiv_broken_port)
 
 # The finder on a copy of the base whose stat_err buffer is an inverter, and the stage with
