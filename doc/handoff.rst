@@ -35,8 +35,20 @@ later metal-only change, and with its clock gates sized by the tree builder and
 placed beside their registers. Its views are in ``handoff/lp_spare/``, written
 by ``make lp_spare-handoff`` from ``build/lp_spare/layout/10_final.odb`` into
 ``build/lp_spare/handoff`` and copied by ``make lp_spare-handoff-commit``. For
-lp_spare every build path below lies under ``build/lp_spare``. Take the views of
-the part that you place:
+lp_spare every build path below lies under ``build/lp_spare``.
+
+Release 1.5 adds the part lp_eco: release 1.4's base layers with the error mask
+of ``CTRL`` bit 1 made in new metal from its spare cells (the interface
+document, section Error mask). No cell is added, moved or resized, so the GDS
+differs from release 1.4's in the metal and via layers only. Its views are in
+``handoff/lp_eco/``, written by ``make lp_eco-handoff`` from
+``build/lp_eco/layout/10_final.odb`` into ``build/lp_eco/handoff`` and copied by
+``make lp_eco-handoff-commit``. Every view is written anew: the ``clk`` to
+``stat_err`` arc now starts at the output register beside the port buffer, and
+the netlist, parasitics and GDS hold the reconnected spares. The abstract, pin
+order and constraints keep release 1.4's ports, pins and outline. For lp_eco
+every build path below lies under ``build/lp_eco``. Take the views of the part
+that you place:
 
 .. list-table::
    :header-rows: 1
@@ -60,16 +72,20 @@ the part that you place:
      - ``signoff/baalbek_scd_lp.toml``, SIGNOFF PASS in the release run
    * - lp_spare, with spare cells (release 1.4)
      - 709 ps
-     - ``handoff/lp_spare/``
-     - ``signoff/baalbek_scd_lp_spare.toml``, SIGNOFF PASS in the recorded run
+     - ``handoff/lp_spare/``, ``handoff/lp_eco/``
+     - ``signoff/baalbek_scd_lp_spare.toml``, SIGNOFF PASS in the release run
+   * - lp_eco, the error mask in metal (release 1.5)
+     - 709 ps
+     - ``handoff/lp_eco/``
+     - ``signoff/baalbek_scd_lp_eco.toml``, SIGNOFF PASS in the recorded run
 
-The four sets have the same file names, ports, outline, pin shapes, pin order
+The five sets have the same file names, ports, outline, pin shapes, pin order
 and supply pins, and all name the cell ``baalbek_scd``, so a chip reads one set
 only for each copy that it places. The parts differ in power and in their clock
 insertion delay (the integration notes, sections Clock and Power and IR drop).
-lp_spare also holds its spare cells, which appear in its netlist, parasitics and
-GDS but in none of the committed views (the integration notes, section Spare
-cells). Both grades are signed off. Release 1.2.1 mended the testbench's
+lp_spare and lp_eco also hold their spare cells, which appear in their
+netlists, parasitics and GDS but in none of the committed views (the integration
+notes, section Spare cells). Both grades are signed off. Release 1.2.1 mended the testbench's
 ``framecnt`` sweep, which could not run at 645 ps, and changed nothing in the
 grade's design. In release 1.2.1's release run on a clean checkout of commit
 b02ae02 (``runs/release_1.2.1.txt``), ``make check-released`` found the grade's
@@ -83,11 +99,12 @@ Files
 
 The views that you build the chip with are committed in ``handoff/`` for the
 1.41 GHz part, in ``handoff/g1550/`` for g1550, in ``handoff/lp/`` for the
-low-power revision and in ``handoff/lp_spare/`` for lp_spare, under the same
-names. The netlist, the parasitics and the GDS are not, because the repository
+low-power revision, in ``handoff/lp_spare/`` for lp_spare and in
+``handoff/lp_eco/`` for lp_eco, under the same names. The netlist, the parasitics and the GDS are not, because the repository
 holds no netlist, SPEF or GDS. They stay build outputs of ``make handoff``
 (``make g1550-handoff`` for the grade, ``make lp-handoff`` for the revision,
-``make lp_spare-handoff`` for lp_spare), and you check the copies that you
+``make lp_spare-handoff`` for lp_spare, ``make lp_eco-handoff`` for lp_eco),
+and you check the copies that you
 receive against the printed sums.
 
 .. list-table::
@@ -101,28 +118,28 @@ receive against the printed sums.
      - abstract: outline, pins as routed, obstructions, supply pins on M8
        and M9
      - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``,
-       ``handoff/lp_spare/``
+       ``handoff/lp_spare/``, ``handoff/lp_eco/``
    * - ``baalbek_scd_ss.lib``
      - timing model of the functional mode at SS, 0.63 V, 100 C
      - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``,
-       ``handoff/lp_spare/``
+       ``handoff/lp_spare/``, ``handoff/lp_eco/``
    * - ``baalbek_scd_tt.lib``
      - timing model of the functional mode at TT, 0.7 V, 25 C
      - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``,
-       ``handoff/lp_spare/``
+       ``handoff/lp_spare/``, ``handoff/lp_eco/``
    * - ``baalbek_scd_ff.lib``
      - timing model of the functional mode at FF, 0.77 V, 0 C
      - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``,
-       ``handoff/lp_spare/``
+       ``handoff/lp_spare/``, ``handoff/lp_eco/``
    * - ``baalbek_scd.pins.tsv``
      - pin order: port, edge, layer and offset in um
      - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``,
-       ``handoff/lp_spare/``
+       ``handoff/lp_spare/``, ``handoff/lp_eco/``
    * - ``baalbek_scd.func.sdc``, ``baalbek_scd.shift.sdc``
      - constraints of each mode as resolved on the routed block, port
        budgets included
      - ``handoff/``, ``handoff/g1550/``, ``handoff/lp/``,
-       ``handoff/lp_spare/``
+       ``handoff/lp_spare/``, ``handoff/lp_eco/``
    * - ``baalbek_scd.v``
      - routed netlist without fill, decap and tap cells
      - no

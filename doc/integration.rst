@@ -851,6 +851,31 @@ every spare fixed, every covered site within 13.4 um of a group (farthest
 proves the routed netlist, spares included, equal to the revision's RTL with
 ``scan_en`` held at 0.
 
+Error mask (lp_eco)
+===================
+
+lp_eco is lp_spare with the error mask of ``CTRL`` bit 1 made in new metal
+(BAALBEK-SCD interface, section Error mask). Its base layers are lp_spare's
+cell for cell, so a chip that has taped out lp_spare's base-layer masks takes
+lp_eco by new metal and via masks alone. The change takes two spare
+flip-flops (``spare_ct2_1_flop_0`` holds the mask, ``spare_ct3_1_flop_0`` the
+``stat_err`` output register) and ten spare gates of groups ``ct2_1``, ``ct3_1``
+and ``ct4_1``. Both flip-flops stay in scan chain 14. The other 1,160 spares
+remain free for one more change (the plan, section Error mask in metal only).
+
+Wire ``stat_err`` to your interrupt controller as a level interrupt, sampled on
+``clk`` or through a synchronizer. It comes straight from the output register,
+so it does not pulse. To poll ``ERRCNT`` with the interrupt masked, write
+``CTRL`` with bit 1 set and bits 0 and 11 to 8 as they stand, since a ``CTRL``
+write sets all of them. After a reset of the ``clk`` domain the mask is 0, and
+a chip that never writes bit 1 sees release 1.4's behaviour.
+
+lp_eco keeps lp_spare's clock tree, so its clock arrivals, insertion delay and
+skew are lp_spare's (274.7 ps at SS, skew 45.3 ps). Its chain windows and power
+are given beside lp_spare's in the sections above where they differ, and its
+timing views are written anew, since the ``clk`` to ``stat_err`` arc now starts
+at the output register.
+
 Hand-off files
 ==============
 

@@ -71,6 +71,24 @@ baalbek_scd_lp,setup_slack_ns,0.023636
 baalbek_scd_lp,synth_cells,58140
 baalbek_scd_lp,timed_endpoints,50438
 baalbek_scd_lp,wire_length_um,451789
+baalbek_scd_lp_eco,bench_cycles_per_frame,143
+baalbek_scd_lp_eco,bench_frame_latency_cycles,620
+baalbek_scd_lp_eco,bench_lane_interval_max,584
+baalbek_scd_lp_eco,bench_steady_from_ns,4611
+baalbek_scd_lp_eco,bench_steady_to_ns,7532
+baalbek_scd_lp_eco,cell_area_um2,9046.64
+baalbek_scd_lp_eco,core_area_um2,20590
+baalbek_scd_lp_eco,die_area_um2,20865.5
+baalbek_scd_lp_eco,excepted_endpoints,340
+baalbek_scd_lp_eco,exceptions,8
+baalbek_scd_lp_eco,hold_slack_ns,0.005189
+baalbek_scd_lp_eco,max_delays_ns,0.709
+baalbek_scd_lp_eco,period_ns,0.709
+baalbek_scd_lp_eco,power_mw,43.3371
+baalbek_scd_lp_eco,setup_slack_ns,0.029152
+baalbek_scd_lp_eco,synth_cells,58095
+baalbek_scd_lp_eco,timed_endpoints,50470
+baalbek_scd_lp_eco,wire_length_um,449005
 baalbek_scd_lp_spare,bench_cycles_per_frame,143
 baalbek_scd_lp_spare,bench_frame_latency_cycles,620
 baalbek_scd_lp_spare,bench_lane_interval_max,584
