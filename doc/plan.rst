@@ -2248,9 +2248,12 @@ Checks of the change
   ``pin_order`` and ``outline`` against release 1.4's routed DEF, the
   crossings, port and timing checks, and the hand-off views rebuilt from the
   routed block.
-* ``make lp_eco-equiv``: the routed netlist proved equal to the patched RTL, and
-  ``make lp_eco-equiv-broken`` the same netlist against the revision's RTL,
-  which must fail.
+* ``make lp_eco-equiv``: the routed netlist proved equal to the patched RTL,
+  without the patched synthesis's stages as hints, since they describe another
+  netlist than release 1.4's and the checker gave no answer with them. ``make
+  lp_eco-equiv-broken`` checks the same netlist against the revision's RTL, which
+  must differ at ``apb_prdata[1]``, and at ``stat_err`` once the read data is
+  left out.
 * Sign-off's bench runs the patched bench (``lp_eco/tb.patch`` over release
   1.1's bench) on the patched RTL and on the routed netlist at 709 ps. The
   released bench, unpatched, still runs on every released part.

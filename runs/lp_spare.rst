@@ -99,7 +99,8 @@ each judged on a full layout.
 
 The second and third trials ran under grade names that the source tree's copy
 of the grade table did not yet hold, so their synthesis read no clock
-constraint. They compare with each other, and the third means was then taken
+constraint. Since release 1.5 synthesis stops in that case (``make
+grade-stop-broken``). They compare with each other, and the third means was then taken
 into layouts 2 and 3 with the proper synthesis. Placement of the gates alone
 changed nothing, because the gates' own branches were never the long ones. The
 register-file buffers made the tree slower and its skew larger, and were

@@ -249,4 +249,7 @@ Not checked
 - ``make trial-src`` depends on ``make lp-src``. The runs above passed
   ``-o build/lp/src/.patched``, since ``constraints/grades.tcl`` has changed
   since ``build/lp/src`` was made and make would otherwise have copied that tree
-  anew.
+  anew. Since release 1.5 the trial's copy is made again by a stamp of the
+  content of the lp tree and the patch, not by date. Release 1.5's own stage
+  shows its finder's and cell comparison's stops on bad inputs
+  (``runs/lp_eco.rst``).
