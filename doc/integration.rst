@@ -383,9 +383,9 @@ pins.
 
 The parts share their pin map, pin shapes and supply pins, but not their
 timing. No run times the chain between a copy of g1550 and a copy of another
-part, so g1550 is not meant to be mixed with the others in one stripe. The three
+part, so g1550 is not meant to be mixed with the others in one stripe. The four
 parts at 709 ps may be mixed, so a stripe can hold copies of release 1.1, the
-revision (lp) and lp_spare in any order. Each mixed pair is timed in both orders
+revision (lp), lp_spare and lp_eco in any order. Each mixed pair is timed in both orders
 with the method above, each copy with its own part's models, netlist and
 parasitics and with ``clk`` at both pins at the same time. Two release 1.1
 copies keep the window above, and every other pair has its own:
@@ -439,6 +439,41 @@ copies keep the window above, and every other pair has its own:
      - -272.31
      - +34.52
      - ``make lp_spare-chain-mixed``
+   * - lp_eco
+     - lp_eco
+     - -249.34
+     - +70.17
+     - ``make lp_eco-chain-timing``
+   * - release 1.1
+     - lp_eco
+     - -224.15
+     - +72.28
+     - ``make lp_eco-chain-mixed``
+   * - lp_eco
+     - release 1.1
+     - -261.66
+     - +62.97
+     - ``make lp_eco-chain-mixed``
+   * - lp
+     - lp_eco
+     - -209.48
+     - +97.42
+     - ``make lp_eco-chain-mixed``
+   * - lp_eco
+     - lp
+     - -272.31
+     - +34.52
+     - ``make lp_eco-chain-mixed``
+   * - lp_spare
+     - lp_eco
+     - -249.34
+     - +70.17
+     - ``make lp_eco-chain-mixed``
+   * - lp_eco
+     - lp_spare
+     - -249.34
+     - +70.17
+     - ``make lp_eco-chain-mixed``
 
 Setup binds at SS and hold at FF in every pair, with the models except in two
 pairs. With lp west of lp_spare, hold binds with the netlist (+97.02 ps against

@@ -205,7 +205,53 @@ four-state check on the routed netlist (both used spares judged as
 bits known after reset, ``stat_err`` known), the equivalence proof (20 s), the
 spare check (12 spares connected exactly as recorded) and the unloaded-output
 check (1,051 free spare outputs matched once, the 27 allowed outputs as release
-1.4). MIXED_RESULT
+1.4).
+
+``make lp_eco-chain-mixed lp_eco-chain-mixed-broken`` timed the chain with a
+copy of the change beside copies of releases 1.1, 1.3 and 1.4 in both orders,
+each copy with its own models, netlist and parasitics (release 1.1 and 1.3 from
+their released layouts), and passed, the broken offset failing as it must. The
+windows of ``clk`` at the east copy against the west copy (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - West copy
+     - East copy
+     - Earliest
+     - Latest
+   * - lp_eco
+     - lp_eco
+     - -249.34
+     - +70.17
+   * - release 1.1
+     - lp_eco
+     - -224.15
+     - +72.28
+   * - lp_eco
+     - release 1.1
+     - -261.66
+     - +62.97
+   * - lp (release 1.3)
+     - lp_eco
+     - -209.48
+     - +97.42
+   * - lp_eco
+     - lp (release 1.3)
+     - -272.31
+     - +34.52
+   * - lp_spare (release 1.4)
+     - lp_eco
+     - -249.34
+     - +70.17
+   * - lp_eco
+     - lp_spare (release 1.4)
+     - -249.34
+     - +70.17
+
+Beside release 1.4 the windows equal those of two release 1.4 copies: the chain
+registers and their clock did not move, and the change touches no chain pin.
 
 What failed on the way
 ----------------------
