@@ -128,6 +128,15 @@ Runs
      - 0
      - 0
      - 9,047 cells + 4,588 macros
+   * - Error mask in metal only on layout 3 (``4601d21``, recorded sign-off in
+       ``99dc01d``)
+     - GDS, SIGNOFF PASS
+     - +29.15 (sign-off)
+     - 0
+     - +5.19
+     - 0
+     - 0
+     - 9,047 cells + 4,588 macros, 12 spares used
 
 The release 1.1 row comes from ``signoff run signoff/baalbek_scd_eco.toml -j 8
 --record`` (``runs/signoff.csv``, rows ``baalbek_scd_eco``) and is described in
@@ -176,3 +185,11 @@ views not yet copied. ``worst_paths_lp_spare.txt`` holds layout 3's worst paths.
 five builds, gave SIGNOFF PASS on all five configurations and on
 ``--release`` of release 1.4's part, and rebuilt its netlist, DEF and routed
 netlist byte for byte (``release_1.4.txt``).
+
+Release 1.5 adds the part lp_eco, the error mask of ``CTRL`` bit 1 made in metal
+only on release 1.4's routed block (``lp_eco.rst``: the spares taken, the
+timing of every changed path, the frozen report, the chain windows and what
+failed on the way). Its row comes from ``signoff run
+signoff/baalbek_scd_lp_eco.toml -j 8 --record`` (rows ``baalbek_scd_lp_eco`` of
+``runs/signoff.csv``, 43.3 mW on the workload), and ``worst_paths_lp_eco.txt``
+holds its worst paths.
