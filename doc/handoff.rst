@@ -77,7 +77,7 @@ that you place:
    * - lp_eco, the error mask in metal (release 1.5)
      - 709 ps
      - ``handoff/lp_eco/``
-     - ``signoff/baalbek_scd_lp_eco.toml``, SIGNOFF PASS in the recorded run
+     - ``signoff/baalbek_scd_lp_eco.toml``, SIGNOFF PASS in the release run
 
 The five sets have the same file names, ports, outline, pin shapes, pin order
 and supply pins, and all name the cell ``baalbek_scd``, so a chip reads one set

@@ -60,6 +60,18 @@ lp_spare-check-spares-broken`` on the same layout (``build/lp_spare``). Release 
 (``runs/release_1.4.txt``) rebuilt the same netlist and DEF and gave SIGNOFF
 PASS with ``--release``.
 
+Release 1.5 adds the part lp_eco, lp_spare's base layers with the error mask of
+``CTRL`` bit 1 made in new metal (section Error mask). Its figures come from its
+recorded sign-off run, ``signoff run signoff/baalbek_scd_lp_eco.toml -j 8
+--record`` on commit 4601d21, and from its project checks, ``make -k
+lp_eco-checks lp_eco-checks-broken lp_eco-chain-timing lp_eco-chain-mixed
+lp_eco-check-unloaded lp_eco-check-spares`` on the same layout
+(``build/lp_eco``). Release 1.5's release run on a clean checkout of commit
+``29ae81a`` (``runs/release_1.5.txt``) rebuilt the same netlist and DEF and gave
+SIGNOFF PASS with ``--release``. Its clock arrivals, power and drop are
+lp_spare's to the figures given (274.7 ps insertion at SS, 43.34 mW, 0.80%),
+and its chain windows are in section Result chain.
+
 Outline and abutment
 ====================
 
