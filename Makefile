@@ -39,7 +39,11 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/sign
 # views derived from it by the kit cells' own corner ratios
 MACROS := fakeregfile_64x64 fakeregfile_128x64
 MACRO_VIEWS := $(foreach macro,$(MACROS),$(addprefix $(BUILD)/macro_views/$(macro),.lib _ss.lib _ff.lib))
-FLOW_COMMON := flow/load.tcl flow/settings.tcl $(MACRO_VIEWS)
+# A part on an outline of its own (settings NAME in constraints/grades.tcl) adds its settings
+# file and spare pattern
+GRADE_SETTINGS := $(shell sed -n 's/^ *$(GRADE) .*settings \([a-z0-9_]*\).*/\1/p' constraints/grades.tcl)
+SPARE_PATTERN := flow/spares$(if $(GRADE_SETTINGS),_$(GRADE_SETTINGS)).txt
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(if $(GRADE_SETTINGS),flow/settings_$(GRADE_SETTINGS).tcl) $(MACRO_VIEWS)
 NETLIST := $(SYNTH)/$(DESIGN).v
 PLACED_DEF := $(LAYOUT)/$(DESIGN).place.def
 ROUTED_DEF := $(LAYOUT)/$(DESIGN).def
@@ -97,7 +101,7 @@ $(eval $(call pnr_stage,3_scan,scan_swap,$(LAYOUT)/2_pdn.odb))
 # global placement
 GRADE_SPARES := $(shell sed -n 's/^ *$(GRADE) .*spares 1.*/1/p' constraints/grades.tcl)
 ifeq ($(GRADE_SPARES),1)
-$(eval $(call pnr_stage,3_spares,spares,$(LAYOUT)/3_scan.odb,flow/spares.txt))
+$(eval $(call pnr_stage,3_spares,spares,$(LAYOUT)/3_scan.odb,$(SPARE_PATTERN)))
 $(eval $(call pnr_stage,4_global,global_place,$(LAYOUT)/3_spares.odb,flow/gate_place.tcl))
 else
 $(eval $(call pnr_stage,4_global,global_place,$(LAYOUT)/3_scan.odb,flow/gate_place.tcl))
@@ -370,6 +374,9 @@ include lp_spare/lp_spare.mk
 
 # Release 1.5: the error mask, in metal only on release 1.4's base
 include lp_eco/lp_eco.mk
+
+# Two-lane part on an outline of its own
+include two_lane/two_lane.mk
 
 # Rules of the parts laid out anew in release 1.1's outline
 include grade/parts.mk

@@ -22,9 +22,13 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 puts "floorplan: die $die_width x $die_height um, core x $core_margin_x to $core_right, y $core_margin_y to $core_top"
 
-# Derive the column edges and strips
+# Derive the column edges and strips. Two lanes have only the outer columns.
 set edges [list $core_margin_x]
-foreach sites [list $outer_column_sites $inner_column_sites $inner_column_sites $outer_column_sites] {
+set column_sites [list $outer_column_sites $inner_column_sites $inner_column_sites $outer_column_sites]
+if {$lane_count == 2} {
+  set column_sites [list $outer_column_sites $outer_column_sites]
+}
+foreach sites $column_sites {
   lappend edges [expr {[lindex $edges end] + $sites * $site_width}]
 }
 set strip_top [expr {$core_margin_y + $input_strip_rows * $row_height}]
@@ -61,8 +65,12 @@ foreach inst [$block getInsts] {
 set input_macros [lsort -dictionary $input_macros]
 set lanes [lsort -integer [dict keys $lane_macros]]
 puts "floorplan: [llength $input_macros] input macros, [llength $lanes] lanes"
-if {[llength $input_macros] != 3 || $lanes ne {0 1 2 3}} {
-  error "floorplan: the floorplan is derived for three $input_macro and four lanes"
+set lane_numbers {}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  lappend lane_numbers $lane
+}
+if {[llength $input_macros] != 3 || $lanes ne $lane_numbers} {
+  error "floorplan: the floorplan is derived for three $input_macro and $lane_count lanes"
 }
 
 # Round down or up to the macro grid, on which the pins meet the M4 and M5 tracks
@@ -85,19 +93,33 @@ foreach name $input_macros {
 
 # Stack each lane's memories from the top of the input strip, back to back with its
 # neighbour, so that the pin edges face the lane's own logic. The outer lanes' feet
-# beside the strip hold logic only.
-set stacks [dict create \
-  0 [list [grid_down [expr {[lindex $edges 1] - $macro_width}] $macro_grid_x] $strip_top R0] \
-  1 [list [grid_up [lindex $edges 1] $macro_grid_x] $strip_top MY] \
-  2 [list [grid_down [expr {[lindex $edges 3] - $macro_width}] $macro_grid_x] $strip_top R0] \
-  3 [list [grid_up [lindex $edges 3] $macro_grid_x] $strip_top MY]]
+# beside the strip hold logic only. Each stack lists its slices from the bottom. Two
+# lanes stand each lane's memories in two stacks of two, one on each side of its column
+# with the pins facing in, so that the four slices reach 56 um up instead of 112 and the
+# lane's logic lies between them. The inner stacks stand back to back.
+if {$lane_count == 2} {
+  set stacks [dict create \
+    0 [list [list [grid_up $core_margin_x $macro_grid_x] MY {0 1}] \
+            [list [grid_down [expr {[lindex $edges 1] - $macro_width}] $macro_grid_x] R0 {2 3}]] \
+    1 [list [list [grid_up [lindex $edges 1] $macro_grid_x] MY {2 3}] \
+            [list [grid_down [expr {[lindex $edges 2] - $macro_width}] $macro_grid_x] R0 {0 1}]]]
+} else {
+  set stacks [dict create \
+    0 [list [list [grid_down [expr {[lindex $edges 1] - $macro_width}] $macro_grid_x] R0 {0 1 2 3}]] \
+    1 [list [list [grid_up [lindex $edges 1] $macro_grid_x] MY {0 1 2 3}]] \
+    2 [list [list [grid_down [expr {[lindex $edges 3] - $macro_width}] $macro_grid_x] R0 {0 1 2 3}]] \
+    3 [list [list [grid_up [lindex $edges 3] $macro_grid_x] MY {0 1 2 3}]]]
+}
 foreach lane $lanes {
-  lassign [dict get $stacks $lane] x bottom orient
-  set slice 0
-  foreach name [lsort -dictionary [dict get $lane_macros $lane]] {
-    set y [expr {$bottom + $slice * $lane_stack_pitch}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient
-    incr slice
+  set names [lsort -dictionary [dict get $lane_macros $lane]]
+  foreach stack [dict get $stacks $lane] {
+    lassign $stack x orient slices
+    set level 0
+    foreach slice $slices {
+      set y [expr {$strip_top + $level * $lane_stack_pitch}]
+      place_macro -macro_name [lindex $names $slice] -location [list $x $y] -orientation $orient
+      incr level
+    }
   }
 }
 
@@ -136,21 +158,30 @@ foreach inst [$block getInsts] {
 # each lane in its column and the result, configuration and bus units in the control
 # strip. The placer fences other cells out of every region, so a room at the middle of
 # the north edge, by the reset pins, stays free for the top level's own cells.
-set right_edge [lindex $edges 4]
+set right_edge [lindex $edges end]
 set room_x0 [expr {$die_width / 2 - [lindex $top_cell_room 0] / 2}]
 set room_x1 [expr {$die_width / 2 + [lindex $top_cell_room 0] / 2}]
 set room_y0 [expr {$die_height - [lindex $top_cell_room 1]}]
-set regions [list \
-  input [list [list $foot_west 0 $foot_east $strip_top]] {u_llr_in.} \
-  lane0 [list [list [lindex $edges 0] 0 $foot_west $strip_top] \
-              [list [lindex $edges 0] $strip_top [lindex $edges 1] $control_bottom]] {g_lane[0].} \
-  lane1 [list [list [lindex $edges 1] $strip_top [lindex $edges 2] $control_bottom]] {g_lane[1].} \
-  lane2 [list [list [lindex $edges 2] $strip_top [lindex $edges 3] $control_bottom]] {g_lane[2].} \
-  lane3 [list [list $foot_east 0 [lindex $edges 4] $strip_top] \
-              [list [lindex $edges 3] $strip_top [lindex $edges 4] $control_bottom]] {g_lane[3].} \
-  control [list [list [lindex $edges 0] $control_bottom $room_x0 $die_height] \
-                [list $room_x0 $control_bottom $room_x1 $room_y0] \
-                [list $room_x1 $control_bottom $right_edge $die_height]] {u_config. u_result. u_apb.}]
+if {$lane_count == 2} {
+  set regions [list \
+    input [list [list $foot_west 0 $foot_east $strip_top]] {u_llr_in.} \
+    lane0 [list [list [lindex $edges 0] 0 $foot_west $strip_top] \
+                [list [lindex $edges 0] $strip_top [lindex $edges 1] $control_bottom]] {g_lane[0].} \
+    lane1 [list [list $foot_east 0 [lindex $edges 2] $strip_top] \
+                [list [lindex $edges 1] $strip_top [lindex $edges 2] $control_bottom]] {g_lane[1].}]
+} else {
+  set regions [list \
+    input [list [list $foot_west 0 $foot_east $strip_top]] {u_llr_in.} \
+    lane0 [list [list [lindex $edges 0] 0 $foot_west $strip_top] \
+                [list [lindex $edges 0] $strip_top [lindex $edges 1] $control_bottom]] {g_lane[0].} \
+    lane1 [list [list [lindex $edges 1] $strip_top [lindex $edges 2] $control_bottom]] {g_lane[1].} \
+    lane2 [list [list [lindex $edges 2] $strip_top [lindex $edges 3] $control_bottom]] {g_lane[2].} \
+    lane3 [list [list $foot_east 0 [lindex $edges 4] $strip_top] \
+                [list [lindex $edges 3] $strip_top [lindex $edges 4] $control_bottom]] {g_lane[3].}]
+}
+lappend regions control [list [list [lindex $edges 0] $control_bottom $room_x0 $die_height] \
+                              [list $room_x0 $control_bottom $room_x1 $room_y0] \
+                              [list $room_x1 $control_bottom $right_edge $die_height]] {u_config. u_result. u_apb.}
 set members [dict create]
 foreach {band boxes prefixes} $regions {
   set region [odb::dbRegion_create $block $band]

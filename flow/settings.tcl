@@ -21,6 +21,7 @@ proc grade_flag {name} {
 set grade_spares [grade_flag spares]
 set grade_gate_place [grade_flag gate_place]
 set grade_gate_sizing [grade_flag gate_sizing]
+set grade_settings [grade_flag settings]
 set vt_lef_tags {LVT L SLVT SL RVT R}
 
 # SLVT cells stay barred but in setup repair, which takes them where a path needs them.
@@ -39,6 +40,7 @@ set core_margin_y 0.270
 set outer_column_sites 415
 set outer_foot_sites 410
 set inner_column_sites 519
+set lane_count 4
 set input_strip_rows 135
 set control_strip_rows 86
 
@@ -97,6 +99,9 @@ set via_cut_pitch_m6 {0.34 0.08}
 set via_cut_pitch_m8 0.114
 set edge_stub_pitch 5.4
 
+# Spare cells
+set spare_pattern flow/spares.txt
+
 # Scan
 set scan_flop SDFHx1_ASAP7_75t_L
 set plain_flop DFFHQNx1_ASAP7_75t_L
@@ -132,4 +137,9 @@ set filler_cells {}
 foreach flavour $vt_flavours {
   set tag [dict get $vt_lef_tags $flavour]
   lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+
+# A part on an outline of its own takes its floorplan, grid and spare values from its own file
+if {$grade_settings ne "0"} {
+  source [file join [file dirname [info script]] settings_$grade_settings.tcl]
 }

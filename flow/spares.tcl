@@ -1,5 +1,5 @@
-# Spare cells: the groups of flow/spares.txt, placed after the macros and the scan swap and
-# before global placement, fixed, clear of the macros' keep-outs and the taps, with every
+# Spare cells: the groups of the part's spare pattern (flow/spares.txt for four lanes), placed
+# after the macros and the scan swap and before global placement, fixed, clear of the macros' keep-outs and the taps, with every
 # input tied low by the group's own tie cell. A spare flip-flop takes the free decoder
 # clock and scan_en here, and the stitching puts it into a chain like any other flop.
 
@@ -16,7 +16,7 @@ set kinds [dict create]
 set groups {}
 set tie_master ""
 set reach ""
-set channel [open $root/flow/spares.txt]
+set channel [open $root/$spare_pattern]
 set number 0
 while {[gets $channel line] >= 0} {
   incr number
@@ -25,29 +25,29 @@ while {[gets $channel line] >= 0} {
   set fields [regexp -all -inline {\S+} $line]
   switch -- [lindex $fields 0] {
     kind {
-      if {[llength $fields] != 5} { error "spares: flow/spares.txt:$number: cannot read \"$line\"" }
+      if {[llength $fields] != 5} { error "spares: $spare_pattern:$number: cannot read \"$line\"" }
       lassign $fields - kind master count tag
       dict lappend kinds $kind [list $master $count $tag]
     }
     tie {
-      if {[llength $fields] != 3} { error "spares: flow/spares.txt:$number: cannot read \"$line\"" }
+      if {[llength $fields] != 3} { error "spares: $spare_pattern:$number: cannot read \"$line\"" }
       lassign $fields - tie_master tie_tag
     }
     spacing - cover { }
     reach {
-      if {[llength $fields] != 2} { error "spares: flow/spares.txt:$number: cannot read \"$line\"" }
+      if {[llength $fields] != 2} { error "spares: $spare_pattern:$number: cannot read \"$line\"" }
       set reach [lindex $fields 1]
     }
     group {
-      if {[llength $fields] < 5} { error "spares: flow/spares.txt:$number: cannot read \"$line\"" }
+      if {[llength $fields] < 5} { error "spares: $spare_pattern:$number: cannot read \"$line\"" }
       lappend groups [lrange $fields 1 end]
     }
-    default { error "spares: flow/spares.txt:$number: cannot read \"$line\"" }
+    default { error "spares: $spare_pattern:$number: cannot read \"$line\"" }
   }
 }
 close $channel
 if {$tie_master eq "" || $reach eq "" || ![llength $groups]} {
-  error "spares: flow/spares.txt gives no tie cell, reach or group"
+  error "spares: $spare_pattern gives no tie cell, reach or group"
 }
 
 # A coordinate is a number of um, or a port whose pin gives it

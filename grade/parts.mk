@@ -1,4 +1,4 @@
-# Parts laid out anew in release 1.1's outline
+# Parts laid out anew by the stage scripts, in release 1.1's outline or one of their own
 
 # Each part in PARTS names its source tree (NAME_SRC, made by NAME-src), its grade in
 # constraints/grades.tcl (the part's own name), its sign-off configuration and the
@@ -74,9 +74,10 @@ endef
 $(foreach part,$(PARTS),$(eval $(call part_flow_checks,$(part))))
 
 # A part keeps release 1.1's outline, which release 1.0's netlist fixed at RTL freeze, so the
-# starting utilisation is judged on that start and the part's own is told beside it
+# starting utilisation is judged on that start and the part's own is told beside it. A part
+# on an outline of its own (NAME_OWN_OUTLINE = 1) is judged on its own start.
 $(call part_targets,check-floorplan): %-check-floorplan: %-src $(LAYOUT)/3_scan.def
-	$(PART_MAKE) check-floorplan OUTLINE_START=$(LAYOUT)/3_scan.def
+	$(PART_MAKE) check-floorplan $(if $($*_OWN_OUTLINE),,OUTLINE_START=$(LAYOUT)/3_scan.def)
 
 $(call part_targets,check-lef-pins): %-check-lef-pins: %-views
 	$(PART_MAKE) check-lef-pins

@@ -47,7 +47,8 @@ def bands(settings, height):
     """The band rectangles and the units that belong in each, as the floorplan derives them."""
     layout = settings_layout(settings, height)
     units = tcl_pairs(settings['unit_patterns'])
-    patterns = [units['input'].split()] + [[f'g_lane[[]{lane}].*'] for lane in range(4)] + \
+    lanes = int(settings['lane_count'])
+    patterns = [units['input'].split()] + [[f'g_lane[[]{lane}].*'] for lane in range(lanes)] + \
         [units['control'].split()]
     return layout, [(name, rects, unit) for (name, rects), unit in zip(layout['bands'], patterns)]
 
@@ -150,7 +151,8 @@ def check_macros(report, settings, lef, layout, geometry):
     margin = number(settings, 'core_margin_x')
     macros = {name: (master, place) for name, (master, place) in layout.components.items()
               if master in (settings['input_macro'], settings['lane_macro'])}
-    report.check(len(macros) == 19, f'{len(macros)} macros, 19 expected')
+    expected = 3 + 4 * int(settings['lane_count'])
+    report.check(len(macros) == expected, f'{len(macros)} macros, {expected} expected')
     std_cells = [(name, cell_box(place, lef.sizes[master])) for name, (master, place) in layout.components.items()
                  if place and master not in (settings['input_macro'], settings['lane_macro'])]
     hard = [b['rect'] for b in layout.blockages if b['kind'] == 'PLACEMENT' and not b['soft']]

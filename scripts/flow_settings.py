@@ -4,8 +4,41 @@ import os
 import re
 
 
-def read_settings(path):
-    """Return the plain `set name value` lines of a Tcl settings file as strings."""
+def read_settings(path, grade=None):
+    """Return the plain `set name value` lines of a Tcl settings file as strings.
+
+    A grade of constraints/grades.tcl with a key `settings NAME` (SCD_GRADE in the
+    environment, as for the flow) has its own settings in settings_NAME.tcl beside
+    the file, whose values replace those of the file, as flow/settings.tcl does.
+    """
+    settings = read_set_lines(path)
+    grade = grade or os.environ.get('SCD_GRADE') or 'base'
+    part = grade_settings(grade)
+    if part:
+        part_path = os.path.join(os.path.dirname(path), f'settings_{part}.tcl')
+        if not os.path.exists(part_path):
+            raise SystemExit(f'settings: grade {grade} names {part_path}, which is missing')
+        settings.update(read_set_lines(part_path))
+        settings['settings_file'] = part_path
+    else:
+        settings['settings_file'] = path
+    return settings
+
+
+def grade_settings(grade):
+    """The name of a grade's own settings in constraints/grades.tcl, or None."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'constraints', 'grades.tcl')
+    for line in open(path):
+        words = line.split()
+        if words and words[0] == grade and '{' in line:
+            match = re.search(r'\bsettings\s+(\w+)', line)
+            return match.group(1) if match else None
+    if grade != 'base':
+        raise SystemExit(f'settings: constraints/grades.tcl has no grade {grade}')
+    return None
+
+
+def read_set_lines(path):
     text = open(path).read()
     settings = {}
     position = 0
@@ -91,11 +124,12 @@ SITE = 0.054
 ROW = 0.270
 
 
-def band_rects(margin, height, columns, strip_rows, control_rows, margin_y=0.0):
+def band_rects(margin, height, columns, strip_rows, control_rows, margin_y=0.0, lanes=4):
     """Column edges and the rectangles of each band.
 
     columns is (outer_foot, outer, inner) in sites. The outer lane columns are
     L-shaped: outer_foot sites wide beside the input strip and outer sites above it.
+    Four lanes have two inner columns between them; two lanes have only the outer ones.
     The rows start margin_y above the south edge and end margin_y below the north one.
     """
     foot, outer, inner = columns
@@ -103,21 +137,21 @@ def band_rects(margin, height, columns, strip_rows, control_rows, margin_y=0.0):
     top = height - margin_y
     strip = bottom + strip_rows * ROW
     control = top - control_rows * ROW
+    widths = (outer, inner, inner, outer) if lanes == 4 else (outer, outer)
     edges = [margin]
-    for sites in (outer, inner, inner, outer):
+    for sites in widths:
         edges.append(edges[-1] + sites * SITE)
     foot_west = margin + foot * SITE
-    foot_east = edges[4] - foot * SITE
+    foot_east = edges[-1] - foot * SITE
+    lane_bands = [('lane 0 column', [(edges[0], bottom, foot_west, strip), (edges[0], strip, edges[1], control)])]
+    for lane in range(1, lanes - 1):
+        lane_bands.append((f'lane {lane} column', [(edges[lane], strip, edges[lane + 1], control)]))
+    lane_bands.append((f'lane {lanes - 1} column',
+                       [(foot_east, bottom, edges[-1], strip), (edges[-2], strip, edges[-1], control)]))
     return {
         'edges': edges, 'foot': (foot_west, foot_east), 'strip': strip, 'control': control,
-        'bands': [
-            ('input strip', [(foot_west, bottom, foot_east, strip)]),
-            ('lane 0 column', [(edges[0], bottom, foot_west, strip), (edges[0], strip, edges[1], control)]),
-            ('lane 1 column', [(edges[1], strip, edges[2], control)]),
-            ('lane 2 column', [(edges[2], strip, edges[3], control)]),
-            ('lane 3 column', [(foot_east, bottom, edges[4], strip), (edges[3], strip, edges[4], control)]),
-            ('control strip', [(edges[0], control, edges[4], top)]),
-        ],
+        'bands': [('input strip', [(foot_west, bottom, foot_east, strip)])] + lane_bands +
+                 [('control strip', [(edges[0], control, edges[-1], top)])],
     }
 
 
@@ -131,4 +165,4 @@ def settings_layout(settings, height):
                     ('outer_foot_sites', 'outer_column_sites', 'inner_column_sites'))
     return band_rects(number(settings, 'core_margin_x'), height, columns,
                       int(settings['input_strip_rows']), int(settings['control_strip_rows']),
-                      number(settings, 'core_margin_y'))
+                      number(settings, 'core_margin_y'), int(settings['lane_count']))

@@ -8,9 +8,13 @@ import re
 import sys
 
 from flow_settings import (ROW, SITE, band_rects, cell_flavours, kit_lefs, lef_sizes, number, read_settings,
-                           rects_area, tcl_pairs)
+                           rects_area, settings_layout, tcl_pairs)
 
 WIDTH_STEP = 1.728
+
+# Units by the first level of the instance path
+MODULES = {'u_llr_in': 'scd_llr_in', 'g_lane[*]': 'scd_lane (all lanes)', 'u_config': 'scd_config',
+           'u_result': 'scd_result', 'u_apb': 'scd_apb'}
 
 
 def netlist_cells(path):
@@ -27,6 +31,7 @@ def main():
     parser.add_argument('netlist')
     parser.add_argument('--settings', default='flow/settings.tcl')
     parser.add_argument('--update', action='store_true', help='write the outline into the settings file')
+    parser.add_argument('--spares', help='a spare pattern whose cells count with the netlist\'s')
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -45,6 +50,7 @@ def main():
     area = {name: 0.0 for name in list(units) + ['top']}
     macro_area = {name: 0.0 for name in area}
     counts = {}
+    module_cells = {}
     for cell, instance in netlist_cells(args.netlist):
         if cell not in sizes:
             sys.exit(f'outline: no LEF size for {cell} ({instance})')
@@ -55,6 +61,9 @@ def main():
             macro_area[unit] += width * height
         else:
             area[unit] += width * height
+            module = re.sub(r'\[\d+\]', '[*]', instance.split('.')[0])
+            module_cells[module if module in MODULES else 'top'] = \
+                module_cells.get(module if module in MODULES else 'top', 0) + 1
         counts[cell] = counts.get(cell, 0) + 1
     cells = sum(n for cell, n in counts.items() if cell not in macros)
     flops = counts.get(plain, 0)
@@ -64,9 +73,25 @@ def main():
     total = cell_area + all_macros
     lanes = len({re.match(r'g_lane\[(\d+)\]', name).group(1) for cell, name in netlist_cells(args.netlist)
                  if cell == settings['lane_macro']})
+    if lanes != int(settings['lane_count']):
+        sys.exit(f'outline: the netlist has {lanes} lanes and {settings["settings_file"]} lays out '
+                 f'{settings["lane_count"]}')
     print(f'outline: {cells} cells, {flops} of them {plain}; the scan swap adds {swap:.1f} um2')
+    print('outline: cells by unit: ' + ', '.join(f'{MODULES.get(module, "top level")} {count}'
+                                                 for module, count in sorted(module_cells.items())))
+
+    # Add the spare groups, each to the unit of the band that holds its place
+    spare_area = {name: 0.0 for name in area}
+    if args.spares:
+        spare_area, spare_cells = pattern_area(args.spares, sizes, settings, lanes)
+        cells += spare_cells
+        print(f'outline: {spare_cells} spare cells of {args.spares}, {sum(spare_area.values()):.1f} um2')
     for name in area:
-        print(f'outline:   {name:8s} cells {area[name]:9.1f} um2  macros {macro_area[name]:8.1f} um2')
+        area[name] += spare_area[name]
+        print(f'outline:   {name:8s} cells {area[name]:9.1f} um2  macros {macro_area[name]:8.1f} um2'
+              f'{f"  (spares {spare_area[name]:.1f})" if args.spares else ""}')
+    cell_area = sum(area.values())
+    total = cell_area + all_macros
     print(f'outline: cells {cell_area:.1f} + macros {all_macros:.1f} = {total:.1f} um2')
 
     # Width: a 1:2 rectangle of the core area, to the nearest multiple of 1.728 um
@@ -86,25 +111,23 @@ def main():
     strip_rows = round((input_height - margin_y) / ROW)
     control = area['control'] + area['top']
     lane = area['lanes'] / lanes + macro_area['lanes'] / lanes
-    contents = [area['input'] + macro_area['input'], lane, lane, lane, lane, control]
-
-    def densities(rows, columns, control_rows):
-        layout = band_rects(margin_x, rows * ROW, columns, strip_rows, control_rows, margin_y)
-        return [content / rects_area(rects) for content, (_, rects) in zip(contents, layout['bands'])]
+    contents = [area['input'] + macro_area['input']] + [lane] * lanes + [control]
 
     # Split the core so that the fullest band is as low as it goes, then the next. The outer
     # columns are L-shaped: narrower beside the input strip, so that the strip can be wider
-    # than the two inner columns, and wider above it. The lane bands' heights are fixed by
-    # the strips, so each band's density is worked out directly here.
+    # than the two inner columns, and wider above it. Two lanes have the outer columns alone,
+    # each half the core wide. The lane bands' heights are fixed by the strips, so each
+    # band's density is worked out directly here.
     def best_split(rows, core_sites, control_rows):
         core_width = core_sites * SITE
         strip = strip_rows * ROW
         middle = (rows - strip_rows - control_rows) * ROW
         control_density = control / (core_width * control_rows * ROW)
         found = None
-        for inner in range(core_sites // 8, core_sites // 2):
-            outer = core_sites // 2 - inner
-            inner_density = lane / (inner * SITE * middle)
+        inner_widths = range(core_sites // 8, core_sites // 2) if lanes == 4 else [0]
+        for inner in inner_widths:
+            outer = core_sites // 2 - inner if lanes == 4 else core_sites // 2
+            inner_density = lane / (inner * SITE * middle) if inner else 0.0
             for foot in range(outer // 4, outer):
                 outer_density = lane / ((foot * strip + outer * middle) * SITE)
                 input_density = contents[0] / ((core_width - 2 * foot * SITE) * strip)
@@ -137,7 +160,8 @@ def main():
             worst = worst[0]
             print(f'outline:   W {width:8.3f} ({steps} x {WIDTH_STEP})  {rows} rows  H {rows * ROW:8.3f}  '
                   f'1 : {rows * ROW / width:.3f}  utilisation {100 * util:.2f}%  fullest band {100 * worst:.2f}% '
-                  f'(outer {columns[1]} sites, {columns[0]} beside the strip, inner {columns[2]})')
+                  f'(outer {columns[1]} sites, {columns[0]} beside the strip, inner {columns[2]}, '
+                  f'control {control_rows} rows)')
             candidates.append((worst > band_limit, width * rows * ROW, abs(rows * ROW / width - 2), width, rows,
                                columns, control_rows, core_width, worst))
 
@@ -145,7 +169,7 @@ def main():
     over, _, _, width, rows, columns, control_rows, core_width, worst = min(candidates)
     height = rows * ROW
     core = core_width * (rows - 2 * margin_rows) * ROW
-    layout = band_rects(margin_x, height, columns, strip_rows, control_rows, margin_y)
+    layout = band_rects(margin_x, height, columns, strip_rows, control_rows, margin_y, lanes)
     print(f'outline: input strip {strip_rows} rows ({input_height:.2f} um), control strip '
           f'{control_rows} rows for {control:.1f} um2 (top-level cells counted there)')
     print(f'outline: chosen W {width:.3f} um and {rows} rows: outer columns {columns[1]} sites, '
@@ -167,12 +191,48 @@ def main():
     for name, value in values.items():
         print(f'set {name} {value}')
     if args.update:
-        update_settings(args.settings, values)
-        print(f'outline: wrote the settings into {args.settings}')
+        update_settings(settings['settings_file'], values)
+        print(f'outline: wrote the settings into {settings["settings_file"]}')
     if over:
         print(f'outline: FAIL, the fullest band is {100 * worst:.2f}%, above {100 * band_limit:.0f}%')
         return 1
     return 0
+
+
+def pattern_area(path, sizes, settings, lanes):
+    """Spare cell area of a pattern by unit, from the band that holds each group's place."""
+    kinds = {}
+    tie = None
+    groups = []
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith('#'):
+            continue
+        if words[0] == 'kind':
+            kinds.setdefault(words[1], []).append((words[2], int(words[3])))
+        elif words[0] == 'tie':
+            tie = words[1]
+        elif words[0] == 'group':
+            groups.append((words[2], words[3], words[4:]))
+    if tie is None or not groups:
+        sys.exit(f'outline: {path} gives no tie cell or group')
+    layout = settings_layout(settings, number(settings, 'die_height'))
+    names = ['input'] + ['lanes'] * lanes + ['control']
+    area = {name: 0.0 for name in ('input', 'lanes', 'control', 'top')}
+    count = 0
+    for x, y, group_kinds in groups:
+        cells = [(tie, 1)] + [cell for kind in group_kinds for cell in kinds[kind]]
+        group_area = sum(sizes[master][0] * sizes[master][1] * n for master, n in cells)
+        count += sum(n for _, n in cells)
+        unit = 'control'
+        if x.replace('.', '').isdigit() and y.replace('.', '').isdigit():
+            point = (float(x), float(y))
+            for name, (_, rects) in zip(names, layout['bands']):
+                if any(x0 <= point[0] <= x1 and y0 <= point[1] <= y1 for x0, y0, x1, y1 in rects):
+                    unit = name
+                    break
+        area[unit] += group_area
+    return area, count
 
 
 def update_settings(path, values):

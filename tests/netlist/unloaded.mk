@@ -15,9 +15,9 @@ check-unloaded: $(VIEWS)/$(DESIGN).v scripts/check_unloaded.py $(UNLOADED_SPARES
 	$(PYTHON) scripts/check_unloaded.py $(VIEWS)/$(DESIGN).v $(UNLOADED_ARGS) --cone $(REPORTS)/unloaded_cells.tsv
 
 # List the spare gates of a grade with spares, each of which must drive nothing
-$(REPORTS)/spare_outputs.tsv: flow/spares.txt scripts/spare_outputs.py
+$(REPORTS)/spare_outputs.tsv: $(SPARE_PATTERN) scripts/spare_outputs.py
 	@mkdir -p $(REPORTS)
-	$(PYTHON) scripts/spare_outputs.py flow/spares.txt $@
+	$(PYTHON) scripts/spare_outputs.py $(SPARE_PATTERN) $@
 
 # Run the same on a copy in which one buffer drives nothing
 check-unloaded-broken: $(VIEWS)/$(DESIGN).v scripts/check_unloaded.py tests/faults/unload_net.py
