@@ -158,15 +158,15 @@ proc distance_to {group x y} {
 
 # Areas that the pattern covers, in database units
 set cover {}
-set channel [open $root/flow/spares.txt]
+set channel [open $root/$spare_pattern]
 while {[gets $channel line] >= 0} {
   set fields [regexp -all -inline {\S+} $line]
   if {[lindex $fields 0] ne "cover"} continue
-  if {[llength $fields] != 5} { error "spare block: cannot read \"$line\" in flow/spares.txt" }
+  if {[llength $fields] != 5} { error "spare block: cannot read \"$line\" in $spare_pattern" }
   lappend cover [lmap value [lrange $fields 1 end] { expr {round($value * $dbu)} }]
 }
 close $channel
-if {$have_spares && ![llength $cover]} { error "spare block: flow/spares.txt covers no area" }
+if {$have_spares && ![llength $cover]} { error "spare block: $spare_pattern covers no area" }
 
 # Percentiles and farthest cell of a set of distances
 proc distance_summary {key entries} {

@@ -59,7 +59,7 @@ TWO_LANE_AREAS = [
     ('ct', 0.54, 131.76, 78.948, 157.95, 'logic flop'),
 ]
 TWO_LANE_SINGLES = [
-    ('in1', '34.0', '18.5', 'logic'),
+    ('in1', '12.5', '27.0', 'logic'),
     ('ch0', '2.0', 'res_in_valid', 'chain'),
 ]
 PARTS = {'four_lane': (AREAS, SINGLES), 'two_lane': (TWO_LANE_AREAS, TWO_LANE_SINGLES)}
