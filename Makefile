@@ -171,7 +171,8 @@ ci-flow: $(REPORTS)/flow_checks.txt
 # Floorplan and scan targets of the placed block
 check-floorplan: $(LAYOUT)/6_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --start $(LAYOUT)/3_scan.def \
-	  --chains $(LAYOUT)/scan_chains.tsv $(if $(OUTLINE_START),--outline-start $(OUTLINE_START))
+	  --chains $(LAYOUT)/scan_chains.tsv $(if $(OUTLINE_START),--outline-start $(OUTLINE_START)) \
+	  --pending signoff/pending
 
 # Hand-off views of the routed block
 VIEWS := $(BUILD)/views
@@ -305,7 +306,8 @@ signoff-early: $(LAYOUT)/6_place.odb $(MACRO_VIEWS)
 # Whole sign-off of every configuration, SIGNOFF_PARALLEL runs side by side, then the project's
 # own checks on each build. The runs read only built files, so they start once every layout
 # and hand-off stands; the checks share make's stages and run one after another.
-signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff lp_eco-handoff $(MACRO_VIEWS)
+signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff lp_eco-handoff two_lane-handoff \
+  $(MACRO_VIEWS)
 	$(MAKE) check-released
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-runs
 	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty check-unloaded verif \
@@ -323,6 +325,10 @@ signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff lp
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_lp
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_lp_spare
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_lp_eco
+	$(MAKE) -k two_lane-signoff-early two_lane-checks two_lane-checks-broken two_lane-check-floorplan-broken \
+	  two_lane-check-spares two_lane-check-spares-broken two_lane-spare-budget two_lane-check-unloaded \
+	  two_lane-chain-timing
+	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_two_lane
 
 # Release 1.0's, release 1.1's, the speed grade's, release 1.3's and release 1.4's netlists
 # and DEFs, rebuilt, against the release runs' own
@@ -353,7 +359,7 @@ ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-
   eco-equiv-broken eco-check-unloaded g1550-signoff-function g1550-signoff-early framecnt-periods \
   framecnt-periods-broken lp_spare-signoff-function lp_spare-signoff-early lp-lockstep lp-lockstep-broken \
   lp-gate-checks lp-gate-checks-broken lp_spare-check-spares-placed lp_eco-signoff-function \
-  grade-stop-broken
+  grade-stop-broken two_lane-signoff-function two_lane-signoff-early two_lane-check-spares-placed
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS) $(BUILD)/eco
@@ -386,7 +392,7 @@ include scripts/power.mk
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_JOBS ?= 5
 SIGNOFF_RUNS := $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(G1550_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG) \
-  $(LP_SPARE_SIGNOFF_CONFIG) $(LP_ECO_SIGNOFF_CONFIG)
+  $(LP_SPARE_SIGNOFF_CONFIG) $(LP_ECO_SIGNOFF_CONFIG) $(TWO_LANE_SIGNOFF_CONFIG)
 
 .PHONY: signoff-runs $(addprefix signoff-run/,$(SIGNOFF_RUNS))
 

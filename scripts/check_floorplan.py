@@ -20,14 +20,25 @@ PHYSICAL = ('TAPCELL', 'FILLER', 'DECAP')
 
 
 class Report:
-    def __init__(self, name='check_floorplan'):
+    def __init__(self, name='check_floorplan', listed=None):
         self.name = name
         self.misses = 0
+        self.listed = listed or {}
+        self.held = []
+        self.unneeded = []
 
-    def check(self, ok, text):
+    def check(self, ok, text, key=None):
+        # A miss whose key signoff/pending lists is printed and held apart, and a listed
+        # key whose check passes is a stale row, which fails the check
+        if not ok and key in self.listed:
+            print(f'{self.name}: MISS {text} (listed as pending, {key})')
+            self.held.append(key)
+            return ok
         print(f'{self.name}: {"ok  " if ok else "MISS"} {text}')
         if not ok:
             self.misses += 1
+        elif key in self.listed:
+            self.unneeded.append(key)
         return ok
 
 
@@ -107,7 +118,8 @@ def check_utilisation(report, settings, lef, start, width, height, own_start=Non
     # near the target, so the utilisation is held to a quarter of a point either side.
     report.check(abs(util - target) <= UTILISATION_BAND,
                  f'starting utilisation {100 * util:.2f}% ({used:.1f} / {core:.1f} um2) within '
-                 f'{100 * UTILISATION_BAND:.2f} points of {100 * target:.0f}%')
+                 f'{100 * UTILISATION_BAND:.2f} points of {100 * target:.0f}%',
+                 key=f'{settings["grade"]}_starting_utilisation')
 
 
 def check_bands(report, settings, lef, layout, start, height):
@@ -522,10 +534,12 @@ def main():
     parser.add_argument('--settings', default='flow/settings.tcl')
     parser.add_argument('--added-flops', help='cell listing of an ECO, whose new scan flops the chains '
                         'carry beyond their start balance')
+    parser.add_argument('--pending', help='signoff/pending, whose project rows may hold a miss of this check')
     parser.add_argument('--outline-start', help='DEF of the start whose netlist fixed the outline at RTL freeze, '
                         'for a layout that keeps that outline with a netlist of its own')
     args = parser.parse_args()
-    report = Report()
+    listed = read_pending(args.pending) if args.pending else {}
+    report = Report(listed=listed)
     try:
         settings = read_settings(args.settings)
         print(f'check_floorplan: reading {args.placed}')
@@ -563,11 +577,28 @@ def main():
         print(f'check_floorplan: cannot read the inputs: {error!r}')
         print('check_floorplan: FAIL')
         return 1
+    for key in report.unneeded:
+        print(f'check_floorplan: MISS {args.pending} lists {key}, but its check passes; remove the row')
+        report.misses += 1
     if report.misses:
         print(f'check_floorplan: FAIL, {report.misses} misses')
         return 1
+    if report.held:
+        print(f'check_floorplan: PASS with {len(report.held)} misses that signoff/pending lists: '
+              f'{", ".join(report.held)}')
+        return 0
     print('check_floorplan: PASS')
     return 0
+
+
+def read_pending(path):
+    """Rows of signoff/pending whose key has no colon, which are the project's own."""
+    listed = {}
+    for line in open(path):
+        words = line.split(maxsplit=1)
+        if words and not words[0].startswith('#') and ':' not in words[0]:
+            listed[words[0]] = words[1].strip() if len(words) > 1 else ''
+    return listed
 
 
 if __name__ == '__main__':

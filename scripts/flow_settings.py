@@ -22,6 +22,7 @@ def read_settings(path, grade=None):
         settings['settings_file'] = part_path
     else:
         settings['settings_file'] = path
+    settings['grade'] = grade
     return settings
 
 

@@ -35,3 +35,27 @@ two_lane-check-spares-broken: $(TWO_LANE_PLACED) $(TWO_LANE_CHAINS) $(TWO_LANE_S
 	  $(TWO_LANE_SPARE_CHECK) $(TWO_LANE_VERIF)/spares_moved.def --chains $(TWO_LANE_CHAINS))
 	@grep -m 1 "MISS every spare cell FIXED" $(TWO_LANE_VERIF)/check_spares_moved.log
 	@echo "$@: the check failed on every broken copy"
+
+# Each change's spare against the slack that it joins and the distance to its group, on the
+# routed part, as make spare-budget does for release 1.4
+.PHONY: two_lane-spare-budget
+two_lane-spare-budget: spare-reach $(TWO_LANE)/layout/10_final.odb $(TWO_LANE)/layout/$(DESIGN).spef
+	$(call spare_run,spare_block,two_lane)
+	@test -s $(SPARE_PLAN)/two_lane/spare_endpoints.tsv || { echo "$@: no endpoints written"; exit 1; }
+	$(PYTHON) scripts/spare_budget.py --reach $(SPARE_PLAN)/spare_reach.tsv \
+	  --endpoints $(SPARE_PLAN)/two_lane/spare_endpoints.tsv --branches $(SPARE_PLAN)/two_lane/spare_read_branches.tsv \
+	  --output $(SPARE_PLAN)/two_lane/spare_budget.tsv
+
+# The floorplan check without the pending list must fail on the part's utilisation, and the
+# 1.41 GHz part's check, whose utilisation passes, must fail on a row kept for it
+.PHONY: two_lane-check-floorplan-broken
+two_lane-check-floorplan-broken: $(TWO_LANE_PLACED) $(PLACED_DEF) scripts/check_floorplan.py
+	@mkdir -p $(TWO_LANE_VERIF)
+	$(call run_broken,$(TWO_LANE_VERIF)/check_floorplan_unlisted.log,MISS starting utilisation 60.28%,\
+	  SCD_GRADE=two_lane $(PYTHON) scripts/check_floorplan.py $(TWO_LANE_PLACED) --start $(TWO_LANE)/layout/3_scan.def \
+	  --chains $(TWO_LANE_CHAINS))
+	echo "base_starting_utilisation  a row kept after its check passes" > $(TWO_LANE_VERIF)/pending_stale
+	$(call run_broken,$(TWO_LANE_VERIF)/check_floorplan_stale.log,lists base_starting_utilisation$(unloaded_comma) but its check passes,\
+	  SCD_GRADE=base $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --start $(LAYOUT)/3_scan.def \
+	  --chains $(LAYOUT)/scan_chains.tsv --pending $(TWO_LANE_VERIF)/pending_stale)
+	@echo "$@: the check failed on both broken inputs"

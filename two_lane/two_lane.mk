@@ -12,8 +12,10 @@ two_lane_SRC = $(TWO_LANE_SRC)
 two_lane_SIGNOFF_CONFIG = $(TWO_LANE_SIGNOFF_CONFIG)
 two_lane_FUNCTION_CHECKS = lock,design,bench
 
-# The same netlist against release 1.0's RTL, which has four lanes
-two_lane_EQUIV_BROKEN_RTL = rtl
+# The same netlist against release 1.4's RTL with two lanes, which has no error mask and
+# must differ at apb_prdata[1]. Against a four-lane RTL the checker finds no partner for
+# the other lanes' macros and gives no answer.
+two_lane_EQUIV_BROKEN_RTL = $(TWO_LANE)/broken/rtl
 
 .PHONY: two_lane-src
 
@@ -31,6 +33,16 @@ $(TWO_LANE_SRC)/.patched: $(STAMPS)/two_lane_src.sha
 	touch $@
 
 two_lane-src: $(TWO_LANE_SRC)/.patched
+
+# Release 1.4's RTL (the lp tree) with two_lane/rtl.patch, for the broken equivalence check
+$(TWO_LANE)/broken/.patched: $(STAMPS)/lp_src.sha $(LP_SRC)/.patched two_lane/rtl.patch
+	rm -rf $(TWO_LANE)/broken
+	mkdir -p $(TWO_LANE)/broken
+	cp -r $(LP_SRC)/rtl $(TWO_LANE)/broken/rtl
+	patch -p1 --no-backup-if-mismatch -d $(TWO_LANE)/broken < two_lane/rtl.patch
+	touch $@
+
+two_lane-equiv-broken: $(TWO_LANE)/broken/.patched
 
 # The part's own outline, fixed from its own first netlist, judges its starting utilisation
 two_lane_OWN_OUTLINE = 1
