@@ -19,3 +19,75 @@ vars = { SCD_GRADE = "two_lane" }
 synth = "build/two_lane/synth/baalbek_scd.v"
 def = "build/two_lane/layout/baalbek_scd.def"
 gds = "build/two_lane/layout/baalbek_scd.gds"
+
+# hand-off views of the part, committed and rebuilt by make two_lane-handoff
+[[rebuilt]]
+committed = "handoff/two_lane/baalbek_scd.lef"
+built = "build/two_lane/handoff/baalbek_scd.lef"
+
+[[rebuilt]]
+committed = "handoff/two_lane/baalbek_scd_ss.lib"
+built = "build/two_lane/handoff/baalbek_scd_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/two_lane/baalbek_scd_tt.lib"
+built = "build/two_lane/handoff/baalbek_scd_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/two_lane/baalbek_scd_ff.lib"
+built = "build/two_lane/handoff/baalbek_scd_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/two_lane/baalbek_scd.pins.tsv"
+built = "build/two_lane/handoff/baalbek_scd.pins.tsv"
+
+[[rebuilt]]
+committed = "handoff/two_lane/baalbek_scd.func.sdc"
+built = "build/two_lane/handoff/baalbek_scd.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/two_lane/baalbek_scd.shift.sdc"
+built = "build/two_lane/handoff/baalbek_scd.shift.sdc"
+
+# the project's own checks, each on its built files with one planted fault. The floorplan
+# check misses the starting utilisation on this part (signoff/pending), so it takes no fault
+# here until that row closes.
+[[fault]]
+name = "liberty_pulse_width_credit"
+build = "python3 tests/faults/drop_pulse_credit.py build/two_lane/views/baalbek_scd_ss.model.lib build/two_lane/views/baalbek_scd_ss.lib"
+command = "python3 scripts/check_liberty.py build/two_lane/views/baalbek_scd.func.view.sdc --expect ss tt ff --corner ss build/two_lane/views/baalbek_scd_ss.lib build/two_lane/views/baalbek_scd_ss.ports.tsv --corner tt build/two_lane/views/baalbek_scd_tt.lib build/two_lane/views/baalbek_scd_tt.ports.tsv --corner ff build/two_lane/views/baalbek_scd_ff.lib build/two_lane/views/baalbek_scd_ff.ports.tsv"
+says = "MISS pulse_high clk against clk"
+needs = ["build/two_lane/views/baalbek_scd_ss.model.lib", "build/two_lane/views/baalbek_scd_ss.lib", "build/two_lane/views/baalbek_scd_tt.lib", "build/two_lane/views/baalbek_scd_ff.lib"]
+release = true
+
+[[fault]]
+name = "lef_chain_pin_layer"
+build = "python3 tests/faults/lef_chain_layer.py build/two_lane/views/baalbek_scd.lef"
+command = "python3 scripts/check_lef_pins.py build/two_lane/views/baalbek_scd.lef --netlist build/two_lane/views/baalbek_scd.v"
+says = "143 of 144 west chain pins"
+needs = ["build/two_lane/views/baalbek_scd.v", "build/two_lane/views/baalbek_scd.lef"]
+release = true
+
+[[fault]]
+name = "clock_sink_late"
+build = "python3 tests/faults/late_clock_sink.py build/two_lane/reports/route_clock_arrivals.tsv"
+command = "python3 scripts/clock_report.py build/two_lane/reports/route_clock_arrivals.tsv"
+says = "MISS ss skew"
+needs = ["build/two_lane/reports/route_clock_arrivals.tsv"]
+release = true
+
+[[fault]]
+name = "m7_wire_on_reserved_track"
+build = "python3 tests/faults/m7_reserved_track.py build/two_lane/layout/baalbek_scd.def"
+command = "python3 scripts/check_m7.py build/two_lane/layout/baalbek_scd.def"
+says = "none on a reserved track; 1 are"
+needs = ["build/two_lane/layout/baalbek_scd.def"]
+release = true
+
+[[fault]]
+name = "slvt_share_exceeded"
+build = "python3 tests/faults/slvt_swap.py build/two_lane/layout/baalbek_scd.def"
+command = "python3 scripts/check_slvt.py build/two_lane/layout/baalbek_scd.def --limit 25"
+says = "check_slvt: MISS"
+needs = ["build/two_lane/layout/baalbek_scd.def"]
+release = true
