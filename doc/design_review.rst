@@ -15,9 +15,11 @@ revision) against the requirements, before its RTL was taken into a layout.
 Rows S1 to S26 come from a review of the plan's section Spare cells against
 the requirements, made on the plan alone once release 1.4's layout was in
 sign-off, so the rows that need the base layers changed stay open for a later
-base. Rows M1 on come from a review of the plan's section Error mask in metal
-only against the requirements, made on the plan alone before the change's
-sign-off. Every fix is part of the specification, that is the plan, the
+base. Rows M1 to M12 come from a review of the plan's section Error mask in
+metal only against the requirements, made on the plan alone before the change's
+sign-off. Rows T1 on come from a review of the plan's section Two-lane part
+against the requirements, made on the plan alone after the part's first layout
+pass and before its first sign-off run. Every fix is part of the specification, that is the plan, the
 interface document and the integration notes. The last column names what
 covers each case. Sign-off figures are from the whole run named in
 runs/README.rst.
@@ -322,7 +324,7 @@ runs/README.rst.
      - Every release is identified by its commits in the README's table of
        releases: the commit of its release run, the last commit of the release
        and what changed. No sentence rests on a tag.
-     - README, section Releases
+     - BAALBEK-SCD release history, section Releases
    * - L11
      - The plan gave the register files 26.9 mW at 1.2 and 1.6 mW each, but
        16 x 1.2 + 3 x 1.6 = 24.0 mW, and the integration notes gave 26.84 mW.
@@ -830,3 +832,116 @@ runs/README.rst.
      - None needed.
      - ``make lp_eco-equiv`` and ``make lp_eco-equiv-broken``; the stage's
        path checks (``make lp_eco-route``)
+   * - T1
+     - The outline arithmetic. Read as 1% of the shape, the height window
+       admits 79.488 x 157.41 um (583 rows, 1 : 1.980) at 61.02%, so the claim
+       that no outline starts between 60.9% and 62.6% was wrong, and the
+       section's first sentence said that every target holds while the
+       utilisation misses.
+     - medium
+     - The section states the window that ``scripts/outline.py`` applies to
+       both parts (1.99 to 2.01 times the width, 0.5%), with which the claim
+       holds for 60.71% to 62.94%. The four-lane section Outline said 1% as
+       well and now states the same window. The first sentence says that every
+       target applies, and the utilisation miss stands in signoff/pending.
+     - ``make two_lane-check-floorplan`` (misses at 60.28% before the spares,
+       listed), ``scripts/outline.py`` on the part's netlist
+   * - T2
+     - The framing's drop logic. The single group for change 4 kept its
+       four-lane place, shifted with the strip to (34.0, 18.5). The top of the
+       strip there lies under lane 0's inner stack, so no lane group can serve
+       the change from above, and the nearest group was about 22 um from the
+       drop gate, beyond what an AND2x2 can reach in the change's slack.
+     - medium
+     - The group stands at (12.5, 27.0), beside ``frame_error`` at the west end
+       of the strip. ``make two_lane-spare-budget`` works every change's spare
+       against its slack on the routed part.
+     - ``make two_lane-spare-budget`` (change 4: 4.41 um detour, 29.8 ps
+       added, 66.6 ps left; no change short), ``make two_lane-check-spares``
+   * - T3
+     - Throughput under result stalls. The 384-cycle figure rested on lanes
+       that never wait for the chain. At the east end of a stripe of twelve the
+       other eleven copies send up to 88 beats in 384 cycles, and a bench run
+       with an idle chain would meet the goal without ever taking that path.
+     - medium
+     - The section derives the bound (a lane waits at most 88 + 8 cycles a
+       frame, so 712 cycles a lane and 356 a frame) and the two-lane bench adds
+       a workload run with west traffic that checks every west beat, the lane
+       interval and the frame rate.
+     - the two-lane bench, ``+test=workload_west``
+   * - T4
+     - The section named neither the part's sign-off configuration nor the
+       limits that it needs; the four-lane goal of 192 cycles a frame and die
+       area would fail it.
+     - low
+     - The section names ``signoff/baalbek_scd_two_lane.toml`` and the part's
+       own locked limits (goal 384 cycles a frame, 92,000 cells), which the die
+       area joins once the outline is fixed.
+     - sign-off's ``lock`` and ``goals`` checks on the part
+   * - T5
+     - ``clk`` at 39.744 um, the middle of the die, lies 12 nm off the M5
+       tracks (0.012 + 0.048k um), and the north pins with it.
+     - low
+     - The floorplan puts ``clk`` on the M5 track nearest the middle, 39.756
+       um, and the pins run from 7.884 to 54.732 um; the section now says so.
+     - ``make two_lane-check-floorplan`` (pins on their edges and layers),
+       sign-off ``structure``
+   * - T6
+     - The current per M9 pin was said to be about that of four lanes. With
+       eight pairs on both, the macros give 1.8 mW a pin against 3.0 mW, so the
+       current is about 0.6 of four lanes'; only the power density is equal.
+     - low
+     - Reworded: equal density, 0.6 of the current a pin, a shorter path from
+       strap to cell, so the drop is at most that of four lanes.
+     - sign-off ``ir`` on the part; the integration notes' current per pin
+   * - T7
+     - The farthest clock sinks were named as the input macros' clock pins,
+       157 to 159 um from the root. The lane-foot flip-flops are 197 um away.
+     - low
+     - Reworded: the lane-foot flip-flops, 197 um against 255 um on four lanes.
+     - ``make two_lane-clock-report``, sign-off ``clocks``
+   * - T8
+     - Cell figures. The planned 46,000 had no source in the section, whose
+       estimate is 42,000 synthesized. A lane was said to take as many cells as
+       in four lanes (11,544 against 11,568). Only lane 0's room between its
+       stacks was given, and the chain pins were said to be centred on the
+       strip, whose top is 157.95 um, not on 131.76 to 158.22 um.
+     - low
+     - Reworded with both figures, both lanes' rooms and the span that the
+       floorplan centres the pins on.
+     - ``scripts/outline.py`` on the part's netlist, ``make
+       two_lane-check-lef-pins``
+   * - T9
+     - Worked cases with no fault: the cell table sums (32,644, and 33,298 with
+       654 spares of 52.2 um2); the die and core (12,363.4 um2, 60.71%); the
+       bands (60.67% to 60.77%, 1,452 sites and 584 rows); every macro on the
+       0.432 x 2.16 um grid inside the core, 0.08 um within a stack and 0.28 um
+       between the inner stacks; 195 LLR pins over 55.872 um inside the 57.888
+       um strip; 123 north pins over 46.85 um; 144 chain pins a side over
+       13.73 um of the 26.19 um strip.
+     - none
+     - None needed.
+     - ``make two_lane-check-floorplan``, ``make two_lane-check-lef-pins``
+   * - T10
+     - Worked cases with no fault: the chain register 39.7 um from each chain
+       edge against 51 um on four lanes, which saves 11 to 17 ps each way on
+       the 334 ps and 324 ps left by the 350 ps and 360 ps budgets; the loader
+       claims lanes 0 and 1 in turn, a claim at least 36 cycles after the last,
+       so frame n + 1 may finish first and the tags order the chain as on four
+       lanes; the configuration store serves two read ports, 969 cells each.
+     - none
+     - None needed.
+     - sign-off ``slack`` and ``constrained`` (port budgets), ``make
+       two_lane-chain-timing``; the two-lane bench (every run, result order
+       and tags)
+   * - T11
+     - Worked cases with no fault: drop with 11 macros (14.4 mW over a die 0.603
+       as large, the four-lane density, eight pairs of M9 straps at 9.936 um);
+       the farthest clock sink 197 um from the root against 255 um; no-stall
+       throughput at most 308 cycles a frame, about 286 expected; spare cover
+       at most 13.37 um from a group against the 13.4 um spacing; 446 or 447
+       stages a scan chain.
+     - none
+     - None needed.
+     - sign-off ``ir``, ``clocks`` and ``goals``; ``make two_lane-clock-report``,
+       ``make two_lane-check-spares``, ``make two_lane-scan-sim``

@@ -429,9 +429,9 @@ At 62% this needs 20,641 um2. The width must be a multiple of 1.728 um, the
 least common multiple of the 0.054 um site and three 0.064 um M7 pitches, so that
 the rows and the reserved M7 tracks (every third) continue unbroken from one
 abutted copy to the next. The height must be a whole number of 0.270 um rows
-within 1% of twice the width. The core leaves 0.54 um (10 sites) free on the
-west and east, so that the standard cells of neighbouring copies stay 1.08 um
-apart, and one empty row on the south and north. There the rows' edge rails, the
+between 1.99 and 2.01 times the width. The core leaves 0.54 um (10 sites) free
+on the west and east, so that the standard cells of neighbouring copies stay
+1.08 um apart, and one empty row on the south and north. There the rows' edge rails, the
 vias that land on them and the ends of the straps would otherwise reach up to
 23 nm past the die, where a neighbouring block or the chip's grid would see
 them. ``make check-floorplan`` and ``make check-m7`` fail on any wire, via or pin
@@ -2281,3 +2281,338 @@ of the listing of spare outputs, and ``make lp_eco-check-unloaded`` matches
 each of the other 1,051 exactly once on the routed netlist. The three moved
 pins leave no existing cell without a load, so the 27 allowed outputs are
 release 1.4's.
+
+Two-lane part
+=============
+
+The two-lane part is the block with ``LANES = 2`` on an outline of its own
+(grade ``two_lane``, ``make GRADE=two_lane``, build folder ``build/two_lane``),
+for a chip whose stripe abuts twelve two-lane copies at the same 1.41 GHz and
+needs about half the throughput of a four-lane copy. Its function is release
+1.5's: FRAMECNT, the low-power revision's clock gates and the error mask of
+``CTRL`` bit 1 are in its RTL. Its base layers hold spare groups designed as in
+section Spare cells. It abuts other two-lane copies and never a four-lane one.
+Every target of the requirements applies to it as to four lanes, and each lane
+still finishes a frame in at most 768 cycles, so two lanes sustain one frame per
+384 cycles. Its sign-off configuration is ``signoff/baalbek_scd_two_lane.toml``,
+which includes the part's own locked limits (the four-lane timing and port
+budgets, at most 92,000 cells, and the goal of 384 cycles a frame). The outline
+below joins them as the die area goal once it is fixed.
+
+Source
+------
+
+``make two_lane-src`` copies release 1.5's source tree (``build/lp_eco/src``)
+to ``build/two_lane/src`` and applies the patches of ``two_lane/`` in name
+order. ``two_lane/rtl.patch`` sets the default of ``LANES`` to 2, and
+``two_lane/tb.patch`` sets the bench's lane count and its throughput goal of 384
+cycles, so that every run of the bench runs with two lanes. ``rtl/``, ``tb/``
+and every released patch stay as released.
+
+Every unit already takes ``LANES``. The loader's turn order runs over lanes 0
+and 1 alternately, the configuration store has one read port a lane, so two,
+and the result FIFO arbitrates between two lanes in the same round-robin order
+as between four. The order of frames and beats on the result chain is the one
+that the BAALBEK-SCD interface states for any lane count.
+
+Cells
+-----
+
+The first synthesis of the two-lane tree (``make two_lane-synth``) gives 32,644
+cells. ``scripts/outline.py`` prints them by unit, beside the estimate of the
+design description scaled to two lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Estimate
+     - Two lanes
+     - Four lanes (release 1.5)
+   * - ``scd_llr_in``
+     - 3,000
+     - 2,162
+     - 2,193
+   * - ``scd_lane``, all lanes
+     - 29,000
+     - 23,088
+     - 46,272
+   * - ``scd_config``
+     - 6,000
+     - 5,573
+     - 7,511
+   * - ``scd_result``
+     - 3,000
+     - 1,481
+     - 1,787
+   * - ``scd_apb``
+     - 1,000
+     - 292
+     - 290
+   * - top level
+     -
+     - 48
+     - 42
+   * - total
+     - 42,000
+     - 32,644
+     - 58,095
+
+A lane takes 11,544 cells, against 11,568 in four lanes. The configuration
+store loses two of its four read ports, 969 cells each. The spare pattern adds
+654 cells (section Spare groups below), so the part starts at 33,298 cells
+against the 42,000 of the estimate, or 46,000 once placed.
+
+Outline
+-------
+
+The outline is derived as the four-lane outline is (section Outline), from the
+first netlist with its spare cells. ``SCD_GRADE=two_lane python3
+scripts/outline.py build/two_lane/synth/baalbek_scd.v --spares
+flow/spares_two_lane.txt`` prints the arithmetic and, with ``--update``, writes
+the result into ``flow/settings_two_lane.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - standard cells of ``scd_llr_in``
+     - 437.4
+   * - standard cells of the two lanes
+     - 3,104.6
+   * - standard cells of ``scd_config``, ``scd_result`` and ``scd_apb``
+     - 1,241.5
+   * - standard cells of the top level
+     - 6.4
+   * - 8 lane macros, 8 x 8.36 x 28.0
+     - 1,872.6
+   * - 3 input macros, 3 x 8.36 x 33.6
+     - 842.7
+   * - total, spare cells (52.2) included
+     - 7,505.3
+
+At 62% this needs 12,105 um2, a 1:2 rectangle 77.80 um wide. The width must be
+a multiple of 1.728 um and the height a whole number of rows between 1.99 and
+2.01 times the width, the window that ``scripts/outline.py`` applies to both
+parts. At 45 x 1.728 = 77.76 um the tallest such die has 578 rows, whose 576
+rows of core would start at 62.94%, so it cannot hold the cells at 62%. The die
+is therefore 46 x 1.728 um wide and 586 rows high, the smallest that holds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - die
+     - 79.488 x 158.220 um (46 x 1.728 um, 586 rows, 1 : 1.990), 12,576.6 um2
+   * - core
+     - x 0.54 to 78.948, y 0.27 to 157.95, 1,452 sites, 584 rows, 12,363.4 um2
+   * - starting utilisation
+     - 7,505.3 / 12,363.4 = 60.71% (60.50% over the full height)
+
+The rows start 1.29 points below the target. A 1.728 um step of the width
+changes the core by about 4.4%, and the window of the height spans 1%, so no
+outline of the rule starts between 60.71% and 62.94% for this netlist. The
+floorplan check's utilisation rule (within 0.25 points of 62%) therefore misses
+on this part, and signoff/pending lists it. A die of 77.76 x 158.22 um would
+start at 62.07% at 1 : 2.035, outside the window of the shape, and one of 79.488
+x 157.41 um at 61.02% at 1 : 1.980, also outside it.
+
+Floorplan
+---------
+
+A four-lane column stacks its lane's four macros 112 um high above the 36.7 um
+input strip. On a 158 um die that would leave 9 um for the control strip, which
+needs 26 um, and the lane's logic would have to reach 112 um along one stack.
+Each lane therefore stands its four macros in two stacks of two, one against
+each side of its column with the pin edges facing in, so that the slices reach
+56 um up and the lane's logic lies between its stacks and above them. The inner
+stacks of lanes 0 and 1 stand back to back at the middle of the width, as the
+lanes of a four-lane pair do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 36 12
+
+   * - Band
+     - x (um)
+     - y (um)
+     - At the start
+   * - input strip
+     - 10.8 to 68.688
+     - 0.27 to 36.72
+     - 60.7%
+   * - lane 0 column
+     - 0.54 to 10.8, and 0.54 to 39.744 above the strip
+     - 0.27 to 131.76
+     - 60.7%
+   * - lane 1 column
+     - 68.688 to 78.948, and 39.744 to 78.948 above the strip
+     - 0.27 to 131.76
+     - 60.7%
+   * - control strip
+     - 0.54 to 78.948
+     - 131.76 to 157.95
+     - 60.8%
+
+The columns are 726 sites wide, half the core, and 190 sites beside the input
+strip. The input strip keeps its 135 rows and the control strip takes the top
+97 rows. ``scripts/outline.py`` chose the feet and the control strip so that
+the bands start at the same density.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 18 24
+
+   * - Macros
+     - x (um)
+     - Orientation
+     - y (um)
+     - Pins face
+   * - input buffer slice k, k = 0 to 2
+     - 21.6, 40.608, 60.048
+     - R0
+     - 2.16
+     - the slice's logic (west)
+   * - lane 0, slices 0 and 1
+     - 0.864
+     - MY
+     - 36.72, 64.8
+     - lane 0 logic (east)
+   * - lane 0, slices 2 and 3
+     - 31.104
+     - R0
+     - 36.72, 64.8
+     - lane 0 logic (west)
+   * - lane 1, slices 2 and 3
+     - 39.744
+     - MY
+     - 36.72, 64.8
+     - lane 1 logic (east)
+   * - lane 1, slices 0 and 1
+     - 70.416
+     - R0
+     - 36.72, 64.8
+     - lane 1 logic (west)
+
+The stacks end at y = 92.8 um. Between a lane's stacks lie 19.7 um of rows
+outside the keep-outs in lane 0 and 20.2 um in lane 1, 14.3 and 14.8 um of them
+outside the hold rooms, for the four slices' f/g units and partial sums. The lane's 32-node stage, constituent
+decoders, controller and result assembly lie across its column from y = 92.9 um
+to the control strip. The
+keep-outs, hold rooms and M5 pin columns are those of section Macros.
+
+Pins
+----
+
+The pin rules of section Pins stand. The 195 pins of the LLR stream take 55.9
+um at 0.288 um, centred on the input strip (x = 11.8 to 67.7 um, inside the
+strip's 10.8 to 68.688). The north edge holds 123 pins at 0.384 um: ``clk`` on
+the M5 track nearest the middle (39.756 um), 83 APB pins to the west down to
+x = 7.884 um, and ``rst_n``, the status and scan pins, 39 in all, to the east up
+to x = 54.732 um. The 144 chain pins of each side take 13.7 um from y = 138.13
+um, centred between the control strip's lower edge and the die's north edge
+(131.76 to 158.22 um), as on four lanes. The strip holds the chain register of
+``scd_result``.
+
+The chain register stands about 40 um from each chain edge instead of 51, so the
+chain's port budgets (350 ps in, 360 ps out) keep the margin they have on four
+lanes.
+
+Power grid
+----------
+
+The grid is that of section Power grid, with the M9 pitch at an eighth of the
+width, 9.936 um, so that eight pairs of straps fall on every copy and a stripe
+of copies forms one uniform grid. The M8 straps keep their 21.6 um pitch and
+their heights, and the M5 pitch puts three straps of each supply over every
+macro as before. The 11 macros draw 14.4 mW of the part's power at the
+specification's figures, against 24 mW for the 19 macros of four lanes, over a
+die 60% as large, so the power density is that of four lanes. The current
+through each M9 pin is about 0.6 of four lanes', since both have eight pairs,
+and the finer pitch (9.936 against 12.744 um) shortens the path from a strap to
+a cell, so the drop is at most that of four lanes. The integration notes give
+the measured current per pin.
+
+Clock tree
+----------
+
+The tree is built as in section Clock tree, from the ``clk`` pin at the middle
+of the north edge. The die is 46 um lower and 22 um narrower than four lanes, so
+the farthest sinks (the flip-flops in the lane feet, 197 um from the root in x
+plus y, against 255 um on four lanes) are nearer the root, and the insertion
+delay is expected below the four-lane part's. The ``apb_clk`` tree
+serves the control strip only.
+
+Scan
+----
+
+The 17 chains are stitched as on four lanes, 16 on ``clk`` in a serpentine over
+the die and chain 16 on ``apb_clk``. The 7,135 flip-flops of ``clk`` and the 12
+spare flip-flops give chains of about 447 stages, against about 700 on four lanes.
+
+Spare groups
+------------
+
+The spare groups keep the kinds, counts, reach (6.0 um) and spacing (13.4 um) of
+section Spare cells, which serve the same five representative changes.
+``scripts/spare_pattern.py --part two_lane`` writes
+``flow/spares_two_lane.txt`` from the areas of this floorplan that the changes
+reach: each lane's foot beside the input strip, the logic between its stacks
+and its column above them, and the control strip (logic and flip-flop groups),
+with the single groups of the framing's drop logic and the chain's input pins.
+That gives 54 groups and 654 cells, 12 of them flip-flops. The group of the
+framing's drop logic stands beside ``frame_error`` at the west end of the input
+strip, because the top of the strip there lies under lane 0's inner stack and no
+lane group can serve change 4 from above, as on four lanes. ``make
+two_lane-spare-budget`` works each change's spare against the slack that it
+joins on the routed part, as ``make spare-budget`` does for release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 32
+
+   * - Area
+     - x, y (um)
+     - Groups
+     - Kinds
+   * - lane feet
+     - 0.54 to 10.8 and 68.688 to 78.948, 0.27 to 36.72
+     - 1 x 3 each
+     - logic
+   * - between the stacks
+     - 10.304 to 30.024 and 49.184 to 69.336, 36.72 to 92.88
+     - 1 x 8 and 2 x 4
+     - logic
+   * - above the stacks
+     - 0.54 to 39.744 and 39.744 to 78.948, 92.88 to 131.76
+     - 3 x 3 each
+     - logic
+   * - control strip
+     - 0.54 to 78.948, 131.76 to 157.95
+     - 6 x 2
+     - logic and flip-flop
+   * - single groups
+     - (12.5, 27.0), and at ``res_in_valid``
+     - 2
+     - logic, chain
+
+Throughput
+----------
+
+Each lane takes a frame at most every 768 cycles, so two lanes take one at most
+every 384 cycles. Release 1.5's four lanes measured 143 cycles a frame on the
+sustained workload, so two lanes are expected near 290. The bench measures it on
+the workload run, and sign-off's goal ``bench_cycles_per_frame`` holds it to 384.
+
+A lane stays busy until the chain has taken its eighth beat, and the block
+inserts a beat only in a cycle with no beat from the west. At the east end of a
+stripe of twelve copies, the other eleven send at most 88 beats in 384 cycles,
+and they may come back to back. A frame then waits at most 88 + 8 cycles for its
+beats, so a lane takes at most 616 + 96 = 712 cycles and two lanes at most 356
+cycles a frame, within 384. The two-lane bench checks this on a workload run
+with west traffic (``+test=workload_west``).
