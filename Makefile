@@ -327,7 +327,7 @@ signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff lp
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_lp_eco
 	$(MAKE) -k two_lane-signoff-early two_lane-checks two_lane-checks-broken two_lane-check-floorplan-broken \
 	  two_lane-check-spares two_lane-check-spares-broken two_lane-spare-budget two_lane-check-unloaded \
-	  two_lane-chain-timing
+	  two_lane-chain-timing two_lane-workload-west two_lane-workload-west-netlist two_lane-workload-west-broken
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_two_lane
 
 # Release 1.0's, release 1.1's, the speed grade's, release 1.3's and release 1.4's netlists
@@ -359,7 +359,8 @@ ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-
   eco-equiv-broken eco-check-unloaded g1550-signoff-function g1550-signoff-early framecnt-periods \
   framecnt-periods-broken lp_spare-signoff-function lp_spare-signoff-early lp-lockstep lp-lockstep-broken \
   lp-gate-checks lp-gate-checks-broken lp_spare-check-spares-placed lp_eco-signoff-function \
-  grade-stop-broken two_lane-signoff-function two_lane-signoff-early two_lane-check-spares-placed
+  grade-stop-broken two_lane-signoff-function two_lane-signoff-early two_lane-check-spares-placed \
+  two_lane-workload-west two_lane-workload-west-broken
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(STAMPS) $(LOGS) $(BUILD)/eco

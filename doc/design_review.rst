@@ -868,7 +868,11 @@ runs/README.rst.
        frame, so 712 cycles a lane and 356 a frame) and the two-lane bench adds
        a workload run with west traffic that checks every west beat, the lane
        interval and the frame rate.
-     - the two-lane bench, ``+test=workload_west``
+     - the two-lane bench's ``+test=workload_west`` on the RTL and the routed
+       netlist (``make two_lane-workload-west``, ``make
+       two_lane-workload-west-netlist``: 284 cycles a frame, lane interval at
+       most 660 cycles, 1,936 west beats), and ``make
+       two_lane-workload-west-broken`` (an own beat overriding a west beat)
    * - T4
      - The section named neither the part's sign-off configuration nor the
        limits that it needs; the four-lane goal of 192 cycles a frame and die

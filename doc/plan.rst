@@ -2306,8 +2306,12 @@ Source
 to ``build/two_lane/src`` and applies the patches of ``two_lane/`` in name
 order. ``two_lane/rtl.patch`` sets the default of ``LANES`` to 2, and
 ``two_lane/tb.patch`` sets the bench's lane count and its throughput goal of 384
-cycles, so that every run of the bench runs with two lanes. ``rtl/``, ``tb/``
-and every released patch stay as released.
+cycles, so that every run of the bench runs with two lanes. The patch also keeps
+one old frame a lane in ``+test=apb``, where buffered frames beyond the lanes
+would be decoded under the new tables, and checks in ``+test=nodes`` that
+exactly two frames decode at once and that every corner-case frame passes
+through both lanes, so that a bench and design whose lane counts differ fail.
+``rtl/``, ``tb/`` and every released patch stay as released.
 
 Every unit already takes ``LANES``. The loader's turn order runs over lanes 0
 and 1 alternately, the configuration store has one read port a lane, so two,
@@ -2609,10 +2613,14 @@ every 384 cycles. Release 1.5's four lanes measured 143 cycles a frame on the
 sustained workload, so two lanes are expected near 290. The bench measures it on
 the workload run, and sign-off's goal ``bench_cycles_per_frame`` holds it to 384.
 
-A lane stays busy until the chain has taken its eighth beat, and the block
-inserts a beat only in a cycle with no beat from the west. At the east end of a
-stripe of twelve copies, the other eleven send at most 88 beats in 384 cycles,
-and they may come back to back. A frame then waits at most 88 + 8 cycles for its
-beats, so a lane takes at most 616 + 96 = 712 cycles and two lanes at most 356
-cycles a frame, within 384. The two-lane bench checks this on a workload run
-with west traffic (``+test=workload_west``).
+The block inserts a beat only in a cycle with no beat from the west, and a lane
+is free once its eighth beat has entered the result FIFO of four entries. At the
+east end of a stripe of twelve copies, the other eleven send at most 88 beats in
+384 cycles, and they may come back to back. Even if a lane had to wait for the
+chain to take all eight beats, a frame would wait at most 88 + 8 cycles, so a
+lane takes at most 616 + 96 = 712 cycles and two lanes at most 356 cycles a
+frame, within 384. The FIFO shortens that wait further. The two-lane bench
+checks the bound on a workload run with one burst of 88 west beats every 384
+cycles (``+test=workload_west``), which ``make two_lane-workload-west`` runs on
+the RTL and ``make two_lane-workload-west-netlist`` on the routed netlist.
+Sign-off's bench runs at most twelve runs, so it leaves this one out.

@@ -59,3 +59,24 @@ two_lane-check-floorplan-broken: $(TWO_LANE_PLACED) $(PLACED_DEF) scripts/check_
 	  SCD_GRADE=base $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --start $(LAYOUT)/3_scan.def \
 	  --chains $(LAYOUT)/scan_chains.tsv --pending $(TWO_LANE_VERIF)/pending_stale)
 	@echo "$@: the check failed on both broken inputs"
+
+# The workload with a stripe's west traffic, which sign-off's bench, held to twelve runs,
+# leaves out: on the part's RTL, and on a copy whose chain register lets an own beat
+# override a west beat, which must fail
+TWO_LANE_WEST_PLUSARGS := +test=workload_west +seed=11
+TWO_LANE_WEST_BENCH = $(PYTHON) tests/bench/run_locked.py --design two_lane/design.json --sim "$(BENCH_SIM_CMD)" \
+  --plusargs "$(TWO_LANE_WEST_PLUSARGS)" --period 0.709
+TWO_LANE_WEST_OVERRIDE := scd_result.sv::res_out_data <= res_in_valid ? res_in_data : head_data;::res_out_data <= \
+  own_waiting ? head_data : res_in_data;
+
+.PHONY: two_lane-workload-west two_lane-workload-west-netlist two_lane-workload-west-broken
+two_lane-workload-west: two_lane-src
+	$(TWO_LANE_WEST_BENCH) --out $(TWO_LANE)/bench_west
+
+# The same run on the part's routed netlist
+two_lane-workload-west-netlist: two_lane-views
+	$(TWO_LANE_WEST_BENCH) --netlist $(TWO_LANE)/views/$(DESIGN).v --out $(TWO_LANE)/bench_west_netlist
+
+two_lane-workload-west-broken: two_lane-src
+	$(call run_broken,$(TWO_LANE)/bench_west_broken.log,did not pass through one register,\
+	  $(TWO_LANE_WEST_BENCH) --out $(TWO_LANE)/bench_west_broken --edit "$(TWO_LANE_WEST_OVERRIDE)")
