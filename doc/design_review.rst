@@ -321,9 +321,9 @@ runs/README.rst.
        holds the branch main and no tag, so nothing that a reader can check
        supported the sentence.
      - low
-     - Every release is identified by its commits in the README's table of
-       releases: the commit of its release run, the last commit of the release
-       and what changed. No sentence rests on a tag.
+     - Every release is identified by its commits in the table of releases of
+       the release history: the commit of its release run, the last commit of
+       the release and what changed. No sentence rests on a tag.
      - BAALBEK-SCD release history, section Releases
    * - L11
      - The plan gave the register files 26.9 mW at 1.2 and 1.6 mW each, but
