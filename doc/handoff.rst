@@ -47,8 +47,15 @@ differs from release 1.4's in the metal and via layers only. Its views are in
 ``stat_err`` arc now starts at the output register beside the port buffer, and
 the netlist, parasitics and GDS hold the reconnected spares. The abstract, pin
 order and constraints keep release 1.4's ports, pins and outline. For lp_eco
-every build path below lies under ``build/lp_eco``. Take the views of the part
-that you place:
+every build path below lies under ``build/lp_eco``.
+
+The two-lane part two_lane (``LANES = 2``) has an outline of its own, 79.488 x
+158.220 um. Its views are in ``handoff/two_lane/``, written by ``make
+two_lane-handoff`` from ``build/two_lane/layout/10_final.odb`` into
+``build/two_lane/handoff`` and copied by ``make two_lane-handoff-commit``. They
+hold the part's first pass, which is not signed off (``runs/two_lane.rst``), and
+every header says so. For two_lane every build path below lies under
+``build/two_lane``. Take the views of the part that you place:
 
 .. list-table::
    :header-rows: 1
@@ -78,10 +85,15 @@ that you place:
      - 709 ps
      - ``handoff/lp_eco/``
      - ``signoff/baalbek_scd_lp_eco.toml``, SIGNOFF PASS in the release run
+   * - two_lane, two lanes on their own outline (first pass)
+     - 709 ps
+     - ``handoff/two_lane/``
+     - ``signoff/baalbek_scd_two_lane.toml``, not signed off
 
-The five sets have the same file names, ports, outline, pin shapes, pin order
-and supply pins, and all name the cell ``baalbek_scd``, so a chip reads one set
-only for each copy that it places. The parts differ in power and in their clock
+The five four-lane sets have the same file names, ports, outline, pin shapes,
+pin order and supply pins, and all name the cell ``baalbek_scd``, so a chip
+reads one set only for each copy that it places. The two-lane set has the same
+file names, ports and cell name on its own outline and pin offsets. The parts differ in power and in their clock
 insertion delay (the integration notes, sections Clock and Power and IR drop).
 lp_spare and lp_eco also hold their spare cells, which appear in their
 netlists, parasitics and GDS but in none of the committed views (the integration

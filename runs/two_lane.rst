@@ -1,0 +1,235 @@
+Two-lane part, first pass
+=========================
+
+The two-lane part is the block with ``LANES = 2`` on an outline of its own
+(grade ``two_lane``, ``make two_lane-layout``, build folder ``build/two_lane``).
+The plan's section Two-lane part derives its outline and floorplan. This record
+gives the first synthesis, the outline as fixed, the two layouts, the sign-off
+runs and the project's checks, and what is still open. The part is not signed
+off.
+
+.. image:: baalbek_scd_two_lane_route.png
+   :width: 200
+
+First synthesis
+---------------
+
+``make two_lane-synth`` on commit ``f6a99ff`` gave 32,644 cells, 7,141 of them
+registers, and 6,877.8 um2 (synthesis report ``results.txt``). Its estimate of
+the layout missed the 709 ps clock by 23 ps, on the path from ``llr_ready``'s
+register to its port, as on four lanes. Placement met it with +51 ps.
+``scripts/outline.py`` counts the cells by unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Four lanes, release 1.5
+     - Estimate for two lanes
+   * - ``scd_llr_in``
+     - 2,162
+     - 2,193
+     - 3,000
+   * - ``scd_lane``, both lanes
+     - 23,088
+     - 46,272
+     - 29,000
+   * - ``scd_config``
+     - 5,573
+     - 7,511
+     - 6,000
+   * - ``scd_result``
+     - 1,481
+     - 1,787
+     - 3,000
+   * - ``scd_apb``
+     - 292
+     - 290
+     - 1,000
+   * - top level
+     - 48
+     - 42
+     -
+
+Outline
+-------
+
+``SCD_GRADE=two_lane python3 scripts/outline.py build/two_lane/synth/baalbek_scd.v
+--spares flow/spares_two_lane.txt --update`` wrote the outline into
+``flow/settings_two_lane.tcl``::
+
+    outline: cells 4790.0 + macros 2715.3 = 7505.3 um2
+    outline: core at 62% = 12105.3 um2; a 1:2 rectangle of it is 77.799 um wide, nearest multiple 45 x 1.728 = 77.760 um
+    outline: chosen W 79.488 um and 586 rows: outer columns 726 sites, 190 beside the input strip, inner columns 0 sites
+    outline: die 79.488 x 158.220 um = 12576.6 um2 (1 : 1.990), 584 rows, core 12363.4 um2, starting utilisation 7505.3 / 12363.4 = 60.71% (60.50% over the full height)
+
+At 77.76 um no height between 1.99 and 2.01 times the width holds the cells at
+62%, so the die is one step wider and starts at 60.71%. ``make
+two_lane-check-floorplan`` misses its utilisation rule (60.28% before the
+spares, against 62% within 0.25 points) and holds the miss as listed in
+``signoff/pending`` (row ``two_lane_starting_utilisation``).
+
+Layouts
+-------
+
+Both layouts placed and routed at the first try, in about 90 s each on 8
+threads, with no router violation and no overflow after global routing's
+repair. The figures are the flow's own (extracted) unless sign-off is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - Layout
+     - Placed (ps)
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Insertion SS / FF (ps)
+     - Skew SS / FF (ps)
+   * - 1, first floorplan (``f6a99ff``)
+     - +50.99
+     - +39.5, sign-off +45.19
+     - +9.39, sign-off +9.16
+     - 250.7 / 160.4
+     - 40.1 / 30.8
+   * - 2, the framing's spare group beside ``frame_error`` (``750f546``)
+     - +52.49
+     - +45.46, sign-off +50.26
+     - +6.02, sign-off +4.25
+     - 244.3 / 154.7
+     - 38.6 / 30.5
+
+Layout 2 differs from layout 1 in one spare group. Design review row T2 showed
+that the group for change 4 (a term of the framing's drop condition) stood at
+its four-lane place shifted with the strip, about 22 um from the drop logic,
+because lane 0's inner stack covers the top of the input strip there. It now
+stands at (12.5, 27.0) beside ``frame_error``, and ``make
+two_lane-spare-budget`` finds every change within its slack (change 4: 4.41 um
+from its group, 29.8 ps added, 66.6 ps left).
+
+Global routing of layout 2 first left 1,821 tracks of overflow on 1,407 gcell
+edges, which its repair cleared. The tightest area, 119% of what detailed
+routing can fill, lies at (31.9, 73.0) to (34.2, 75.2) um, on the pin column of
+lane 0's slice 3 macro, and detailed routing left no violation there. The tree
+has 303 buffers on ``clk`` and 11 leaf buffers for the register files. Hold
+repair after the tree inserted 2,388 buffers in two passes, and the routed part
+holds 2,998 delay cells. The layout
+picture above shows the input macros along the south edge, each lane's two
+stacks of two with the inner stacks back to back, and the control strip across
+the top.
+
+Sign-off
+--------
+
+Run 1 (``signoff run signoff/baalbek_scd_two_lane.toml -j 8 --out
+build/two_lane/signoff_first``, layout 1) ran release 1.5's bench, unpatched,
+on the two-lane RTL. Its workload failed (``frames 0 and 4 completed 1168
+cycles apart on one lane (limit 768)``, frames k and k + 4 on one lane) and so
+did ``+test=apb``, whose buffered old frames were decoded under new tables. The
+bench, coverage, mutants, gate-level simulation, power, drop and goals failed
+with them, and every check of the layout passed. ``two_lane/tb.patch`` then
+made the bench follow two lanes.
+
+Run 2 (``signoff run signoff/baalbek_scd_two_lane.toml -j 8``, layout 2,
+commit ``e871c7e``)::
+
+    FAIL  mutants      1 of 2 items passed, 716 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+    ERROR rebuilt      0 of 1 items passed, 0 s
+            error run: rebuilt.committed: there is no file handoff/two_lane/baalbek_scd.lef
+    ERROR record       0 of 1 items passed, 0 s
+    figures: bench_cycles_per_frame=284 bench_lane_interval_max=584 ... power_mw=26.014 period_ns=0.709 setup_slack_ns=0.050257 hold_slack_ns=0.004251
+    SIGNOFF FAIL baalbek_scd_two_lane (not signed off): 27 passed; failed: mutants, rebuilt, record
+
+The hand-off views were committed after it. The mutant draw's survivors are
+in signoff/pending with their figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (run 2)
+     - SS
+     - FF
+   * - worst setup slack, functional mode
+     - +50.26 ps
+     - +174.84 ps
+   * - worst hold slack, functional and shift modes
+     - +23.60 ps
+     - +4.25 ps
+   * - throughput on the workload
+     - 284 cycles a frame (goal 384)
+     -
+   * - power on the workload at TT
+     - 26.01 mW, 16.00 mW of it in the register files
+     -
+   * - static drop
+     - 0.89% on ``VDD``, 0.62% on ``VSS``
+     -
+
+The worst setup paths are the f/g row's one-cycle step, from a slice's operand
+register to its result register (+50.3 ps, 17 stages), and the hand-off of a
+64-node's results to the unrolled stage (+51.7 ps), as on four lanes. The worst
+hold path (+4.3 ps at FF) ends at an address pin of lane 0's slice 2 macro,
+whose hold time the repair pads with delay cells. ``runs/worst_paths_two_lane.txt``
+gives the five worst paths of each mode and corner.
+
+``signoff run signoff/baalbek_scd_two_lane.toml --early
+build/two_lane/layout/baalbek_scd.place.def`` (``make two_lane-signoff-early``)
+passed its five checks on the placed database (SIGNOFF PARTIAL).
+
+Project checks
+--------------
+
+``make -k two_lane-checks two_lane-checks-broken two_lane-check-floorplan-broken
+two_lane-check-spares two_lane-check-spares-broken two_lane-spare-budget
+two_lane-check-unloaded two_lane-chain-timing`` on layout 2 passed every check
+and every broken twin failed as it must:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - floorplan and scan rules
+     - pass, with the utilisation miss listed in signoff/pending
+   * - reserved M7 tracks
+     - 414 of 414 blocked, no shape on one
+   * - clock, after routing
+     - 244.3 / 154.7 ps insertion, 38.6 / 30.5 ps skew (SS / FF)
+   * - SLVT share
+     - 0 of 38,600 cells
+   * - LEF chain pins
+     - 144 of 144 at their partner's offset and layer, on M4 and M6
+   * - Liberty against the routed block
+     - every arc within 0.53 ps at SS, TT and FF
+   * - scan shift
+     - 17 chains, 7,147 flip-flops
+   * - four-state check
+     - pass on the RTL and the synthesized netlist
+   * - equivalence
+     - routed netlist equal to the two-lane RTL (7 s); differs from release
+       1.4's RTL at two lanes, as it must
+   * - spare pattern
+     - 54 groups, 654 cells, on the placed and the routed part
+   * - unloaded outputs
+     - 600, of them 588 spare outputs and 12 allowed
+   * - chain between two abutted copies
+     - ``clk`` offsets from -252.35 to +64.12 ps, hold binds at FF
+   * - workload with west traffic
+     - 284 cycles a frame, lane interval at most 660 cycles, 1,936 west beats,
+       on the RTL and the routed netlist
+
+What is open
+------------
+
+* The mutant draw catches 25 of 30 (83.3%, at least 85% needed).
+* The rows start at 60.71% against 62% (the outline rule's step).
+* The part's hand-off views carry the first pass, and the part has no release
+  run, no ``--release`` run and no recorded die area in its locked limits yet.
+* Sign-off's bench takes twelve runs, so ``+test=workload_west`` runs in the
+  project's checks only.
+* The part's chain is timed only against copies of itself.
