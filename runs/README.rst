@@ -137,6 +137,23 @@ Runs
      - 0
      - 0
      - 9,047 cells + 4,588 macros, 12 spares used
+   * - Two-lane part, layout 1: first floorplan (``f6a99ff``)
+     - GDS, sign-off (bench unpatched)
+     - +45.2 (sign-off)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,334 cells + 2,715 macros
+   * - Two-lane part, layout 2: framing spare group moved (``750f546``,
+       sign-off run 2 on ``e871c7e``)
+     - GDS, sign-off FAIL (mutants)
+     - +50.3 (sign-off)
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 5,304 cells + 2,715 macros
 
 The release 1.1 row comes from ``signoff run signoff/baalbek_scd_eco.toml -j 8
 --record`` (``runs/signoff.csv``, rows ``baalbek_scd_eco``) and is described in
@@ -193,3 +210,10 @@ failed on the way). Its row comes from ``signoff run
 signoff/baalbek_scd_lp_eco.toml -j 8 --record`` (rows ``baalbek_scd_lp_eco`` of
 ``runs/signoff.csv``, 43.3 mW on the workload), and ``worst_paths_lp_eco.txt``
 holds its worst paths.
+
+The two-lane part (``two_lane.rst``: first synthesis, outline, both layouts,
+the sign-off lines and the project checks) is not signed off. Layout 1's row
+comes from ``signoff run signoff/baalbek_scd_two_lane.toml -j 8 --out
+build/two_lane/signoff_first``, which ran release 1.5's bench unpatched, and
+layout 2's from run 2, ``signoff run signoff/baalbek_scd_two_lane.toml -j 8``.
+``worst_paths_two_lane.txt`` holds run 2's worst paths.
