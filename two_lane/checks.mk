@@ -80,3 +80,29 @@ two_lane-workload-west-netlist: two_lane-views
 two_lane-workload-west-broken: two_lane-src
 	$(call run_broken,$(TWO_LANE)/bench_west_broken.log,did not pass through one register,\
 	  $(TWO_LANE_WEST_BENCH) --out $(TWO_LANE)/bench_west_broken --edit "$(TWO_LANE_WEST_OVERRIDE)")
+
+# The part's bench with its bound checks on copies of the part's RTL with one survivor of
+# its own mutant draw each, which the named check must catch. No run at the ports sees
+# these survivors (tb/README.rst, section Known misses).
+TWO_LANE_MUTANTS := $(TWO_LANE)/mutants
+TWO_LANE_BENCH_RUNNER := $(TWO_LANE_SRC)/tb/run_bench.py
+
+# Build and run one copy, which must fail with the message: two_lane_must_fail(name, run,
+# FILE::OLD::NEW, message)
+define two_lane_must_fail
+	@mkdir -p $(TWO_LANE_MUTANTS)
+	@echo "two_lane-mutant-checks: $(1) on $(2)"
+	@if $(PYTHON) $(TWO_LANE_BENCH_RUNNER) --cases tests/cases --folder $(TWO_LANE_MUTANTS)/$(1) --only "$(2)" \
+	  --edit "$(3)" > $(TWO_LANE_MUTANTS)/$(1).log 2>&1; then \
+	  tail -5 $(TWO_LANE_MUTANTS)/$(1).log; echo "two_lane-mutant-checks: $(1) passed the bench"; exit 1; fi
+	@grep -h -m 1 -F "$(4)" $(TWO_LANE_MUTANTS)/$(1)/*.log || \
+	  (tail -5 $(TWO_LANE_MUTANTS)/$(1).log; echo "two_lane-mutant-checks: $(1) failed, but not with '$(4)'"; exit 1)
+	@echo "two_lane-mutant-checks: $(1) caught"
+endef
+
+.PHONY: two_lane-mutant-checks
+two_lane-mutant-checks: two_lane-src
+	$(call two_lane_must_fail,write_clock,test=stalls,rtl/scd_ram_128x64.sv::.wclk      (clk)::.wclk      (~clk),before the rising edge that writes it)
+	$(call two_lane_must_fail,psum_word13,test=ramp,rtl/scd_lane_psum_level.sv::(sums[q] & {4{~clear}})::((sums[q] & {4{~clear}}) ^ ((q == 13) ? 4'b0001 : 4'b0000)),but the decisions folded since its clear give)
+	$(call two_lane_must_fail,psum_word3,test=ramp,rtl/scd_lane_psum_level.sv::(sums[q] & {4{~clear}})::((sums[q] & {4{~clear}}) ^ ((q == 3) ? 4'b1000 : 4'b0000)),but the decisions folded since its clear give)
+	$(call two_lane_must_fail,release_type,test=ramp,rtl/scd_lane_ctrl.sv::(right_stage1 & ~quick_type);::right_stage1;,released a step while the controller was not waiting)
