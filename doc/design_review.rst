@@ -857,7 +857,8 @@ runs/README.rst.
        of the strip. ``make two_lane-spare-budget`` works every change's spare
        against its slack on the routed part.
      - ``make two_lane-spare-budget`` (change 4: 4.41 um detour, 29.8 ps
-       added, 66.6 ps left; no change short), ``make two_lane-check-spares``
+       added, 24.9 ps left on layout 3; no change short), ``make
+       two_lane-check-spares``
    * - T3
      - Throughput under result stalls. The 384-cycle figure rested on lanes
        that never wait for the chain. At the east end of a stripe of twelve the

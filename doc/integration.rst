@@ -933,8 +933,8 @@ about half the throughput, on an outline of its own: 79.488 x 158.220 um
 cycles on the bench's sustained workload, against 143 for four lanes. Its
 copies abut each other and never a four-lane copy, whose outline and pins
 differ. It is not signed off: its first pass is recorded in
-``runs/two_lane.rst``, and the figures below come from that record's sign-off
-run 2 and project checks on layout 2.
+``runs/two_lane.rst``, and the figures below come from that record's recorded
+sign-off run 3 and project checks on layout 3 (commit ``00c65ec``).
 
 The ports, their edges and layers and the rules of section Pins are those of
 four lanes, at new offsets. The 195 LLR pins lie over the input strip from x =
@@ -948,18 +948,18 @@ is reserved as on four lanes (414 tracks), because the width is a multiple of
 The M9 straps are eight pairs at a pitch of 9.936 um, ``VDD`` centred at x =
 8.748 + 9.936k um and ``VSS`` at x = 3.780 + 9.936k um (k = 0 to 7), so that a
 stripe of two-lane copies forms one uniform grid. The M8 straps keep the
-four-lane heights and pitch. On the workload at TT the part draws 26.01 mW,
+four-lane heights and pitch. On the workload at TT the part draws 26.06 mW,
 16.00 mW of it in the register files, which is 37.2 mA on each of ``VDD`` and
-``VSS``, a mean of 4.65 mA per M9 pin. The largest are 6.01 mA (``VDD``, x =
-8.748 um) and 6.09 mA (``VSS``, x = 43.524 um). The power density is 2.07
-W/mm2. The block's own static drop is 0.89% on ``VDD``, at the input buffer of a
-west chain pin (x = 0.783, y = 151.200 um), and 0.62% on ``VSS``.
+``VSS``, a mean of 4.65 mA per M9 pin. The largest are 6.02 mA (``VDD``, x =
+8.748 um) and 6.10 mA (``VSS``, x = 43.524 um). The power density is 2.07
+W/mm2. The block's own static drop is 0.86% on ``VDD``, at the input buffer of a
+west chain pin (x = 0.783, y = 151.200 um), and 0.66% on ``VSS``.
 
-The ``clk`` insertion delay is 244.3 ps at SS and 154.7 ps at FF, with 38.6 and
-30.5 ps of skew (``make two_lane-clock-report`` on the routed part), so a
+The ``clk`` insertion delay is 243.9 ps at SS and 154.4 ps at FF, with 38.5 and
+29.7 ps of skew (``make two_lane-clock-report`` on the routed part), so a
 two-lane copy clocks its registers about 30 ps before a four-lane copy of
 release 1.4. Two abutted two-lane copies time the chain between them with
-``clk`` offsets from -252.35 to +64.12 ps (``make two_lane-chain-timing``, hold
+``clk`` offsets from -237.38 to +73.03 ps (``make two_lane-chain-timing``, hold
 binds at FF). No run times a two-lane copy against a four-lane one.
 
 Hand-off files

@@ -2546,7 +2546,8 @@ Clock tree
 ----------
 
 The tree is built as in section Clock tree, from the ``clk`` pin at the middle
-of the north edge. The die is 46 um lower and 22 um narrower than four lanes, so
+of the north edge. Hold is repaired to 10 ps in place of 5 ps, because a chip's
+flat timing reads a block's hold some 5 ps lower than the block alone. The die is 46 um lower and 22 um narrower than four lanes, so
 the farthest sinks (the flip-flops in the lane feet, 197 um from the root in x
 plus y, against 255 um on four lanes) are nearer the root, and the insertion
 delay is expected below the four-lane part's. The ``apb_clk`` tree

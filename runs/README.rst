@@ -154,6 +154,15 @@ Runs
      - 0
      - 0
      - 5,304 cells + 2,715 macros
+   * - Two-lane part, layout 3: hold repaired to 10 ps (``00c65ec``, recorded
+       sign-off)
+     - GDS, SIGNOFF OPEN (mutants)
+     - +41.5 (sign-off)
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 5,418 cells + 2,715 macros
 
 The release 1.1 row comes from ``signoff run signoff/baalbek_scd_eco.toml -j 8
 --record`` (``runs/signoff.csv``, rows ``baalbek_scd_eco``) and is described in
@@ -211,9 +220,11 @@ signoff/baalbek_scd_lp_eco.toml -j 8 --record`` (rows ``baalbek_scd_lp_eco`` of
 ``runs/signoff.csv``, 43.3 mW on the workload), and ``worst_paths_lp_eco.txt``
 holds its worst paths.
 
-The two-lane part (``two_lane.rst``: first synthesis, outline, both layouts,
-the sign-off lines and the project checks) is not signed off. Layout 1's row
-comes from ``signoff run signoff/baalbek_scd_two_lane.toml -j 8 --out
-build/two_lane/signoff_first``, which ran release 1.5's bench unpatched, and
-layout 2's from run 2, ``signoff run signoff/baalbek_scd_two_lane.toml -j 8``.
-``worst_paths_two_lane.txt`` holds run 2's worst paths.
+The two-lane part (``two_lane.rst``: first synthesis, outline, the three
+layouts, the sign-off lines and the project checks) is not signed off. Layout
+1's row comes from ``signoff run signoff/baalbek_scd_two_lane.toml -j 8 --out
+build/two_lane/signoff_first``, which ran release 1.5's bench unpatched, layout
+2's from run 2, ``signoff run signoff/baalbek_scd_two_lane.toml -j 8``, and
+layout 3's from ``signoff run signoff/baalbek_scd_two_lane.toml -j 8 --record``
+(rows ``baalbek_scd_two_lane`` of ``runs/signoff.csv``, 26.1 mW on the
+workload). ``worst_paths_two_lane.txt`` holds layout 3's worst paths.

@@ -4,7 +4,7 @@ Two-lane part, first pass
 The two-lane part is the block with ``LANES = 2`` on an outline of its own
 (grade ``two_lane``, ``make two_lane-layout``, build folder ``build/two_lane``).
 The plan's section Two-lane part derives its outline and floorplan. This record
-gives the first synthesis, the outline as fixed, the two layouts, the sign-off
+gives the first synthesis, the outline as fixed, the three layouts, the sign-off
 runs and the project's checks, and what is still open. The part is not signed
 off.
 
@@ -74,8 +74,7 @@ spares, against 62% within 0.25 points) and holds the miss as listed in
 Layouts
 -------
 
-Both layouts placed and routed at the first try, in about 90 s each on 8
-threads, with no router violation and no overflow after global routing's
+Every layout placed and routed at the first try, in about 90 s on 8 threads, with no router violation and no overflow after global routing's
 repair. The figures are the flow's own (extracted) unless sign-off is named.
 
 .. list-table::
@@ -100,6 +99,12 @@ repair. The figures are the flow's own (extracted) unless sign-off is named.
      - +6.02, sign-off +4.25
      - 244.3 / 154.7
      - 38.6 / 30.5
+   * - 3, hold repaired to 10 ps (``00c65ec``)
+     - +52.49
+     - +36.97, sign-off +41.46
+     - +11.8, sign-off +9.74
+     - 243.9 / 154.4
+     - 38.5 / 29.7
 
 Layout 2 differs from layout 1 in one spare group. Design review row T2 showed
 that the group for change 4 (a term of the framing's drop condition) stood at
@@ -107,15 +112,23 @@ its four-lane place shifted with the strip, about 22 um from the drop logic,
 because lane 0's inner stack covers the top of the input strip there. It now
 stands at (12.5, 27.0) beside ``frame_error``, and ``make
 two_lane-spare-budget`` finds every change within its slack (change 4: 4.41 um
-from its group, 29.8 ps added, 66.6 ps left).
+from its group, 29.8 ps added, 66.6 ps left on layout 2 and 24.9 ps on layout 3).
+
+Sign-off read layout 2's hold at +4.25 ps at FF, at an address pin of lane 0's
+slice 2 macro, 1.8 ps below the flow's own figure. A chip's flat timing reads a
+block's hold some 5 ps lower than the block alone, so layout 3 repairs hold to
+10 ps in place of 5 (``hold_margin`` in ``flow/settings_two_lane.tcl``). Hold
+repair then inserts 4,256 delay cells against 2,388, setup at SS falls from
++50.26 to +41.46 ps, and power rises by 0.05 mW.
 
 Global routing of layout 2 first left 1,821 tracks of overflow on 1,407 gcell
-edges, which its repair cleared. The tightest area, 119% of what detailed
-routing can fill, lies at (31.9, 73.0) to (34.2, 75.2) um, on the pin column of
-lane 0's slice 3 macro, and detailed routing left no violation there. The tree
-has 303 buffers on ``clk`` and 11 leaf buffers for the register files. Hold
-repair after the tree inserted 2,388 buffers in two passes, and the routed part
-holds 2,998 delay cells. The layout
+edges, which its repair cleared, and its final congestion report shows no
+overflow on any layer. The tightest area, 119% of what detailed routing can
+fill, lies at (31.9, 73.0) to (34.2, 75.2) um, on the pin column of lane 0's
+slice 3 macro, and detailed routing left no violation there. On layout 3 it lies
+at (43.3, 74.1) to (45.6, 76.4) um over lane 1's inner stack, also at 119%. The
+tree has 303 buffers on ``clk`` and 11 leaf buffers for the register files. The
+routed layout 2 holds 2,998 delay cells, layout 3 4,938. The layout
 picture above shows the input macros along the south edge, each lane's two
 stacks of two with the inner stacks back to back, and the control strip across
 the top.
@@ -133,7 +146,7 @@ with them, and every check of the layout passed. ``two_lane/tb.patch`` then
 made the bench follow two lanes.
 
 Run 2 (``signoff run signoff/baalbek_scd_two_lane.toml -j 8``, layout 2,
-commit ``e871c7e``)::
+commit ``e871c7e``) gave::
 
     FAIL  mutants      1 of 2 items passed, 716 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
@@ -143,38 +156,55 @@ commit ``e871c7e``)::
     figures: bench_cycles_per_frame=284 bench_lane_interval_max=584 ... power_mw=26.014 period_ns=0.709 setup_slack_ns=0.050257 hold_slack_ns=0.004251
     SIGNOFF FAIL baalbek_scd_two_lane (not signed off): 27 passed; failed: mutants, rebuilt, record
 
-The hand-off views were committed after it. The mutant draw's survivors are
-in signoff/pending with their figure.
+The hand-off views were committed after it. No run at the ports can see the
+mutant draw's five survivors (``tb/README.rst`` of the patched bench, section
+Known misses), so the bench patch adds a check bound into each lane controller,
+``make two_lane-mutant-checks`` requires copies with four of the survivors to
+fail on the bound checks, and signoff/pending lists the miss with its figure.
+
+Run 3, recorded (``signoff run signoff/baalbek_scd_two_lane.toml -j 8
+--record``, layout 3, commit ``00c65ec``, rows ``baalbek_scd_two_lane`` of
+``runs/signoff.csv``)::
+
+    OPEN  mutants      1 of 2 items passed, 627 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_frame=284 ... power_mw=26.06 period_ns=0.709 setup_slack_ns=0.041463 hold_slack_ns=0.009735
+    SIGNOFF OPEN baalbek_scd_two_lane (not signed off): 28 passed; open: mutants
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run 2)
+   * - Figure (run 3)
      - SS
      - FF
    * - worst setup slack, functional mode
-     - +50.26 ps
-     - +174.84 ps
+     - +41.46 ps
+     - +166.83 ps
    * - worst hold slack, functional and shift modes
-     - +23.60 ps
-     - +4.25 ps
+     - +30.85 ps
+     - +9.74 ps
    * - throughput on the workload
      - 284 cycles a frame (goal 384)
      -
    * - power on the workload at TT
-     - 26.01 mW, 16.00 mW of it in the register files
+     - 26.06 mW, 16.00 mW of it in the register files
      -
    * - static drop
-     - 0.89% on ``VDD``, 0.62% on ``VSS``
+     - 0.86% on ``VDD``, 0.66% on ``VSS``
      -
 
-The worst setup paths are the f/g row's one-cycle step, from a slice's operand
-register to its result register (+50.3 ps, 17 stages), and the hand-off of a
-64-node's results to the unrolled stage (+51.7 ps), as on four lanes. The worst
-hold path (+4.3 ps at FF) ends at an address pin of lane 0's slice 2 macro,
-whose hold time the repair pads with delay cells. ``runs/worst_paths_two_lane.txt``
-gives the five worst paths of each mode and corner.
+In run 2 the worst setup paths were the f/g row's one-cycle step, from a
+slice's operand register to its result register (+50.3 ps, 17 stages), and the
+hand-off of a 64-node's results to the unrolled stage (+51.7 ps), as on four
+lanes, and the worst hold path (+4.3 ps) ended at an address pin of lane 0's
+slice 2 macro. In run 3 the worst setup path is the chain's insert decision,
+from ``res_in_valid`` at its 350 ps budget to ``res_out_data[35]`` (+41.5 ps, 10
+stages), followed by a repetition decoder's decision (+44.5 ps), and the worst
+hold paths run from the LLR pins to the beat register (+9.7 ps).
+``runs/worst_paths_two_lane.txt`` gives the five worst paths of each mode and
+corner of run 3.
 
 ``signoff run signoff/baalbek_scd_two_lane.toml --early
 build/two_lane/layout/baalbek_scd.place.def`` (``make two_lane-signoff-early``)
@@ -185,8 +215,10 @@ Project checks
 
 ``make -k two_lane-checks two_lane-checks-broken two_lane-check-floorplan-broken
 two_lane-check-spares two_lane-check-spares-broken two_lane-spare-budget
-two_lane-check-unloaded two_lane-chain-timing`` on layout 2 passed every check
-and every broken twin failed as it must:
+two_lane-check-unloaded two_lane-chain-timing two_lane-workload-west
+two_lane-workload-west-netlist two_lane-workload-west-broken
+two_lane-signoff-early`` and ``make two_lane-mutant-checks`` on layout 3 passed
+every check and every broken twin failed as it must:
 
 .. list-table::
    :header-rows: 1
@@ -199,34 +231,41 @@ and every broken twin failed as it must:
    * - reserved M7 tracks
      - 414 of 414 blocked, no shape on one
    * - clock, after routing
-     - 244.3 / 154.7 ps insertion, 38.6 / 30.5 ps skew (SS / FF)
+     - 243.9 / 154.4 ps insertion, 38.5 / 29.7 ps skew (SS / FF)
    * - SLVT share
-     - 0 of 38,600 cells
+     - 0 of 40,481 cells
    * - LEF chain pins
      - 144 of 144 at their partner's offset and layer, on M4 and M6
    * - Liberty against the routed block
-     - every arc within 0.53 ps at SS, TT and FF
+     - every arc within 0.54 ps at SS, TT and FF
    * - scan shift
      - 17 chains, 7,147 flip-flops
    * - four-state check
      - pass on the RTL and the synthesized netlist
    * - equivalence
-     - routed netlist equal to the two-lane RTL (7 s); differs from release
+     - routed netlist equal to the two-lane RTL (5 s); differs from release
        1.4's RTL at two lanes, as it must
    * - spare pattern
-     - 54 groups, 654 cells, on the placed and the routed part
+     - 54 groups, 654 cells, on the placed and the routed part; every change
+       within its slack (``make two_lane-spare-budget``, least left 24.9 ps)
    * - unloaded outputs
      - 600, of them 588 spare outputs and 12 allowed
    * - chain between two abutted copies
-     - ``clk`` offsets from -252.35 to +64.12 ps, hold binds at FF
+     - ``clk`` offsets from -237.38 to +73.03 ps, hold binds at FF
    * - workload with west traffic
      - 284 cycles a frame, lane interval at most 660 cycles, 1,936 west beats,
        on the RTL and the routed netlist
+   * - mutant survivors with the bound checks
+     - four of four copies caught
+   * - early sign-off on the placed part
+     - 5 checks passed
 
 What is open
 ------------
 
-* The mutant draw catches 25 of 30 (83.3%, at least 85% needed).
+* The mutant draw catches 25 of 30 (83.3%, at least 85% needed), and no run
+  at the ports can catch the survivors. Two of them rest on proofs run on the
+  part's files by hand, which have no make target for the part.
 * The rows start at 60.71% against 62% (the outline rule's step).
 * The part's hand-off views carry the first pass, and the part has no release
   run, no ``--release`` run and no recorded die area in its locked limits yet.
