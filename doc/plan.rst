@@ -2323,8 +2323,8 @@ Cells
 -----
 
 The first synthesis of the two-lane tree (``make two_lane-synth``) gives 32,644
-cells. ``scripts/outline.py`` prints them by unit, beside the estimate of the
-design description scaled to two lanes.
+cells. ``scripts/outline.py`` prints them by unit, beside the estimate of
+section Data path scaled to two lanes.
 
 .. list-table::
    :header-rows: 1

@@ -260,6 +260,19 @@ every check and every broken twin failed as it must:
    * - early sign-off on the placed part
      - 5 checks passed
 
+Clean checkout
+--------------
+
+``make signoff`` on a clean checkout of ``c12789d`` with an empty build folder
+(``runs/two_lane_make_signoff.txt``) rebuilt every part in 7,105 s, beside a CI
+run. The released parts matched their 15 checksums and gave SIGNOFF PASS, the
+two-lane part's netlist, DEF and routed netlist equal those of run 3 byte for
+byte, its configuration gave SIGNOFF OPEN with the same figures (record 20 of
+20), and every project check passed with every broken twin failing, as above.
+CI (``.ci/run``, empty ``HOME``) passed on a clean clone of ``817dfbe`` in 1,722
+s with the machine to itself, and on a clean clone of ``c12789d`` in 3,138 s at
+lower priority beside that run.
+
 What is open
 ------------
 
