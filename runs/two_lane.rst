@@ -269,9 +269,11 @@ run. The released parts matched their 15 checksums and gave SIGNOFF PASS, the
 two-lane part's netlist, DEF and routed netlist equal those of run 3 byte for
 byte, its configuration gave SIGNOFF OPEN with the same figures (record 20 of
 20), and every project check passed with every broken twin failing, as above.
-CI (``.ci/run``, empty ``HOME``) passed on a clean clone of ``817dfbe`` in 1,722
-s with the machine to itself, and on a clean clone of ``c12789d`` in 3,138 s at
-lower priority beside that run.
+CI (``.ci/run``, empty ``HOME``) passed on clean clones of ``817dfbe`` in 1,722
+s and of ``1ab1ac1`` in 2,064 s with the machine to itself, and of ``c12789d``
+in 3,138 s at lower priority beside that run. The part's additions (function
+checks, placement with early sign-off, the spare check and the west-traffic
+runs) bring CI to about 34 minutes.
 
 What is open
 ------------
