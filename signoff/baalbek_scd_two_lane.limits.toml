@@ -4,8 +4,7 @@
 # low end, on an outline of its own for a chip whose stripe abuts twelve two-lane
 # copies. Every target of the requirements holds as for four lanes. Its planned
 # size is about 46,000 cells as placed: the four-lane estimate of 78,000 less two
-# lanes of about 16,000 cells each. The outline that 62% starting utilisation
-# gives from its own first netlist joins these limits when it is fixed.
+# lanes of about 16,000 cells each.
 
 kind = "block"
 kit = "asap7"
@@ -94,3 +93,13 @@ macro_mw.fakeregfile_128x64 = 1.6
 [[goal]]
 figure = "bench_cycles_per_frame"
 max = 384
+
+# outline fixed from the part's first netlist: 7,505.3 um2 of cells, spares and
+# macros need a 12,105 um2 core at 62%, a 1:2 rectangle 77.80 um wide. On the
+# 1.728 um width grid and whole 0.270 um rows within 1.99 to 2.01 times the
+# width, the start nearest 62% is 45 x 1.728 = 77.760 um by 578 rows = 156.060 um
+# (1 : 2.007), 12,135.2 um2, whose 576 core rows start at 62.94%. One step wider
+# (79.488 um, 586 rows) starts at 60.71%, further from 62% and 441 um2 larger.
+[[goal]]
+figure = "die_area_um2"
+max = 12136
