@@ -136,13 +136,13 @@ def main():
                     found = (ranked, (foot, outer, inner))
         return found[0], found[1]
 
-    # Try the widths around the ideal one, each with the heights within 1% of 1:2, and keep
-    # the smallest die whose core width and full height hold the cells and macros at the
-    # target utilisation. A row is left empty along the south and north edges, so that the
-    # edge rails and their vias stay inside the die, and the rows then start slightly
-    # fuller than the target. The bands are split as evenly as the columns allow. A band may
-    # start a little above the whole block where the data flow puts more logic there, up to
-    # band_density_limit.
+    # Try the widths around the ideal one, each with the heights within 1% of 1:2 (1.99 to
+    # 2.01 times the width, whole rows), and keep the outline whose rows start nearest the
+    # target utilisation, on either side of it. A row is left empty along the south and
+    # north edges, so that the edge rails and their vias stay inside the die; the starting
+    # utilisation counts the rows between them. The bands are split as evenly as the columns
+    # allow. A band may start a little above the whole block where the data flow puts more
+    # logic there, up to band_density_limit.
     band_limit = number(settings, 'band_density_limit')
     candidates = []
     for steps in (nearest - 1, nearest, nearest + 1, nearest + 2):
@@ -151,8 +151,6 @@ def main():
         core_width = core_sites * SITE
         least_control = math.ceil(control / (band_limit * core_width * ROW))
         for rows in range(math.ceil(1.99 * width / ROW), math.floor(2.01 * width / ROW) + 1):
-            if total / (core_width * rows * ROW) > target:
-                continue
             core_rows = rows - 2 * margin_rows
             util = total / (core_width * core_rows * ROW)
             worst, columns, control_rows = min(best_split(core_rows, core_sites, control_rows) + (control_rows,)
@@ -162,10 +160,11 @@ def main():
                   f'1 : {rows * ROW / width:.3f}  utilisation {100 * util:.2f}%  fullest band {100 * worst:.2f}% '
                   f'(outer {columns[1]} sites, {columns[0]} beside the strip, inner {columns[2]}, '
                   f'control {control_rows} rows)')
-            candidates.append((worst > band_limit, width * rows * ROW, abs(rows * ROW / width - 2), width, rows,
-                               columns, control_rows, core_width, worst))
+            candidates.append((worst > band_limit, round(abs(util - target), 6), abs(rows * ROW / width - 2), width,
+                               rows, columns, control_rows, core_width, worst))
 
-    # Take the smallest die whose bands all fit, and the one nearest 1:2 after that
+    # Take the outline whose bands all fit and whose rows start nearest the target, and the
+    # one nearest 1:2 after that
     over, _, _, width, rows, columns, control_rows, core_width, worst = min(candidates)
     height = rows * ROW
     core = core_width * (rows - 2 * margin_rows) * ROW

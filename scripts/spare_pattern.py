@@ -48,15 +48,16 @@ SINGLES = [
 ]
 
 # The two-lane part, from the plan's section Two-lane part. Each lane's logic lies between
-# its two macro stacks (1.08 um keep-outs) up to y 92.88, and across its column above them.
+# its two macro stacks (1.08 um keep-outs) up to y 92.88, and across its column above them
+# up to the control strip at y 129.87.
 TWO_LANE_AREAS = [
-    ('l0f', 0.54, 0.27, 10.8, 36.72, 'logic'),
-    ('l0m', 10.304, 36.72, 30.024, 92.88, 'logic'),
-    ('l0t', 0.54, 92.88, 39.744, 131.76, 'logic'),
-    ('l1f', 68.688, 0.27, 78.948, 36.72, 'logic'),
-    ('l1m', 49.184, 36.72, 69.336, 92.88, 'logic'),
-    ('l1t', 39.744, 92.88, 78.948, 131.76, 'logic'),
-    ('ct', 0.54, 131.76, 78.948, 157.95, 'logic flop'),
+    ('l0f', 0.54, 0.27, 10.962, 36.72, 'logic'),
+    ('l0m', 10.304, 36.72, 29.16, 92.88, 'logic'),
+    ('l0t', 0.54, 92.88, 38.88, 129.87, 'logic'),
+    ('l1f', 66.798, 0.27, 77.22, 36.72, 'logic'),
+    ('l1m', 48.32, 36.72, 67.608, 92.88, 'logic'),
+    ('l1t', 38.88, 92.88, 77.22, 129.87, 'logic'),
+    ('ct', 0.54, 129.87, 77.22, 155.79, 'logic flop'),
 ]
 TWO_LANE_SINGLES = [
     ('in1', '12.5', '27.0', 'logic'),
