@@ -437,10 +437,13 @@ vias that land on them and the ends of the straps would otherwise reach up to
 them. ``make check-floorplan`` and ``make check-m7`` fail on any wire, via or pin
 outside the die.
 
-The die is the smallest that holds the cells and macros at 62% over the core
-width and the full height: 59 x 1.728 um wide and 758 rows high. Its area is
-the sign-off goal ``die_area_um2`` of at most 20,866 um2. The two empty rows
-leave 756 rows to the cells, so the rows start at 62.15%.
+Of the outlines in that window, ``scripts/outline.py`` keeps the one whose
+rows start nearest 62%, above or below it, counting the rows between the two
+empty ones. That is 59 x 1.728 um wide and 758 rows high, whose 756 rows of core
+start at 62.15%. The other heights at that width start between 62.24% and
+62.65%, the widths one step narrower at 64.26% or more and one step wider at
+60.55% or less. Its area is the sign-off goal ``die_area_um2`` of at most 20,866
+um2.
 
 .. list-table::
    :header-rows: 1
@@ -2296,8 +2299,8 @@ Every target of the requirements applies to it as to four lanes, and each lane
 still finishes a frame in at most 768 cycles, so two lanes sustain one frame per
 384 cycles. Its sign-off configuration is ``signoff/baalbek_scd_two_lane.toml``,
 which includes the part's own locked limits (the four-lane timing and port
-budgets, at most 92,000 cells, and the goal of 384 cycles a frame). The outline
-below joins them as the die area goal once it is fixed.
+budgets, at most 92,000 cells, the goal of 384 cycles a frame, and the outline
+below as the goal ``die_area_um2`` of at most 12,136 um2).
 
 Source
 ------
@@ -2400,10 +2403,34 @@ the result into ``flow/settings_two_lane.tcl``.
 
 At 62% this needs 12,105 um2, a 1:2 rectangle 77.80 um wide. The width must be
 a multiple of 1.728 um and the height a whole number of rows between 1.99 and
-2.01 times the width, the window that ``scripts/outline.py`` applies to both
-parts. At 45 x 1.728 = 77.76 um the tallest such die has 578 rows, whose 576
-rows of core would start at 62.94%, so it cannot hold the cells at 62%. The die
-is therefore 46 x 1.728 um wide and 586 rows high, the smallest that holds them.
+2.01 times the width, and of those outlines the one whose rows start nearest 62%
+is kept, the rule that gives the four-lane outline (section Outline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Width
+     - Rows
+     - Height (um)
+     - Starting utilisation
+   * - 44 x 1.728 = 76.032 um
+     - 561 to 566
+     - 151.47 to 152.82
+     - 66.35% to 65.76%
+   * - 45 x 1.728 = 77.760 um
+     - 574 to 578
+     - 154.98 to 156.06
+     - 63.38% to 62.94%
+   * - 46 x 1.728 = 79.488 um
+     - 586 to 591
+     - 158.22 to 159.57
+     - 60.71% to 60.19%
+
+The die is therefore 45 x 1.728 um wide and 578 rows high, 0.94 points above
+62%, against 1.29 points below it for the 79.488 um die of the first pass. It is
+no wider than the 77.80 um of a 1:2 rectangle at 62%, so a stripe of twelve
+copies is 933.1 um wide in place of 953.9 um.
 
 .. list-table::
    :header-rows: 1
@@ -2412,25 +2439,23 @@ is therefore 46 x 1.728 um wide and 586 rows high, the smallest that holds them.
    * - Quantity
      - Value
    * - die
-     - 79.488 x 158.220 um (46 x 1.728 um, 586 rows, 1 : 1.990), 12,576.6 um2
+     - 77.760 x 156.060 um (45 x 1.728 um, 578 rows, 1 : 2.007), 12,135.2 um2
    * - core
-     - x 0.54 to 78.948, y 0.27 to 157.95, 1,452 sites, 584 rows, 12,363.4 um2
+     - x 0.54 to 77.22, y 0.27 to 155.79, 1,420 sites, 576 rows, 11,925.3 um2
    * - starting utilisation
-     - 7,505.3 / 12,363.4 = 60.71% (60.50% over the full height)
+     - 7,505.3 / 11,925.3 = 62.94% (62.72% over the full height)
 
-The rows start 1.29 points below the target. A 1.728 um step of the width
-changes the core by about 4.4%, and the window of the height spans 1%, so no
-outline of the rule starts between 60.71% and 62.94% for this netlist. The
-floorplan check's utilisation rule (within 0.25 points of 62%) therefore misses
-on this part, and signoff/pending lists it. A die of 77.76 x 158.22 um would
-start at 62.07% at 1 : 2.035, outside the window of the shape, and one of 79.488
-x 157.41 um at 61.02% at 1 : 1.980, also outside it.
+A 1.728 um step of the width changes the core by about 4.4%, and the window of
+the height spans 1%, so no outline of the rule starts between 60.71% and 62.94%
+for this netlist. The floorplan check's utilisation rule (within 0.25 points of
+62%) therefore misses on this part (62.50% before the spares, which the check
+leaves out), and signoff/pending lists it.
 
 Floorplan
 ---------
 
 A four-lane column stacks its lane's four macros 112 um high above the 36.7 um
-input strip. On a 158 um die that would leave 9 um for the control strip, which
+input strip. On a 156 um die that would leave 7 um for the control strip, which
 needs 26 um, and the lane's logic would have to reach 112 um along one stack.
 Each lane therefore stands its four macros in two stacks of two, one against
 each side of its column with the pin edges facing in, so that the slices reach
@@ -2447,25 +2472,25 @@ lanes of a four-lane pair do.
      - y (um)
      - At the start
    * - input strip
-     - 10.8 to 68.688
+     - 10.962 to 66.798
      - 0.27 to 36.72
-     - 60.7%
+     - 62.9%
    * - lane 0 column
-     - 0.54 to 10.8, and 0.54 to 39.744 above the strip
-     - 0.27 to 131.76
-     - 60.7%
+     - 0.54 to 10.962, and 0.54 to 38.88 above the strip
+     - 0.27 to 129.87
+     - 63.0%
    * - lane 1 column
-     - 68.688 to 78.948, and 39.744 to 78.948 above the strip
-     - 0.27 to 131.76
-     - 60.7%
+     - 66.798 to 77.22, and 38.88 to 77.22 above the strip
+     - 0.27 to 129.87
+     - 63.0%
    * - control strip
-     - 0.54 to 78.948
-     - 131.76 to 157.95
-     - 60.8%
+     - 0.54 to 77.22
+     - 129.87 to 155.79
+     - 62.8%
 
-The columns are 726 sites wide, half the core, and 190 sites beside the input
+The columns are 710 sites wide, half the core, and 193 sites beside the input
 strip. The input strip keeps its 135 rows and the control strip takes the top
-97 rows. ``scripts/outline.py`` chose the feet and the control strip so that
+96 rows. ``scripts/outline.py`` chose the feet and the control strip so that
 the bands start at the same density.
 
 .. list-table::
@@ -2478,7 +2503,7 @@ the bands start at the same density.
      - y (um)
      - Pins face
    * - input buffer slice k, k = 0 to 2
-     - 21.6, 40.608, 60.048
+     - 21.168, 39.744, 58.32
      - R0
      - 2.16
      - the slice's logic (west)
@@ -2488,42 +2513,44 @@ the bands start at the same density.
      - 36.72, 64.8
      - lane 0 logic (east)
    * - lane 0, slices 2 and 3
-     - 31.104
+     - 30.24
      - R0
      - 36.72, 64.8
      - lane 0 logic (west)
    * - lane 1, slices 2 and 3
-     - 39.744
+     - 38.88
      - MY
      - 36.72, 64.8
      - lane 1 logic (east)
    * - lane 1, slices 0 and 1
-     - 70.416
+     - 68.688
      - R0
      - 36.72, 64.8
      - lane 1 logic (west)
 
-The stacks end at y = 92.8 um. Between a lane's stacks lie 19.7 um of rows
-outside the keep-outs in lane 0 and 20.2 um in lane 1, 14.3 and 14.8 um of them
-outside the hold rooms, for the four slices' f/g units and partial sums. The lane's 32-node stage, constituent
-decoders, controller and result assembly lie across its column from y = 92.9 um
-to the control strip. The
-keep-outs, hold rooms and M5 pin columns are those of section Macros.
+The stacks end at y = 92.88 um. Between a lane's stacks lie 18.9 um of rows
+outside the keep-outs in lane 0 and 19.3 um in lane 1, 13.5 and 13.9 um of them
+outside the hold rooms, for the four slices' f/g units and partial sums (19.7
+and 20.2 um on the first pass's wider die). The lane's 32-node stage,
+constituent decoders, controller and result assembly lie across its column from
+y = 92.88 um to the control strip at 129.87 um. The keep-outs, hold rooms and M5
+pin columns are those of section Macros.
 
 Pins
 ----
 
 The pin rules of section Pins stand. The 195 pins of the LLR stream take 55.9
-um at 0.288 um, centred on the input strip (x = 11.8 to 67.7 um, inside the
-strip's 10.8 to 68.688). The north edge holds 123 pins at 0.384 um: ``clk`` on
-the M5 track nearest the middle (39.756 um), 83 APB pins to the west down to
-x = 7.884 um, and ``rst_n``, the status and scan pins, 39 in all, to the east up
-to x = 54.732 um. The 144 chain pins of each side take 13.7 um from y = 138.13
-um, centred between the control strip's lower edge and the die's north edge
-(131.76 to 158.22 um), as on four lanes. The strip holds the chain register of
-``scd_result``.
+um at 0.288 um, centred on the input strip (x = 10.956 to 66.828 um, against
+the strip's 10.962 to 66.798). The north edge holds 123 pins at 0.384 um:
+``clk`` on the M5 track nearest the middle (38.892 um), 83 APB pins to the west
+down to x = 7.020 um, and ``rst_n``, the status and scan pins, 39 in all, to the
+east up to x = 53.868 um. The 144 chain pins of each side take 13.7 um from y =
+136.10 um, centred between the control strip's lower edge and the die's north
+edge (129.87 to 156.06 um), as on four lanes. The strip holds the chain register
+of ``scd_result``. Every third M7 track is reserved over the whole die as in
+section Pins, 405 of the 1,215 tracks of the 77.76 um width.
 
-The chain register stands about 40 um from each chain edge instead of 51, so the
+The chain register stands about 39 um from each chain edge instead of 51, so the
 chain's port budgets (350 ps in, 360 ps out) keep the margin they have on four
 lanes.
 
@@ -2531,14 +2558,14 @@ Power grid
 ----------
 
 The grid is that of section Power grid, with the M9 pitch at an eighth of the
-width, 9.936 um, so that eight pairs of straps fall on every copy and a stripe
+width, 9.720 um, so that eight pairs of straps fall on every copy and a stripe
 of copies forms one uniform grid. The M8 straps keep their 21.6 um pitch and
 their heights, and the M5 pitch puts three straps of each supply over every
 macro as before. The 11 macros draw 14.4 mW of the part's power at the
 specification's figures, against 24 mW for the 19 macros of four lanes, over a
-die 60% as large, so the power density is that of four lanes. The current
+die 58% as large, so the power density is that of four lanes. The current
 through each M9 pin is about 0.6 of four lanes', since both have eight pairs,
-and the finer pitch (9.936 against 12.744 um) shortens the path from a strap to
+and the finer pitch (9.720 against 12.744 um) shortens the path from a strap to
 a cell, so the drop is at most that of four lanes. The integration notes give
 the measured current per pin.
 
@@ -2547,8 +2574,8 @@ Clock tree
 
 The tree is built as in section Clock tree, from the ``clk`` pin at the middle
 of the north edge. Hold is repaired to 10 ps in place of 5 ps, because a chip's
-flat timing reads a block's hold some 5 ps lower than the block alone. The die is 46 um lower and 22 um narrower than four lanes, so
-the farthest sinks (the flip-flops in the lane feet, 197 um from the root in x
+flat timing reads a block's hold some 5 ps lower than the block alone. The die is 48.6 um lower and 24.2 um narrower than four lanes, so
+the farthest sinks (the flip-flops in the lane feet, 194 um from the root in x
 plus y, against 255 um on four lanes) are nearer the root, and the insertion
 delay is expected below the four-lane part's. The ``apb_clk`` tree
 serves the control strip only.
@@ -2586,23 +2613,23 @@ joins on the routed part, as ``make spare-budget`` does for release 1.4.
      - Groups
      - Kinds
    * - lane feet
-     - 0.54 to 10.8 and 68.688 to 78.948, 0.27 to 36.72
+     - 0.54 to 10.962 and 66.798 to 77.22, 0.27 to 36.72
      - 1 x 3 each
      - logic
    * - between the stacks
-     - 10.304 to 30.024 and 49.184 to 69.336, 36.72 to 92.88
-     - 1 x 8 and 2 x 4
+     - 10.304 to 29.16 and 48.32 to 67.608, 36.72 to 92.88
+     - 1 x 8 each
      - logic
    * - above the stacks
-     - 0.54 to 39.744 and 39.744 to 78.948, 92.88 to 131.76
+     - 0.54 to 38.88 and 38.88 to 77.22, 92.88 to 129.87
      - 3 x 3 each
      - logic
    * - control strip
-     - 0.54 to 78.948, 131.76 to 157.95
+     - 0.54 to 77.22, 129.87 to 155.79
      - 6 x 2
      - logic and flip-flop
    * - single groups
-     - (12.5, 27.0), and at ``res_in_valid``
+     - (12.5, 32.5), and at ``res_in_valid``
      - 2
      - logic, chain
 

@@ -60,7 +60,7 @@ TWO_LANE_AREAS = [
     ('ct', 0.54, 129.87, 77.22, 155.79, 'logic flop'),
 ]
 TWO_LANE_SINGLES = [
-    ('in1', '12.5', '27.0', 'logic'),
+    ('in1', '12.5', '32.5', 'logic'),
     ('ch0', '2.0', 'res_in_valid', 'chain'),
 ]
 PARTS = {'four_lane': (AREAS, SINGLES), 'two_lane': (TWO_LANE_AREAS, TWO_LANE_SINGLES)}

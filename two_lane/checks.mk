@@ -22,12 +22,12 @@ two_lane-check-spares: $(TWO_LANE_PLACED) $(TWO_LANE_ROUTED) $(TWO_LANE_CHAINS) 
 two_lane-check-spares-placed: two_lane-place
 	$(TWO_LANE_SPARE_CHECK) $(TWO_LANE_PLACED) --chains $(TWO_LANE_CHAINS)
 
-# Check a copy without group l1m1_2 and a copy with one cell released and moved
+# Check a copy without group l1m0_2 and a copy with one cell released and moved
 two_lane-check-spares-broken: $(TWO_LANE_PLACED) $(TWO_LANE_CHAINS) $(TWO_LANE_SPARE_INPUTS) \
   tests/faults/drop_spare_group.py tests/faults/move_spare_cell.py
 	@mkdir -p $(TWO_LANE_VERIF)
-	$(PYTHON) tests/faults/drop_spare_group.py $(TWO_LANE_PLACED) $(TWO_LANE_VERIF)/spares_dropped.def --group l1m1_2
-	$(call run_broken,$(TWO_LANE_VERIF)/check_spares_dropped.log,MISS group l1m1_2: 0 of its 12 cells,\
+	$(PYTHON) tests/faults/drop_spare_group.py $(TWO_LANE_PLACED) $(TWO_LANE_VERIF)/spares_dropped.def --group l1m0_2
+	$(call run_broken,$(TWO_LANE_VERIF)/check_spares_dropped.log,MISS group l1m0_2: 0 of its 12 cells,\
 	  $(TWO_LANE_SPARE_CHECK) $(TWO_LANE_VERIF)/spares_dropped.def --chains $(TWO_LANE_CHAINS))
 	$(PYTHON) tests/faults/move_spare_cell.py $(TWO_LANE_PLACED) $(TWO_LANE_VERIF)/spares_moved.def \
 	  --cell spare_l0m0_3_nand2_0 --move 10
@@ -51,7 +51,7 @@ two_lane-spare-budget: spare-reach $(TWO_LANE)/layout/10_final.odb $(TWO_LANE)/l
 .PHONY: two_lane-check-floorplan-broken
 two_lane-check-floorplan-broken: $(TWO_LANE_PLACED) $(PLACED_DEF) scripts/check_floorplan.py
 	@mkdir -p $(TWO_LANE_VERIF)
-	$(call run_broken,$(TWO_LANE_VERIF)/check_floorplan_unlisted.log,MISS starting utilisation 60.28%,\
+	$(call run_broken,$(TWO_LANE_VERIF)/check_floorplan_unlisted.log,MISS starting utilisation 62.50%,\
 	  SCD_GRADE=two_lane $(PYTHON) scripts/check_floorplan.py $(TWO_LANE_PLACED) --start $(TWO_LANE)/layout/3_scan.def \
 	  --chains $(TWO_LANE_CHAINS))
 	echo "base_starting_utilisation  a row kept after its check passes" > $(TWO_LANE_VERIF)/pending_stale
