@@ -50,8 +50,8 @@ committed = "handoff/two_lane/baalbek_scd.shift.sdc"
 built = "build/two_lane/handoff/baalbek_scd.shift.sdc"
 
 # the project's own checks, each on its built files with one planted fault. The floorplan
-# check misses the starting utilisation on this part (signoff/pending), so it takes no fault
-# here until that row closes.
+# check reads signoff/pending, which holds the part's starting utilisation, so that it
+# passes on a clean copy and the unpaired chain pin is its only miss.
 [[fault]]
 name = "liberty_pulse_width_credit"
 build = "python3 tests/faults/drop_pulse_credit.py build/two_lane/views/baalbek_scd_ss.model.lib build/two_lane/views/baalbek_scd_ss.lib"
@@ -66,6 +66,14 @@ build = "python3 tests/faults/lef_chain_layer.py build/two_lane/views/baalbek_sc
 command = "python3 scripts/check_lef_pins.py build/two_lane/views/baalbek_scd.lef --netlist build/two_lane/views/baalbek_scd.v"
 says = "143 of 144 west chain pins"
 needs = ["build/two_lane/views/baalbek_scd.v", "build/two_lane/views/baalbek_scd.lef"]
+release = true
+
+[[fault]]
+name = "floorplan_chain_pin_unpaired"
+build = "python3 tests/faults/unpair_chain_pin.py build/two_lane/layout/baalbek_scd.def"
+command = "env SCD_GRADE=two_lane python3 scripts/check_floorplan.py build/two_lane/layout/baalbek_scd.def --start build/two_lane/layout/3_scan.def --chains build/two_lane/layout/scan_chains.tsv --pending signoff/pending"
+says = "1 not, such as res_in_data[7]"
+needs = ["build/two_lane/layout/baalbek_scd.def", "build/two_lane/layout/3_scan.def", "build/two_lane/layout/scan_chains.tsv"]
 release = true
 
 [[fault]]
