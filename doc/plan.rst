@@ -2551,7 +2551,7 @@ of ``scd_result``. Every third M7 track is reserved over the whole die as in
 section Pins, 405 of the 1,215 tracks of the 77.76 um width.
 
 The chain register stands about 39 um from each chain edge instead of 51, so the
-chain's port budgets (350 ps in, 360 ps out) keep the margin they have on four
+chain's port budgets (350 ps in, 360 ps out) keep more margin than on four
 lanes.
 
 Power grid
@@ -2598,9 +2598,10 @@ reach: each lane's foot beside the input strip, the logic between its stacks
 and its column above them, and the control strip (logic and flip-flop groups),
 with the single groups of the framing's drop logic and the chain's input pins.
 That gives 54 groups and 654 cells, 12 of them flip-flops. The group of the
-framing's drop logic stands beside ``frame_error`` at the west end of the input
-strip, because the top of the strip there lies under lane 0's inner stack and no
-lane group can serve change 4 from above, as on four lanes. ``make
+framing's drop logic stands at (12.5, 32.5), beside ``frame_error``, which
+placement puts at the top of the strip's west end under lane 0's outer stack.
+The nearest lane group there stands about 14 um away, beyond the reach that
+change 4's slack allows. ``make
 two_lane-spare-budget`` works each change's spare against the slack that it
 joins on the routed part, as ``make spare-budget`` does for release 1.4.
 
@@ -2642,12 +2643,15 @@ sustained workload, so two lanes are expected near 290. The bench measures it on
 the workload run, and sign-off's goal ``bench_cycles_per_frame`` holds it to 384.
 
 The block inserts a beat only in a cycle with no beat from the west, and a lane
-is free once its eighth beat has entered the result FIFO of four entries. At the
-east end of a stripe of twelve copies, the other eleven send at most 88 beats in
-384 cycles, and they may come back to back. Even if a lane had to wait for the
-chain to take all eight beats, a frame would wait at most 88 + 8 cycles, so a
-lane takes at most 616 + 96 = 712 cycles and two lanes at most 356 cycles a
-frame, within 384. The FIFO shortens that wait further. The two-lane bench
+is free once its eighth beat has entered the result FIFO of four entries. The
+chip feeds each copy of a stripe at most one frame per 384 cycles on average,
+the stripe's share of its rate, so at the east end of a stripe of twelve copies
+the other eleven send at most 88 beats in 384 cycles, and they may come back to
+back. The integration notes give this as a condition of the stripe. A lane's
+schedule takes at most 616 cycles (section Lane schedule). If both lanes finish
+in the same cycle, the second lane's eighth beat enters the FIFO once 12 beats
+have left it, so a frame waits at most 88 + 12 cycles, a lane takes at most 616
++ 100 = 716 cycles and two lanes at most 358 cycles a frame, within 384. The two-lane bench
 checks the bound on a workload run with one burst of 88 west beats every 384
 cycles (``+test=workload_west``), which ``make two_lane-workload-west`` runs on
 the RTL and ``make two_lane-workload-west-netlist`` on the routed netlist.
