@@ -2600,8 +2600,8 @@ with the single groups of the framing's drop logic and the chain's input pins.
 That gives 54 groups and 654 cells, 12 of them flip-flops. The group of the
 framing's drop logic stands at (12.5, 32.5), beside ``frame_error``, which
 placement puts at the top of the strip's west end under lane 0's outer stack.
-The nearest lane group there stands about 14 um away, beyond the reach that
-change 4's slack allows. ``make
+The nearest lane group stands about 14 um from that register, against about 4
+um for ``in1``. ``make
 two_lane-spare-budget`` works each change's spare against the slack that it
 joins on the routed part, as ``make spare-budget`` does for release 1.4.
 
