@@ -109,7 +109,7 @@ endif
 $(eval $(call pnr_stage,5_stitch,stitch,$(LAYOUT)/4_global.odb))
 $(eval $(call pnr_stage,6_place,detail_place,$(LAYOUT)/5_stitch.odb))
 
-$(eval $(call pnr_stage,7_cts,cts,$(LAYOUT)/6_place.odb,flow/modes.tcl flow/clock_arrivals.tcl))
+$(eval $(call pnr_stage,7_cts,cts,$(LAYOUT)/6_place.odb,flow/modes.tcl flow/clock_arrivals.tcl flow/leaf_stitch.tcl))
 $(eval $(call pnr_stage,8_grt,global_route,$(LAYOUT)/7_cts.odb,flow/modes.tcl))
 $(eval $(call pnr_stage,9_route,detail_route,$(LAYOUT)/8_grt.odb,flow/modes.tcl))
 $(eval $(call pnr_stage,10_final,route_repair,$(LAYOUT)/9_route.odb,flow/modes.tcl $(ROUTE_HOOKS)))
@@ -117,6 +117,7 @@ $(eval $(call pnr_stage,10_final,route_repair,$(LAYOUT)/9_route.odb,flow/modes.t
 $(LAYOUT)/3_scan.def $(LAYOUT)/scan_chains.tsv: ;
 $(LAYOUT)/3_scan.def: $(LAYOUT)/3_scan.odb
 $(LAYOUT)/scan_chains.tsv: $(LAYOUT)/5_stitch.odb
+$(LAYOUT)/scan_chains_leaf.tsv: $(LAYOUT)/7_cts.odb ;
 $(PLACED_DEF): $(LAYOUT)/6_place.odb
 $(ROUTED_DEF) $(REPORTS)/route_drc.rpt: $(LAYOUT)/10_final.odb ;
 $(REPORTS)/route_clock_arrivals.tsv: $(REPORTS)/flow_checks.txt ;

@@ -121,6 +121,11 @@ foreach {iterm net} $macro_clocks {
 detailed_placement
 puts "cts: $clones leaf buffers added for the register files"
 
+# Stitch the chains again by clock leaf
+if {$leaf_stitch} {
+  source [file join [file dirname [info script]] leaf_stitch.tcl]
+}
+
 # Time the built tree. The port budgets now count from the mean clock arrival, so both
 # modes are read again.
 set ::clock_tree_built 1

@@ -124,6 +124,7 @@ set macro_clock_pins {rclk wclk}
 set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
 # Timing repair after the tree
+set leaf_stitch 0
 set hold_cells {*HB*_ASAP7_75t_L}
 set hold_margin 5
 set cts_setup_margin $grade_setup_margin

@@ -16,7 +16,6 @@ set m9_pitch 9.720
 # Spare cells
 set spare_pattern flow/spares_two_lane.txt
 
-# Timing repair after the tree: hold repaired to 10 ps. Sign-off read the first pass's hold
-# 1.8 ps below the flow's figure, at +4.25 ps, and a chip's flat timing reads a block's hold
-# some 5 ps lower than the block alone.
-set hold_margin 10
+# Timing repair after the tree: chains stitched again by clock leaf, so that shift paths
+# within a leaf need no delay cells
+set leaf_stitch 1

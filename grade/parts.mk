@@ -89,12 +89,17 @@ $(call part_targets,check-liberty): %-check-liberty: %-views
 # folder. Only that make knows the part's stages, so the routed netlist is written again on
 # every run.
 $(call part_targets,route): %-route: %-src
-	$(PART_MAKE) $(BUILD)/$*/layout/$(DESIGN).def $(BUILD)/$*/layout/scan_chains.tsv $(BUILD)/$*/synth/$(DESIGN).v
+	$(PART_MAKE) $(BUILD)/$*/layout/$(DESIGN).def $(BUILD)/$*/layout/scan_chains.tsv $(call part_routed_chains,$*) \
+	  $(BUILD)/$*/synth/$(DESIGN).v
 
 # Netlist checks
 $(call part_targets,verif): %-verif: %-scan-sim %-xcheck %-equiv ;
 
 part_routed_netlist = $(BUILD)/$(1)/verif/$(DESIGN).routed.v
+
+# Chain order of the routed part: NAME_ROUTED_CHAINS where the tree stage stitches the
+# chains again
+part_routed_chains = $(or $($(1)_ROUTED_CHAINS),$(BUILD)/$(1)/layout/scan_chains.tsv)
 
 $(call part_targets,routed-netlist): %-routed-netlist: %-route tests/netlist/routed_netlist.tcl
 	@mkdir -p $(BUILD)/$*/verif
@@ -106,11 +111,11 @@ $(call part_targets,routed-netlist): %-routed-netlist: %-route tests/netlist/rou
 # stage of chain 5 bypassed
 $(call part_targets,scan-sim): %-scan-sim: %-routed-netlist
 	$(PYTHON) tests/scan/run_scan.py --netlist $(call part_routed_netlist,$*) \
-	  --chains $(BUILD)/$*/layout/scan_chains.tsv --out $(BUILD)/$*/verif/scan --sim "$(SCAN_SIM_CMD)"
+	  --chains $(call part_routed_chains,$*) --out $(BUILD)/$*/verif/scan --sim "$(SCAN_SIM_CMD)"
 
 $(call part_targets,scan-sim-broken): %-scan-sim-broken: %-routed-netlist
 	$(call run_broken,$(BUILD)/$*/verif/scan_broken.log,chain 5: the first known bit,$(PYTHON) tests/scan/run_scan.py \
-	  --netlist $(call part_routed_netlist,$*) --chains $(BUILD)/$*/layout/scan_chains.tsv \
+	  --netlist $(call part_routed_netlist,$*) --chains $(call part_routed_chains,$*) \
 	  --out $(BUILD)/$*/verif/scan_broken --sim "$(SCAN_SIM_CMD)" --break-chain 5)
 
 # Four states from X through both resets, on the part's RTL and synthesized netlist

@@ -71,9 +71,9 @@ release = true
 [[fault]]
 name = "floorplan_chain_pin_unpaired"
 build = "python3 tests/faults/unpair_chain_pin.py build/two_lane/layout/baalbek_scd.def"
-command = "env SCD_GRADE=two_lane python3 scripts/check_floorplan.py build/two_lane/layout/baalbek_scd.def --start build/two_lane/layout/3_scan.def --chains build/two_lane/layout/scan_chains.tsv --pending signoff/pending"
+command = "env SCD_GRADE=two_lane python3 scripts/check_floorplan.py build/two_lane/layout/baalbek_scd.def --start build/two_lane/layout/3_scan.def --chains build/two_lane/layout/scan_chains_leaf.tsv --pending signoff/pending"
 says = "1 not, such as res_in_data[7]"
-needs = ["build/two_lane/layout/baalbek_scd.def", "build/two_lane/layout/3_scan.def", "build/two_lane/layout/scan_chains.tsv"]
+needs = ["build/two_lane/layout/baalbek_scd.def", "build/two_lane/layout/3_scan.def", "build/two_lane/layout/scan_chains_leaf.tsv"]
 release = true
 
 [[fault]]

@@ -5,6 +5,7 @@
 TWO_LANE_PLACED := $(TWO_LANE)/layout/$(DESIGN).place.def
 TWO_LANE_ROUTED := $(TWO_LANE)/layout/$(DESIGN).def
 TWO_LANE_CHAINS := $(TWO_LANE)/layout/scan_chains.tsv
+TWO_LANE_ROUTED_CHAINS := $(TWO_LANE)/layout/scan_chains_leaf.tsv
 TWO_LANE_VERIF := $(TWO_LANE)/verif
 TWO_LANE_SPARE_CHECK := SCD_GRADE=two_lane $(PYTHON) scripts/check_spares.py --pattern flow/spares_two_lane.txt
 TWO_LANE_SPARE_INPUTS := scripts/check_spares.py flow/spares_two_lane.txt flow/settings.tcl flow/settings_two_lane.tcl
@@ -12,10 +13,11 @@ TWO_LANE_SPARE_INPUTS := scripts/check_spares.py flow/spares_two_lane.txt flow/s
 .PHONY: two_lane-check-spares two_lane-check-spares-broken two_lane-check-spares-placed
 
 # Check the pattern on the placed and on the routed part, both before failing
-two_lane-check-spares: $(TWO_LANE_PLACED) $(TWO_LANE_ROUTED) $(TWO_LANE_CHAINS) $(TWO_LANE_SPARE_INPUTS)
+two_lane-check-spares: $(TWO_LANE_PLACED) $(TWO_LANE_ROUTED) $(TWO_LANE_CHAINS) $(TWO_LANE_ROUTED_CHAINS) \
+  $(TWO_LANE_SPARE_INPUTS)
 	@status=0; \
 	$(TWO_LANE_SPARE_CHECK) $(TWO_LANE_PLACED) --chains $(TWO_LANE_CHAINS) || status=1; \
-	$(TWO_LANE_SPARE_CHECK) $(TWO_LANE_ROUTED) --chains $(TWO_LANE_CHAINS) || status=1; \
+	$(TWO_LANE_SPARE_CHECK) $(TWO_LANE_ROUTED) --chains $(TWO_LANE_ROUTED_CHAINS) || status=1; \
 	exit $$status
 
 # The pattern on the placed part alone, for CI

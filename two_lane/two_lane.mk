@@ -12,6 +12,9 @@ two_lane_SRC = $(TWO_LANE_SRC)
 two_lane_SIGNOFF_CONFIG = $(TWO_LANE_SIGNOFF_CONFIG)
 two_lane_FUNCTION_CHECKS = lock,design,bench
 
+# The tree stage stitches the chains again by clock leaf (flow/leaf_stitch.tcl)
+two_lane_ROUTED_CHAINS = $(TWO_LANE)/layout/scan_chains_leaf.tsv
+
 # The same netlist against release 1.4's RTL with two lanes, which has no error mask and
 # must differ at apb_prdata[1]. Against a four-lane RTL the checker finds no partner for
 # the other lanes' macros and gives no answer.
@@ -48,3 +51,4 @@ two_lane-equiv-broken: $(TWO_LANE)/broken/.patched
 two_lane_OWN_OUTLINE = 1
 
 include two_lane/checks.mk
+include two_lane/hold.mk

@@ -40,3 +40,23 @@ chain-timing-broken:
 	@grep -m 1 "FAIL negative hold slack" $(CHAIN_OUT)/broken.log || \
 	  (tail -5 $(CHAIN_OUT)/broken.log; echo "$@: failed, but not with a negative hold slack"; exit 1)
 	@echo "$@: failed as it must, see $(CHAIN_OUT)/broken.log"
+
+# Copy 0's hold at its own endpoints in the flat setup against the block timed alone with its
+# own constraints, at SS and FF
+CHAIN_INTERNAL_BUDGET ?= 5
+.PHONY: chain-internal-hold chain-internal-hold-broken
+
+chain-internal-hold:
+	$(CHAIN_RUN) --methods netlist --internal-hold --internal-budget $(CHAIN_INTERNAL_BUDGET) --out $(CHAIN_OUT)/internal
+
+# A SPEF that keeps the chain nets and one other net in ten must stop the block alone.
+chain-internal-hold-broken:
+	@mkdir -p $(CHAIN_OUT)/internal_broken
+	$(PYTHON) tests/faults/thin_spef.py $(CHAIN_SPEF) $(CHAIN_OUT)/internal_broken/thin.spef
+	@if $(MAKE) --no-print-directory chain-internal-hold CHAIN_SPEF=$(CHAIN_OUT)/internal_broken/thin.spef \
+	  CHAIN_OUT=$(CHAIN_OUT)/internal_broken > $(CHAIN_OUT)/internal_broken.log 2>&1; then \
+	  tail -5 $(CHAIN_OUT)/internal_broken.log; echo "$@: the thinned SPEF passed"; exit 1; fi
+	@grep -m 1 "leaves .* drivers without parasitics" $(CHAIN_OUT)/internal_broken.log || \
+	  (tail -5 $(CHAIN_OUT)/internal_broken.log; echo "$@: failed, but not on the missing parasitics"; exit 1)
+	@rm -f $(CHAIN_OUT)/internal_broken/thin.spef
+	@echo "$@: failed as it must, see $(CHAIN_OUT)/internal_broken.log"

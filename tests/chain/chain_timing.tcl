@@ -128,4 +128,10 @@ foreach {kind name} {max setup min hold} {
   puts "chain: $tag $name [format %.2f [get_property $path slack]] from\
     [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
 }
+
+# Write the worst hold of every endpoint inside copy 0, when asked for
+if {$method eq "netlist" && [info exists ::env(CHAIN_INTERNAL)]} {
+  source [file join [file dirname [info script]] internal_hold.tcl]
+  write_internal_hold $reports/internal_${method}_$corner.tsv copy0/
+}
 puts "chain: $tag done in [expr {([clock milliseconds] - $start) / 1000.0}] s"

@@ -18,6 +18,7 @@ EAST = "_east"
 SESSION = os.path.join(ROOT, "tests", "chain", "chain_timing.tcl")
 TOP = os.path.join(ROOT, "tests", "chain", "chain_top.py")
 JOIN = os.path.join(ROOT, "tests", "chain", "join_spef.py")
+ALONE = os.path.join(ROOT, "tests", "chain", "block_hold.tcl")
 
 
 def fail(message):
@@ -120,6 +121,8 @@ def session(args, method, corner, top, clock, out, east):
             environment["CHAIN_EAST_LIBRARIES"] = " ".join(east["macros"].get(corner, []))
     if args.offset is not None:
         environment["CHAIN_OFFSET"] = f"{args.offset:g}"
+    if args.internal_hold and method == "netlist":
+        environment["CHAIN_INTERNAL"] = "1"
 
     name = f"{method}_{corner}"
     log = os.path.join(out, f"{name}.log")
@@ -217,6 +220,103 @@ def parse(name, lines, table, log, seconds, bits):
     return result
 
 
+def read_internal(path):
+    """Worst hold and its startpoint at each endpoint, from an internal hold table."""
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    rows = {}
+    with open(path) as handle:
+        if handle.readline().rstrip("\n").split("\t") != ["endpoint", "hold_ps", "startpoint", "clock"]:
+            fail(f"{path}: unexpected header")
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            try:
+                rows[fields[0]] = (float(fields[1]), fields[2], fields[3])
+            except (IndexError, ValueError):
+                fail(f"{path}: unparsed row {fields}")
+    if not rows:
+        fail(f"{path} holds no endpoint")
+    return rows
+
+
+def unannotated(path):
+    with open(path) as handle:
+        match = re.search(r"Found (\d+) unannotated drivers", handle.read())
+    if not match:
+        fail(f"no count of unannotated drivers in {path}")
+    return int(match.group(1))
+
+
+def alone_session(args, corner, out):
+    """Time the block alone with its own functional constraints and write its internal hold."""
+    environment = {key: value for key, value in os.environ.items() if not key.startswith("CHAIN_")}
+    environment.update({
+        "CHAIN_CORNER": corner,
+        "CHAIN_REPORTS": out,
+        "CHAIN_THREADS": str(args.threads),
+        "CHAIN_KIT": args.kit,
+        "CHAIN_FLAVOURS": " ".join(args.flavours),
+        "CHAIN_MACRO_VIEWS": args.macro_views,
+        "CHAIN_NETLIST": args.netlist,
+        "CHAIN_SPEF": args.spef,
+        "CHAIN_SDC": os.path.join(args.views, f"{DESIGN}.func.sdc"),
+    })
+    log = os.path.join(out, f"alone_{corner}.log")
+    command = shlex.split(args.tool) + [ALONE]
+    print(f"chain-timing: alone_{corner}: {shlex.join(command)}", flush=True)
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run(command, cwd=ROOT, env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            fail(f"alone_{corner} ran past {args.timeout} s")
+    with open(log) as handle:
+        lines = handle.read().splitlines()
+    for line in lines:
+        if line.startswith("chain:") or line.startswith("internal hold:"):
+            print("  " + line, flush=True)
+    if status != 0:
+        print("\n".join(lines[-10:]))
+        fail(f"alone_{corner}: the timer exited with {status}, see {log}")
+
+
+def compare_internal(args, corner, out):
+    """Copy 0's internal hold in the flat setup against the block alone, endpoint by endpoint."""
+    flat = read_internal(os.path.join(out, f"internal_netlist_{corner}.tsv"))
+    alone = read_internal(os.path.join(out, f"internal_alone_{corner}.tsv"))
+    flat_missing = unannotated(os.path.join(out, f"annotation_netlist_{corner}.txt"))
+    alone_missing = unannotated(os.path.join(out, f"annotation_alone_{corner}.txt"))
+    if flat_missing > 2 * alone_missing:
+        fail(f"{corner}: {flat_missing} drivers without parasitics in the flat setup, "
+             f"against {alone_missing} in the block alone")
+    # The flat setup clocks clk alone, so the endpoints of apb_clk are left out
+    clocked = {end for end, row in alone.items() if row[2] == "clk"}
+    common = sorted(set(flat) & clocked)
+    if len(common) < 0.99 * len(clocked):
+        fail(f"{corner}: only {len(common)} of {len(clocked)} clk endpoints of the block alone are timed in copy 0")
+    print(f"  {corner}: {len(common)} of {len(clocked)} clk endpoints compared, {len(alone) - len(clocked)} "
+          f"endpoints of other clocks left out", flush=True)
+    alone = {end: alone[end] for end in clocked}
+    differences = {end: flat[end][0] - alone[end][0] for end in common}
+    worst_flat = min(flat, key=lambda end: flat[end][0])
+    worst_alone = min(alone, key=lambda end: alone[end][0])
+    lowest = min(differences, key=differences.get)
+    highest = max(differences, key=differences.get)
+    changed = sum(1 for value in differences.values() if abs(value) >= 0.05)
+    print(f"chain-timing: {corner} internal hold of copy 0, flat {flat[worst_flat][0]:.2f} ps at {worst_flat} "
+          f"(from {flat[worst_flat][1]}), alone {alone[worst_alone][0]:.2f} ps at {worst_alone} "
+          f"(from {alone[worst_alone][1]}), difference of the worst {flat[worst_flat][0] - alone[worst_alone][0]:+.2f} ps",
+          flush=True)
+    print(f"  {corner}: {len(common)} endpoints in both, flat minus alone from {differences[lowest]:+.3f} ps ({lowest}) "
+          f"to {differences[highest]:+.3f} ps ({highest}), {changed} differ by 0.05 ps or more", flush=True)
+    table = os.path.join(out, f"internal_{corner}.tsv")
+    with open(table, "w") as handle:
+        handle.write("endpoint\tflat_ps\talone_ps\tflat_minus_alone_ps\n")
+        for end in sorted(common, key=differences.get):
+            handle.write(f"{end}\t{flat[end][0]:.3f}\t{alone[end][0]:.3f}\t{differences[end]:+.3f}\n")
+    return flat[worst_flat][0], differences[lowest], lowest
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--views", default="build/views", help="folder of the timing models and constraints")
 parser.add_argument("--netlist", default="build/views/baalbek_scd.v", help="routed netlist")
@@ -235,6 +335,10 @@ parser.add_argument("--bits", type=int, default=144, help="chain pins between th
 parser.add_argument("--tool", required=True, help="command that runs a Tcl script in the timer")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=1800)
+parser.add_argument("--internal-hold", action="store_true",
+                    help="also compare copy 0's internal hold with the block timed alone")
+parser.add_argument("--internal-budget", type=float, default=5.0,
+                    help="ps that the flat setup may read an internal hold below the block alone")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -334,6 +438,15 @@ for method in args.methods:
             fail(f"{method} {corner}: the copies link to {' and '.join(results[(method, corner)]['cells'])}, "
                  f"expected {' and '.join(linked)}")
 
+# Time the block alone at each corner and compare its internal hold with copy 0's
+internal = {}
+if args.internal_hold:
+    if "netlist" not in args.methods or mixed:
+        fail("--internal-hold needs the netlist method and two copies of one build")
+    for corner in args.corners:
+        alone_session(args, corner, out)
+        internal[corner] = compare_internal(args, corner, out)
+
 # Remove the large run-time copies
 bulky = [os.path.join(out, "spef", f"{copy}.spef") for copy in ("copy0", "copy1")]
 if east:
@@ -385,4 +498,10 @@ if setup < 0:
     fail(f"negative setup slack {setup:.2f} ps at {' '.join(setup_key)}, {results[setup_key]['setup'][2]}")
 if hold < 0:
     fail(f"negative hold slack {hold:.2f} ps at {' '.join(hold_key)}, {results[hold_key]['hold'][2]}")
+for corner, (worst, lowest, endpoint) in internal.items():
+    if worst < 0:
+        fail(f"negative internal hold slack {worst:.2f} ps in copy 0 at {corner}")
+    if -lowest > args.internal_budget:
+        fail(f"copy 0's internal hold reads {-lowest:.2f} ps lower flat than alone at {corner}, {endpoint} "
+             f"(budget {args.internal_budget:g} ps)")
 print("chain-timing: PASS")
