@@ -34,8 +34,8 @@ PARTS = {'lp': 'Low-power revision of the 1.41 GHz part, closed at the period th
                      'constraints/grades.tcl gives it.',
          'lp_eco': 'Release 1.4\'s base layers with the error mask of CTRL bit 1 in new metal, at the period '
                    'that constraints/grades.tcl gives lp_spare.',
-         'two_lane': 'Two-lane part (LANES = 2) on an outline of its own, first pass at the period that '
-                     'constraints/grades.tcl gives it; not signed off.'}
+         'two_lane': 'Two-lane part (LANES = 2) of release 1.6 on its own 77.760 x 156.060 um outline, closed '
+                     'at the period that constraints/grades.tcl gives it.'}
 
 
 def header(name, grade=None):
