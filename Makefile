@@ -313,6 +313,7 @@ signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff lp
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-runs
 	$(MAKE) check-floorplan check-m7 clock-report check-slvt check-lef-pins check-liberty check-unloaded verif \
 	  grade-stop-broken
+	$(MAKE) -k proof-child-address proof-child-address-broken
 	$(MAKE) -k eco-checks eco-check-unloaded eco-chain-timing chain-timing
 	$(MAKE) -k g1550-checks g1550-chain-timing framecnt-periods framecnt-periods-broken g1550-check-unloaded
 	$(MAKE) -k lp-signoff-function lp-signoff-early lp-checks lp-checks-broken lp-chain-timing lp-chain-mixed \
@@ -354,7 +355,7 @@ worst-paths:
 
 # Continuous integration
 ci: test-model test-lane signoff-function mutant-checks proof-loader-idle proof-loader-idle-broken \
-  proof-child-address proof-child-address-broken proof-framecnt proof-framecnt-broken \
+  proof-framecnt proof-framecnt-broken \
   stripe-bench stripe-bench-broken layout ci-flow check-floorplan check-m7 clock-report check-slvt \
   check-lef-pins check-views-broken signoff-early scan-sim scan-sim-broken xcheck xcheck-broken equiv \
   check-unloaded check-unloaded-broken eco-signoff-function eco-layout eco-check-floorplan eco-equiv \
