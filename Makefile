@@ -330,7 +330,8 @@ signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff lp
 	$(MAKE) -k two_lane-signoff-early two_lane-checks two_lane-checks-broken two_lane-check-floorplan-broken \
 	  two_lane-check-spares two_lane-check-spares-broken two_lane-spare-budget two_lane-check-unloaded \
 	  two_lane-chain-timing two_lane-workload-west two_lane-workload-west-netlist two_lane-workload-west-broken \
-	  two_lane-mutant-checks
+	  two_lane-mutant-checks two_lane-hold-breakdown two_lane-hold-breakdown-broken two_lane-internal-hold \
+	  two_lane-internal-hold-broken two_lane-pin-current two_lane-pin-current-broken
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_two_lane
 
 # Release 1.0's, release 1.1's, the speed grade's, release 1.3's and release 1.4's netlists

@@ -108,3 +108,17 @@ two_lane-mutant-checks: two_lane-src
 	$(call two_lane_must_fail,psum_word13,test=ramp,rtl/scd_lane_psum_level.sv::(sums[q] & {4{~clear}})::((sums[q] & {4{~clear}}) ^ ((q == 13) ? 4'b0001 : 4'b0000)),but the decisions folded since its clear give)
 	$(call two_lane_must_fail,psum_word3,test=ramp,rtl/scd_lane_psum_level.sv::(sums[q] & {4{~clear}})::((sums[q] & {4{~clear}}) ^ ((q == 3) ? 4'b1000 : 4'b0000)),but the decisions folded since its clear give)
 	$(call two_lane_must_fail,release_type,test=ramp,rtl/scd_lane_ctrl.sv::(right_stage1 & ~quick_type);::right_stage1;,released a step while the controller was not waiting)
+
+# Current through each M9 supply pin in the part's last whole sign-off run, and a run script
+# without M9 sources, which must stop it
+TWO_LANE_IR := $(BUILD)/signoff/$(DESIGN)_two_lane/ir
+.PHONY: two_lane-pin-current two_lane-pin-current-broken
+two_lane-pin-current:
+	$(PYTHON) scripts/pin_current.py $(TWO_LANE_IR)/VDD.current.csv $(TWO_LANE_IR)/VSS.current.csv
+
+two_lane-pin-current-broken:
+	@mkdir -p $(TWO_LANE_VERIF)/pin_current
+	sed 's/"M9"/"M8"/g' $(TWO_LANE_IR)/VDD.tcl > $(TWO_LANE_VERIF)/pin_current/VDD.tcl
+	cp $(TWO_LANE_IR)/VDD.current.csv $(TWO_LANE_VERIF)/pin_current/VDD.current.csv
+	$(call run_broken,$(TWO_LANE_VERIF)/pin_current.log,no M9 source,\
+	  $(PYTHON) scripts/pin_current.py $(TWO_LANE_VERIF)/pin_current/VDD.current.csv)
