@@ -109,6 +109,95 @@ two_lane-mutant-checks: two_lane-src
 	$(call two_lane_must_fail,psum_word3,test=ramp,rtl/scd_lane_psum_level.sv::(sums[q] & {4{~clear}})::((sums[q] & {4{~clear}}) ^ ((q == 3) ? 4'b1000 : 4'b0000)),but the decisions folded since its clear give)
 	$(call two_lane_must_fail,release_type,test=ramp,rtl/scd_lane_ctrl.sv::(right_stage1 & ~quick_type);::right_stage1;,released a step while the controller was not waiting)
 
+# Proofs on the part's own files
+include two_lane/proofs.mk
+
+# The lane load check judges from the edge after the first reset edge. The error mask run
+# from twelve random start states must pass, and the same runs with the check judging from
+# the first edge, and the ramp run on a lane that stays idle when claimed, must fail with
+# the check's message.
+TWO_LANE_LOAD_CHECK := $(TWO_LANE)/load_check
+TWO_LANE_START_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12
+TWO_LANE_START_RUNS := $(foreach n,$(TWO_LANE_START_SEEDS),--plusargs "+test=errmask +seed=10 +verilator+rand+reset+2 +verilator+seed+$(n)")
+TWO_LANE_LOAD_MESSAGE := load write to a lane that is idle
+
+.PHONY: two_lane-load-check two_lane-load-check-broken
+
+two_lane-load-check: two_lane-src
+	@mkdir -p $(TWO_LANE_LOAD_CHECK)
+	@echo "$@: +test=errmask from $(words $(TWO_LANE_START_SEEDS)) random start states, with the bound checks"
+	@$(PYTHON) $(TWO_LANE_BENCH_RUNNER) --cases tests/cases --folder $(TWO_LANE_LOAD_CHECK)/start $(TWO_LANE_START_RUNS) \
+	  > $(TWO_LANE_LOAD_CHECK)/start.log 2>&1 || (cat $(TWO_LANE_LOAD_CHECK)/start.log; echo "$@: failed"; exit 1)
+	@test `grep -c "^pass " $(TWO_LANE_LOAD_CHECK)/start.log` -eq $(words $(TWO_LANE_START_SEEDS)) || \
+	  (cat $(TWO_LANE_LOAD_CHECK)/start.log; echo "$@: not every run passed"; exit 1)
+	@echo "$@: every random start passed"
+
+two_lane-load-check-broken: two_lane-src
+	@mkdir -p $(TWO_LANE_LOAD_CHECK)
+	@echo "$@: the same runs with the check judging from the first edge"
+	@if $(PYTHON) $(TWO_LANE_BENCH_RUNNER) --cases tests/cases --folder $(TWO_LANE_LOAD_CHECK)/early $(TWO_LANE_START_RUNS) \
+	  --edit "tb/scd_load_check.sv::if (started && load_we::if (load_we" > $(TWO_LANE_LOAD_CHECK)/early.log 2>&1; then \
+	  tail -5 $(TWO_LANE_LOAD_CHECK)/early.log; echo "$@: the early check passed every random start"; exit 1; fi
+	@grep -h -m 1 "^\[0\] .*$(TWO_LANE_LOAD_MESSAGE)" $(TWO_LANE_LOAD_CHECK)/early/*.log || \
+	  (tail -5 $(TWO_LANE_LOAD_CHECK)/early.log; echo "$@: the early check failed, but not at 0 ns with its message"; exit 1)
+	@echo "$@: the ramp run on a lane that stays idle when claimed"
+	@if $(PYTHON) $(TWO_LANE_BENCH_RUNNER) --cases tests/cases --folder $(TWO_LANE_LOAD_CHECK)/idle_lane --only "test=ramp" \
+	  --edit "rtl/scd_lane_result.sv::lane_idle <= 1'b0;::lane_idle <= lane_idle;" > $(TWO_LANE_LOAD_CHECK)/idle_lane.log 2>&1; then \
+	  tail -5 $(TWO_LANE_LOAD_CHECK)/idle_lane.log; echo "$@: the idle lane passed"; exit 1; fi
+	@grep -h -m 1 -F "$(TWO_LANE_LOAD_MESSAGE)" $(TWO_LANE_LOAD_CHECK)/idle_lane/*.log || \
+	  (tail -5 $(TWO_LANE_LOAD_CHECK)/idle_lane.log; echo "$@: the idle lane failed, but not with the check's message"; exit 1)
+	@echo "$@: both copies failed as they must"
+
+# Every run of the part's bench, at the ports alone as sign-off runs it, on copies with one
+# survivor each. An edit changes every instance of its line, so a copy holds the survivor in more
+# places than the draw does. Every copy must pass, as the testbench README's section Known
+# misses says. A copy that fails means that a run at the ports now sees the survivor, which
+# belongs in design.json and in that section.
+TWO_LANE_SURVIVORS := $(TWO_LANE)/survivors
+TWO_LANE_EDIT_17 := rtl/scd_ram_128x64.sv::.wclk      (clk)::.wclk      (~clk)
+TWO_LANE_EDIT_18 := rtl/scd_lane_ctrl.sv::$(subst ",,$(CHILD_ADDRESS_OLD))::$(subst ",,$(CHILD_ADDRESS_NEW))
+TWO_LANE_EDIT_25 := rtl/scd_lane_psum_level.sv::(sums[q] & {4{~clear}}) ^ (decision & {4{contain[q]}});::((sums[q] & \
+  {4{~clear}}) ^ (decision & {4{contain[q]}})) ^ ((WORDS == 32 && q == 13) ? 4'b0001 : 4'b0000);
+TWO_LANE_EDIT_30 := rtl/scd_lane_ctrl.sv::(right_stage1 & ~quick_type);::right_stage1;
+TWO_LANE_EDIT_32 := rtl/scd_lane_psum_level.sv::(sums[q] & {4{~clear}}) ^::((sums[q] & {4{~clear}}) ^ ((WORDS == 4 && \
+  q == 3) ? 4'b1000 : 4'b0000)) ^
+TWO_LANE_EDIT_WORD0 := rtl/scd_lane_psum_level.sv::(sums[q] & {4{~clear}}) ^ (decision & {4{contain[q]}});::((sums[q] & \
+  {4{~clear}}) ^ (decision & {4{contain[q]}})) ^ ((WORDS == 32 && q == 0) ? 4'b0001 : 4'b0000);
+
+# Run every run of the runner on one copy at the ports: two_lane_ports(name, edit)
+define two_lane_ports
+	@mkdir -p $(TWO_LANE_SURVIVORS)
+	@echo "$@: $(1), every run at the ports alone"
+	@$(PYTHON) $(TWO_LANE_BENCH_RUNNER) --cases tests/cases --folder $(TWO_LANE_SURVIVORS)/$(1) --ports-only --edit "$(2)" \
+	  > $(TWO_LANE_SURVIVORS)/$(1).log 2>&1; echo "exit $$?" >> $(TWO_LANE_SURVIVORS)/$(1).log
+	@grep "^FAIL\|failed, total\|build failed" $(TWO_LANE_SURVIVORS)/$(1).log || true
+endef
+
+.PHONY: two_lane-survivors-unseen two_lane-survivors-unseen-broken
+
+two_lane-survivors-unseen: two_lane-src
+	$(call two_lane_ports,survivor17,$(TWO_LANE_EDIT_17))
+	$(call two_lane_ports,survivor18,$(TWO_LANE_EDIT_18))
+	$(call two_lane_ports,survivor25,$(TWO_LANE_EDIT_25))
+	$(call two_lane_ports,survivor30,$(TWO_LANE_EDIT_30))
+	$(call two_lane_ports,survivor32,$(TWO_LANE_EDIT_32))
+	@status=0; for name in survivor17 survivor18 survivor25 survivor30 survivor32; do \
+	  if grep -q "^0 failed, total" $(TWO_LANE_SURVIVORS)/$$name.log && grep -q "^exit 0" $(TWO_LANE_SURVIVORS)/$$name.log; then \
+	    echo "$@: $$name unseen in `grep -c '^pass ' $(TWO_LANE_SURVIVORS)/$$name.log` runs at the ports"; \
+	  elif grep -q "^FAIL " $(TWO_LANE_SURVIVORS)/$$name.log; then \
+	    echo "$@: $$name is seen at the ports:"; grep -A1 "^FAIL " $(TWO_LANE_SURVIVORS)/$$name.log; status=1; \
+	  else tail -5 $(TWO_LANE_SURVIVORS)/$$name.log; echo "$@: $$name did not run"; status=1; fi; \
+	done; exit $$status
+
+# The partial-sum change on word 0, which the g step reads one update early, must fail at
+# the ports on a wrong result beat.
+two_lane-survivors-unseen-broken: two_lane-src
+	$(call two_lane_ports,word0,$(TWO_LANE_EDIT_WORD0))
+	@grep -q "^FAIL " $(TWO_LANE_SURVIVORS)/word0.log && grep -q "expected .* differs in" $(TWO_LANE_SURVIVORS)/word0/*.log || \
+	  (tail -5 $(TWO_LANE_SURVIVORS)/word0.log; echo "$@: word 0 was not seen at the ports"; exit 1)
+	@grep -m 1 -A 1 "^FAIL " $(TWO_LANE_SURVIVORS)/word0.log
+	@echo "$@: word 0 failed at the ports as it must"
+
 # Current through each M9 supply pin in the part's last whole sign-off run, and a run script
 # without M9 sources, which must stop it
 TWO_LANE_IR := $(BUILD)/signoff/$(DESIGN)_two_lane/ir
