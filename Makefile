@@ -331,7 +331,8 @@ signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff lp
 	  two_lane-check-spares two_lane-check-spares-broken two_lane-spare-budget two_lane-check-unloaded \
 	  two_lane-chain-timing two_lane-workload-west two_lane-workload-west-netlist two_lane-workload-west-broken \
 	  two_lane-mutant-checks two_lane-hold-breakdown two_lane-hold-breakdown-broken two_lane-internal-hold \
-	  two_lane-internal-hold-broken two_lane-pin-current two_lane-pin-current-broken
+	  two_lane-internal-hold-broken two_lane-pin-current two_lane-pin-current-broken two_lane-load-check \
+	  two_lane-load-check-broken two_lane-survivors-unseen two_lane-survivors-unseen-broken two_lane-proofs
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_two_lane
 
 # Release 1.0's, release 1.1's, the speed grade's, release 1.3's and release 1.4's netlists

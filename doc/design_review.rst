@@ -19,7 +19,10 @@ base. Rows M1 to M12 come from a review of the plan's section Error mask in
 metal only against the requirements, made on the plan alone before the change's
 sign-off. Rows T1 on come from a review of the plan's section Two-lane part
 against the requirements, made on the plan alone after the part's first layout
-pass and before its first sign-off run. Every fix is part of the specification, that is the plan, the
+pass and before its first sign-off run. Rows U1 on come from a review of the
+same section once it put the part on its 77.760 x 156.060 um outline, made on
+the requirements and that section alone before the outline's sign-off run.
+Every fix is part of the specification, that is the plan, the
 interface document and the integration notes. The last column names what
 covers each case. Sign-off figures are from the whole run named in
 runs/README.rst.
@@ -950,3 +953,93 @@ runs/README.rst.
      - None needed.
      - sign-off ``ir``, ``clocks`` and ``goals``; ``make two_lane-clock-report``,
        ``make two_lane-check-spares``, ``make two_lane-scan-sim``
+   * - U1
+     - The starting utilisation of 62.94% can never meet the floorplan check's
+       62% +- 0.25 points: under the rule (1.728 um width steps, whole rows,
+       1.99 to 2.01 times the width) no outline starts between 60.71% and
+       62.94% for this netlist.
+     - high
+     - None in the outline. The requirements ask for 62% in a 1:2 rectangle,
+       and the rule keeps the start nearest 62% that the kit's grid and the
+       shape window allow, as for four lanes. The miss stays listed in
+       signoff/pending with its arithmetic, and the plan gives the table of
+       candidate outlines.
+     - ``make two_lane-check-floorplan`` (62.50% before the spares, listed);
+       ``scripts/outline.py``
+   * - U2
+     - The chosen outline is close to flipping: a netlist about 21.7 um2
+       (0.29%) larger would start as far above 62% at 77.76 um as below it at
+       79.488 um, and the next rule step would choose the wider die, which
+       breaks the locked die area goal.
+     - medium
+     - The outline is fixed from the part's first netlist with its spares
+       (7,505.3 um2, spares included in each unit's row), as the four-lane
+       outline was fixed at RTL freeze, and ``die_area_um2`` now holds it. A
+       later netlist changes the start, not the outline.
+     - sign-off ``goals`` (``die_area_um2`` 12,135 against at most 12,136)
+   * - U3
+     - The stall bound assumed that the eleven copies west of the last send at
+       most 88 beats in 384 cycles without saying why, took 88 + 8 cycles of
+       waiting where two lanes finishing together wait 88 + 12, and did not
+       derive the 616 cycles of a lane's schedule.
+     - medium
+     - The plan states the stripe condition (the chip feeds each copy at most
+       one frame per 384 cycles on average), cites the schedule's 616 cycles
+       and works the bound with 12 beats: 716 cycles a lane, 358 a frame. The
+       integration notes give the condition.
+     - ``make two_lane-workload-west`` and ``make
+       two_lane-workload-west-netlist`` (one burst of 88 west beats every 384
+       cycles)
+   * - U4
+     - 87 of the 195 LLR pins lie under an input macro, 2.16 um below its
+       bottom edge, and the M5 straps over the macros cross their way north.
+     - medium
+     - None needed if the router reaches them. Confirmed on the routed part.
+     - layout 5: global route 0 overflow after repair, detailed route 0
+       violations; sign-off ``routing``, ``drc`` and ``lvs``
+   * - U5
+     - The LLR bus (55.872 um) is 0.036 um wider than the input strip, so the
+       end pins stand 0.006 um west and 0.030 um east of it.
+     - low
+     - The plan gives the pins' span against the strip's.
+     - ``make two_lane-check-floorplan`` (pin rules)
+   * - U6
+     - North M5 pins above a macro stack may meet M5 straps, and V7 stacks at
+       fixed offsets may land on reserved M7 tracks.
+     - low
+     - None needed. The M5 straps over the macros end at the stacks, and the
+       grid's vias sit only on unreserved M7 tracks.
+     - ``make two_lane-check-m7`` (405 of 405 reserved tracks free), sign-off
+       ``drc`` and ``lvs``
+   * - U7
+     - The spare group ``in1`` was placed for a reason (the inner stack above
+       it) that the new floorplan no longer gives, and a single column of groups
+       covers lane 1's 19.3 um between its stacks.
+     - low
+     - The plan gives the reason from the placed part (``frame_error`` at the
+       top of the strip's west end under lane 0's outer stack) and the group
+       stands at (12.5, 32.5). The spacing rule holds with one column.
+     - ``make two_lane-spare-budget`` (change 4: 0.84 um detour, 37.2 ps
+       left), ``make two_lane-check-spares`` (spacing over every area)
+   * - U8
+     - Per-pin current and the block's share of the drop were argued by ratio
+       to four lanes, not measured.
+     - low
+     - The integration notes give the measured current per M9 pin and the
+       block's own drop, and what the chip's grid may add.
+     - sign-off ``ir`` (0.77% ``VDD``, 0.69% ``VSS``); ``make
+       two_lane-pin-current`` (mean 4.62 mA, largest 6.13 mA)
+   * - U9
+     - Worked cases with no fault: the outline table and 1 : 2.007; 12,135.2
+       um2 against the goal; a stripe of twelve 933.12 um wide; north pins
+       7.020 to 53.868 um with ``clk`` on M5 track 810 at 38.892 um; chain pins
+       136.10 to 149.83 um centred on the control strip (96 rows, 25.92 um);
+       the chain register 38.9 um from each edge, so the chain budgets keep
+       more margin than on four lanes; 405 of 1,215 M7 tracks reserved and in
+       phase from copy to copy; eight M9 pairs at 9.720 um; farthest clock
+       sink 194.1 um from the root; chains of about 447 stages.
+     - none
+     - The plan's wording on the chain margin is corrected (it grows).
+     - sign-off ``goals``, ``clocks`` and ``slack``; ``make
+       two_lane-check-lef-pins``, ``make two_lane-clock-report``, ``make
+       two_lane-chain-timing``, ``make two_lane-scan-sim``

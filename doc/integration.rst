@@ -927,40 +927,52 @@ Two-lane part (two_lane)
 ========================
 
 two_lane is the block with two lanes (``LANES = 2``) for a stripe that needs
-about half the throughput, on an outline of its own: 79.488 x 158.220 um
-(12,576.6 um2, 46 x 1.728 um wide and 586 rows high). Its function is release
+about half the throughput, on an outline of its own: 77.760 x 156.060 um
+(12,135.2 um2, 45 x 1.728 um wide and 578 rows high). Its function is release
 1.5's, with the error mask of section Error mask. It decodes one frame per 284
 cycles on the bench's sustained workload, against 143 for four lanes. Its
-copies abut each other and never a four-lane copy, whose outline and pins
-differ. It is not signed off: its first pass is recorded in
-``runs/two_lane.rst``, and the figures below come from that record's recorded
-sign-off run 3 and project checks on layout 3 (commit ``00c65ec``).
+copies abut each other and never a four-lane copy, whose outline, pins and grid
+pitch differ. It is release 1.6. The figures below come from its recorded
+sign-off run and the project's checks on its final layout (``runs/two_lane.rst``).
 
-The ports, their edges and layers and the rules of section Pins are those of
-four lanes, at new offsets. The 195 LLR pins lie over the input strip from x =
-11.8 to 67.7 um. The north pins run from x = 7.884 to 54.732 um, with ``clk`` at
-39.756 um. The 144 chain pins of each side lie from y = 138.108 to 151.824 um,
-alternating M4 and M6, each west pin at its east partner's offset and layer.
-``handoff/two_lane/baalbek_scd.pins.tsv`` lists every pin. Every third M7 track
-is reserved as on four lanes (414 tracks), because the width is a multiple of
-1.728 um.
+A stripe of twelve two-lane copies is 933.12 um wide. The ports, their edges
+and layers and the rules of section Pins are those of four lanes, at new
+offsets. The 195 LLR pins lie on M5 along the south edge from x = 10.956 to
+66.828 um, over the input strip. The north pins run from x = 7.020 to 53.868 um
+at 0.384 um, with ``clk`` at 38.892 um. The 144 chain pins of each side lie from
+y = 136.10 to 149.83 um, alternating M4 and M6, each west pin at its east
+partner's offset and layer. ``handoff/two_lane/baalbek_scd.pins.tsv`` lists every
+pin. Every third M7 track is reserved as on four lanes, 405 of the 1,215 tracks,
+because the width is a multiple of 1.728 um.
 
-The M9 straps are eight pairs at a pitch of 9.936 um, ``VDD`` centred at x =
-8.748 + 9.936k um and ``VSS`` at x = 3.780 + 9.936k um (k = 0 to 7), so that a
+The M9 straps are eight pairs at a pitch of 9.720 um, ``VDD`` centred at x =
+8.640 + 9.720k um and ``VSS`` at x = 3.780 + 9.720k um (k = 0 to 7), so that a
 stripe of two-lane copies forms one uniform grid. The M8 straps keep the
-four-lane heights and pitch. On the workload at TT the part draws 26.06 mW,
-16.00 mW of it in the register files, which is 37.2 mA on each of ``VDD`` and
-``VSS``, a mean of 4.65 mA per M9 pin. The largest are 6.02 mA (``VDD``, x =
-8.748 um) and 6.10 mA (``VSS``, x = 43.524 um). The power density is 2.07
-W/mm2. The block's own static drop is 0.86% on ``VDD``, at the input buffer of a
-west chain pin (x = 0.783, y = 151.200 um), and 0.66% on ``VSS``.
+four-lane heights and pitch. On the workload at TT the part draws 25.89 mW,
+15.99 mW of it in the register files, which is 36.98 mA on each of ``VDD`` and
+``VSS``, a mean of 4.62 mA per M9 pin (``make two_lane-pin-current``). The
+largest are 6.13 mA (``VDD``, x = 8.640 um) and 6.02 mA (``VSS``, x = 42.660
+um). The power density is 2.13 W/mm2. The block's own static drop is 0.77% on
+``VDD`` (5.39 mV, at the input buffer of a west chain pin, x = 0.81, y = 146.88
+um) and 0.69% on ``VSS`` (4.81 mV, at a register-file clock buffer, x = 56.54,
+y = 34.29 um), so the chip's grid down to the M9 pins may add up to 1.23% of
+``VDD`` within the 2% limit.
 
-The ``clk`` insertion delay is 243.9 ps at SS and 154.4 ps at FF, with 38.5 and
-29.7 ps of skew (``make two_lane-clock-report`` on the routed part), so a
-two-lane copy clocks its registers about 30 ps before a four-lane copy of
-release 1.4. Two abutted two-lane copies time the chain between them with
-``clk`` offsets from -237.38 to +73.03 ps (``make two_lane-chain-timing``, hold
-binds at FF). No run times a two-lane copy against a four-lane one.
+The ``clk`` insertion delay is 255.6 ps at SS and 165.0 ps at FF, with 41.1 and
+31.6 ps of skew (``make two_lane-clock-report`` on the routed part), so a
+two-lane copy clocks its registers about 19 ps before a four-lane copy of
+release 1.4 at SS. Two abutted two-lane copies time the chain between them with
+``clk`` offsets from -233.91 to +88.58 ps (``make two_lane-chain-timing``, hold
+binds at FF). No run times a two-lane copy against a four-lane one, since the
+two never abut.
+
+The stripe bound on throughput holds while the chip feeds each copy at most one
+frame per 384 cycles on average, so that the eleven copies west of the last one
+send it at most 88 beats in 384 cycles. A lane then finishes a frame in at most
+716 cycles and the part in at most 358 cycles a frame. ``make
+two_lane-workload-west`` runs the workload with one burst of 88 west beats every
+384 cycles on the RTL, and ``make two_lane-workload-west-netlist`` on the routed
+netlist.
 
 Hand-off files
 ==============
