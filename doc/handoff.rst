@@ -49,12 +49,13 @@ the netlist, parasitics and GDS hold the reconnected spares. The abstract, pin
 order and constraints keep release 1.4's ports, pins and outline. For lp_eco
 every build path below lies under ``build/lp_eco``.
 
-The two-lane part two_lane (``LANES = 2``) has an outline of its own, 79.488 x
-158.220 um. Its views are in ``handoff/two_lane/``, written by ``make
-two_lane-handoff`` from ``build/two_lane/layout/10_final.odb`` into
-``build/two_lane/handoff`` and copied by ``make two_lane-handoff-commit``. They
-hold the part's first pass, which is not signed off (``runs/two_lane.rst``), and
-every header says so. For two_lane every build path below lies under
+Release 1.6 adds the two-lane part two_lane (``LANES = 2``) on an outline of its
+own, 77.760 x 156.060 um. Its views are in ``handoff/two_lane/``, written by
+``make two_lane-handoff`` from ``build/two_lane/layout/10_final.odb`` into
+``build/two_lane/handoff`` and copied by ``make two_lane-handoff-commit``. The
+part is released but not signed off: its sign-off gives SIGNOFF OPEN, open only
+on the mutant draw, which signoff/pending lists (``runs/two_lane.rst``). For
+two_lane every build path below lies under
 ``build/two_lane``. Take the views of the part that you place:
 
 .. list-table::
@@ -85,10 +86,11 @@ every header says so. For two_lane every build path below lies under
      - 709 ps
      - ``handoff/lp_eco/``
      - ``signoff/baalbek_scd_lp_eco.toml``, SIGNOFF PASS in the release run
-   * - two_lane, two lanes on their own outline (first pass)
+   * - two_lane, two lanes on their own outline (release 1.6)
      - 709 ps
      - ``handoff/two_lane/``
-     - ``signoff/baalbek_scd_two_lane.toml``, not signed off
+     - ``signoff/baalbek_scd_two_lane.toml``, SIGNOFF OPEN on the mutant draw
+       alone, not signed off
 
 The five four-lane sets have the same file names, ports, outline, pin shapes,
 pin order and supply pins, and all name the cell ``baalbek_scd``, so a chip

@@ -112,16 +112,16 @@ baalbek_scd_two_lane,bench_frame_latency_cycles,620
 baalbek_scd_two_lane,bench_lane_interval_max,584
 baalbek_scd_two_lane,bench_steady_from_ns,7876
 baalbek_scd_two_lane,bench_steady_to_ns,13696
-baalbek_scd_two_lane,cell_area_um2,5418.39
-baalbek_scd_two_lane,core_area_um2,12363.4
-baalbek_scd_two_lane,die_area_um2,12576.6
+baalbek_scd_two_lane,cell_area_um2,5276.37
+baalbek_scd_two_lane,core_area_um2,11925.3
+baalbek_scd_two_lane,die_area_um2,12135.2
 baalbek_scd_two_lane,excepted_endpoints,340
 baalbek_scd_two_lane,exceptions,8
-baalbek_scd_two_lane,hold_slack_ns,0.009735
+baalbek_scd_two_lane,hold_slack_ns,0.009309
 baalbek_scd_two_lane,max_delays_ns,0.709
 baalbek_scd_two_lane,period_ns,0.709
-baalbek_scd_two_lane,power_mw,26.0595
-baalbek_scd_two_lane,setup_slack_ns,0.041463
+baalbek_scd_two_lane,power_mw,25.8867
+baalbek_scd_two_lane,setup_slack_ns,0.02248
 baalbek_scd_two_lane,synth_cells,32644
 baalbek_scd_two_lane,timed_endpoints,31886
-baalbek_scd_two_lane,wire_length_um,234533
+baalbek_scd_two_lane,wire_length_um,226229

@@ -1,18 +1,368 @@
-Two-lane part, first pass
-=========================
+Two-lane part
+=============
 
 The two-lane part is the block with ``LANES = 2`` on an outline of its own
 (grade ``two_lane``, ``make two_lane-layout``, build folder ``build/two_lane``).
-The plan's section Two-lane part derives its outline and floorplan. This record
-gives the first synthesis, the outline as fixed, the three layouts, the sign-off
-runs and the project's checks, and what is still open. The part is not signed
-off.
+The plan's section Two-lane part derives its outline and floorplan. Release 1.6
+puts it on the outline whose rows start nearest 62%, 77.760 x 156.060 um, halves
+its hold repair by stitching the scan chains again by clock leaf, and records
+its sign-off and release runs. The part is released but not signed off: its
+sign-off gives SIGNOFF OPEN, open only on the mutant draw. The first pass, on
+79.488 x 158.220 um, is recorded in the last section.
 
 .. image:: baalbek_scd_two_lane_route.png
    :width: 200
 
+Outline
+-------
+
+The first pass kept the smallest die that holds the cells at 62%, which on the
+1.728 um width grid gave 79.488 x 158.220 um, starting at 60.71%.
+``scripts/outline.py`` now keeps the outline of the 1.99 to 2.01 window whose
+rows start nearest 62%, on either side. On the part's first netlist with its
+spares it prints::
+
+    outline:   W   77.760 (45 x 1.728)  578 rows  H  156.060  1 : 2.007  utilisation 62.94%  fullest band 62.98% (outer 710 sites, 193 beside the strip, inner 0, control 96 rows)
+    outline:   W   79.488 (46 x 1.728)  586 rows  H  158.220  1 : 1.990  utilisation 60.71%  fullest band 60.77% (outer 726 sites, 190 beside the strip, inner 0, control 97 rows)
+    outline: die 77.760 x 156.060 um = 12135.2 um2 (1 : 2.007), 576 rows, core 11925.3 um2, starting utilisation 7505.3 / 11925.3 = 62.94% (62.72% over the full height)
+
+On the four-lane netlist the same rule gives the released outline (101.952 x
+204.660 um, 62.15%), so no released part changes. The lock now holds the outline
+as the goal ``die_area_um2 <= 12136``. The floorplan check's rule of 62% within
+0.25 points still misses (62.50% before the spares), and signoff/pending keeps
+the row ``two_lane_starting_utilisation`` with the arithmetic.
+
+The floorplan follows from the same scripts at the new width: columns of 710
+sites, 193 beside the input strip, a control strip of 96 rows, the lane stacks
+at x = 0.864, 30.24, 38.88 and 68.688 um, the input slices at 21.168, 39.744 and
+58.32 um, M9 pairs at 9.720 um, 405 reserved M7 tracks and ``clk`` at 38.892 um.
+The spare areas follow the new column edges (54 groups, 654 cells), and ``in1``
+moves to (12.5, 32.5) beside ``frame_error``, which placement now puts at the top
+of the strip's west end.
+
+Layouts
+-------
+
+Each layout placed and routed at the first try in about 2 minutes on 8
+threads, with no router violation and no overflow after global routing's
+repair. The figures are the flow's own (extracted) unless sign-off is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 15 15 10 18
+
+   * - Layout
+     - Placed (ps)
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Delay cells
+     - Insertion / skew SS (ps)
+   * - 3, first pass, hold margin 10 ps (``00c65ec``)
+     - +52.49
+     - +36.97, sign-off +41.46
+     - +11.8, sign-off +9.74
+     - 4,938
+     - 243.9 / 38.5
+   * - 4, the new outline, hold margin 10 ps (``c075198``)
+     - +52.16
+     - +38.46
+     - +11.28
+     - 4,884
+     - 237.5 / 39.6
+   * - 5, chains stitched again by clock leaf, hold margin 5 ps (``612c050``)
+     - +58.99
+     - +19.95, sign-off +22.48
+     - +8.87, sign-off +9.31
+     - 2,583
+     - 255.6 / 41.1
+
+Layout 5 is the release. Its worst setup path is the chain's insert decision,
+from ``res_in_valid`` at its 350 ps budget to ``res_out_data[91]`` (sign-off
++22.48 ps at SS). Hold repair put two delay cells (48 ps) at the data pin of
+each such register for the ``res_in_data`` hold path, which shares that pin, so
+the path keeps less slack than on layout 4 (+38.46 ps, a 32-node register).
+Global routing first left 3,111 tracks of overflow on 2,002 gcell edges, which
+its repair cleared; the tightest area, 116% of what detailed routing can fill,
+lies over lane 1's inner stack at (44.5, 75.2) to (46.7, 77.5) um.
+
+Hold repair
+-----------
+
+``make two_lane-hold-breakdown`` (``scripts/hold_breakdown.tcl``) reads a routed
+database and its SPEF at FF and classes every hold-repair cell by the endpoint
+of the worst hold path through it, by unit. On layout 3 shift paths took 61% of
+the cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Class
+     - Layout 3
+     - Layout 4
+     - Layout 5
+     - Cause
+   * - scan shift (flop SI)
+     - 3,152
+     - 3,319
+     - 272
+     - links between clock leaves
+   * - register-file input pins
+     - 1,380
+     - 1,160
+     - 1,508
+     - the macros' 50 ps hold
+   * - from input ports
+     - 410
+     - 397
+     - 833
+     - minimum input delay 0
+   * - register to register
+     - 190
+     - 227
+     - 202
+     -
+   * - all repair cells (delay cells)
+     - 5,132 (4,938)
+     - 5,103 (4,884)
+     - 2,815 (2,583)
+     -
+   * - their area
+     - 337.5 um2
+     - 336.9 um2
+     - 204.7 um2
+     -
+
+Shift paths. The chains were stitched by location before the tree was built,
+so a chain's neighbours often hang on different leaves. Such a link meets the
+5% clock derate on both branches below their common net, and the path from one
+flop's QN to the next one's SI is short. Of layout 3's 7,130 links, 3,182 stay
+within one leaf and need no delay cell; 2,651 of the 3,948 that cross leaves
+carried all 3,152 cells, most with a skew within 5 ps. ``flow/leaf_stitch.tcl``
+(setting ``leaf_stitch`` in ``flow/settings_two_lane.tcl``) now stitches each
+chain again after the tree, with each leaf's flops together and each chain's
+first and last flop in place, and writes the order to ``scan_chains_leaf.tsv``.
+On layout 5 the links between leaves fall from 3,884 to 466 and the shift class
+from 3,319 cells to 272.
+
+Register-file pins. Every register-file input has 50 ps of hold at every
+corner, 68 ps with the uncertainty and the margin, and the macros' clock
+arrives on average 14 ps after their launching flops' (3 to 25 ps). One means
+was tried: moving each macro's clock pin one buffer up the tree brought lane 0's
+and the input macros' clocks 10 to 15 ps earlier, but lane 1's barely moved
+behind its clock gate. The class fell by 110 cells, the port class rose by 201
+and setup at SS fell to +24.88 ps, so it was not taken. The class stands.
+
+Input ports. The minimum input delay of 0 counts from the outside clock at the
+mean arrival, while capture takes the late arrival. Most of these cells serve
+the LLR bus into the beat register, and on layout 5 the chain inputs. The
+minimum input delays are the chip's interface contract, shared by every part,
+so they stay; the class moves from layout to layout with the tree (397 to 833
+cells) and was not fixed.
+
+The margin. ``make two_lane-internal-hold`` times copy 0's own endpoints flat
+beside copy 1 (both netlists, each copy's SPEF) and the same block alone with
+its own constraints. On layout 3 and on layout 5 the worst hold is the same in
+both to 0.01 ps at FF and SS (layout 5: 9.70 ps at FF and 30.36 ps at SS, at
+``u_rst_sync.u_stage2``), so the 10 ps margin of the first pass had no measured
+reason, and the part takes the flow's 5 ps. Note that both copies' ``clk`` pins
+are ideal in that run, so it does not model the chip's own tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Trial on layout 4's placement
+     - Delay cells
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Repair cells (um2)
+   * - layout 4, hold margin 10 ps
+     - 4,884
+     - +38.46
+     - +11.28
+     - 336.9
+   * - hold margin 5 ps
+     - 3,354
+     - +34.98
+     - +5.40
+     - 244.2
+   * - leaf stitching, hold margin 10 ps
+     - 2,217
+     - +32.91
+     - +10.05
+     - 176.3
+   * - macro clock one buffer up
+     - 5,008
+     - +24.88
+     - +11.81
+     - 346.4
+   * - leaf stitching, hold margin 5 ps
+     - 2,214
+     - +34.67
+     - +7.77
+     - 175.8
+
+The trials ran in a build of their own from layout 4's placed database. With
+the chains stitched by leaf the margin costs almost nothing (3 cells). Power at
+TT on the workload went from 26.06 mW (layout 3, sign-off) to 25.89 mW (layout
+5).
+
+Mutant survivors
+----------------
+
+The draw catches 25 of 30 against the bar of 26. ``mutants.csv`` gives every
+survivor the verdict ``survived``; the proof logs beside it separate them.
+Sign-off's own proof was refuted for #17 (a difference at a register-file pin
+that the proof cuts) and #18 (at the idle write address), and stopped undecided
+at its limit of 8 frames for #25, #30, #32 and #97.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Attempt
+     - What
+     - Outcome
+   * - 1, bound checks (first pass)
+     - ``make two_lane-mutant-checks``: copies with #17, #25, #30 and #32 against
+       the bench's bound checks
+     - four of four caught; sign-off does not count them
+   * - 2, proofs on the part's files
+     - ``make two_lane-proof-child-address`` (#18, k-induction, 371 s) and ``make
+       two_lane-proof-framecnt`` (#97), each with a broken copy (the stuck bit on
+       an arm that writes, and #97 itself)
+     - both proved; both broken copies fail; sign-off does not count proofs
+   * - 3, runs that vary the arguments' assumptions
+     - ``+test=type_stalls`` (every pair of leaf types under result stalls, west
+       bursts of 1 to 38 beats), ``+test=reset_sweep`` (``rst_n`` at 40 points
+       through a decode), ``+test=slot_reuse`` (input slots reused with gaps of
+       1 to 12 cycles and resets with a full buffer); ``make
+       two_lane-survivors-unseen`` runs all 16 runs at the ports on copies with
+       #17, #18, #25, #30 and #32
+     - no copy fails, so no run can join the bench list; the broken twin (the
+       same change on word 0) fails 15 of 16 runs
+
+The miss stands, and signoff/pending gives the figure, each attempt and why no
+run at the ports reaches the survivors.
+
+The bench's lane load check now judges from the edge after the first reset
+edge. Release 1.5's runner failed ``+test=errmask`` at 0 ns for random-start
+seeds 2, 5, 9, 12, 13, 18, 19 and 20 (run by hand). ``make two_lane-load-check``
+runs it from twelve random starts, all passing, and ``make
+two_lane-load-check-broken`` fails on a copy that judges from the first edge
+and on one whose claimed lane stays idle.
+
+Sign-off
+--------
+
+The recorded run (``signoff run signoff/baalbek_scd_two_lane.toml -j 6
+--record`` on layout 5 at commit ``1c44b1d``, rows ``baalbek_scd_two_lane`` of
+``runs/signoff.csv``) gave::
+
+    PASS  slack        42 of 42 items passed, 152 s
+    PASS  clocks       16 of 16 items passed, 463 s
+    PASS  bench        16 of 16 items passed, 550 s
+    PASS  ir           2 of 2 items passed, 620 s
+    PASS  drc          3 of 3 items passed, 671 s
+    PASS  gatesim      24 of 24 items passed, 712 s
+    OPEN  mutants      1 of 2 items passed, 885 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_cycles_per_frame=284 ... die_area_um2=12135 ... power_mw=25.887 period_ns=0.709 setup_slack_ns=0.02248 hold_slack_ns=0.009309
+    SIGNOFF OPEN baalbek_scd_two_lane (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (recorded run)
+     - SS
+     - FF
+   * - worst setup slack, functional mode
+     - +22.48 ps
+     - +153.31 ps
+   * - worst hold slack, functional and shift modes
+     - +29.54 ps
+     - +9.31 ps
+   * - clock insertion and skew (``make two_lane-clock-report``)
+     - 255.6 ps, 41.1 ps
+     - 165.0 ps, 31.6 ps
+   * - throughput on the workload
+     - 284 cycles a frame (goal 384)
+     -
+   * - power on the workload at TT
+     - 25.89 mW, 15.99 mW of it in the register files
+     -
+   * - static drop
+     - 0.77% on ``VDD``, 0.69% on ``VSS``
+     -
+   * - die area
+     - 12,135.2 um2 (goal at most 12,136)
+     -
+
+The worst setup paths are the chain's insert decisions (+22.5 to +24.8 ps), and
+the worst hold path at FF is the reset synchroniser's second stage (+9.3 ps).
+``runs/worst_paths_two_lane.txt`` gives the five worst paths of each mode and
+corner.
+
+Project checks
+--------------
+
+On layout 5 every project check passed and every broken twin failed as it must
+(``make -k two_lane-checks two_lane-checks-broken two_lane-check-floorplan-broken
+two_lane-check-spares two_lane-check-spares-broken two_lane-spare-budget
+two_lane-check-unloaded two_lane-chain-timing two_lane-internal-hold
+two_lane-internal-hold-broken two_lane-hold-breakdown-broken``, then the mutant,
+load-check, survivor and proof targets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - floorplan and scan rules
+     - pass, with the utilisation miss (62.50%) listed in signoff/pending
+   * - reserved M7 tracks
+     - 405 of 405 blocked, no shape on one
+   * - clock, after routing
+     - 255.6 / 165.0 ps insertion, 41.1 / 31.6 ps skew (SS / FF)
+   * - SLVT share
+     - 0 of 38,184 cells
+   * - LEF chain pins
+     - 144 of 144 at their partner's offset and layer, on M4 and M6
+   * - Liberty against the routed block
+     - every arc within 0.68 ps at SS, TT and FF
+   * - scan shift
+     - 17 chains, 7,147 flip-flops, in the leaf order
+   * - four-state check
+     - pass on the RTL and the synthesized netlist
+   * - equivalence
+     - routed netlist equal to the two-lane RTL (8 s); differs from release
+       1.4's RTL at two lanes, as it must
+   * - spare pattern
+     - 54 groups, 654 cells, on the placed and the routed part; every change
+       within its slack (``make two_lane-spare-budget``, least left 37.2 ps)
+   * - unloaded outputs
+     - 613, of them 588 spare outputs and 25 allowed
+   * - chain between two abutted copies
+     - ``clk`` offsets from -233.91 to +88.58 ps, hold binds at FF
+   * - internal hold, flat against alone
+     - 0.00 ps apart at SS and FF
+   * - M9 pin current
+     - mean 4.62 mA, largest 6.13 mA
+   * - mutant survivors with the bound checks
+     - four of four copies caught
+
+First pass
+----------
+
+The first pass ran on 79.488 x 158.220 um with a hold margin of 10 ps. Its
+figures stand as recorded then.
+
 First synthesis
----------------
+~~~~~~~~~~~~~~~
 
 ``make two_lane-synth`` on commit ``f6a99ff`` gave 32,644 cells, 7,141 of them
 registers, and 6,877.8 um2 (synthesis report ``results.txt``). Its estimate of
@@ -54,7 +404,7 @@ register to its port, as on four lanes. Placement met it with +51 ps.
      -
 
 Outline
--------
+~~~~~~~
 
 ``SCD_GRADE=two_lane python3 scripts/outline.py build/two_lane/synth/baalbek_scd.v
 --spares flow/spares_two_lane.txt --update`` wrote the outline into
@@ -72,7 +422,7 @@ spares, against 62% within 0.25 points) and holds the miss as listed in
 ``signoff/pending`` (row ``two_lane_starting_utilisation``).
 
 Layouts
--------
+~~~~~~~
 
 Every layout placed and routed at the first try, in about 90 s on 8 threads, with no router violation and no overflow after global routing's
 repair. The figures are the flow's own (extracted) unless sign-off is named.
@@ -134,7 +484,7 @@ stacks of two with the inner stacks back to back, and the control strip across
 the top.
 
 Sign-off
---------
+~~~~~~~~
 
 Run 1 (``signoff run signoff/baalbek_scd_two_lane.toml -j 8 --out
 build/two_lane/signoff_first``, layout 1) ran release 1.5's bench, unpatched,
@@ -211,7 +561,7 @@ build/two_lane/layout/baalbek_scd.place.def`` (``make two_lane-signoff-early``)
 passed its five checks on the placed database (SIGNOFF PARTIAL).
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 ``make -k two_lane-checks two_lane-checks-broken two_lane-check-floorplan-broken
 two_lane-check-spares two_lane-check-spares-broken two_lane-spare-budget
@@ -261,7 +611,7 @@ every check and every broken twin failed as it must:
      - 5 checks passed
 
 Clean checkout
---------------
+~~~~~~~~~~~~~~
 
 ``make signoff`` on a clean checkout of ``c12789d`` with an empty build folder
 (``runs/two_lane_make_signoff.txt``) rebuilt every part in 7,105 s, beside a CI
@@ -275,8 +625,8 @@ in 3,138 s at lower priority beside that run. The part's additions (function
 checks, placement with early sign-off, the spare check and the west-traffic
 runs) bring CI to about 34 minutes.
 
-What is open
-------------
+Open after the first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The mutant draw catches 25 of 30 (83.3%, at least 85% needed), and no run
   at the ports can catch the survivors. Two of them rest on proofs run on the
