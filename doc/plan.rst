@@ -2573,8 +2573,12 @@ Clock tree
 ----------
 
 The tree is built as in section Clock tree, from the ``clk`` pin at the middle
-of the north edge. Hold is repaired to 10 ps in place of 5 ps, because a chip's
-flat timing reads a block's hold some 5 ps lower than the block alone. The die is 48.6 um lower and 24.2 um narrower than four lanes, so
+of the north edge. Hold is repaired to 5 ps, as on four lanes. The first pass
+repaired to 10 ps on the assumption that a chip's flat timing reads a block's
+hold lower than the block alone, but timing copy 0 of two abutted copies flat
+and the block alone gave the same worst hold at its own endpoints to 0.01 ps at
+SS and FF (``make two_lane-internal-hold``), so that margin had no measured
+reason. The die is 48.6 um lower and 24.2 um narrower than four lanes, so
 the farthest sinks (the flip-flops in the lane feet, 194 um from the root in x
 plus y, against 255 um on four lanes) are nearer the root, and the insertion
 delay is expected below the four-lane part's. The ``apb_clk`` tree
@@ -2586,6 +2590,13 @@ Scan
 The 17 chains are stitched as on four lanes, 16 on ``clk`` in a serpentine over
 the die and chain 16 on ``apb_clk``. The 7,135 flip-flops of ``clk`` and the 12
 spare flip-flops give chains of about 447 stages, against about 700 on four lanes.
+Once the tree is built, each chain is stitched again with the flip-flops of one
+clock leaf next to each other, its first and last flip-flop in place
+(``flow/leaf_stitch.tcl``). A shift path between two leaves meets the clock
+derate on both branches below their common net and needs delay cells, where one
+within a leaf needs none: on the first pass such links held 3,152 of the 4,938
+delay cells. The order of the routed part is written to
+``scan_chains_leaf.tsv``, which its scan-shift simulation and spare check read.
 
 Spare groups
 ------------
