@@ -163,6 +163,23 @@ Runs
      - 0
      - 0
      - 5,418 cells + 2,715 macros
+   * - Two-lane part, layout 4: the 77.760 x 156.060 um outline (``c075198``)
+     - GDS, not signed off
+     - +38.5 (flow)
+     - 0
+     - +11.3 (flow)
+     - 0
+     - 0
+     - 5,518 cells (flow's area) + 2,715 macros
+   * - Two-lane part, layout 5: chains stitched by clock leaf, hold margin 5 ps
+       (``612c050``, recorded sign-off on ``1c44b1d``)
+     - GDS, SIGNOFF OPEN (mutants)
+     - +22.5 (sign-off)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 5,276 cells + 2,715 macros
 
 The release 1.1 row comes from ``signoff run signoff/baalbek_scd_eco.toml -j 8
 --record`` (``runs/signoff.csv``, rows ``baalbek_scd_eco``) and is described in
@@ -220,11 +237,15 @@ signoff/baalbek_scd_lp_eco.toml -j 8 --record`` (rows ``baalbek_scd_lp_eco`` of
 ``runs/signoff.csv``, 43.3 mW on the workload), and ``worst_paths_lp_eco.txt``
 holds its worst paths.
 
-The two-lane part (``two_lane.rst``: first synthesis, outline, the three
-layouts, the sign-off lines and the project checks) is not signed off. Layout
+The two-lane part (``two_lane.rst``: first synthesis, outline, the layouts, the
+sign-off lines and the project checks) is released in 1.6 but not signed off. Layout
 1's row comes from ``signoff run signoff/baalbek_scd_two_lane.toml -j 8 --out
 build/two_lane/signoff_first``, which ran release 1.5's bench unpatched, layout
 2's from run 2, ``signoff run signoff/baalbek_scd_two_lane.toml -j 8``, and
 layout 3's from ``signoff run signoff/baalbek_scd_two_lane.toml -j 8 --record``
-(rows ``baalbek_scd_two_lane`` of ``runs/signoff.csv``, 26.1 mW on the
-workload). ``worst_paths_two_lane.txt`` holds layout 3's worst paths.
+(26.1 mW on the workload). Release 1.6 puts the part on its 77.760 x 156.060 um
+outline: layout 4's row is the flow's own, and layout 5's comes from ``signoff
+run signoff/baalbek_scd_two_lane.toml -j 6 --record`` (rows
+``baalbek_scd_two_lane`` of ``runs/signoff.csv``, 25.9 mW on the workload).
+``worst_paths_two_lane.txt`` holds layout 5's worst paths, and ``two_lane.rst``
+the outline change, the hold breakdown and the mutant attempts.
