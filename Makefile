@@ -335,14 +335,15 @@ signoff: layout handoff eco-handoff g1550-handoff lp-handoff lp_spare-handoff lp
 	  two_lane-load-check-broken two_lane-survivors-unseen two_lane-survivors-unseen-broken two_lane-proofs
 	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff/$(DESIGN)_two_lane
 
-# Release 1.0's, release 1.1's, the speed grade's, release 1.3's and release 1.4's netlists
-# and DEFs, rebuilt, against the release runs' own
+# Release 1.0's, release 1.1's, the speed grade's, release 1.3's, release 1.4's and release
+# 1.6's netlists and DEFs, rebuilt, against the release runs' own
 .PHONY: check-released
 check-released: $(NETLIST) $(ROUTED_DEF) $(VIEWS)/$(DESIGN).v
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory g1550-views
 	$(MAKE) --no-print-directory lp-views
 	$(MAKE) --no-print-directory lp_spare-views
+	$(MAKE) --no-print-directory two_lane-views
 	cd $(BUILD) && sha256sum -c $(abspath runs/released.sha256)
 
 # The layout picture of runs/, scaled down from the routed block's
