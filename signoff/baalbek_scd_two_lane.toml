@@ -76,9 +76,11 @@ says = "1 not, such as res_in_data[7]"
 needs = ["build/two_lane/layout/baalbek_scd.def", "build/two_lane/layout/3_scan.def", "build/two_lane/layout/scan_chains_leaf.tsv"]
 release = true
 
+# The part's RTL gives the chain's valid register a reset, so its cell name differs from the
+# four-lane parts'.
 [[fault]]
 name = "clock_sink_late"
-build = "python3 tests/faults/late_clock_sink.py build/two_lane/reports/route_clock_arrivals.tsv"
+build = "python3 tests/faults/late_clock_sink.py build/two_lane/reports/route_clock_arrivals.tsv --pin 'u_result.res_out_valid$_SDFF_PP1_/CLK'"
 command = "python3 scripts/clock_report.py build/two_lane/reports/route_clock_arrivals.tsv"
 says = "MISS ss skew"
 needs = ["build/two_lane/reports/route_clock_arrivals.tsv"]
