@@ -86,6 +86,17 @@ documents and the records in ``runs/``.
        and bench changes are patches in ``lp_eco/``. ``handoff/lp_eco`` holds
        its views. Releases 1.0 to 1.4 are unchanged and rebuild to their 15
        checksums.
+   * - 1.6
+     - ``7c54ca7``, ``--release`` on ``d09e497``
+     - ``d09e497``, then documents and records only
+     - The two-lane part two_lane (``LANES = 2``, ``two_lane/rtl.patch`` on
+       release 1.5's RTL) on its own 77.760 x 156.060 um outline, the start
+       nearest 62% of the width grid and 1:2 window, with its chains stitched
+       again by clock leaf after the tree. It is judged by
+       ``signoff/baalbek_scd_two_lane.toml`` (the part's locked limits with the
+       die area goal of 12,136 um2) and is released but not signed off: SIGNOFF
+       OPEN on the mutant draw alone. ``handoff/two_lane`` holds its views.
+       Releases 1.0 to 1.5 are unchanged and rebuild to their 15 checksums.
 
 No release rests on a tag.
 
@@ -355,3 +366,61 @@ Open items of release 1.5
   finds.
 - Release 1.5 takes its stage and its project checks in ``make signoff`` only.
   CI runs its lock, design and bench checks.
+
+Release 1.6
+===========
+
+Release 1.6 adds the two-lane part two_lane: the block with ``LANES = 2`` on an
+outline of its own, 77.760 x 156.060 um, for a stripe of twelve copies that
+needs about half the throughput of four lanes (``doc/plan.rst``, section
+Two-lane part, and ``runs/two_lane.rst``). Its function is release 1.5's. It
+takes the outline whose rows start nearest 62% within the width grid and 1:2
+window (62.94%), the same rule that gives the four-lane outline, and stitches its
+scan chains again by clock leaf after the tree, which halves its hold repair
+(4,938 delay cells on the first pass, 2,583 now). Its views are in
+``handoff/two_lane``, and it never abuts a four-lane part.
+
+The part's figures come from ``signoff run signoff/baalbek_scd_two_lane.toml -j
+6 --record`` on commit ``1c44b1d`` (rows ``baalbek_scd_two_lane`` of
+``runs/signoff.csv``) and from the project's checks on the same layout
+(``runs/two_lane.rst``).
+
+Release 1.6's release run on a clean checkout of commit ``7c54ca7`` with an
+empty build folder (``runs/release_1.6.txt``) rebuilt all seven builds with
+``make signoff`` in 144 minutes. ``make check-released`` found the netlists,
+DEFs and routed netlists of releases 1.0, 1.1, g1550, 1.3 and 1.4 equal to their
+release runs' (15 of 15). The six four-lane configurations gave SIGNOFF PASS and
+the two-lane configuration SIGNOFF OPEN, open only on the mutant draw (25 of 30,
+85% needed), with its record within 2% (20 of 20). Every project check on the
+seven builds passed, with each broken twin failing as it must, the part's
+bound mutant checks, load check, survivor runs and proofs among them. The
+part's netlist, DEF and routed netlist were equal byte for byte to those of its
+recorded run, and ``runs/released.sha256`` now holds them too (18 sums).
+
+``signoff run signoff/baalbek_scd_two_lane.toml --release`` then failed on the
+mutant draw, and also on the planted fault ``clock_sink_late``, whose build
+named the four-lane parts' chain valid register, which the part's RTL resets
+under another cell name. Commit ``d09e497`` names the part's register, and the
+same ``--release`` on a clean checkout of it, against the release run's build
+folder, gave SIGNOFF FAIL on the mutant draw alone: 29 checks passed, its six
+planted faults caught and its record within 2%. The part is therefore released
+and not signed off, on that check alone. CI passed on a clean clone of
+``41e0b1e`` with an empty ``HOME`` in 28 minutes, beside the release run's last
+checks.
+
+Open items of release 1.6
+-------------------------
+
+- The mutant draw of the part catches 25 of 30 (83.3%, at least 85%), so the
+  part is released but not signed off, and ``--release`` fails on that check
+  alone. Bound checks, proofs on the part's files and three runs that vary the
+  survivors' assumptions were tried, and no run at the ports reaches them
+  (``signoff/pending``).
+- The part's rows start at 62.94% against the floorplan check's 62% +- 0.25
+  points, the nearest start that the width grid and 1:2 window allow.
+- Hold repair keeps 1,508 delay cells at register-file pins and 833 on input
+  port paths, whose causes (the macros' 50 ps hold, the minimum input delay of
+  0) stand. Two of them sit on each chain insert path, the part's worst setup
+  path (+22.5 ps at SS).
+- The part's bound checks, load check, survivor runs, proofs, hold breakdown,
+  flat hold and pin current run in ``make signoff`` only.

@@ -355,6 +355,63 @@ load-check, survivor and proof targets):
    * - mutant survivors with the bound checks
      - four of four copies caught
 
+Release run
+-----------
+
+``make signoff`` on a clean checkout of ``7c54ca7`` with an empty build folder
+(``runs/release_1.6.txt``, 8,631 s) rebuilt every part. The released parts
+matched their 15 checksums and gave SIGNOFF PASS. The part's netlist, DEF and
+routed netlist equal those of the recorded run byte for byte, its configuration
+gave SIGNOFF OPEN with the same figures (record 20 of 20), and every project
+check passed with every broken twin failing. The workload under west traffic
+gave 283.07 cycles a frame with a lane interval of at most 660 cycles (1,936
+west beats in 8,209 cycles) on the RTL and on the routed netlist.
+
+``signoff run signoff/baalbek_scd_two_lane.toml --release -j 8`` then failed on
+two checks::
+
+    FAIL  mutants      1 of 2 items passed, 662 s
+    ERROR faults       5 of 6 items passed, 45 s
+            error clock_sink_late: the fault's build failed, which is no catch (...): late_clock_sink: u_result.res_out_valid$_DFF_P_/CLK found 0 times at ss, not once
+
+The fault's build named the four-lane parts' chain valid register, which the
+part's RTL resets, so its cell is ``res_out_valid$_SDFF_PP1_``. Commit
+``d09e497`` names that register, and the same ``--release`` on a clean checkout
+of it, against the release run's build folder, gave::
+
+    FAIL  mutants      1 of 2 items passed, 673 s
+    PASS  faults       6 of 6 items passed, 37 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL baalbek_scd_two_lane (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, antenna, levels
+
+All six faults of the released parts apply to the part. The floorplan fault
+(an unpaired chain pin) runs the floorplan check with ``signoff/pending``, so
+that the listed utilisation miss leaves the unpaired pin as its only new miss.
+The part is released and not signed off, on the mutant draw alone. Its three
+checksums joined ``runs/released.sha256`` (18 in all) in ``41e0b1e``.
+
+CI (``.ci/run``, empty ``HOME``) passed on clean clones of ``171d0fa`` in 1,724
+s and of ``41e0b1e`` in 1,665 s, both beside other runs. A profile of ``make
+ci`` on ``c075198`` (2,401 s at lower priority) gave the child-address proof of
+release 1.0 245 s and its twin 24 s, and ``make signoff`` now runs them
+instead. The part's new bound, load-check, survivor, proof and report targets
+run in ``make signoff`` only.
+
+What was not run
+----------------
+
+* No layout varied the port class of hold repair at its cause, since the
+  minimum input delays are the chip's contract; it moved from 397 to 833 cells
+  between layouts 4 and 5.
+* The flat hold comparison drives both copies' ``clk`` pins ideally and so does
+  not model the chip's own tree.
+* The part's child-address proof's broken twin fails by an induction step that
+  does not hold (undecided), not by a trace from reset.
+* The power figures of the hold breakdown use the timer's default activity and
+  are not workload power; the before-and-after power above is sign-off's.
+* CI was not timed with the machine to itself after the proof moved; both runs
+  shared it with other work.
+
 First pass
 ----------
 
