@@ -406,7 +406,8 @@ folder, gave SIGNOFF FAIL on the mutant draw alone: 29 checks passed, its six
 planted faults caught and its record within 2%. The part is therefore released
 and not signed off, on that check alone. CI passed on a clean clone of
 ``41e0b1e`` with an empty ``HOME`` in 28 minutes, beside the release run's last
-checks.
+checks, and on a clean clone of ``009cd02`` in 26.5 minutes with the machine to
+itself.
 
 Open items of release 1.6
 -------------------------

@@ -391,7 +391,8 @@ The part is released and not signed off, on the mutant draw alone. Its three
 checksums joined ``runs/released.sha256`` (18 in all) in ``41e0b1e``.
 
 CI (``.ci/run``, empty ``HOME``) passed on clean clones of ``171d0fa`` in 1,724
-s and of ``41e0b1e`` in 1,665 s, both beside other runs. A profile of ``make
+s and of ``41e0b1e`` in 1,665 s, both beside other runs, and of ``009cd02`` in
+1,590 s (26.5 minutes) with the machine to itself. A profile of ``make
 ci`` on ``c075198`` (2,401 s at lower priority) gave the child-address proof of
 release 1.0 245 s and its twin 24 s, and ``make signoff`` now runs them
 instead. The part's new bound, load-check, survivor, proof and report targets
@@ -409,8 +410,6 @@ What was not run
   does not hold (undecided), not by a trace from reset.
 * The power figures of the hold breakdown use the timer's default activity and
   are not workload power; the before-and-after power above is sign-off's.
-* CI was not timed with the machine to itself after the proof moved; both runs
-  shared it with other work.
 
 First pass
 ----------
