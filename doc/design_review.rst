@@ -934,7 +934,7 @@ runs/README.rst.
      - Worked cases with no fault: the chain register 39.7 um from each chain
        edge against 51 um on four lanes, which saves 11 to 17 ps each way on
        the 334 ps and 324 ps left by the 350 ps and 360 ps budgets; the loader
-       claims lanes 0 and 1 in turn, a claim at least 36 cycles after the last,
+       claims lanes 0 and 1 in turn, a claim at least 33 cycles after the last,
        so frame n + 1 may finish first and the tags order the chain as on four
        lanes; the configuration store serves two read ports, 969 cells each.
      - none

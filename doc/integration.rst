@@ -183,6 +183,12 @@ into it, and leave the pins between copies unrouted.
 Result chain
 ============
 
+For the four-lane parts, the chip feeds each copy at most one frame per 192
+cycles on average, so the eleven copies west of the last one send it at most 88
+beats in 192 cycles, and they may come back to back. The block then sustains one
+frame per 192 cycles. The two-lane part's condition is in section Two-lane part
+(two_lane).
+
 The chain has exactly one register per copy from ``res_in_*`` to
 ``res_out_*``. Each copy is timed with the port budgets of its grade on
 ``res_in_*`` and ``res_out_*``, counted from the mean ``clk`` arrival at the

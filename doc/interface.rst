@@ -198,9 +198,10 @@ again after every beat that has ``llr_last`` set. A frame is good when
 
 A dropped frame frees its input buffer slot, increments ``ERRCNT`` and sets the
 sticky frame error (``STATUS`` bit 2 and ``stat_err``). It gets no frame number
-and gives no result beats. ``stat_err`` and the count change within two ``clk``
-edges of the transfer of the beat that shows the error (the one with the early
-``llr_last``, or beat 31 without it).
+and gives no result beats. The block records the error on the first ``clk`` edge
+after the transfer of the beat that shows it (the one with the early
+``llr_last``, or beat 31 without it): the sticky error, ``ERRCNT`` and
+``stat_err`` (while the error mask is 0) change on that edge.
 
 Because the count restarts after a reset, the rest of a frame that a reset of
 the block cut off arrives as a short frame with an early ``llr_last``, and it is
@@ -215,7 +216,10 @@ is dropped or until the loader has read its last beat. The later beats of a fram
 never wait for a slot, and beats that are being discarded never wait at all.
 ``llr_ready`` is therefore 0 only while the ``clk`` domain is in reset (see
 Resets) and while beat 0 of a frame waits for a slot, and it rises again no
-later than one edge after a slot is freed.
+later than one edge after a slot is freed. A load starts on the first ``clk``
+edge at which a complete frame waits, ``CTRL.enable`` is 1, the previous load
+has ended and the next lane in turn is idle. It frees the frame's slot on the
+32nd edge after that, and ``llr_ready`` is 1 after that edge.
 
 Good frames get frame numbers 0, 1, 2 and so on in the order in which their beat
 31 transfers, counted from 0 after reset and modulo 256. They are decoded in
@@ -263,7 +267,8 @@ u[128b + j] on ``res_out_data[j]``, for j = 0 to 127. Its tag is:
      - Value
    * - ``[14:11]``
      - instance
-     - ``CTRL`` bits [11:8] at the time the beat is inserted
+     - ``CTRL`` bits [11:8] at the time the beat is inserted. A beat inserted
+       on the edge that takes the write carries the old number.
    * - ``[10:3]``
      - frame
      - frame number (see Back-pressure)
@@ -278,7 +283,8 @@ tables differ, so you must match beats to frames by their tag.
 Status outputs
 ==============
 
-All three are registers in the ``clk`` domain and are 0 while it is in reset.
+All three are registers in the ``clk`` domain. They are 0 from the third or
+fourth ``clk`` edge after ``rst_n`` falls until the domain leaves reset.
 In release 1.5 and later the ``stat_err`` register loads the next value of the
 sticky error ANDed with the inverse of the next value of the error mask, so it
 changes on the same edges as the sticky error and the mask (section Error
@@ -293,7 +299,8 @@ mask).
    * - ``stat_busy``
      - 1 while at least one frame is in the block, one or two edges late. A frame
        is in the block from the transfer of its beat 0 until its beat 7 is
-       inserted on the chain or until it is dropped. Frames waiting for the
+       inserted on the chain or until it is dropped. A frame dropped on its
+       beat 0 counts as in the block for one cycle. Frames waiting for the
        enable count as in the block. ``STATUS.busy`` is the same signal.
    * - ``stat_done``
      - 1 for one cycle, the cycle after the one in which ``res_out_*`` show beat
@@ -348,7 +355,8 @@ no crossing.
      - rw
      - 0x0000_0000
      - Read: [15:0] number of dropped frames, held at 0xFFFF once it gets
-       there. A write of any value clears the count and the sticky frame error.
+       there. Bits [31:16] read 0. A write of any value clears the count and
+       the sticky frame error.
    * - 0x00C
      - ``FRAMECNT``
      - rw
@@ -538,7 +546,9 @@ and the chain is the only path that keeps working.
    * - both
      - Both of the above. The two resets may fall and rise in either order.
 
-Both clocks must run during either reset. The minimum low time of each port is:
+Both clocks must run during either reset. ``apb_clk`` may stop while no APB
+access is in flight, except during either reset. The minimum low time of each
+port is:
 
 .. list-table::
    :header-rows: 1
@@ -613,9 +623,10 @@ Leaving a reset
 * After ``rst_n``, ``llr_ready`` stays 0 up to the fourth ``clk`` edge after
   ``rst_n`` rises and is 1 by the sixth. The first beat that transfers is beat 0
   of a frame. Frames are only buffered until you set ``CTRL.enable``.
-* After ``rst_n``, in the functional mode, an APB access whose setup phase
-  starts on or after the eighth ``apb_clk`` edge after ``rst_n`` rises is carried
-  out normally. Earlier ones may still end with ``apb_pslverr``.
+* After ``rst_n``, in the functional mode, an APB access whose setup edge (the
+  ``apb_clk`` edge at which ``apb_psel`` is first sampled at 1) is the eighth
+  ``apb_clk`` edge after ``rst_n`` rises or a later one is carried out normally.
+  Earlier ones may still end with ``apb_pslverr``.
 * After ``apb_rst_n``, an access may start in the first cycle. While
   ``apb_rst`` is still 1 the slave holds ``apb_pready`` at 0, and then it carries
   the access out normally, even when its setup phase fell inside the reset.
@@ -654,7 +665,8 @@ Where requests meet
      - Claimed frames finish. ``STATUS.drained`` rises once they have left.
    * - A write of ``CTRL`` bits [11:8] while own beats are leaving
      - Beats inserted after the write has reached the ``clk`` domain carry the
-       new instance number.
+       new instance number. A beat inserted on the edge that takes the write
+       carries the old number.
    * - A write of ``ERRCNT`` on the edge at which a new frame error is recorded
      - The clear takes effect first and the new error is counted after it. The
        count reads 1 and the sticky error stays set.

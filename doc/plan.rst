@@ -251,8 +251,10 @@ builds, 616 or 647 cycles, against the 768 of the requirements. The RTL builds
 the first variant. The lane testbench (``tb/run_lane.py``) measures 548 to 612
 cycles per frame without stalls, 4 under the model's 552 to 616. Four lanes in
 turn then take a frame every 154 (or 162) cycles, and the sustained bench run
-must report at most 192. The loader takes 36 cycles per frame and is shared, so
-it limits the block to one frame per 36 cycles, well clear of either.
+must report at most 192. The loader is shared. A load writes the frame's last
+word into its lane on the 36th edge after it starts, and it frees the frame's
+slot on the 32nd, so the next load can start 33 edges after the last and the
+loader limits the block to one frame per 33 cycles, well clear of either.
 
 Results
 -------

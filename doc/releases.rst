@@ -399,10 +399,10 @@ recorded run, and ``runs/released.sha256`` now holds them too (18 sums).
 
 ``signoff run signoff/baalbek_scd_two_lane.toml --release`` then failed on the
 mutant draw, and also on the planted fault ``clock_sink_late``, whose build
-named the four-lane parts' chain valid register, which the part's RTL resets
-under another cell name. Commit ``d09e497`` names the part's register, and the
-same ``--release`` on a clean checkout of it, against the release run's build
-folder, gave SIGNOFF FAIL on the mutant draw alone: 29 checks passed, its six
+named the four-lane parts' chain valid register, which synthesis of the part
+maps to another cell (a flip-flop with a synchronous set). Commit ``d09e497``
+names the part's register, and the same ``--release`` on a clean checkout of
+it, against the release run's build folder, gave SIGNOFF FAIL on the mutant draw alone: 29 checks passed, its six
 planted faults caught and its record within 2%. The part is therefore released
 and not signed off, on that check alone. CI passed on a clean clone of
 ``41e0b1e`` with an empty ``HOME`` in 28 minutes, beside the release run's last

@@ -374,8 +374,10 @@ two checks::
     ERROR faults       5 of 6 items passed, 45 s
             error clock_sink_late: the fault's build failed, which is no catch (...): late_clock_sink: u_result.res_out_valid$_DFF_P_/CLK found 0 times at ss, not once
 
-The fault's build named the four-lane parts' chain valid register, which the
-part's RTL resets, so its cell is ``res_out_valid$_SDFF_PP1_``. Commit
+The fault's build named the four-lane parts' chain valid register. The part's
+chain register has no reset, as on four lanes, but synthesis of the part maps
+the load from ``res_in_valid`` onto a flip-flop with a synchronous set, so its
+cell is ``res_out_valid$_SDFF_PP1_``. Commit
 ``d09e497`` names that register, and the same ``--release`` on a clean checkout
 of it, against the release run's build folder, gave::
 

@@ -76,7 +76,8 @@ says = "1 not, such as res_in_data[7]"
 needs = ["build/two_lane/layout/baalbek_scd.def", "build/two_lane/layout/3_scan.def", "build/two_lane/layout/scan_chains_leaf.tsv"]
 release = true
 
-# The part's RTL gives the chain's valid register a reset, so its cell name differs from the
+# The chain's valid register has no reset, but synthesis of the part maps the load from
+# res_in_valid onto a flip-flop with a synchronous set, so its cell name differs from the
 # four-lane parts'.
 [[fault]]
 name = "clock_sink_late"
